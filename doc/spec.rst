@@ -1,0 +1,539 @@
+PA array code generator specification
+=====================================
+
+The PA array code generator (``pacg``) turns the digital front end's polar
+sample stream into the unit-cell codes of a switched-capacitor PA array. Each
+``core_clk`` cycle it takes one sample with a 12-bit amplitude and a 14-bit
+phase, interpolates it four times, predistorts each of the four outputs through
+AM-AM and AM-PM tables, splits each amplitude into 127 thermometer cells and 5
+binary cells, rotates the thermometer cells by data-weighted averaging and
+remaps them to the array's physical cell order.
+
+The block is one flat partition on ASAP7. ``core_clk`` runs at 1.125 GHz
+(889 ps at SS, 0.63 V, 100 C). The control interface is APB4 on ``apb_clk``
+(200 MHz), which is asynchronous to ``core_clk``.
+
+This document is the reference for the RTL, the reference model, the testbench
+and the layout flow. Port timing, register behaviour and reset behaviour as
+seen from outside are given in the interface document (``doc/interface.rst``).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``TAPS``
+     - 4 (3 to 5 allowed)
+     - interpolator taps per branch
+   * - ``L``
+     - 11
+     - latency in ``core_clk`` cycles, fixed
+
+Throughput is four output samples per ``core_clk`` cycle at every value of
+``TAPS``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - datapath and register clock
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``dfe_valid``
+     - 1
+     - in
+     - ``core_clk``
+     - sample valid
+   * - ``dfe_amp``
+     - 12
+     - in
+     - ``core_clk``
+     - amplitude, unsigned
+   * - ``dfe_phase``
+     - 14
+     - in
+     - ``core_clk``
+     - phase, two's complement fraction of a turn
+   * - ``pa_word``
+     - 528
+     - out
+     - ``core_clk``
+     - unit-cell word, bit ``132*k + m`` is phase ``k``, physical cell ``m``
+   * - ``pa_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - ``pa_word`` valid
+   * - ``pm_phase``
+     - 56
+     - out
+     - ``core_clk``
+     - phase word ``k`` in bits ``14*k+13 : 14*k``
+   * - ``pm_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - ``pm_phase`` valid, always equal to ``pa_valid``
+   * - ``apb_clk``
+     - 1
+     - in
+     -
+     - APB clock
+   * - ``apb_rst_n``
+     - 1
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+     - ``apb_clk``
+     - APB4 control
+   * - ``apb_paddr``
+     - 12
+     - in
+     - ``apb_clk``
+     - byte address
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - ``apb_clk``
+     - write data
+   * - ``apb_pstrb``
+     - 4
+     - in
+     - ``apb_clk``
+     - write strobes
+   * - ``apb_pprot``
+     - 3
+     - in
+     - ``apb_clk``
+     - protection type, ignored
+   * - ``apb_prdata``
+     - 32
+     - out
+     - ``apb_clk``
+     - read data
+   * - ``apb_pready``
+     - 1
+     - out
+     - ``apb_clk``
+     - transfer complete
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - ``apb_clk``
+     - transfer error
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - scan shift enable
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - 8
+     - in
+     - shift
+     - scan chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - shift
+     - scan chain outputs, tied low in the RTL and stitched in layout
+
+Function
+--------
+
+All arithmetic below is on integers. ``mod`` gives a result in ``0 .. M-1``.
+``floor`` rounds toward minus infinity, so a rounding step of the form
+``floor((x + h) / 2^s)`` rounds half up.
+
+Sample acceptance
+~~~~~~~~~~~~~~~~~
+
+A sample is accepted at a ``core_clk`` edge when ``dfe_valid`` is 1 at that
+edge and the transmit state before the edge is ``active``. Samples offered in
+any other state are ignored. Accepted samples are numbered ``n = 0, 1, 2 ...``
+from the start of transmission. Group ``n`` is the set of four output samples
+(phases ``k = 0 .. 3``) computed from accepted sample ``n``.
+
+Amplitude interpolator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The amplitude tap line holds ``a[n], a[n-1] ... a[n-TAPS+1]``. At the start of
+transmission every tap is zero, so ``a[i] = 0`` for ``i < 0``. The branch of
+phase ``k`` computes
+
+.. code-block:: text
+
+   sum_k = SUM over t = 0 .. TAPS-1 of c[k][t] * a[n-t]
+   y_k   = min(max(floor((sum_k + 1024) / 2048), 0), 4095)
+
+where ``c[k][t]`` is the 12-bit two's complement coefficient (Q1.11, range
+``-2048 .. 2047``) at register ``COEF[k][t]``. The sum is exact (27 bits
+signed). Coefficient ``c[k][t]`` is tap ``4*t + k`` of a prototype filter that
+runs at four times the sample rate. If that prototype delays by ``G`` output
+samples, output ``k`` of group ``n`` stands for input time ``n - G/4 + k/4``.
+
+The largest coefficient is 2047/2048, so a branch that is a pure delay has that
+gain (4095 gives 4093). The AM-AM table takes up the difference.
+
+Phase interpolator
+~~~~~~~~~~~~~~~~~~
+
+The phase history holds the phases ``phi[n], phi[n-1] ... phi[n-TAPS]`` of the
+last ``TAPS + 1`` accepted samples. At the start of transmission every stored
+phase takes the phase of the first accepted sample, so ``phi[i] = phi[0]`` for
+``i < 0``. With ``G = phase_delay`` (register ``CONFIG``, 3 to ``4*TAPS-1``)
+the phase word of output ``k`` is computed at quarter-sample position
+``x = 4*n - G + k``:
+
+.. code-block:: text
+
+   m       = floor(x / 4)          (n - TAPS <= m <= n)
+   r       = x mod 4
+   d       = (phi[m+1] - phi[m]) mod 2^14, read as a signed 14-bit value
+   theta_k = (phi[m] + floor((r*d + 2) / 4)) mod 2^14
+
+When ``r = 0`` the term is zero and ``phi[m+1]`` is not used. With ``G = 4``
+this is ``phi[n-1]`` plus ``k`` quarters of the last step. The reset value of
+``phase_delay`` is ``2*TAPS - 1``, the delay of the longest odd symmetric
+prototype (7 at ``TAPS = 4``).
+
+Predistortion tables
+~~~~~~~~~~~~~~~~~~~~
+
+Each phase ``k`` has an AM-AM table and an AM-PM table of 256 entries. Entry
+bits 15:0 are the base ``B`` and bits 31:16 the slope ``S``, both with 4
+fraction bits. ``S`` is two's complement in both tables. ``B`` is unsigned in
+the AM-AM table and two's complement in the AM-PM table. With ``i = y_k[11:4]``
+and ``f = y_k[3:0]``:
+
+.. code-block:: text
+
+   v(T)  = floor((16*B_T[i] + S_T[i]*f + 128) / 256)
+   c_k   = min(max(v(AMAM_k), 0), 4095)
+   pm_k  = (theta_k + v(AMPM_k)) mod 2^14
+
+All four copies of a table are written together, so in normal use they are
+equal. Phase ``k`` reads its own copy.
+
+With ``dpd_enable`` clear the tables are bypassed: ``c_k = y_k`` and
+``pm_k = theta_k``. The SRAMs are then not enabled and the latency is the same.
+
+Segmentation and rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_k = c_k[11:5]`` (0 to 127) is the thermometer code and ``b_k = c_k[4:0]``
+the binary code of phase ``k``. The rotation pointer ``p`` (0 to 126) is zero
+at the start of transmission. For group ``n`` with pointer ``p``:
+
+.. code-block:: text
+
+   P_0 = 0
+   P_k = (u_0 + ... + u_(k-1)) mod 127        k = 1 .. 4
+   s_k = (p + P_k) mod 127                    k = 0 .. 3
+   p  <= (p + P_4) mod 127                    after the group
+
+Logical thermometer cell ``j`` (0 to 126) of phase ``k`` is on exactly when
+``(j - s_k) mod 127 < u_k``. This lights ``u_k`` cells starting at ``s_k``, all
+127 for ``u_k = 127`` and none for ``u_k = 0``. The pointer moves only on valid
+groups.
+
+With ``dwa_enable`` clear, ``p`` and every ``s_k`` are zero, so phase ``k``
+lights logical cells ``0 .. u_k - 1``.
+
+Physical cell map
+~~~~~~~~~~~~~~~~~
+
+The PA array has 132 cells per phase. Physical cells 64 to 68 are the binary
+cells, cell ``64 + i`` taking bit ``i`` of ``b_k``. Logical thermometer cell
+``j`` sits at physical cell
+
+.. code-block:: text
+
+   r        = (32*j) mod 127
+   cell(j)  = r          if r < 64
+            = r + 5      otherwise
+
+The map is a permutation because 127 is prime. It spreads neighbouring logical
+cells across the array. The output word is
+
+.. code-block:: text
+
+   pa_word[132*k + cell(j)] = thermometer cell j of phase k
+   pa_word[132*k + 64 + i]  = b_k[i]            i = 0 .. 4
+   pm_phase[14*k +: 14]     = pm_k
+
+Output framing
+~~~~~~~~~~~~~~
+
+Group ``n`` leaves on the output registers exactly ``L = 11`` cycles after its
+sample was accepted, with ``pa_valid = pm_valid = 1``. In every other cycle
+``pa_word``, ``pm_phase``, ``pa_valid`` and ``pm_valid`` are zero. This covers
+idle, reset and gaps in ``dfe_valid``. Every sample accepted before a stop
+leaves exactly once.
+
+Pipeline
+--------
+
+Every stage is one ``core_clk`` cycle. Sample ``n`` is accepted at edge 0 and
+its group leaves at edge 11. The phase path has its own delay registers, so
+both outputs of a group leave on the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registers loaded
+   * - 0
+     - input register and tap line, phase history (on accepted samples only)
+   * - 1
+     - partial products of the ``4 x TAPS`` multipliers; phase selection
+       (``phi[m]``, ``d``, ``r``)
+   * - 2
+     - compressed products; ``theta_k``
+   * - 3
+     - branch sums ``sum_k``
+   * - 4
+     - ``y_k`` (rounded and saturated), at the SRAM pair
+   * - 5
+     - SRAM address inside the macro, ``f`` first copy
+   * - 6
+     - SRAM data registered beside the macro, ``f`` second copy
+   * - 7
+     - ``16*B + S*f + 128`` for both tables
+   * - 8
+     - ``c_k`` and ``pm_k``
+   * - 9
+     - ``u_k``, ``b_k`` and prefix sums ``P_1 .. P_4``
+   * - 10
+     - pointer update, start pointers ``s_k`` and window flags
+   * - 11
+     - ``pa_word`` and ``pm_phase`` with their valids
+
+A valid bit travels with each group. Registers of the datapath that have no
+reset are loaded only when the valid bit at their input is set.
+
+Transmit control
+----------------
+
+Transmission has three states, reported in ``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Behaviour
+   * - ``idle``
+     - reset, or ``draining`` has lasted ``L`` cycles
+     - inputs ignored; configuration, coefficients and tables accessible
+   * - ``active``
+     - ``idle`` and ``tx_enable`` is 1
+     - samples accepted
+   * - ``draining``
+     - ``active`` and ``tx_enable`` is 0
+     - inputs ignored; the groups in flight leave
+
+The state register moves on the ``core_clk`` edge after ``TX_CTRL`` is
+written. On the move from ``idle`` to ``active`` the amplitude taps and the
+pointer clear to zero, and the phase history is marked to load the first
+accepted phase into every entry. Setting ``tx_enable`` again while
+``draining`` has no effect until the state reaches ``idle``, and then starts a
+new transmission with the same clearing.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Bits not listed read as zero and
+ignore writes. A register write updates the byte lanes whose ``apb_pstrb`` bit
+is set. The full behaviour of each access, with its error cases, is in the
+interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+   * - 0x000
+     - ``TX_CTRL``
+     - 0 ``tx_enable``
+     - 0
+     - read and write at any time
+   * - 0x004
+     - ``STATUS``
+     - 0 ``idle``, 1 ``active``, 2 ``draining`` (one hot)
+     - 0x1
+     - read only
+   * - 0x008
+     - ``CONFIG``
+     - 0 ``dpd_enable``, 1 ``dwa_enable``, 5:4 ``read_copy``,
+       12:8 ``phase_delay``
+     - 0x0000_0702 at ``TAPS = 4``
+     - idle only
+   * - 0x00C
+     - ``PARAM``
+     - 3:0 ``TAPS``, 15:8 latency ``L``
+     - 0x0000_0B04 at ``TAPS = 4``
+     - read only
+   * - 0x100 + 0x20*k + 4*t
+     - ``COEF[k][t]``
+     - 11:0 coefficient, two's complement
+     - 0
+     - idle only; ``t < TAPS``
+   * - 0x800 + 4*i
+     - ``AMAM[i]``
+     - 15:0 ``B``, 31:16 ``S``
+     - not reset
+     - idle only
+   * - 0xC00 + 4*i
+     - ``AMPM[i]``
+     - 15:0 ``B``, 31:16 ``S``
+     - not reset
+     - idle only
+
+A table write stores the word in all four copies and needs all four strobes. A
+table read returns the copy selected by ``read_copy`` and ignores
+``apb_pstrb``.
+
+A transfer ends with ``apb_pslverr`` and changes nothing when
+
+* it reads or writes ``CONFIG``, a coefficient or a table entry while the state
+  is not ``idle``,
+* its address is unmapped (including ``apb_paddr[1:0] != 0`` and coefficient
+  addresses with ``t >= TAPS``),
+* it writes ``STATUS`` or ``PARAM``,
+* it writes a table entry with any strobe low,
+* it writes ``CONFIG`` with a merged ``phase_delay`` outside ``3 .. 4*TAPS-1``,
+* the core is in reset, or was released too recently (see Resets).
+
+APB bridge and crossing
+-----------------------
+
+All registers live in the ``core_clk`` domain. The APB side captures each
+transfer and passes it to the core over one four-phase request and acknowledge
+handshake.
+
+* At the first ``apb_clk`` edge that samples ``apb_psel`` high while the bridge
+  is free, the bridge loads address, write data, strobes and direction into
+  holding registers and raises the request. The holding registers have no
+  reset and do not change while the request is up.
+* The core side synchronizes the request with two flops, executes the access
+  and raises the acknowledge. Read data and the error bit are held in core
+  registers that do not change while the acknowledge is up.
+* The APB side synchronizes the acknowledge with two flops. On seeing it high
+  it loads read data and error into its own holding registers (no reset),
+  drives ``apb_pready`` high for one cycle, and drops the request.
+* The core side drops the acknowledge when it sees the request low. The APB
+  side takes no new transfer until it has seen the acknowledge low.
+
+``apb_pready`` is high for exactly one cycle at the end of each access phase
+and low otherwise. ``apb_pslverr`` is high only together with ``apb_pready``.
+``apb_prdata`` holds the data of the last completed read and is defined only
+while ``apb_pready`` is high on a read.
+
+Both request and acknowledge synchronizers reset to 1 in their own domain, so
+each side waits after its own reset until the other side's signal is seen low.
+
+Resets
+------
+
+Each reset is asserted asynchronously into a reset synchronizer (two flops with
+asynchronous clear) and released by it on the second clock edge after the
+reset input rises. The synchronizer's output then passes two more plain flops
+in the same domain before any logic uses it, so that assertion reaches every
+region on the same clock edge, as release does. The core reset is registered
+once more per region to keep its fanout local. All logic behind these uses
+synchronous reset. ``test_mode`` selects the reset input directly in place of
+the synchronized one.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* The core returns to ``idle`` with every register at its reset value. The
+  SRAM contents are kept.
+* The outputs are zero from the fifth ``core_clk`` edge after ``core_rst_n``
+  falls at the latest, until the first group of a new transmission.
+* The APB side holds a core-in-reset flag. A reset synchronizer clocked by
+  ``apb_clk``, whose input is ``core_rst_n``, catches the reset at once, and
+  two more ``apb_clk`` flops pass it on. Only that registered flag drives
+  ``apb_pready``, ``apb_pslverr`` and the request, so they never change
+  asynchronously. While the flag is set, a pending transfer ends with
+  ``apb_pslverr`` and no request, and a request that is up is dropped.
+* The flag is set by the third ``apb_clk`` edge after ``core_rst_n`` falls
+  and clears on the fourth ``apb_clk`` edge after ``core_rst_n`` rises. A
+  transfer that is pending while the flag is set ends with ``apb_pslverr``.
+* A transfer in flight when ``core_rst_n`` falls may or may not have taken
+  effect, and ends with ``apb_pslverr`` unless its acknowledge was seen first.
+* After its reset the core side waits for the request to be seen low, so a
+  request left up is never executed twice.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+* Transmission and every core register are unchanged.
+* ``apb_pready`` and ``apb_pslverr`` are low while the APB side is in reset.
+  The request drops. A transfer in flight may or may not take effect.
+* After the release the bridge waits until it sees the acknowledge low before
+  it raises a new request.
+
+Clocks, clock gates and modes
+-----------------------------
+
+* ``core_clk`` clocks the datapath, the registers and the core side of the
+  bridge. ``apb_clk`` clocks only the APB side of the bridge.
+* Clock gates are ``pacg_clock_gate`` wrappers around the kit's integrated
+  clock gate, whose test enable is ``scan_en``. A gate's enable includes every
+  condition that loads its registers, reset and clears included. The wide
+  reset-free datapath stages (multiplier, sum, table data and predistortion
+  stages) are gated with the valid bit at their input, and the configuration
+  and coefficient registers with their write strobe or reset. Valids, the tap
+  line, the phase history, the pointer and the output registers are ungated.
+* Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns from
+  the tester and ``scan_en`` and ``test_mode`` are held at 1.
+
+Scan
+----
+
+Eight chains. Chains 0 to 6 are on ``core_clk`` and balanced within one flop.
+Chain 7 is on ``apb_clk``. No chain crosses a clock domain, so no lock-up latch
+is needed. Flops are swapped to scan flops after the floorplan and stitched by
+location after the first global placement. The scan flop has only an inverted
+output, so each chain's inversion is counted. Synchronizer flops stay out of
+the chains.
+
+Memories
+--------
+
+Eight ``fakeram7_256x32`` macros, behind ``pacg_table_ram``. Phase ``k`` has
+``g_phase[k].u_amam_ram`` and ``g_phase[k].u_ampm_ram``, which share one
+address. The kit's Liberty view is typical only, so SRAM timing is derated by
+10% and every figure that rests on it is an estimate. The kit's simulation
+model ORs each write into the old word, so the project has its own model that
+stores the written word.
