@@ -1,0 +1,671 @@
+PA array code generator interface
+=================================
+
+The ``pacg`` block takes one polar sample per ``core_clk`` cycle from the
+digital front end (DFE) and returns, for every accepted sample, four 132-bit
+unit-cell codes for the PA array driver and four 14-bit phase words for the
+phase modulator. Coefficients, enables and the predistortion tables are set
+over an APB4 interface on ``apb_clk``, which is asynchronous to ``core_clk``.
+
+This note gives what a testbench or an integrator can see at the ports and in
+the registers. The arithmetic is in the PA array code generator specification,
+which this note follows. Where the specification leaves an outcome open we say
+so, and the last section lists those points.
+
+Ports
+-----
+
+Every functional port is registered inside the block, so no path runs from an
+input port to an output port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 14 14 8 8
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Outside delay
+     - Load
+     - Edge
+   * - ``core_clk``
+     - in
+     - 1
+     - clock, 889 ps
+     -
+     -
+     - west
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - bounded, 889 ps
+     -
+     - west
+   * - ``dfe_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - 400 ps
+     -
+     - north
+   * - ``dfe_amp``
+     - in
+     - 12
+     - ``core_clk``
+     - 400 ps
+     -
+     - north
+   * - ``dfe_phase``
+     - in
+     - 14
+     - ``core_clk``
+     - 400 ps
+     -
+     - north
+   * - ``pa_word``
+     - out
+     - 528
+     - ``core_clk``
+     - 355 ps
+     - 2 fF
+     - south
+   * - ``pa_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - 355 ps
+     - 2 fF
+     - south
+   * - ``pm_phase``
+     - out
+     - 56
+     - ``core_clk``
+     - 445 ps
+     - 6 fF
+     - east
+   * - ``pm_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - 445 ps
+     - 6 fF
+     - east
+   * - ``apb_clk``
+     - in
+     - 1
+     - clock, 5 ns
+     -
+     -
+     - west
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - 2.5 ns (see below)
+     -
+     - west
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``apb_clk``
+     - 2.5 ns
+     -
+     - west
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - 2.5 ns
+     -
+     - west
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - 2.5 ns
+     -
+     - west
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - ``apb_clk``
+     - 2.5 ns
+     -
+     - west
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ``apb_clk``
+     - 2.5 ns (ignored)
+     -
+     - west
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - 2.5 ns
+     - 4 fF
+     - west
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - 2.5 ns
+     - 4 fF
+     - west
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - 2.5 ns
+     - 4 fF
+     - west
+   * - ``scan_en``
+     - in
+     - 1
+     - static, 0 in ``func``
+     - 5 ns in ``shift``
+     -
+     - west
+   * - ``test_mode``
+     - in
+     - 1
+     - static, 0 in ``func``
+     - 5 ns in ``shift``
+     -
+     - west
+   * - ``scan_in``
+     - in
+     - 8
+     - ``shift`` only
+     - 5 ns
+     -
+     - west
+   * - ``scan_out``
+     - out
+     - 8
+     - ``shift`` only
+     - 5 ns
+     - 4 fF
+     - west
+
+Bit ``132*k + m`` of ``pa_word`` is physical cell ``m`` of phase ``k``, and
+phase word ``k`` is ``pm_phase[14*k +: 14]``. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 shift on ``core_clk`` and
+chain 7 on ``apb_clk``. In ``func`` mode ``scan_out`` has no function. The RTL
+ties it low, and the stitched netlist drives it from the last flop of each
+chain.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The outside delay is the largest delay that the neighbour takes, and the
+smallest is 0 on every port. Budgets count from the mean arrival of the
+port's clock at the registers on port paths, and those registers must sit
+within 30 ps of that mean at every corner. Every input is driven by
+``BUFx4_ASAP7_75t_L``.
+
+With 27 ps of setup uncertainty the block keeps the following share of each
+period. The 5% OCV derates of sign-off come out of this share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - Outside
+     - Inside the block
+   * - ``dfe_*`` to the input registers
+     - 889 ps
+     - 400 ps
+     - 462 ps
+   * - output registers to ``pa_*``
+     - 889 ps
+     - 355 ps
+     - 507 ps
+   * - output registers to ``pm_*``
+     - 889 ps
+     - 445 ps
+     - 417 ps
+   * - ``apb_*`` in and out
+     - 5 ns
+     - 2.5 ns
+     - 2.473 ns
+   * - every port in ``shift``
+     - 10 ns
+     - 5 ns
+     - 4.973 ns
+
+Hold is checked against the same mean arrival with a minimum outside delay of
+0 and 8 ps of uncertainty.
+
+``core_rst_n`` and every crossing between the two clocks are not timed
+against a clock. Their paths are bounded to 889 ps instead. ``apb_rst_n`` and
+``apb_clk`` also match the ``apb_*`` budget of the locked limits. The reset is
+asserted asynchronously and released through a synchronizer, so its 2.5 ns
+budget only bounds the path to that synchronizer.
+
+Sample stream
+-------------
+
+* A sample is accepted at a ``core_clk`` edge where ``dfe_valid`` is 1 and the
+  transmit state before that edge is ``active``. In every other case
+  ``dfe_amp`` and ``dfe_phase`` are ignored. There is no back pressure.
+* The group of an accepted sample leaves exactly 11 edges later (``PARAM.L``)
+  on ``pa_word`` and ``pm_phase`` together, with ``pa_valid`` and
+  ``pm_valid`` set. This gives four output samples per cycle.
+* In every other cycle ``pa_word``, ``pm_phase`` and both valids are zero.
+  ``pa_valid`` equals ``pm_valid`` in every cycle, reset included.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses in a 4 KB space. Bits that are
+not listed read as zero and ignore writes. A register write updates the byte
+lanes whose ``apb_pstrb`` bit is set, and a read ignores ``apb_pstrb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+   * - 0x000
+     - ``TX_CTRL``
+     - read and write at any time
+     - 0x0000_0000
+   * - 0x004
+     - ``STATUS``
+     - read only
+     - 0x0000_0001
+   * - 0x008
+     - ``CONFIG``
+     - read and write in ``idle`` only
+     - 0x0000_0702 (``TAPS`` = 4)
+   * - 0x00C
+     - ``PARAM``
+     - read only
+     - 0x0000_0B04 (``TAPS`` = 4)
+   * - 0x100 + 0x20*k + 4*t
+     - ``COEF[k][t]``, k = 0 to 3, t < ``TAPS``
+     - read and write in ``idle`` only
+     - 0x0000_0000
+   * - 0x800 + 4*i
+     - ``AMAM[i]``, i = 0 to 255
+     - read and write in ``idle`` only
+     - not reset
+   * - 0xC00 + 4*i
+     - ``AMPM[i]``, i = 0 to 255
+     - read and write in ``idle`` only
+     - not reset
+
+Every other address is unmapped. This includes 0x010 to 0x0FC, coefficient
+addresses with ``t >= TAPS``, 0x180 to 0x7FC and any address with
+``apb_paddr[1:0]`` not zero.
+
+.. list-table:: Fields
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - ``TX_CTRL``
+     - 0
+     - ``tx_enable``
+     - 0
+     - 1 starts transmission from ``idle``, 0 stops it
+   * - ``STATUS``
+     - 0
+     - ``idle``
+     - 1
+     - one hot with the two bits below
+   * - ``STATUS``
+     - 1
+     - ``active``
+     - 0
+     - samples are accepted
+   * - ``STATUS``
+     - 2
+     - ``draining``
+     - 0
+     - the groups in flight are leaving
+   * - ``CONFIG``
+     - 0
+     - ``dpd_enable``
+     - 0
+     - predistortion tables in use
+   * - ``CONFIG``
+     - 1
+     - ``dwa_enable``
+     - 1
+     - rotation in use
+   * - ``CONFIG``
+     - 5:4
+     - ``read_copy``
+     - 0
+     - table copy returned by table reads
+   * - ``CONFIG``
+     - 12:8
+     - ``phase_delay``
+     - ``2*TAPS - 1``
+     - G, legal from 3 to ``4*TAPS - 1``
+   * - ``PARAM``
+     - 3:0
+     - ``TAPS``
+     - 4
+     - interpolator taps per branch
+   * - ``PARAM``
+     - 15:8
+     - ``L``
+     - 11
+     - latency in ``core_clk`` cycles
+   * - ``COEF[k][t]``
+     - 11:0
+     - coefficient
+     - 0
+     - two's complement, 11 fraction bits
+   * - ``AMAM[i]``
+     - 15:0
+     - ``B``
+     - none
+     - base, unsigned, 4 fraction bits
+   * - ``AMAM[i]``
+     - 31:16
+     - ``S``
+     - none
+     - slope, two's complement, 4 fraction bits
+   * - ``AMPM[i]``
+     - 15:0
+     - ``B``
+     - none
+     - base, two's complement, 4 fraction bits
+   * - ``AMPM[i]``
+     - 31:16
+     - ``S``
+     - none
+     - slope, two's complement, 4 fraction bits
+
+The field resets of ``CONFIG`` are read from its reset word. At ``TAPS`` = 3
+and 5 the reset words of ``CONFIG`` are 0x0000_0502 and 0x0000_0902, and of
+``PARAM`` 0x0000_0B03 and 0x0000_0B05.
+
+A table write stores the word in all four copies and needs all four strobes.
+A table read returns the copy that ``read_copy`` selects. The SRAMs are not
+reset and keep their contents through a core reset. Their contents at power-up
+are undefined and differ between copies, so every entry of both tables must be
+written before ``dpd_enable`` is set. Coefficients and ``CONFIG`` return to
+their reset values on a core reset and must be written again.
+
+APB transfers
+-------------
+
+Responses
+~~~~~~~~~
+
+The block is an APB4 completer with one transfer in flight. ``apb_pready`` is
+high for exactly one cycle at the end of each access phase, and
+``apb_pslverr`` is high only together with it. ``apb_prdata`` is valid only
+while ``apb_pready`` is high on a read that ends without error. ``apb_pprot``
+is ignored.
+
+A transfer ends with ``apb_pslverr`` and changes nothing in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Example
+   * - read or write of ``CONFIG``, a coefficient or a table entry while the
+       state is not ``idle``
+     - ``COEF[0][0]`` written while ``STATUS`` reads ``active``
+   * - unmapped address
+     - 0x010, 0x002, ``COEF[1][4]`` (0x130) at ``TAPS`` = 4
+   * - write to a read-only register
+     - ``STATUS`` or ``PARAM`` written with any strobes
+   * - table write with a strobe low
+     - ``AMAM[3]`` written with ``apb_pstrb`` = 0111 or 0000
+   * - ``CONFIG`` write whose merged ``phase_delay`` is outside 3 to
+       ``4*TAPS - 1``
+     - 0x0000_0202, or lane 1 written with 0x10 at ``TAPS`` = 4
+   * - core-in-reset flag set
+     - a transfer pending while the flag is set, which lasts until the
+       fourth ``apb_clk`` edge after ``core_rst_n`` rises (see Resets)
+
+A write with all strobes low to any other register that may be written at
+that time ends without error and changes nothing. Every error except the last is decided in the core,
+so those transfers take the same wait states as good ones.
+
+Wait states
+~~~~~~~~~~~
+
+Each transfer crosses to ``core_clk`` and back over a four-phase request and
+acknowledge handshake. The number of wait states is set by these stages:
+
+#. The bridge raises the request at the ``apb_clk`` edge that ends the setup
+   phase, if it is free.
+#. Two ``core_clk`` synchronizer flops pass the request, which takes one to
+   three ``core_clk`` periods.
+#. The core executes the access in N ``core_clk`` cycles and raises the
+   acknowledge.
+#. Two ``apb_clk`` synchronizer flops pass the acknowledge. The first captures
+   it at the first ``apb_clk`` edge after it rises, or at the next edge when
+   it rises inside the setup window.
+#. One more edge loads the read data, the error bit and ``apb_pready``, and
+   drops the request. The requester samples ``apb_pready`` on the edge after.
+#. Before the next transfer the bridge must see the acknowledge low again.
+   The falling request and acknowledge pass the same synchronizers.
+
+The acknowledge therefore rises N + 1 to N + 3 ``core_clk`` periods after the
+request edge, and the number of wait states is two more than the count of
+``apb_clk`` edges from the request edge to the edge that captures the
+acknowledge. At 1.125 GHz and 200 MHz this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Wait states
+     - ``apb_clk`` cycles from setup to completion
+   * - bridge free, N = 1 or 2 (register access, N = 1)
+     - 3
+     - 5
+   * - bridge free, N = 3 or 4
+     - 3 or 4
+     - 5 or 6
+   * - bridge free, N = 5 to 7
+     - 4
+     - 6
+   * - setup phase in the cycle after the previous completion
+     - one more than the above
+     -
+   * - ended by the core-in-reset flag
+     - not fixed by the specification
+     -
+   * - first transfer after ``apb_rst_n`` rises
+     - taken at the seventh ``apb_clk`` edge after the rise, then as above
+     -
+
+Three wait states is the minimum. At these clocks the request crossing and a
+register access fit inside the first access cycle, so only the second
+acknowledge flop and the ``apb_pready`` register remain. The return to zero
+adds one wait state to a transfer whose setup phase follows the previous
+completion directly, because the acknowledge is seen low one edge after the
+setup phase ends. Back-to-back register accesses complete every six
+``apb_clk`` cycles.
+
+The figures assume that the core acts on the edge after its synchronizer shows
+the request, that it drops the acknowledge on the edge after it sees the
+request low, and that ``apb_pready`` is a register loaded on the edge after
+the acknowledge synchronizer shows high. The specification does not give N for
+coefficient and table accesses.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, followed by two plain flops. The core reset
+passes one more register in each region. Logic behind these uses synchronous
+reset, so both clocks must run while a reset is asserted. Edge counts below
+are taken from the reset pin. When a reset rises inside the recovery window
+of an edge, that edge may not count, so every release count can grow by one.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Ports
+     - ``core_rst_n`` alone
+     - ``apb_rst_n`` alone
+   * - ``dfe_*``
+     - Ignored from the edge at which the reset reaches the state register (the
+       fifth ``core_clk`` edge after the fall at the latest) until a new
+       transmission starts. Samples still in flight then are lost.
+     - Accepted as before.
+   * - ``pa_*``, ``pm_*``
+     - Zero from the fifth ``core_clk`` edge after the fall at the latest until
+       the first group of a new transmission. A group in flight leaves whole
+       before that edge or not at all.
+     - Unchanged, transmission goes on.
+   * - ``apb_pready``, ``apb_pslverr``
+     - The core-in-reset flag is set by the third ``apb_clk`` edge after the
+       fall and clears on the fourth after the rise. While it is set every
+       transfer ends with ``apb_pslverr``.
+     - Low from the fourth ``apb_clk`` edge after the fall at the latest until
+       the bridge leaves reset.
+   * - ``apb_prdata``
+     - Keeps its value (no reset).
+     - Keeps its value (no reset).
+   * - registers and tables
+     - Registers return to their reset values and the state to ``idle``. The
+       tables keep their contents.
+     - Unchanged.
+
+The fourth-edge bound for ``apb_rst_n`` is derived from the reset structure
+(synchronizer output at once, two plain flops, then a synchronous reset). The
+specification says only that the outputs are low while the APB side is in
+reset.
+
+First access after each reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Access
+     - After ``core_rst_n`` rises
+     - After ``apb_rst_n`` rises
+   * - DFE sample on the first ``core_clk`` edge
+     - Ignored, the state is ``idle`` with ``tx_enable`` at 0. The outputs
+       stay zero.
+     - Accepted if the state is ``active``.
+   * - APB transfer whose setup phase ends on the first ``apb_clk`` edge
+     - Ends with ``apb_pslverr`` and changes nothing. So does every transfer
+       whose setup phase ends by the fourth edge. A transfer that starts after
+       that gets the normal response with registers at their reset values.
+     - Waits with ``apb_pready`` low. The bridge takes it at the seventh edge
+       (two edges for the reset synchronizer, two plain flops, and two for the
+       acknowledge synchronizer, which resets to 1) and it then completes
+       normally.
+
+The core leaves reset on the fifth ``core_clk`` edge after the rise and
+then waits for the request to be seen low, well before the flag clears, so the
+first transfer after the flag always finds the core ready.
+
+Where requests meet
+-------------------
+
+The bridge carries one transfer at a time and the core executes transfers in
+bus order. Each is complete in the core when its acknowledge rises. Two
+executions are at least four ``apb_clk`` periods apart (20 ns, more than 22
+``core_clk`` cycles), because the acknowledge and the falling request and
+acknowledge each pass a two-flop synchronizer before the next request. The
+state changes only through ``TX_CTRL``, the end of draining and a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - table or coefficient access and transmit start
+     - Ordered by the bus. An access before the ``TX_CTRL`` write is complete
+       in all four copies before the state leaves ``idle``. One after it
+       finds ``active`` and ends with ``apb_pslverr``.
+   * - table or coefficient access and draining
+     - Draining ends 12 ``core_clk`` edges (10.7 ns) after the ``TX_CTRL``
+       write executes, sooner than the next access can execute. At the nominal
+       clocks every access after a stop therefore finds ``idle``, and
+       ``STATUS`` never reads ``draining``.
+   * - ``TX_CTRL`` written during draining
+     - Writing 1 has no effect until the state reaches ``idle``. The state is
+       then ``idle`` for one cycle and moves to ``active`` with the taps,
+       pointer and phase history cleared as at any start. Writing 0 has no
+       effect. At the nominal clocks a write cannot land in draining (row
+       above), so the bench reaches this only with ``core_clk`` slowed.
+   * - ``TX_CTRL`` written 1 while ``active``, or 0 while ``idle``
+     - No effect.
+   * - DFE sample on the edge where the state changes
+     - The state before the edge decides. A sample on the edge that moves
+       ``idle`` to ``active`` is ignored, and one on the edge that moves
+       ``active`` to ``draining`` is accepted and leaves.
+   * - APB writes against a running datapath
+     - Only ``TX_CTRL`` can be written outside ``idle``. Every other write is
+       refused and changes nothing, so coefficients, ``CONFIG`` and tables
+       never change under groups in flight. APB table accesses and datapath
+       table reads never share a cycle.
+   * - table read and ``read_copy``
+     - The read returns the copy that ``read_copy`` holds when it executes,
+       which is the value of the last ``CONFIG`` write before it in bus order.
+       All copies agree for every entry written since power-up.
+   * - table write met by a core reset
+     - All four copies are written or none, because every region sees the
+       reset on the same edge. The response is ``apb_pslverr`` unless the
+       acknowledge was seen first.
+   * - register write met by a core reset
+     - The register ends at its reset value whatever the response.
+   * - read met by a core reset
+     - Normal response with correct data if the acknowledge was seen before
+       the flag, otherwise ``apb_pslverr``.
+   * - any transfer met by an APB reset
+     - No response on the bus. It may or may not have executed in the core,
+       and it executes at most once, because the core waits for the request
+       to fall before it takes another. The requester issues it again after
+       the reset.
+   * - both resets together
+     - No order is needed between them.
+
+Open in the specification
+-------------------------
+
+* The number of ``core_clk`` cycles that the core takes for a coefficient or
+  table access is not given, so their wait states are bounded only by the
+  table above. The safety of an APB reset in mid-transfer also rests on the
+  core finishing an access well within four ``apb_clk`` periods.
+* Whether ``apb_pready`` is a register after the acknowledge synchronizer is
+  not stated. The wait states above assume it is.
+* The number of wait states of a transfer ended by the core-in-reset flag is
+  not given.
+* ``apb_prdata`` on a read that ends with ``apb_pslverr`` is not defined. The
+  bench does not check it.
+* The specification gives release counts as exact edges. An asynchronous rise
+  can miss the recovery window of the first edge, so each count is one edge
+  later in that case.
+* On a core reset the specification returns every register to its reset
+  value. The core-side read data and error holding registers must keep their
+  value, or a read acknowledged just before the reset returns cleared data
+  without error.
+* When ``apb_pready`` goes low after ``apb_rst_n`` falls, and on which edge the
+  bridge takes its first transfer after the release, are derived here and not
+  stated in the specification.
+* ``test_mode`` selects the reset pin in place of the synchronized reset. It
+  is not stated whether the two plain flops and the regional registers are
+  bypassed too.
