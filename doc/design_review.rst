@@ -1,0 +1,166 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design
+work started. Rows 1 to 12 are the findings of that review and rows S1 to S3
+the cases of a second review of the same plan. Every row held for the plan,
+and each fix is in the specification. No bench run or flow check exists yet,
+so every cover below is planned.
+
+Case S2 is still open. The block is timed with the reserved M7 tracks empty,
+while the top will route its own buses on them. We plan to extract a sign-off
+copy of the routed block with a wire on every reserved track, close setup and
+hold with that coupling counted as switching, and build the SPEF and Liberty
+views from that copy. The added wires stay out of the GDS and LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by (all planned)
+   * - 1
+     - Clock gates enabled by the valid alone skip synchronous clears. A
+       restart while ``dfe_valid`` is low keeps a full-scale tap (y = 3998
+       instead of 0) and the old pointer, a one-cycle gap repeats the last
+       ``pa_word``, and write-gated configuration registers never see reset,
+       so ``pa_valid`` is unknown after power-up.
+     - high
+     - A gate's enable includes reset and clears. Only reset-free datapath
+       stages are gated by the valid, configuration by write strobe or reset.
+       Valids, taps, pointer and outputs are ungated.
+     - startstop (restart with ``dfe_valid`` low), gaps (one-cycle gap gives
+       zero words), core_reset (``CONFIG`` read back after reset), four-state
+       simulation
+   * - 2
+     - Phase taken at ``n - 1 + k/4`` fits only a 9-tap prototype. With a
+       15-tap symmetric prototype (G = 7) a coincident amplitude and phase
+       step leave three output samples (667 ps) apart, while the whole-cycle
+       mismatch figure reads 0.
+     - high
+     - Phase interpolated at ``n - G/4 + k/4`` with G in ``CONFIG.phase_delay``
+       (3 to ``4*TAPS - 1``, reset ``2*TAPS - 1``) and a history of
+       ``TAPS + 1`` phases.
+     - phase_delay (15-tap prototype with coincident steps, ``phase_delay``
+       at both ends)
+   * - 3
+     - A pure-delay branch has gain 2047/2048, so 4095 comes out as 4093 on
+       every fourth output.
+     - low
+     - None. The Q1.11 format is required. The specification states the gain
+       and the AM-AM table takes up the difference.
+     - corners (largest coefficient, full-scale input)
+   * - 4
+     - With rotation off only ``p`` was held at zero, so codes 10, 20, 30, 40
+       light cells 10 to 29, 30 to 59 and 60 to 99 in phases 1 to 3 instead of
+       starting at cell 0.
+     - medium
+     - Every start pointer is zero with rotation off.
+     - dwa_off (a different code in each phase over several groups)
+   * - 5
+     - The fraction ``y_k[3:0]`` had one register against two on the SRAM
+       address, so back-to-back samples interpolate entry 0x12 with f = 15
+       instead of 3.
+     - low
+     - The fraction is registered at edges 5 and 6, and the bypass path
+       matches.
+     - workload (random back-to-back amplitudes, steep slopes, bit-exact),
+       dpd_off
+   * - 6
+     - A core reset shorter than one ``apb_clk`` period escapes a level
+       synchronizer and ``apb_pready`` stays low for ever. A reset between the
+       two acknowledge flops returns cleared read data without error.
+     - high
+     - The core-in-reset flag is set asynchronously by ``core_rst_n`` and
+       wins over the acknowledge. Read data and error holding registers have
+       no reset. The specification states that a transfer met by a core
+       reset may or may not take effect, and how long the error lasts after
+       release.
+     - core_reset (pulses of 1, 2 and 4 core cycles at eight ``apb_clk``
+       phases, with a ``STATUS`` read, a table write and a table read in
+       flight, under an ``apb_pready`` watchdog, then an access on the first
+       edge after release)
+   * - 7
+     - Outputs forced to zero outside ``active`` drop the 11 groups
+       (44 samples) still in flight at a stop.
+     - medium
+     - Outputs are zero outside valid groups only, and every accepted sample
+       leaves once.
+     - startstop (samples accepted against samples delivered)
+   * - 8
+     - Requiring all four strobes on every table access refuses reads, where
+       APB4 drives ``apb_pstrb`` = 0000.
+     - low
+     - Strobes are required on table writes only.
+     - apb
+   * - 9
+     - The locked ceiling of 94,000 cells looks like a loosened size check
+       against the planned 47,000 placed cells.
+     - medium
+     - None. The ceiling is on the synthesized netlist at twice the estimate,
+       because synthesis settings alone move the count by half. The planned
+       placed count is held against the measured one, and ``TAPS`` is set to
+       come nearest it.
+     - placed cell count from every layout run, sign-off run
+   * - 10
+     - A 12 um channel between the macros of a pair leaves 8 um rows after
+       the halos. Rows under 14 um beside a macro get no tap, so every
+       register and hold buffer there fails the tap rule.
+     - medium
+     - 18 um channels (14 um rows), pairs meeting on pinless edges, smaller
+       gaps blocked, outer macros flush with the core.
+     - floorplan check (taps in each row segment)
+   * - 11
+     - A hand-built trunk with about 70 clock gates leaves the gated branches
+       unbalanced far beyond the 30 ps port register target, and a 250 ps
+       insertion target is below what such trees reach.
+     - medium
+     - The tree is built from the port with bounded skew, with about 25 gates
+       at one depth. The insertion target is set from the first tree.
+     - clock checks at every corner
+   * - 12
+     - The outline mixed placed and synthesized counts. 30,000 synthesized
+       cells give 35% on a 171 x 107 um core, not 46%.
+     - low
+     - Utilization counts synthesized area with scan flops, giving about
+       150 x 94 um. The phase words cross the SRAM band over the macros and
+       the phase delay line moves to the south-east.
+     - floorplan check (utilization of the first synthesized netlist)
+   * - S1
+     - The asynchronously set core-in-reset flag drove ``apb_pready``,
+       ``apb_pslverr`` and the request directly. A core reset falling just
+       before an ``apb_clk`` edge lets the requester capture ``apb_pready``
+       high with ``apb_pslverr`` low for a write the core never executed.
+       Zero-delay simulation and timing both miss it.
+     - high
+     - The asynchronous set reaches only a catcher, which passes two
+       ``apb_clk`` flops. Only that registered flag drives ``apb_pready``,
+       ``apb_pslverr`` and the request.
+     - review (reset falling at many offsets before an ``apb_clk`` edge with
+       a write waiting, asserting that the outputs change only on clock edges
+       and the write ends once with an error), crossing check of the sign-off
+       run
+   * - S2
+     - The reserved M7 tracks are empty at sign-off, so extraction sees no
+       neighbour closer than two pitches beside a block wire. The top later
+       runs independently switching wires at one pitch, possibly over the full
+       height, and a path closed at zero slack can then miss setup or hold.
+       The hand-off SPEF and Liberty views carry the same error.
+     - high
+     - Open. A sign-off copy with wires on every reserved track, timed with
+       their coupling as switching, gives the timing views. The GDS and LEF
+       stay without them.
+     - sign-off run on that copy (open until it exists)
+   * - S3
+     - The reset synchronizer's output fell asynchronously into one flop per
+       region, so two regions could capture the assertion one edge apart. A
+       table write then reaches copy 3 but not copy 0, and since the tables
+       survive the reset the phases use different tables.
+     - high
+     - Two plain flops follow each reset synchronizer, so assertion reaches
+       every region on the same edge as release does.
+     - review (core reset at each ``core_clk`` phase during a table write, all
+       four copies read back and compared), crossing check of the sign-off run
