@@ -1,0 +1,238 @@
+Integration notes
+=================
+
+The ``pacg`` block is hardened once, flat, on ASAP7 and placed once in each of
+the four transmit chains. It sits between the DFE, which abuts its north edge,
+and the PA array driver, which abuts its south edge. The phase modulator lies
+across a channel to the east. Port behaviour, registers and resets are in the
+PA array code generator interface, and the function in the specification.
+
+Nothing below comes from a layout run yet. Figures that only the layout will
+give are marked as such and are filled in from the first routed database.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - Block layout with the standard cells merged. The kit has no layout for
+       ``fakeram7_256x32``, so the eight SRAM instances are empty in the GDS.
+   * - LEF
+     - Outline, signal pins and supply pins. Layers below M7 are obstructed
+       apart from the pins. On M7 the reserved tracks are left free and the
+       rest is obstructed. ``VDD`` and ``VSS`` pins are on the M9 straps.
+       What the top may use of M8 and M9 over the block follows from the grid
+       of the layout run.
+   * - Netlist
+     - Routed Verilog with scan flops and stitched chains. The SRAMs appear as
+       ``fakeram7_256x32`` instances.
+   * - SPEF
+     - Parasitics of the routed block. ASAP7 has one RC set.
+   * - SDC
+     - ``func`` and ``shift`` modes, with the port budgets below.
+   * - Liberty
+     - Timing views at SS (0.63 V, 100 C), TT and FF. Setup is closed at SS
+       and hold at SS and FF.
+
+Floorplan and layers
+--------------------
+
+The block is a rectangle of about 1.6:1. The plan gives a core of about
+150 x 94 um, from 46% starting utilization of the synthesized cells with scan
+flops (about 3,600 um2) and the eight macros (about 2,800 um2). The outline is
+fixed at RTL freeze from the first synthesized netlist. Die size and
+coordinates come from the layout run.
+
+* Signal routing uses M1 to M7. M8 and M9 carry the block's power grid.
+* M7 runs north to south at a 0.064 um pitch. Every third track, index 0, 3,
+  6 and so on from the first track inside the die, belongs to the top for the
+  other chains' calibration and control buses. The block puts no wire, via or
+  pin on those tracks, and a flow check verifies this on every layout.
+* Vias from M6 to M8 land on unreserved M7 tracks only.
+* The SRAMs sit in a band across the middle of the block. The phase words
+  cross that band over the macros on M5 and M6.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - South
+     - ``pa_word``, ``pa_valid``
+     - M5
+   * - East
+     - ``pm_phase``, ``pm_valid``, below the SRAM band
+     - M4
+   * - North
+     - ``dfe_valid``, ``dfe_amp``, ``dfe_phase``, over the multiplier band,
+       phase bits toward the east
+     - M5
+   * - West
+     - APB, ``core_clk`` (just north of the SRAM band), ``apb_clk``, resets,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4 and M6
+
+The south edge follows the driver's unit-cell order. Counting from the west,
+slot ``4*m + k`` carries ``pa_word[132*k + m]``, physical cell ``m`` of phase
+``k``, so the four phases of one cell sit together:
+
+.. code-block:: text
+
+   slot    0    1    2    3    4    5  ...  527
+   bit     0  132  264  396    1  133  ...  527
+
+The binary cells (physical cells 64 to 68) take slots 256 to 275. At the
+planned width the 528 slots get about 0.28 um each, close to six M5 tracks.
+The slot of ``pa_valid`` and every pin coordinate come from the layout run.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - 1.125 GHz (889 ps at SS)
+     - 10 ns from the tester
+   * - ``apb_clk``
+     - 200 MHz
+     - 10 ns from the tester
+
+The two clocks are asynchronous and need no phase or frequency relation.
+Every crossing is synchronized inside the block and bounded to 889 ps, so the
+top declares the clocks asynchronous and does not balance one against the
+other.
+
+Port budgets count from the mean arrival of the clock at the block's port
+registers, which sit within 30 ps of that mean. The top must therefore clock
+the DFE, the PA array driver and the phase modulator so that their edges line
+up with that mean arrival, which the Liberty views carry as the block's clock
+latency. The insertion delay and skew come from the layout run. The budget,
+load and driver of every port are in the interface note, section Ports.
+
+Resets and start-up
+-------------------
+
+``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and
+released through synchronizers inside the block, so the top needs no reset
+synchronizer of its own. Any pulse is caught, so both must be free of
+glitches. Logic behind them is reset synchronously, and both clocks must run
+while a reset is asserted. The interface note, section Resets, gives the
+edge counts.
+
+The two resets need no order and either can be applied alone.
+
+* A core reset alone returns the datapath to ``idle`` and every register to
+  its reset value, and keeps the table contents. APB transfers end with an
+  error for a few ``apb_clk`` cycles after the release, so software waits
+  five ``apb_clk`` cycles before its first transfer or retries on
+  ``apb_pslverr``.
+* An APB reset alone leaves transmission and the registers as they were. A
+  transfer cut by it gets no response and may or may not have executed.
+
+We expect this sequence at power-up:
+
+#. Assert both resets with both clocks running, and hold ``test_mode`` and
+   ``scan_en`` at 0.
+#. Release the resets in any order.
+#. Write the coefficients and ``CONFIG``. If predistortion is used, write all
+   256 entries of both tables, because the SRAM contents at power-up are
+   undefined and differ between copies.
+#. Write 1 to ``TX_CTRL``.
+
+To stop, write 0 to ``TX_CTRL``. The groups in flight leave within 12
+``core_clk`` cycles, which is less than one APB transfer, so the next read of
+``STATUS`` reports ``idle``. After a core reset the coefficients and ``CONFIG``
+must be written again. The tables need not be.
+
+In test mode ``test_mode`` routes the reset pins past the synchronizers, so
+the tester drives them directly.
+
+Scan
+----
+
+There are eight chains, shifted at 100 MHz with both clocks from the tester
+and ``scan_en`` and ``test_mode`` held at 1. Chains 0 to 6 are balanced to
+within one flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Ports
+     - Length
+     - Inversion
+   * - 0 to 6
+     - ``core_clk``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - from the layout run
+     - from the layout run
+   * - 7
+     - ``apb_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - from the layout run
+     - from the layout run
+
+The kit's scan flop has only an inverted output, so whether ``scan_out[i]``
+shows the shifted data true or inverted depends on the chain. The table gives
+it for each chain once the chains are stitched.
+
+No chain crosses a clock domain, so the block has no lock-up latch. A top that
+joins chain 7 to a ``core_clk`` chain must add its own. Synchronizer flops are
+kept out of the chains. The clock gates take ``scan_en`` as their test enable,
+so gated registers shift.
+
+Power and IR drop
+-----------------
+
+The block is held to a static drop of 2% on each rail, measured from its M9
+supply pins (12.6 mV at the SS supply of 0.63 V). The analysis puts 1.5 mW on
+each SRAM, 12 mW for the eight. The drop in the top's grid down to those pins
+adds to ours, so the chip budget must give the top its own share on top of
+the 2% held here. The block's power, from the activity of the sustained
+workload run, and the measured drop come from the layout run.
+
+SRAM figures
+------------
+
+The eight ``fakeram7_256x32`` macros (8.36 x 42 um) have a typical-only
+Liberty view and no power model. Timing at SS and FF uses that view with a
+10% derate, so every figure that depends on the SRAMs is an estimate:
+
+* setup and hold of the paths into and out of the macros,
+* the SRAM power of 1.5 mW each and the drop that rests on it.
+
+The block's port timing does not pass through the SRAMs, because every port
+is registered. The SRAMs need about 50 ps of hold at every corner, which is
+met by buffers inside the block. The kit's simulation model ORs each write
+into the old word, so chip-level simulation must use the project's own model
+behind ``pacg_table_ram``, which stores the written word.
+
+Still open
+----------
+
+* Die size, pin coordinates, the ``pa_valid`` slot, clock latency and skew,
+  chain lengths and inversion, power and IR drop. These come from the layout
+  run.
+* Coupling to the top's wires on the reserved M7 tracks. The SPEF and Liberty
+  views are extracted with those tracks empty until a sign-off copy with a
+  wire on every reserved track has been extracted and timed.
+* The SRAM estimates above.
+* The block is not signed off.
+* The points that the PA array code generator interface lists as open in the
+  specification.
