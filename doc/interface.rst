@@ -437,8 +437,9 @@ A transfer ends with ``apb_pslverr`` and changes nothing in these cases:
        fourth ``apb_clk`` edge after ``core_rst_n`` rises (see Resets)
 
 A write with all strobes low to any other register that may be written at
-that time ends without error and changes nothing. Every error except the last is decided in the core,
-so those transfers take the same wait states as good ones.
+that time ends without error and changes nothing. Every error except the last
+is decided in the core, so those transfers take the same wait states as good
+ones.
 
 Wait states
 ~~~~~~~~~~~
@@ -471,7 +472,7 @@ acknowledge. At 1.125 GHz and 200 MHz this gives:
    * - Transfer
      - Wait states
      - ``apb_clk`` cycles from setup to completion
-   * - bridge free, N = 1 or 2 (register access, N = 1)
+   * - bridge free, N = 1 or 2
      - 3
      - 5
    * - bridge free, N = 3 or 4
@@ -490,19 +491,20 @@ acknowledge. At 1.125 GHz and 200 MHz this gives:
      - taken at the seventh ``apb_clk`` edge after the rise, then as above
      -
 
-Three wait states is the minimum. At these clocks the request crossing and a
-register access fit inside the first access cycle, so only the second
-acknowledge flop and the ``apb_pready`` register remain. The return to zero
-adds one wait state to a transfer whose setup phase follows the previous
+Three wait states is the minimum. It is reached when the request crossing and
+the access fit inside the first access cycle (N up to 2), so that only the
+second acknowledge flop and the ``apb_pready`` register remain. The return to
+zero adds one wait state to a transfer whose setup phase follows the previous
 completion directly, because the acknowledge is seen low one edge after the
-setup phase ends. Back-to-back register accesses complete every six
+setup phase ends. With N up to 2, back-to-back transfers complete every six
 ``apb_clk`` cycles.
 
-The figures assume that the core acts on the edge after its synchronizer shows
-the request, that it drops the acknowledge on the edge after it sees the
-request low, and that ``apb_pready`` is a register loaded on the edge after
-the acknowledge synchronizer shows high. The specification does not give N for
-coefficient and table accesses.
+N counts ``core_clk`` edges from the one at which the request synchronizer
+shows the request to the one that raises the acknowledge. The figures assume
+that the core drops the acknowledge on the edge after it sees the request
+low, and that ``apb_pready`` is a register loaded on the edge after the
+acknowledge synchronizer shows high. The specification does not give N
+for any kind of access.
 
 Resets
 ------
@@ -646,10 +648,11 @@ state changes only through ``TX_CTRL``, the end of draining and a core reset.
 Open in the specification
 -------------------------
 
-* The number of ``core_clk`` cycles that the core takes for a coefficient or
-  table access is not given, so their wait states are bounded only by the
-  table above. The safety of an APB reset in mid-transfer also rests on the
-  core finishing an access well within four ``apb_clk`` periods.
+* The number of ``core_clk`` cycles that the core takes for each kind of
+  access (register, coefficient, table read, table write) is not given, so
+  wait states are bounded only by the table above. The safety of an APB
+  reset in mid-transfer also rests on the core finishing an access well
+  within four ``apb_clk`` periods.
 * Whether ``apb_pready`` is a register after the acknowledge synchronizer is
   not stated. The wait states above assume it is.
 * The number of wait states of a transfer ended by the core-in-reset flag is
