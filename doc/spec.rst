@@ -15,7 +15,8 @@ The block is one flat partition on ASAP7. ``core_clk`` runs at 1.125 GHz
 
 This document is the reference for the RTL, the reference model, the testbench
 and the layout flow. Port timing, register behaviour and reset behaviour as
-seen from outside are given in the interface document (``doc/interface.rst``).
+seen from outside are given in the block's interface description, with the
+port budgets counted from the mean clock arrival at the port registers.
 
 Parameters
 ----------
@@ -395,7 +396,8 @@ interface document.
      - ``CONFIG``
      - 0 ``dpd_enable``, 1 ``dwa_enable``, 5:4 ``read_copy``,
        12:8 ``phase_delay``
-     - 0x0000_0702 at ``TAPS = 4``
+     - ``dpd_enable`` 0, ``dwa_enable`` 1, ``read_copy`` 0,
+       ``phase_delay`` ``2*TAPS-1`` (0x0000_0702 at ``TAPS = 4``)
      - idle only
    * - 0x00C
      - ``PARAM``
@@ -420,7 +422,14 @@ interface document.
 
 A table write stores the word in all four copies and needs all four strobes. A
 table read returns the copy selected by ``read_copy`` and ignores
-``apb_pstrb``.
+``apb_pstrb``. The SRAMs power up with unknown and unequal contents, so every
+entry must be written before ``dpd_enable`` is set.
+
+An access is checked against the transmit state as it stands before the
+``core_clk`` edge at which the core side executes it. Reads of ``CONFIG`` and
+the coefficients are refused outside ``idle`` as well as writes, because the
+register side and the datapath share the table SRAMs and the coefficient
+registers' gated clocks.
 
 A transfer ends with ``apb_pslverr`` and changes nothing when
 
@@ -445,18 +454,22 @@ handshake.
   holding registers and raises the request. The holding registers have no
   reset and do not change while the request is up.
 * The core side synchronizes the request with two flops, executes the access
-  and raises the acknowledge. Read data and the error bit are held in core
-  registers that do not change while the acknowledge is up.
+  and raises the acknowledge. A register access takes three ``core_clk``
+  cycles from the synchronized request to the acknowledge, and a table access
+  at most six. A table write is complete in all four SRAMs when the
+  acknowledge rises. Read data and the error bit are held in core registers
+  that have no reset and do not change while the acknowledge is up.
 * The APB side synchronizes the acknowledge with two flops. On seeing it high
   it loads read data and error into its own holding registers (no reset),
   drives ``apb_pready`` high for one cycle, and drops the request.
 * The core side drops the acknowledge when it sees the request low. The APB
   side takes no new transfer until it has seen the acknowledge low.
 
-``apb_pready`` is high for exactly one cycle at the end of each access phase
-and low otherwise. ``apb_pslverr`` is high only together with ``apb_pready``.
-``apb_prdata`` holds the data of the last completed read and is defined only
-while ``apb_pready`` is high on a read.
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come straight from
+``apb_clk`` registers. ``apb_pready`` is high for exactly one cycle at the end
+of each access phase and low otherwise. ``apb_pslverr`` is high only together
+with ``apb_pready``. ``apb_prdata`` is defined only while ``apb_pready`` is
+high on a read that ends without ``apb_pslverr``.
 
 Both request and acknowledge synchronizers reset to 1 in their own domain, so
 each side waits after its own reset until the other side's signal is seen low.
@@ -471,13 +484,19 @@ in the same domain before any logic uses it, so that assertion reaches every
 region on the same clock edge, as release does. The core reset is registered
 once more per region to keep its fanout local. All logic behind these uses
 synchronous reset. ``test_mode`` selects the reset input directly in place of
-the synchronized one.
+the output of the synchronizer and its two plain flops; the regional registers
+stay in the path.
+
+Edge counts below are for a reset edge that meets the synchronizer's recovery
+and removal window. One that falls inside it moves the event by one clock
+edge.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-* The core returns to ``idle`` with every register at its reset value. The
-  SRAM contents are kept.
+* The core returns to ``idle`` with every register at its reset value, except
+  the read data and error holding registers of the bridge, which have no
+  reset. The SRAM contents are kept.
 * The outputs are zero from the fifth ``core_clk`` edge after ``core_rst_n``
   falls at the latest, until the first group of a new transmission.
 * The APB side holds a core-in-reset flag. A reset synchronizer clocked by
