@@ -28,7 +28,6 @@ module pacg_apb_bridge (
   logic abort;
   logic finish;
   logic hold_clock;
-  logic error_hold;
 
   // ACKNOWLEDGE SYNCHRONIZER
   pacg_sync #(
@@ -68,8 +67,10 @@ module pacg_apb_bridge (
     if (!reset_n) begin
       request <= 1'b0;
       pready <= 1'b0;
+      pslverr <= 1'b0;
     end else begin
       pready <= refuse || abort || finish;
+      pslverr <= refuse || abort || (finish && response_error);
       if (take) begin
         request <= 1'b1;
       end else if (abort || finish) begin
@@ -78,16 +79,11 @@ module pacg_apb_bridge (
     end
   end
 
-  // RESPONSE
+  // READ DATA
   always_ff @(posedge clock) begin
-    if (refuse || abort || finish) begin
-      error_hold <= !finish || response_error;
-    end
     if (finish && !request_write) begin
       prdata <= response_data;
     end
   end
-
-  assign pslverr = pready && error_hold;
 
 endmodule

@@ -35,12 +35,11 @@ module pacg_control #(
   input  logic [4*32-1:0]       ampm_entries
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     RELEASE,                                        // waiting for the request to fall
     READY,
-    DECODE,
     EXECUTE,
-    TABLE_READ
+    RESPOND
   } access_state_t;
 
   access_state_t access_state;
@@ -58,9 +57,9 @@ module pacg_control #(
   logic          hit_param;
   logic          hit_coefficient;
   logic          hit_table;
-  logic          decode_error;
   logic          aligned;
   logic          mapped;
+  logic          read_only;
 
   logic [4:0]    merged_delay;
   logic          execute_error;
@@ -68,7 +67,8 @@ module pacg_control #(
   logic          config_clock;
   logic [31:0]   register_value;
   logic [31:0]   table_value;
-  logic [2:0]    read_pipe;
+  logic [1:0]    respond_count;                     // edges left before the acknowledge
+  logic [2:0]    read_pipe;                         // table read at the pair, macro and data register
   logic [1:0]    read_copy;
 
   logic          tx_enable;
@@ -104,28 +104,20 @@ module pacg_control #(
 
   // ADDRESS DECODE
   assign aligned = command_address[1:0] == 2'b00;
-  assign mapped = (command_address[11:4] == 8'h00)
-               || (command_address[11:7] == 5'b00010 && command_address[4:2] < 3'(TAPS))
-               || command_address[11];
-
-  always_ff @(posedge clock) begin
-    if (access_state == DECODE) begin
-      hit_tx_control <= command_address == 12'h000;
-      hit_status <= command_address == 12'h004;
-      hit_config <= command_address == 12'h008;
-      hit_param <= command_address == 12'h00C;
-      hit_coefficient <= aligned && command_address[11:7] == 5'b00010 && command_address[4:2] < 3'(TAPS);
-      hit_table <= aligned && command_address[11];
-      decode_error <= !aligned
-                   || !mapped
-                   || (command_write && (command_address == 12'h004 || command_address == 12'h00C))
-                   || (command_write && command_address[11] && command_strobe != 4'hF);
-    end
-  end
+  assign hit_tx_control = command_address == 12'h000;
+  assign hit_status = command_address == 12'h004;
+  assign hit_config = command_address == 12'h008;
+  assign hit_param = command_address == 12'h00C;
+  assign hit_coefficient = aligned && command_address[11:7] == 5'b00010 && command_address[4:2] < 3'(TAPS);
+  assign hit_table = aligned && command_address[11];
+  assign mapped = hit_tx_control || hit_status || hit_config || hit_param || hit_coefficient || hit_table;
+  assign read_only = hit_status || hit_param;
 
   // ACCESS CHECKS
   assign merged_delay = command_strobe[1] ? command_data[12:8] : phase_delay;
-  assign execute_error = decode_error
+  assign execute_error = !mapped
+                      || (command_write && read_only)
+                      || (command_write && hit_table && command_strobe != 4'hF)
                       || (!status[0] && (hit_config || hit_coefficient || hit_table))
                       || (command_write && hit_config && (merged_delay < 5'd3 || merged_delay > 5'(4*TAPS-1)));
 
@@ -169,10 +161,14 @@ module pacg_control #(
   end
 
   // ACCESS SEQUENCE
+  // A register access is acknowledged on the edge after it executes. A table write waits one
+  // edge more, for the SRAM write, and a table read three more, for the entry to come back
+  // through the pair's data registers.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       access_state <= RELEASE;
       acknowledge <= 1'b0;
+      respond_count <= 2'd0;
       coefficient_write <= 1'b0;
       table_valid <= 1'b0;
     end else begin
@@ -187,34 +183,26 @@ module pacg_control #(
         end
         READY: begin
           if (request_seen) begin
-            access_state <= DECODE;
+            access_state <= EXECUTE;
           end
         end
-        DECODE: begin
-          access_state <= EXECUTE;
-        end
         EXECUTE: begin
+          respond_count <= 2'd0;
           if (!execute_error && hit_coefficient && command_write) begin
             coefficient_write <= 1'b1;
           end
           if (!execute_error && hit_table) begin
             table_valid <= 1'b1;
+            respond_count <= command_write ? 2'd1 : 2'd3;
           end
-          if (!execute_error && hit_table && !command_write) begin
-            access_state <= TABLE_READ;
-          end else begin
-            acknowledge <= 1'b1;
-            access_state <= RELEASE;
-          end
-        end
-        TABLE_READ: begin
-          if (read_pipe[2]) begin
-            acknowledge <= 1'b1;
-            access_state <= RELEASE;
-          end
+          access_state <= RESPOND;
         end
         default: begin
-          access_state <= RELEASE;
+          respond_count <= respond_count - 2'd1;
+          if (respond_count == 2'd0) begin
+            acknowledge <= 1'b1;
+            access_state <= RELEASE;
+          end
         end
       endcase
     end
@@ -226,14 +214,12 @@ module pacg_control #(
       if (!command_write) begin
         response_data <= register_value;
       end
-    end else if (access_state == TABLE_READ && read_pipe[2]) begin
+    end else if (read_pipe[2]) begin
       response_data <= table_value;
     end
   end
 
   // TABLE ACCESS
-  // The read returns through the pair's data registers, so the entry is taken four edges after
-  // the access leaves here: pair address, macro, data register, then this register.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_pipe <= 3'b000;
