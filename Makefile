@@ -1,0 +1,74 @@
+TOP := pacg
+TAPS ?= 4
+THREADS := 8
+export TMPDIR := /tmp
+
+SYNTH_DIR := build/synth
+LAYOUT_DIR := build/layout
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# PLATFORM
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM := fakeram7_256x32
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
+SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+SYNCHRONIZERS := $(TOP)_sync $(TOP)_reset_sync
+
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+
+# LVT first, since the first library sets the units. The SRAM comes last.
+SS_LIBS := $(call corner_libs,LVT,SS) $(call corner_libs,SLVT,SS) $(SRAM_LIB)
+FF_LIBS := $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF) $(SRAM_LIB)
+
+# Barred cells: the thin xp cells crowd pin access, scan flops come in after the floorplan,
+# clock gates are instantiated, and every flop must have an SDFH twin with the same output.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* \
+                  DFF*_ASAP7_75t_SL
+
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc constraints/$(TOP)_async.sdc
+
+PLACED_DEF := $(LAYOUT_DIR)/6_detail.def
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+include $(sort $(wildcard tools/*.mk))
+
+# PICTURE
+$(LAYOUT_DIR)/pacg_placed.png: $(LAYOUT_DIR)/6_detail.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+.PHONY: picture
+picture: $(LAYOUT_DIR)/pacg_placed.png
+	cp $< runs/pacg_placed.png
+
+# FLOORPLAN CHECK
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan --def $(PLACED_DEF) --tech-lef $(TECH_LEF) --sram-lef $(SRAM_LEF) \
+	    --netlist $(SYNTH_DIR)/$(TOP).v --cell-lefs "$(CELL_LEFS)" --chains $(LAYOUT_DIR)/scan_chains.txt
+
+check-floorplan-fails: $(PLACED_DEF)
+	python3 scripts/turn_macro $(PLACED_DEF) $(LAYOUT_DIR)/turned_macro.def
+	! python3 scripts/check_floorplan --def $(LAYOUT_DIR)/turned_macro.def --tech-lef $(TECH_LEF) --sram-lef $(SRAM_LEF) \
+	    --netlist $(SYNTH_DIR)/$(TOP).v --cell-lefs "$(CELL_LEFS)" --chains $(LAYOUT_DIR)/scan_chains.txt
+
+# EARLY SIGN-OFF
+.PHONY: early
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# CI
+.PHONY: ci
+ci: place eqcheck-layout early check-floorplan check-floorplan-fails
