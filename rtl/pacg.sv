@@ -316,6 +316,13 @@ module pacg #(
 
   for (genvar k = 0; k < 4; k++) begin : g_phase
     logic [11:0] amplitude;
+    logic        amam_enable;
+    logic        ampm_enable;
+    logic        write_enable;
+    logic [7:0]  address;
+    logic [31:0] write_data;
+    logic [31:0] amam_read;
+    logic [31:0] ampm_read;
     logic [31:0] amam_entry;
     logic [31:0] ampm_entry;
     logic [3:0]  fraction;
@@ -355,9 +362,34 @@ module pacg #(
       .table_index    (table_index),
       .table_data     (table_data),
       .table_capture  (table_capture),
+      .amam_enable    (amam_enable),
+      .ampm_enable    (ampm_enable),
+      .write_enable   (write_enable),
+      .address        (address),
+      .write_data     (write_data),
+      .amam_read      (amam_read),
+      .ampm_read      (ampm_read),
       .amam_entry     (amam_entry),
       .ampm_entry     (ampm_entry),
       .fraction       (fraction)
+    );
+
+    pacg_table_ram u_amam_ram (
+      .clock        (core_clk),
+      .chip_enable  (amam_enable),
+      .write_enable (write_enable),
+      .address      (address),
+      .write_data   (write_data),
+      .read_data    (amam_read)
+    );
+
+    pacg_table_ram u_ampm_ram (
+      .clock        (core_clk),
+      .chip_enable  (ampm_enable),
+      .write_enable (write_enable),
+      .address      (address),
+      .write_data   (write_data),
+      .read_data    (ampm_read)
     );
 
     assign amam_entries[k*32 +: 32] = amam_entry;

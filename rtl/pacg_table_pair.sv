@@ -1,4 +1,4 @@
-// AM-AM and AM-PM table copies of one phase with their address and data registers.
+// Address and data registers beside the AM-AM and AM-PM table copies of one phase.
 module pacg_table_pair (
   input  logic        clock,
   input  logic        address_clock,                 // gated by valid or table access
@@ -14,20 +14,20 @@ module pacg_table_pair (
   input  logic [7:0]  table_index,
   input  logic [31:0] table_data,
   input  logic        table_capture,
+  output logic        amam_enable,
+  output logic        ampm_enable,
+  output logic        write_enable,
+  output logic [7:0]  address,
+  output logic [31:0] write_data,
+  input  logic [31:0] amam_read,
+  input  logic [31:0] ampm_read,
   output logic [31:0] amam_entry,
   output logic [31:0] ampm_entry,
   output logic [3:0]  fraction
 );
 
-  logic [7:0]  address;
   logic [3:0]  amplitude_low;
-  logic [31:0] write_data;
-  logic        amam_enable;
-  logic        ampm_enable;
-  logic        write_enable;
   logic [11:0] amplitude_delayed;                    // f and the bypass code at edge 5
-  logic [31:0] amam_read;
-  logic [31:0] ampm_read;
 
   // ADDRESS REGISTERS
   always_ff @(posedge address_clock) begin
@@ -53,25 +53,6 @@ module pacg_table_pair (
       write_enable <= table_valid && table_write;
     end
   end
-
-  // MACROS
-  pacg_table_ram u_amam_ram (
-    .clock        (clock),
-    .chip_enable  (amam_enable),
-    .write_enable (write_enable),
-    .address      (address),
-    .write_data   (write_data),
-    .read_data    (amam_read)
-  );
-
-  pacg_table_ram u_ampm_ram (
-    .clock        (clock),
-    .chip_enable  (ampm_enable),
-    .write_enable (write_enable),
-    .address      (address),
-    .write_data   (write_data),
-    .read_data    (ampm_read)
-  );
 
   // FRACTION AND BYPASS CODE
   always_ff @(posedge fraction_clock) begin
