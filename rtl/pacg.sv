@@ -14,18 +14,25 @@ module pacg #(
   input  logic         apb_clk,
   input  logic         apb_rst_n,
   input  logic         apb_psel,
+  // The bridge takes a transfer when it first samples apb_psel, so apb_penable is not read.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic         apb_penable,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         apb_pwrite,
   input  logic [11:0]  apb_paddr,
   input  logic [31:0]  apb_pwdata,
   input  logic [3:0]   apb_pstrb,
-  input  logic [2:0]   apb_pprot,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [2:0]   apb_pprot,                    // ignored
+  // verilator lint_on UNUSEDSIGNAL
   output logic [31:0]  apb_prdata,
   output logic         apb_pready,
   output logic         apb_pslverr,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [7:0]   scan_in,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]   scan_in,                      // stitched in layout
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]   scan_out
 );
 
@@ -104,13 +111,7 @@ module pacg #(
   logic [4*32-1:0] amam_entries;
   logic [4*32-1:0] ampm_entries;
 
-  // APB4 protection and the scan ports have no function in the RTL. The bridge takes a transfer
-  // from apb_psel alone, so apb_penable is not read either.
-  // verilator lint_off UNUSEDSIGNAL
-  logic unused_inputs;
-  assign unused_inputs = apb_penable ^ (^apb_pprot) ^ (^scan_in);
-  // verilator lint_on UNUSEDSIGNAL
-
+  // The scan chains are stitched in layout.
   assign scan_out = 8'd0;
 
   pacg_apb_bridge u_apb_bridge (
