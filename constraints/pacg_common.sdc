@@ -15,5 +15,3 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAM has a typical view only, so it gets twice the derate of the cells.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
