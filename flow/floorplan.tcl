@@ -67,15 +67,16 @@ make_tracks M7 -x_offset [expr {$m7_first + 2 * $m7_pitch}] -x_pitch [expr {3 * 
 # SRAM BAND
 # Each phase's pair has its AM-AM macro mirrored and its AM-PM macro upright, so both pin edges
 # face the channel between them. Pairs meet on their pinless edges, and the outer macros are
-# flush with the core. The channel keeps a row of 260 sites (14.04 um) inside the 2 um halos.
+# flush with the core. The channel is 261 sites plus the two 2 um halos (18.09 um), so that the rows
+# inside it keep at least 260 sites (14.04 um) whatever the macros' offset from the site grid.
 set halo 2.0
 set macro_width 8.36
 set macro_height 42.0
-set channel [expr {260 * $site_width + 2 * $halo}]
+set channel [expr {261 * $site_width + 2 * $halo}]
 set inner_halo $halo
 if {4 * (2 * $macro_width + $channel) > $core_width} {
     # A narrow outline takes the fallback channel of 14 um with no halo inside it.
-    set channel 14.04
+    set channel [expr {261 * $site_width}]
     set inner_halo 0.0
 }
 set pair_width [expr {2 * $macro_width + $channel}]
