@@ -47,22 +47,27 @@ include $(sort $(wildcard tools/*.mk))
 
 # PICTURE
 $(LAYOUT_DIR)/pacg_placed.png: $(LAYOUT_DIR)/6_detail.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' SRAM_LEF=$(SRAM_LEF) LAYOUT_DEF=$< PICTURE=$(abspath $@) \
+	    openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	test -s $@
 
 .PHONY: picture
 picture: $(LAYOUT_DIR)/pacg_placed.png
 	cp $< runs/pacg_placed.png
 
 # FLOORPLAN CHECK
+CHECK_FLOORPLAN = python3 scripts/check_floorplan --netlist $(SYNTH_NETLIST) --cell-lefs "$(CELL_LEFS)" \
+                  --sram-lef $(SRAM_LEF) --synchronizers $(SYNTH_DIR)/synchronizers.txt
+
 .PHONY: check-floorplan check-floorplan-fails
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan --def $(PLACED_DEF) --tech-lef $(TECH_LEF) --sram-lef $(SRAM_LEF) \
-	    --netlist $(SYNTH_DIR)/$(TOP).v --cell-lefs "$(CELL_LEFS)" --chains $(LAYOUT_DIR)/scan_chains.txt
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
+# The same check on a copy of the placed design with one AM-AM macro turned upright must fail.
 check-floorplan-fails: $(PLACED_DEF)
-	python3 scripts/turn_macro $(PLACED_DEF) $(LAYOUT_DIR)/turned_macro.def
-	! python3 scripts/check_floorplan --def $(LAYOUT_DIR)/turned_macro.def --tech-lef $(TECH_LEF) --sram-lef $(SRAM_LEF) \
-	    --netlist $(SYNTH_DIR)/$(TOP).v --cell-lefs "$(CELL_LEFS)" --chains $(LAYOUT_DIR)/scan_chains.txt
+	sed -E 's/^( *- g_phase\\\[0\\\]\.u_amam_ram\.u_sram .* \) )FN ;/\1N ;/' $(PLACED_DEF) > $(LAYOUT_DIR)/turned_macro.def
+	test "$$(diff $(PLACED_DEF) $(LAYOUT_DIR)/turned_macro.def | grep -c '^>')" = 1
+	! $(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/turned_macro.def
 
 # EARLY SIGN-OFF
 .PHONY: early

@@ -5,4 +5,22 @@ foreach lef $::env(CELL_LEFS) {
 read_lef $::env(SRAM_LEF)
 read_def $::env(LAYOUT_DEF)
 
-save_image -resolution 0.12 $::env(PICTURE)
+# The grid and the M7 reservation would hide the cells, so this session drops them before the
+# picture is taken. Nothing is saved.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+save_image -resolution 0.3 $::env(PICTURE)
