@@ -86,7 +86,8 @@ LAYOUT_ENV = THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF
 
 LAYOUT_COMMON := flow/common.tcl tools/flow.mk $(SDC_FILES)
 
-# A stage fails on an SDC object that matches nothing (STA-0366 and kin), besides its own checks.
+# A stage fails on a constraint that matches nothing (STA-0366 and kin, or an exception that the
+# timer says does nothing), besides its own checks.
 define layout_stage
 $(LAYOUT_DIR)/$(1).stamp: FORCE
 	@flow/stamp $$@ -t "$(SS_LIBS) $(DONT_USE_CELLS)" flow/$(2).tcl $(LAYOUT_COMMON) $(4)
@@ -95,7 +96,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp $(3)
 	@echo "layout $(1): $(LAYOUT_DIR)/$(1).log"
 	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_DIR)/$(1).log flow/$(2).tcl > /dev/null 2>&1 \
 	    || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
-	! grep -E 'STA-0(366|367|368|369|370|371|372|373|374|375|376|377)|not found' $(LAYOUT_DIR)/$(1).log
+	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LAYOUT_DIR)/$(1).log
 endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST),))
