@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 SYNTH_DIR := build/synth
 LAYOUT_DIR := build/layout
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # PLATFORM
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -69,11 +69,12 @@ check-floorplan-fails: $(PLACED_DEF)
 	test "$$(diff $(PLACED_DEF) $(LAYOUT_DIR)/turned_macro.def | grep -c '^>')" = 1
 	! $(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/turned_macro.def
 
-# EARLY SIGN-OFF
-.PHONY: early
+# SIGN-OFF IN CI
+.PHONY: early bench ci
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
-# CI
-.PHONY: ci
-ci: place eqcheck-layout early check-floorplan check-floorplan-fails
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+ci: bench place eqcheck-layout early check-floorplan check-floorplan-fails
