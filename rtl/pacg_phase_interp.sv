@@ -39,10 +39,10 @@ module pacg_phase_interp #(
     logic [13:0]           step;                 // phi[m+1] - phi[m]
     logic [15:0]           step_wide;
     // verilator lint_off UNUSEDSIGNAL
-    logic [15:0]           position;             // quarters, bits 1:0 only carry
+    logic [15:0]           interpolated;         // in quarters, bits 1:0 only carry
     // verilator lint_on UNUSEDSIGNAL
 
-    // POSITION
+    // SAMPLE POSITION
     // The position depends on CONFIG alone, which only changes while idle, so it is registered
     // once here to keep the division out of the selection path.
     assign distance = phase_delay - 5'(k);
@@ -71,13 +71,13 @@ module pacg_phase_interp #(
 
     // INTERPOLATION
     assign step_wide = {{2{step[13]}}, step};
-    assign position = {base, 2'b00}
-                    + (fraction[0] ? step_wide : 16'd0)
-                    + (fraction[1] ? {step_wide[14:0], 1'b0} : 16'd0)
-                    + 16'd2;
+    assign interpolated = {base, 2'b00}
+                        + (fraction[0] ? step_wide : 16'd0)
+                        + (fraction[1] ? {step_wide[14:0], 1'b0} : 16'd0)
+                        + 16'd2;
 
     always_ff @(posedge theta_clock) begin
-      theta[k*14 +: 14] <= position[15:2];
+      theta[k*14 +: 14] <= interpolated[15:2];
     end
   end
 
