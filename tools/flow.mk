@@ -12,13 +12,14 @@ SYNTH_ENV = THREADS=$(THREADS) TOP=$(TOP) TAPS=$(TAPS) TECH_LEF='$(TECH_LEF)' \
 
 # SYNTHESIS
 $(SYNTH_DIR)/synth.stamp: FORCE
-	@flow/stamp $@ -t "$(TAPS) $(SS_LIBS) $(DONT_USE_CELLS)" tools/synth.tcl tools/flow.mk $(RTL_FILES) $(SDC_FILES)
+	@flow/stamp $@ -t "$(TAPS) $(SS_LIBS) $(DONT_USE_CELLS) $(SYNCHRONIZERS) $(CLOCK_GATE_CELL)" \
+	    tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@echo "synthesis: $(SYNTH_DIR)/synth.log"
-	$(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR) SYNTH_HIERARCHY=0 $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	@$(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR) SYNTH_HIERARCHY=0 $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 
 .PHONY: synth synth-units
 synth: $(SYNTH_NETLIST)
@@ -27,7 +28,7 @@ synth: $(SYNTH_NETLIST)
 synth-units: $(SYNTH_DIR)/units/$(TOP).v
 $(SYNTH_DIR)/units/$(TOP).v: $(SYNTH_DIR)/synth.stamp
 	mkdir -p $(SYNTH_DIR)/units
-	$(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR)/units SYNTH_HIERARCHY=1 $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/units/synth.log 2>&1 \
+	@$(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR)/units SYNTH_HIERARCHY=1 $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/units/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/units/synth.log; exit 1; }
 
 # EQUIVALENCE
@@ -84,19 +85,19 @@ LAYOUT_ENV = THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF
              DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC=$(FUNC_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
              SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_DIR=$(SYNTH_DIR)
 
-LAYOUT_COMMON := flow/common.tcl tools/flow.mk $(SDC_FILES)
+LAYOUT_COMMON := flow/common.tcl $(SDC_FILES)
 
 # A stage fails on a constraint that matches nothing (STA-0366 and kin, or an exception that the
 # timer says does nothing), besides its own checks.
 define layout_stage
 $(LAYOUT_DIR)/$(1).stamp: FORCE
-	@flow/stamp $$@ -t "$(SS_LIBS) $(DONT_USE_CELLS)" flow/$(2).tcl $(LAYOUT_COMMON) $(4)
+	@flow/stamp $$@ -t "$(LAYPNR) $(SS_LIBS) $(DONT_USE_CELLS)" flow/$(2).tcl $(LAYOUT_COMMON) $(4)
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp $(3)
 	@echo "layout $(1): $(LAYOUT_DIR)/$(1).log"
-	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_DIR)/$(1).log flow/$(2).tcl > /dev/null 2>&1 \
+	@$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_DIR)/$(1).log flow/$(2).tcl > /dev/null 2>&1 \
 	    || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
-	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LAYOUT_DIR)/$(1).log
+	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LAYOUT_DIR)/$(1).log
 endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST),))
@@ -120,6 +121,6 @@ stitch: $(LAYOUT_DIR)/5_stitch.odb
 detail: $(LAYOUT_DIR)/6_detail.odb
 
 timing: $(LAYOUT_DIR)/6_detail.odb
-	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_DIR)/timing.log flow/timing.tcl > /dev/null 2>&1 \
+	@$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_DIR)/timing.log flow/timing.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(LAYOUT_DIR)/timing.log; exit 1; }
 	cat $(LAYOUT_DIR)/timing_summary.rpt
