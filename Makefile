@@ -77,4 +77,4 @@ early: $(PLACED_DEF)
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: bench place eqcheck-layout early check-floorplan check-floorplan-fails
+ci: place eqcheck-layout check-floorplan check-floorplan-fails early bench
