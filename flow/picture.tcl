@@ -23,4 +23,4 @@ foreach net [$block getNets] {
 foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
-save_image -resolution 0.3 $::env(PICTURE)
+save_image -resolution 0.25 $::env(PICTURE)
