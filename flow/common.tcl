@@ -55,11 +55,11 @@ proc connect_supplies {} {
     }
 }
 
-# No endpoint may go unconstrained and the constraints must have read cleanly.
+# Every endpoint must be constrained and every register clocked.
 proc check_constraints {} {
-    set report [sta::with_output_to_variable text {
+    sta::with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-    }]
+    }
     if {[string trim $text] ne ""} {
         puts $text
         error "check_setup reports unconstrained or unclocked objects"

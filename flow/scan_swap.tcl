@@ -38,6 +38,9 @@ foreach inst [[block] getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    if {[dict get $nets QN] eq "NULL"} {
+        dict set nets QN [odb::dbNet_create [block] "scan_output_$swapped"]
+    }
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create [block] [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$flavour] $name]
     dict for {pin net} $nets {
