@@ -58,3 +58,46 @@ The picture ``pacg_placed.png`` shows the placed block of the last run, without 
 and the M7 obstructions: the SRAM pairs across the middle band, the ``pa_word`` pins along the
 south edge, the DFE pins on the north edge, the phase words on the east edge below the band,
 and the APB, clock, reset and scan pins on the west edge.
+
+Run 04 (``04_check_failures.rst``) records the flow's own checks seen failing once on bad inputs.
+
+Cells by unit
+-------------
+
+Synthesis of the RTL at ``7c51461`` with every module kept (``make synth-units``) gives 19,218
+cells, against 18,519 for the flat netlist that is laid out. Instances of one module are summed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Branch multipliers and sums (``pacg_branch``, 4)
+     - 7,986
+   * - Window compare and output registers (``pacg_output``, 4)
+     - 3,918
+   * - Predistortion (``pacg_predistort``, 4)
+     - 1,864
+   * - Table pairs (``pacg_table_pair``, 4)
+     - 1,510
+   * - Phase delay (``pacg_phase_delay``)
+     - 1,104
+   * - Phase interpolator (``pacg_phase_interp``)
+     - 948
+   * - Control (``pacg_control``)
+     - 632
+   * - Segmentation and pointer (``pacg_segment``)
+     - 467
+   * - Input and tap line (``pacg_input``)
+     - 435
+   * - APB bridge (``pacg_apb_bridge``)
+     - 213
+   * - Top-level glue (``pacg``)
+     - 68
+   * - Synchronizers and reset synchronizers (5)
+     - 38
+   * - Clock gates (27) and SRAMs (8)
+     - 35
+
+The flat netlist has 18,519 cells at ``TAPS = 4``, 16,336 at 3 and 20,550 at 5 (same settings,
+flat). Run 03 placed 19,938 cells before the clock tree.
