@@ -68,13 +68,13 @@ define eqcheck_job
 endef
 comma := ,
 
-.PHONY: eqcheck eqcheck-layout
-eqcheck: $(SYNTH_DIR)/eq/done
+.PHONY: equivalence equivalence-layout
+equivalence: $(SYNTH_DIR)/eq/done
 $(SYNTH_DIR)/eq/done: $(SYNTH_NETLIST)
 	$(call eqcheck_job,$(SYNTH_DIR)/eq,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,,)
 	touch $@
 
-eqcheck-layout: $(LAYOUT_DIR)/eq/done
+equivalence-layout: $(LAYOUT_DIR)/eq/done
 $(LAYOUT_DIR)/eq/done: $(LAYOUT_DIR)/6_detail.v
 	$(call eqcheck_job,$(LAYOUT_DIR)/eq,$<,$(SYNTH_DIR)/stages,--remove-port scan_out,scan_out)
 	touch $@
