@@ -77,4 +77,4 @@ early: $(PLACED_DEF)
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: place eqcheck-layout check-floorplan check-floorplan-fails early bench
+ci: place equivalence-layout check-floorplan check-floorplan-fails early bench
