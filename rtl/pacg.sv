@@ -14,10 +14,7 @@ module pacg #(
   input  logic         apb_clk,
   input  logic         apb_rst_n,
   input  logic         apb_psel,
-  // The bridge takes a transfer when it first samples apb_psel, so apb_penable is not read.
-  // verilator lint_off UNUSEDSIGNAL
   input  logic         apb_penable,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic         apb_pwrite,
   input  logic [11:0]  apb_paddr,
   input  logic [31:0]  apb_pwdata,
@@ -120,6 +117,7 @@ module pacg #(
     .core_ready      (core_ready),
     .scan_enable     (scan_en),
     .psel            (apb_psel),
+    .penable         (apb_penable),
     .pwrite          (apb_pwrite),
     .paddr           (apb_paddr),
     .pwdata          (apb_pwdata),

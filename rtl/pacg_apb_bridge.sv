@@ -5,6 +5,7 @@ module pacg_apb_bridge (
   input  logic        core_ready,                    // core out of reset, registered on this clock
   input  logic        scan_enable,
   input  logic        psel,
+  input  logic        penable,
   input  logic        pwrite,
   input  logic [11:0] paddr,
   input  logic [31:0] pwdata,
@@ -27,6 +28,8 @@ module pacg_apb_bridge (
   logic refuse;
   logic abort;
   logic finish;
+  logic respond;
+  logic abandoned;                                   // requester left the transfer behind the request
   logic hold_clock;
 
   // ACKNOWLEDGE SYNCHRONIZER
@@ -43,9 +46,15 @@ module pacg_apb_bridge (
   // The bridge is free once its request is down and the acknowledge has been seen low. Checking
   // pready keeps the access phase of the transfer just completed from being taken again.
   assign take = !request && !acknowledge_seen && psel && !pready && core_ready;
-  assign refuse = !request && psel && !pready && !core_ready;
+  assign refuse = !request && !pready && !core_ready;
   assign abort = request && !core_ready;
   assign finish = request && core_ready && acknowledge_seen;
+
+  // A requester that is reset drops its transfer at once, while this side's reset is still two
+  // edges away, and may already be in the setup phase of the next one. A transfer whose access
+  // phase ended without pready is marked abandoned and ends without a response, so its completion
+  // is never taken as that of the next transfer.
+  assign respond = psel && penable && (refuse || ((abort || finish) && !abandoned));
 
   // HOLDING REGISTERS
   pacg_clock_gate u_hold_gate (
@@ -68,13 +77,19 @@ module pacg_apb_bridge (
       request <= 1'b0;
       pready <= 1'b0;
       pslverr <= 1'b0;
+      abandoned <= 1'b0;
     end else begin
-      pready <= refuse || abort || finish;
-      pslverr <= refuse || abort || (finish && response_error);
+      pready <= respond;
+      pslverr <= respond && (!core_ready || response_error);
       if (take) begin
         request <= 1'b1;
       end else if (abort || finish) begin
         request <= 1'b0;
+      end
+      if (take) begin
+        abandoned <= 1'b0;
+      end else if (request && !(psel && penable)) begin
+        abandoned <= 1'b1;
       end
     end
   end
