@@ -1,5 +1,5 @@
 TOP := pacg
-TAPS ?= 4
+TAPS ?= 5
 THREADS := 8
 export TMPDIR := /tmp
 

@@ -1,6 +1,6 @@
 // PA array code generator: polar samples to unit-cell and phase words.
 module pacg #(
-  parameter int TAPS = 4
+  parameter int TAPS = 5
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
