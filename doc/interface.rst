@@ -284,11 +284,11 @@ lanes whose ``apb_pstrb`` bit is set, and a read ignores ``apb_pstrb``.
    * - 0x008
      - ``CONFIG``
      - read and write in ``idle`` only
-     - 0x0000_0702 (``TAPS`` = 4)
+     - 0x0000_0902 (``TAPS`` = 5)
    * - 0x00C
      - ``PARAM``
      - read only
-     - 0x0000_0B04 (``TAPS`` = 4)
+     - 0x0000_0B05 (``TAPS`` = 5)
    * - 0x100 + 0x20*k + 4*t
      - ``COEF[k][t]``, k = 0 to 3, t < ``TAPS``
      - read and write in ``idle`` only
@@ -485,8 +485,8 @@ acknowledge. At 1.125 GHz and 200 MHz this gives:
      - one more than the above
      -
    * - ended by the core-in-reset flag
-     - not fixed by the specification
-     -
+     - 1
+     - 3
    * - first transfer after ``apb_rst_n`` rises
      - taken at the seventh ``apb_clk`` edge after the rise, then as above
      -
@@ -500,11 +500,11 @@ setup phase ends. With N up to 2, back-to-back transfers complete every six
 ``apb_clk`` cycles.
 
 N counts ``core_clk`` edges from the one at which the request synchronizer
-shows the request to the one that raises the acknowledge. The figures assume
-that the core drops the acknowledge on the edge after it sees the request
-low, and that ``apb_pready`` is a register loaded on the edge after the
-acknowledge synchronizer shows high. The specification does not give N
-for any kind of access.
+shows the request to the one that raises the acknowledge. It is 3 for a
+register or coefficient access, 4 for a table write and 6 for a table read.
+The core drops the acknowledge on the edge after it sees the request low, and
+``apb_pready`` is a register loaded on the edge after the acknowledge
+synchronizer shows high.
 
 Resets
 ------
@@ -645,30 +645,12 @@ state changes only through ``TX_CTRL``, the end of draining and a core reset.
    * - both resets together
      - No order is needed between them.
 
-Open in the specification
--------------------------
+Points left open
+----------------
 
-* The number of ``core_clk`` cycles that the core takes for each kind of
-  access (register, coefficient, table read, table write) is not given, so
-  wait states are bounded only by the table above. The safety of an APB
-  reset in mid-transfer also rests on the core finishing an access well
-  within four ``apb_clk`` periods.
-* Whether ``apb_pready`` is a register after the acknowledge synchronizer is
-  not stated. The wait states above assume it is.
-* The number of wait states of a transfer ended by the core-in-reset flag is
-  not given.
-* ``apb_prdata`` on a read that ends with ``apb_pslverr`` is not defined. The
-  bench does not check it.
-* The specification gives release counts as exact edges. An asynchronous rise
-  can miss the recovery window of the first edge, so each count is one edge
-  later in that case.
-* On a core reset the specification returns every register to its reset
-  value. The core-side read data and error holding registers must keep their
-  value, or a read acknowledged just before the reset returns cleared data
-  without error.
-* When ``apb_pready`` goes low after ``apb_rst_n`` falls, and on which edge the
-  bridge takes its first transfer after the release, are derived here and not
-  stated in the specification.
-* ``test_mode`` selects the reset pin in place of the synchronized reset. It
-  is not stated whether the two plain flops and the regional registers are
-  bypassed too.
+* ``apb_prdata`` on a read that ends with ``apb_pslverr`` is not defined, and
+  the bench does not check it.
+* The state ``draining`` lasts 11 ``core_clk`` cycles (9.8 ns at 1.125 GHz),
+  which is shorter than two APB transfers. At the nominal clocks a ``STATUS``
+  read after a stop will normally find ``idle``, and a ``TX_CTRL`` write can
+  meet ``draining`` only with a slower ``core_clk``.

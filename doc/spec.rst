@@ -28,8 +28,8 @@ Parameters
      - Value
      - Meaning
    * - ``TAPS``
-     - 4 (3 to 5 allowed)
-     - interpolator taps per branch
+     - 5 (3 to 5 allowed)
+     - interpolator taps per branch, set from the first synthesis (see Size)
    * - ``L``
      - 11
      - latency in ``core_clk`` cycles, fixed
@@ -221,7 +221,7 @@ the phase word of output ``k`` is computed at quarter-sample position
 When ``r = 0`` the term is zero and ``phi[m+1]`` is not used. With ``G = 4``
 this is ``phi[n-1]`` plus ``k`` quarters of the last step. The reset value of
 ``phase_delay`` is ``2*TAPS - 1``, the delay of the longest odd symmetric
-prototype (7 at ``TAPS = 4``).
+prototype (9 at ``TAPS = 5``).
 
 Predistortion tables
 ~~~~~~~~~~~~~~~~~~~~
@@ -397,12 +397,12 @@ interface document.
      - 0 ``dpd_enable``, 1 ``dwa_enable``, 5:4 ``read_copy``,
        12:8 ``phase_delay``
      - ``dpd_enable`` 0, ``dwa_enable`` 1, ``read_copy`` 0,
-       ``phase_delay`` ``2*TAPS-1`` (0x0000_0702 at ``TAPS = 4``)
+       ``phase_delay`` ``2*TAPS-1`` (0x0000_0902 at ``TAPS = 5``)
      - idle only
    * - 0x00C
      - ``PARAM``
      - 3:0 ``TAPS``, 15:8 latency ``L``
-     - 0x0000_0B04 at ``TAPS = 4``
+     - 0x0000_0B05 at ``TAPS = 5``
      - read only
    * - 0x100 + 0x20*k + 4*t
      - ``COEF[k][t]``
@@ -454,9 +454,10 @@ handshake.
   holding registers and raises the request. The holding registers have no
   reset and do not change while the request is up.
 * The core side synchronizes the request with two flops, executes the access
-  and raises the acknowledge. A register access takes three ``core_clk``
-  cycles from the synchronized request to the acknowledge, and a table access
-  at most six. A table write is complete in all four SRAMs when the
+  and raises the acknowledge. Counted from the synchronized request, a
+  register access raises the acknowledge after three ``core_clk`` cycles, a
+  table write after four and a table read after six. The access is checked
+  against the transmit state two edges after the request is seen. A table write is complete in all four SRAMs when the
   acknowledge rises. Read data and the error bit are held in core registers
   that have no reset and do not change while the acknowledge is up.
 * The APB side synchronizes the acknowledge with two flops. On seeing it high
@@ -504,7 +505,8 @@ Core reset alone
   two more ``apb_clk`` flops pass it on. Only that registered flag drives
   ``apb_pready``, ``apb_pslverr`` and the request, so they never change
   asynchronously. While the flag is set, a pending transfer ends with
-  ``apb_pslverr`` and no request, and a request that is up is dropped.
+  ``apb_pslverr`` in its access phase after one wait state, with no request,
+  and a request that is up is dropped.
 * The flag is set by the third ``apb_clk`` edge after ``core_rst_n`` falls
   and clears on the fourth ``apb_clk`` edge after ``core_rst_n`` rises. A
   transfer that is pending while the flag is set ends with ``apb_pslverr``.
@@ -521,6 +523,12 @@ APB reset alone
   The request drops. A transfer in flight may or may not take effect.
 * After the release the bridge waits until it sees the acknowledge low before
   it raises a new request.
+* A transfer whose access phase ends without ``apb_pready``, because the APB
+  reset cut it short while the master went on, is marked abandoned. Its late
+  acknowledge ends nothing, so it is never taken as the answer to the next
+  transfer.
+* ``apb_pslverr`` comes from a register that the APB reset clears, so that it
+  is low during the reset. The read data register has no reset.
 
 Clocks, clock gates and modes
 -----------------------------
