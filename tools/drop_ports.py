@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist, turning the named output ports into internal wires (for eqcheck jobs)."""
 import re
 import sys
 
 
 def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: drop_ports.py NETLIST COPY [PORT...]: the copy holds each PORT as an internal wire")
     source, target, *ports = sys.argv[1:]
     text = open(source).read()
     for port in ports:

@@ -1,4 +1,3 @@
-# Synthesis (gatesyn), layout (laypnr) and equivalence (eqcheck) steps of the flow.
 GATESYN := gatesyn
 LAYPNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
 EQCHECK := eqcheck

@@ -1,5 +1,3 @@
-# gatesyn script: gatesyn tools/synth.tcl
-# Reads its inputs from the environment that tools/flow.mk sets.
 set out $env(SYNTH_DIR)
 file mkdir $out
 
