@@ -38,7 +38,7 @@ EQ_LIBS := $(SS_LIBS)
 
 define eqcheck_job
 	rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
-	$(GATESYN) ref --top $(TOP) -G TAPS=$(TAPS) $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(4) \
+	$(GATESYN) ref --top $(TOP) $(if $(TAPS),-G TAPS=$(TAPS)) $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(4) \
 	    --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	    || { tail -20 $(1)/ref.log; exit 1; }
 	python3 tools/drop_ports.py $(2) $(1)/net/$(TOP).v $(5)

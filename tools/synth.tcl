@@ -22,7 +22,11 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $env(TOP) -parameter TAPS=$env(TAPS) {*}$env(RTL_FILES)
+# TAPS is the RTL's own unless a run sets it, as the sign-off does.
+if {$env(TAPS) ne ""} {
+    read_rtl -parameter TAPS=$env(TAPS)
+}
+read_rtl -top $env(TOP) {*}$env(RTL_FILES)
 # Synchronizers stay whole and are listed, so that the scan flow can leave their flops out.
 if {$env(SYNTH_HIERARCHY)} {
     set_keep_hierarchy -all
