@@ -1,5 +1,5 @@
 TOP := pacg
-TAPS ?= 5
+TAPS ?=
 THREADS := 8
 export TMPDIR := /tmp
 
