@@ -50,9 +50,20 @@ typical-only view with a 10% derate, so every slack here is an estimate.
      - not run
      - 3,099 um2
      - ``03_port_buffers.rst``
+   * - 05
+     - RTL at ``88fb45f``, ``TAPS = 5``
+     - detailed placement
+     - +5.7 ps
+     - 0.0 ps
+     - -8.9 ps
+     - 0.10
+     - not run
+     - 3,452 um2
+     - ``05_taps5.rst``
 
-Cell area is the placed standard-cell area without taps and macros. The core is
-141.53 x 88.56 um from run 02 on (12,534 um2), and the eight SRAMs take 2,809 um2 of it.
+Cell area is the placed standard-cell area without taps and macros. The core was
+141.53 x 88.56 um in runs 02 and 03 and is 145.75 x 90.99 um from run 05 on, and the eight
+SRAMs take 2,809 um2 of it.
 
 The picture ``pacg_placed.png`` shows the placed block of the last run, without the power grid
 and the M7 obstructions: the SRAM pairs across the middle band, the ``pa_word`` pins along the
@@ -64,8 +75,9 @@ Run 04 (``04_check_failures.rst``) records the flow's own checks seen failing on
 Cells by unit
 -------------
 
-Synthesis of the RTL at ``7c51461`` with every module kept (``make synth-units``) gives 19,218
-cells, against 18,519 for the flat netlist that is laid out. Instances of one module are summed.
+Synthesis of the RTL of run 05 (``TAPS = 5``) with every module kept (``make synth-units``) gives
+21,388 cells, against 20,628 for the flat netlist that is laid out. Instances of one module are
+summed.
 
 .. list-table::
    :header-rows: 1
@@ -73,31 +85,31 @@ cells, against 18,519 for the flat netlist that is laid out. Instances of one mo
    * - Unit
      - Cells
    * - Branch multipliers and sums (``pacg_branch``, 4)
-     - 7,986
+     - 9,926
    * - Window compare and output registers (``pacg_output``, 4)
-     - 3,918
+     - 3,932
    * - Predistortion (``pacg_predistort``, 4)
-     - 1,864
+     - 1,856
    * - Table pairs (``pacg_table_pair``, 4)
-     - 1,510
+     - 1,505
    * - Phase delay (``pacg_phase_delay``)
      - 1,104
    * - Phase interpolator (``pacg_phase_interp``)
-     - 948
+     - 1,057
    * - Control (``pacg_control``)
-     - 632
-   * - Segmentation and pointer (``pacg_segment``)
-     - 467
+     - 646
    * - Input and tap line (``pacg_input``)
-     - 435
+     - 528
+   * - Segmentation and pointer (``pacg_segment``)
+     - 474
    * - APB bridge (``pacg_apb_bridge``)
-     - 213
+     - 221
    * - Top-level glue (``pacg``)
-     - 68
+     - 66
    * - Synchronizers and reset synchronizers (5)
      - 38
    * - Clock gates (27) and SRAMs (8)
      - 35
 
-The flat netlist has 18,519 cells at ``TAPS = 4``, 16,336 at 3 and 20,550 at 5 (same settings,
-flat). Run 03 placed 19,938 cells before the clock tree.
+With the same settings the flat netlist had 16,336 cells at ``TAPS = 3``, 18,519 at 4 and
+20,550 at 5 (RTL of run 03). Run 05 placed 22,170 cells before the clock tree.
