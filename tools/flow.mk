@@ -19,6 +19,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@$(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR) SYNTH_HIERARCHY=0 $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	@! grep -E 'SDC-0[0-9]+\] [^ ]*\.sdc:' $(SYNTH_DIR)/synth.log
 
 .PHONY: synth synth-units
 synth: $(SYNTH_NETLIST)
