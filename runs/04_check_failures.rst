@@ -15,6 +15,9 @@ run 03. None of these inputs is kept in the flow, but for the turned macro, whic
      - a copy of the functional constraints with ``set_false_path -from [get_ports no_such_port]``
        added, run through the floorplan stage in ``build/layout_bad``
      - stage failed on the port not found and the empty exception
+   * - Constraint that matches nothing (synthesis log)
+     - the same bad copy, synthesized into ``build/synth_bad``
+     - synthesis failed on the port that names nothing and the dropped exception
    * - Unconstrained endpoint (``check_constraints``)
      - the scan swap with SI pins left open (run 01), and a functional mode with false paths on the
        scan ports (run 03)
