@@ -1,0 +1,121 @@
+source flow/backend.tcl
+open_backend_stage $::env(LAYOUT_DIR)/6_detail.odb {ss ff} 0
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well before the registers.
+# Their clock pins come off before the tree, together with the registers that shared their net.
+# After the tree each SRAM gets a buffer of its own on the leaf net of the nearest of those
+# registers. Its clock then comes a buffer later than theirs, which eases the SRAM's hold time
+# without loading the leaf with the SRAM's clock pin.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set srams {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM)} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set neighbours {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+            && [string match SDFH* [[$load getMaster] getName]]} {
+            lappend neighbours $load
+        }
+    }
+    if {![llength $neighbours]} {
+        error "SRAM [$inst getName] shares its clock net with no register"
+    }
+    lappend srams [list $inst $neighbours]
+    $pin disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $srams]"
+
+# CLOCK TREE
+# The whole tree is built from each clock port, with the tool's own bound on skew passed in
+# CTS_ARGS. The trunk rule is given below rather than by the builder, whose own rule stops repair
+# after the tree.
+clock_tree_synthesis -apply_ndr none {*}$::env(CTS_ARGS) \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L
+
+set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set index 0
+foreach entry $srams {
+    lassign $entry inst neighbours
+    lassign [centre $inst] x y
+    set nearest ""
+    set best 0
+    foreach register $neighbours {
+        lassign [centre $register] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $register
+            set best $distance
+        }
+    }
+    set leaf [[$nearest findITerm CLK] getNet]
+    set buffer [odb::dbInst_create [block] $sram_buffer "sram_clock_buffer_$index"]
+    set net [odb::dbNet_create [block] "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM %s clocked from %s, %.1f um from %s" [$inst getName] [$leaf getName] \
+        [expr {$best / 1000.0}] [$nearest getName]]
+    incr index
+}
+detailed_placement
+
+# TRUNK RULE
+# Nets of the tree that drive only other tree cells get double spacing. They keep the least width,
+# because the kit's width tables allow nothing between it and five times it on M4 to M7 (M5 takes
+# 0.024 or 0.12 um), and the router writes a double-width rule back to the least width.
+create_ndr -name clock_trunk -spacing *2
+set trunk 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set inner 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            set inner 0
+        }
+    }
+    if {$inner && $loads} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk
+    }
+}
+puts "trunk nets with the double rule: $trunk"
+
+# REPAIR
+set ::clock_tree_built 1
+read_backend_constraints
+free_test_ports
+estimate_parasitics -placement
+report_corner_slack "after the tree"
+
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+read_backend_constraints
+report_corner_slack "after repair"
+report_clock_skew
+report_clock_latency
+report_cts -out_file $::env(BACKEND_DIR)/7_cts_tree.rpt
+
+connect_supplies
+check_backend_constraints
+save_backend_stage 7_cts
