@@ -1,0 +1,28 @@
+set corner $::env(CORNER)
+set out $::env(VIEWS_DIR)
+set_thread_count $::env(BACKEND_THREADS)
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_lef $::env(SRAM_LEF)
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(BACKEND_DIR)/final.odb
+
+# The constraints are a copy without the driving cell of the inputs, which the model would
+# otherwise count into every arc from the clock port.
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+
+# PARASITICS
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/$::env(TOP)_$corner.spef
+read_spef $out/$::env(TOP)_$corner.spef
+
+# TIMING MODEL
+# Each corner is written in a session of its own. With several corners loaded, every model takes
+# the slow corner's clock-to-output, which would hide hold misses at the top.
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $out/$::env(TOP)_$corner.lib
