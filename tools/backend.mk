@@ -13,8 +13,10 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CTS_ARGS := -max_skew 15
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L $(FILL_CELLS)
+# The routed block keeps 6 ps of hold at FF, since flat timing at the top has read hold inside a
+# block 4 to 6 ps worse than the block alone.
 ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN := 0
+ECO_HOLD_MARGIN := 6
 
 # Clock targets at every corner, in ps. The insertion bound follows the first routed tree.
 SKEW_LIMIT := 25
@@ -29,15 +31,15 @@ BACKEND_ENV = TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' CEL
               FILL_CELLS='$(FILL_CELLS)' PHYSICAL_CELLS='$(PHYSICAL_CELLS)' \
               ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
-BACKEND_SETTINGS = $(SS_LIBS) $(FF_LIBS) $(DONT_USE_CELLS) $(CTS_ARGS) $(FILL_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+BACKEND_SETTINGS = $(SS_LIBS) $(FF_LIBS) $(DONT_USE_CELLS)
 
 # STAGES
-# Each stage is redone when its script, the shared procedures, the constraints or the settings
-# change, and fails on a constraint that matches nothing.
+# Each stage is redone when its script, the shared procedures, the constraints or its own
+# settings change, and fails on a constraint that matches nothing.
 define backend_stage
 $(BACKEND_DIR)/$(1).stamp: FORCE
 	@mkdir -p $(BACKEND_DIR)
-	@flow/stamp $$@ -t "$(BACKEND_SETTINGS)" flow/$(2).tcl flow/backend.tcl flow/common.tcl $(SDC_FILES)
+	@flow/stamp $$@ -t "$(BACKEND_SETTINGS) $(5)" flow/$(2).tcl flow/backend.tcl flow/common.tcl $(SDC_FILES)
 
 $(BACKEND_DIR)/$(3).odb: $(BACKEND_DIR)/$(1).stamp $(4)
 	@echo "back end $(1): $(BACKEND_DIR)/$(1).log"
@@ -46,11 +48,11 @@ $(BACKEND_DIR)/$(3).odb: $(BACKEND_DIR)/$(1).stamp $(4)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BACKEND_DIR)/$(1).log
 endef
 
-$(eval $(call backend_stage,7_cts,cts,7_cts,$(LAYOUT_DIR)/6_detail.odb))
-$(eval $(call backend_stage,8_route_global,route_global,8_route_global,$(BACKEND_DIR)/7_cts.odb))
-$(eval $(call backend_stage,9_route_detail,route_detail,9_route_detail,$(BACKEND_DIR)/8_route_global.odb))
-$(eval $(call backend_stage,10_finish,finish,10_finish,$(BACKEND_DIR)/9_route_detail.odb))
-$(eval $(call backend_stage,11_eco,eco,final,$(BACKEND_DIR)/10_finish.odb))
+$(eval $(call backend_stage,7_cts,cts,7_cts,$(LAYOUT_DIR)/6_detail.odb,$(CTS_ARGS)))
+$(eval $(call backend_stage,8_route_global,route_global,8_route_global,$(BACKEND_DIR)/7_cts.odb,))
+$(eval $(call backend_stage,9_route_detail,route_detail,9_route_detail,$(BACKEND_DIR)/8_route_global.odb,))
+$(eval $(call backend_stage,10_finish,finish,10_finish,$(BACKEND_DIR)/9_route_detail.odb,$(FILL_CELLS)))
+$(eval $(call backend_stage,11_eco,eco,final,$(BACKEND_DIR)/10_finish.odb,$(FILL_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
 
 $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
 	@test -f $@
