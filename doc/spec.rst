@@ -564,3 +564,108 @@ address. The kit's Liberty view is typical only, so SRAM timing is derated by
 10% and every figure that rests on it is an estimate. The kit's simulation
 model ORs each write into the old word, so the project has its own model that
 stores the written word.
+
+Size
+----
+
+``TAPS`` was set from the first synthesis at 889 ps. The flat netlist had
+16,336 cells at ``TAPS = 3``, 18,519 at 4 and 20,550 at 5, so no accepted value
+comes near the planned 47,000 placed cells, and ``TAPS = 5`` is the nearest.
+The planned size is corrected to the measured one below, and the design is
+neither padded nor cut. The counts come from a synthesis with the hierarchy
+kept (21,388 cells in all, run 05 of the layout records), and the placed
+count from the first routed layout (run 07).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at ``TAPS = 5``
+   * - Interpolator, 20 multipliers and 4 branch sums (``pacg_branch``)
+     - 9,926
+   * - Window compare and output registers (``pacg_output``)
+     - 3,932
+   * - Predistortion arithmetic (``pacg_predistort``)
+     - 1,856
+   * - SRAM pair logic and table access (``pacg_table_pair``)
+     - 1,505
+   * - Phase delay and AM-PM add (``pacg_phase_delay``)
+     - 1,104
+   * - Phase interpolator (``pacg_phase_interp``)
+     - 1,057
+   * - Registers and transmit control (``pacg_control``)
+     - 646
+   * - Input register, tap line and phase history (``pacg_input``)
+     - 528
+   * - Segmentation and pointer (``pacg_segment``)
+     - 474
+   * - APB bridge and crossings (``pacg_apb_bridge``)
+     - 221
+   * - Placed, with clock tree, port and hold buffers (taps and fill aside)
+     - 25,552
+
+Floorplan
+---------
+
+The outline follows from 46% starting utilization: synthesized cell area with
+every flop counted at its scan twin's area, plus the macro area, over the core
+area, at a width of 1.6 times the height. With 3,297.4 um2 of cells and
+2,809.0 um2 of SRAMs this gives a core of 145.75 x 90.99 um. The die adds
+1.08 um on every side (147.91 x 93.15 um). The floorplan script computes the
+outline from the netlist, and the outline is frozen with the RTL.
+
+Data flows from north to south, with the phase path on the east side.
+
+* The SRAM band sits in the middle of the core. Each phase's pair has its
+  AM-AM macro mirrored (MY) and its AM-PM macro upright (R0), so both pin
+  edges face the channel between them. The channel is 261 sites plus two 2 um
+  halos (18.09 um), which keeps every channel row at 14.04 um or more, long
+  enough for its tap cells. Pairs meet on their pinless edges with 2.16 um
+  between them, which is blocked. The outer macros are flush with the core.
+* North of the band are the input registers, the tap line and the four branch
+  multiplier arrays, with the phase interpolator toward the east. South of it
+  are the predistortion arithmetic, the segmentation and pointer, and the
+  window compare with the 528 output registers along the south edge.
+* Pins: ``pa_word`` on M5 along the south edge, slot ``4*m + k`` from west to
+  east for ``pa_word[132*k + m]``, with ``pa_valid`` after slot 527. The DFE
+  inputs on M5 on the north edge. ``pm_*`` on M4 on the east edge below the
+  band. APB, clocks, resets and scan on the west edge.
+* Tap cells are placed at most 25 um apart, within the 30 um that the kit
+  needs.
+
+Power grid and the M7 reservation
+---------------------------------
+
+Signals route on M1 to M7. M7 tracks run north to south at a 0.064 um pitch
+from x = 0.016 um, and every third one (0, 3, 6 ... from the first track inside
+the die) belongs to the top. Only tracks 1 and 2 of every three are made, and
+the reserved ones are obstructed once the grid is built. A project check
+holds the routed block to it.
+
+* M1 and M2 followpins on every row.
+* M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um pitch.
+* M7 straps (0.032 um) on unreserved tracks only, at a pitch of 168 tracks,
+  to carry the vias from M6 to M8.
+* M8 and M9 straps (1.6 um) at a 10.8 um pitch. The supply pins are on M9.
+* Each SRAM has its own M5 straps at 2.16 um over its M4 supply pins.
+* Via arrays from M6 up use a cut pitch of 0.078 um (0.114 um from M8 to M9)
+  to keep the kit's via spacing.
+
+Static IR drop must stay within 2% of the supply on each rail, with 1.5 mW on
+each SRAM.
+
+Clock tree
+----------
+
+* ``core_clk`` and ``apb_clk`` enter on the west edge. The tree builder builds
+  each tree from its port with a skew bound, rather than below a hand-built
+  trunk, so that gated branches are balanced. The root buffer is
+  ``BUFx12_ASAP7_75t_L`` and clock wires are estimated on M5.
+* The SRAM clock pins are taken off the net before the tree is built and each
+  SRAM gets its own buffer on the leaf net of its nearest registers. This
+  keeps the macros off a tree of their own and clocks them about 45 ps after
+  their registers, which eases their hold.
+* Trunk nets get double spacing. The rest of the tree routes on M5 and M6.
+* Targets at SS: 25 ps of register skew and port registers within 30 ps of
+  their mean arrival, both measured by a project check. The insertion delay
+  bound of that check is 280 ps, set from the first routed tree (252.5 ps).
