@@ -27,6 +27,9 @@ puts "M7 reservation: [llength $expected] reserved tracks obstructed"
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment M2-M7 0.25
+if {$::env(ROUTE_HOOK) ne ""} {
+    source $::env(ROUTE_HOOK)
+}
 global_route -congestion_report_file $::env(BACKEND_DIR)/8_congestion.rpt -verbose
 
 # REPAIR
