@@ -11,6 +11,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 # laypnr's own bound on the skew of the tree it builds, in ps. The tree is measured at about
 # 10 ps more than the builder's own figure once derates and wires are counted.
 CTS_ARGS := -max_skew 15
+ROUTE_HOOK := tools/hooks/clock_leaf_layers.tcl
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L $(FILL_CELLS)
 # The routed block keeps 6 ps of hold at FF, since flat timing at the top has read hold inside a
@@ -27,7 +28,7 @@ SLVT_LIMIT := 25
 BACKEND_ENV = TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
               SRAM_LEF=$(SRAM_LEF) SRAM=$(SRAM) SS_LIBS='$(SS_LIBS)' FF_LIBS='$(FF_LIBS)' \
               DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC=$(FUNC_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
-              BACKEND_DIR=$(BACKEND_DIR) BACKEND_THREADS=$(BACKEND_THREADS) CTS_ARGS='$(CTS_ARGS)' \
+              BACKEND_DIR=$(BACKEND_DIR) BACKEND_THREADS=$(BACKEND_THREADS) CTS_ARGS='$(CTS_ARGS)' ROUTE_HOOK=$(ROUTE_HOOK) \
               FILL_CELLS='$(FILL_CELLS)' PHYSICAL_CELLS='$(PHYSICAL_CELLS)' \
               ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
@@ -39,7 +40,7 @@ BACKEND_SETTINGS = $(SS_LIBS) $(FF_LIBS) $(DONT_USE_CELLS)
 define backend_stage
 $(BACKEND_DIR)/$(1).stamp: FORCE
 	@mkdir -p $(BACKEND_DIR)
-	@flow/stamp $$@ -t "$(BACKEND_SETTINGS) $(5)" flow/$(2).tcl flow/backend.tcl flow/common.tcl $(SDC_FILES)
+	@flow/stamp $$@ -t "$(BACKEND_SETTINGS) $(5)" flow/$(2).tcl flow/backend.tcl flow/common.tcl $(SDC_FILES) $(6)
 
 $(BACKEND_DIR)/$(3).odb: $(BACKEND_DIR)/$(1).stamp $(4)
 	@echo "back end $(1): $(BACKEND_DIR)/$(1).log"
@@ -49,7 +50,7 @@ $(BACKEND_DIR)/$(3).odb: $(BACKEND_DIR)/$(1).stamp $(4)
 endef
 
 $(eval $(call backend_stage,7_cts,cts,7_cts,$(LAYOUT_DIR)/6_detail.odb,$(CTS_ARGS)))
-$(eval $(call backend_stage,8_route_global,route_global,8_route_global,$(BACKEND_DIR)/7_cts.odb,))
+$(eval $(call backend_stage,8_route_global,route_global,8_route_global,$(BACKEND_DIR)/7_cts.odb,,$(ROUTE_HOOK)))
 $(eval $(call backend_stage,9_route_detail,route_detail,9_route_detail,$(BACKEND_DIR)/8_route_global.odb,))
 $(eval $(call backend_stage,10_finish,finish,10_finish,$(BACKEND_DIR)/9_route_detail.odb,$(FILL_CELLS)))
 $(eval $(call backend_stage,11_eco,eco,final,$(BACKEND_DIR)/10_finish.odb,$(FILL_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
