@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/pacg.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/backend/final.def"
+gds = "build/backend/final.gds"
 
 # MODES
 [[mode]]
