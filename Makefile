@@ -70,11 +70,23 @@ check-floorplan-fails: $(PLACED_DEF)
 	! $(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/turned_macro.def
 
 # SIGN-OFF IN CI
+# Each sign-off run gets its own folder, since a run empties the folder it writes to.
 .PHONY: early bench ci
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out build/signoff/early
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/function
 
-ci: place equivalence-layout check-floorplan check-floorplan-fails early bench
+CI_TARGETS := bench place equivalence-layout check-floorplan check-floorplan-fails early
+
+# Every step runs, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	    echo "== $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$target FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
