@@ -27,11 +27,13 @@ if {$env(TAPS) ne ""} {
     read_rtl -parameter TAPS=$env(TAPS)
 }
 read_rtl -top $env(TOP) {*}$env(RTL_FILES)
-# Synchronizers stay whole and are listed, so that the scan flow can leave their flops out.
+# Synchronizers stay whole and are listed, so that the scan flow can leave their flops out. Nothing
+# may pass their ports: merged into the logic behind it, the test-mode reset mux kept a consensus
+# term through which the raw reset reached the bridge's registers in functional mode.
 if {$env(SYNTH_HIERARCHY)} {
     set_keep_hierarchy -all
 } else {
-    set_keep_hierarchy $env(SYNCHRONIZERS)
+    set_keep_hierarchy -ports $env(SYNCHRONIZERS)
 }
 link_design
 set list [open $out/synchronizers.txt w]
