@@ -26,3 +26,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync", "u_core_ready_sync.sync"]
+modes = ["func"]
+reason = "core reset, asserted at once and released by a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.sync"]
+modes = ["func"]
+reason = "APB reset, asserted at once and released by a synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_control.acknowledge"]
+reason = "four-phase request and acknowledge handshake of the register interface"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address", "u_apb_bridge.request_data", "u_apb_bridge.request_strobe", "u_apb_bridge.request_write"]
+reason = "held while the request is up, and loaded by the core only once its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.response_data", "u_control.response_error"]
+reason = "held while the acknowledge is up, and loaded by the APB side only once its acknowledge synchronizer shows it"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the protection type of APB4 is accepted and not used, since every register has one access level"
