@@ -24,7 +24,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Wider cut pitches than the via rules give, because the default arrays break the V6 and V8 spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+# The V7 array stops a row short of the M8 width. With all 21 rows its end cut sits 4 nm inside the
+# M8 edge, where pdngen trims the M7 strap that leads past the last M8 strap, and M7 then encloses
+# it by less than the 11 nm of rule V7.M7.EN.1.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078} -max_rows 20
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
