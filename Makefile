@@ -1,6 +1,8 @@
 TOP := pacg
 TAPS ?=
-THREADS := 8
+# Four threads a tool keep CI and runs side by side from crowding the machine. A run alone
+# can take more with make THREADS=8.
+THREADS ?= 4
 export TMPDIR := /tmp
 
 SYNTH_DIR := build/synth
