@@ -1,7 +1,7 @@
 BACKEND_DIR := build/backend
 VIEWS_DIR := $(BACKEND_DIR)/views
 CHECKS_DIR := $(BACKEND_DIR)/checks
-BACKEND_THREADS := 4
+BACKEND_THREADS = $(THREADS)
 BACKEND_LAYPNR := laypnr -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 
 TT_LIBS := $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT) $(SRAM_LIB)

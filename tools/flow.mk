@@ -1,5 +1,6 @@
 GATESYN := gatesyn
-LAYPNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
+LAYPNR_RUN := laypnr -no_init -no_splash -exit
+LAYPNR := $(LAYPNR_RUN) -threads $(THREADS)
 EQCHECK := eqcheck
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -91,7 +92,7 @@ LAYOUT_COMMON := flow/common.tcl $(SDC_FILES)
 # timer says does nothing), besides its own checks.
 define layout_stage
 $(LAYOUT_DIR)/$(1).stamp: FORCE
-	@flow/stamp $$@ -t "$(LAYPNR) $(SS_LIBS) $(DONT_USE_CELLS)" flow/$(2).tcl $(LAYOUT_COMMON) $(4)
+	@flow/stamp $$@ -t "$(LAYPNR_RUN) $(SS_LIBS) $(DONT_USE_CELLS)" flow/$(2).tcl $(LAYOUT_COMMON) $(4)
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp $(3)
 	@echo "layout $(1): $(LAYOUT_DIR)/$(1).log"
