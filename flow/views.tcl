@@ -18,8 +18,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$::env(TOP)_$corner.spef
+# The corner's parasitics come from the copy of the layout with the top's M7 wires in place.
+file copy -force $::env(PARASITICS) $out/$::env(TOP)_$corner.spef
 read_spef $out/$::env(TOP)_$corner.spef
 
 # TIMING MODEL
