@@ -1,5 +1,6 @@
 BACKEND_DIR := build/backend
 VIEWS_DIR := $(BACKEND_DIR)/views
+RESERVED_DIR := $(BACKEND_DIR)/reserved
 CHECKS_DIR := $(BACKEND_DIR)/checks
 BACKEND_THREADS = $(THREADS)
 BACKEND_LAYPNR := laypnr -no_init -no_splash -exit -threads $(BACKEND_THREADS)
@@ -90,15 +91,19 @@ $(VIEWS_DIR)/sdc/$(TOP)_func.sdc: $(SDC_FILES)
 
 VIEWS_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/sdc/$(TOP)_func.sdc
 
+# Each corner's SPEF and Liberty view come from the copy with the top's M7 wires in place: SS
+# counts their coupling twice, TT once and FF not at all.
 define corner_view
-$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(BACKEND_DIR)/final.odb $(VIEWS_DIR)/sdc/$(TOP)_func.sdc flow/views.tcl
-	@$(VIEWS_ENV) CORNER=$(1) LIBS='$(2)' $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null 2>&1 \
+$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/wired_$(3).spef \
+        $(VIEWS_DIR)/sdc/$(TOP)_func.sdc flow/views.tcl
+	@$(VIEWS_ENV) CORNER=$(1) LIBS='$(2)' PARASITICS=$(RESERVED_DIR)/wired_$(3).spef \
+	    $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/$(1).log; exit 1; }
 	test -s $(VIEWS_DIR)/$(TOP)_$(1).lib && test -s $(VIEWS_DIR)/$(TOP)_$(1).spef
 endef
-$(eval $(call corner_view,ss,$(SS_LIBS)))
-$(eval $(call corner_view,tt,$(TT_LIBS)))
-$(eval $(call corner_view,ff,$(FF_LIBS)))
+$(eval $(call corner_view,ss,$(SS_LIBS),setup))
+$(eval $(call corner_view,tt,$(TT_LIBS),typical))
+$(eval $(call corner_view,ff,$(FF_LIBS),hold))
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(BACKEND_DIR)/final.odb $(VIEWS_DIR)/sdc/$(TOP)_func.sdc flow/abstract.tcl
 	@$(VIEWS_ENV) LIBS='$(SS_LIBS)' $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
@@ -114,6 +119,59 @@ lef: $(VIEWS_DIR)/$(TOP).lef
 liberty: $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 spef: $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
+# TOP WIRES ON THE RESERVED TRACKS
+# A copy of the routed DEF gets a wire on every reserved M7 track over the die height, as the top
+# will lay them. Both DEFs are extracted with couplings by net, and the coupling to the top's wires
+# is grounded at twice its value for setup, once for typical and not at all for hold.
+RESERVED_ENV = $(BACKEND_ENV) RESERVED_DIR=$(RESERVED_DIR)
+
+$(RESERVED_DIR)/wired.def: $(BACKEND_DIR)/final.def flow/fill_reserved_tracks.py
+	mkdir -p $(RESERVED_DIR)
+	python3 flow/fill_reserved_tracks.py --def $< --out $@
+
+define reserved_extract
+$(RESERVED_DIR)/$(1).spef: $(2) flow/reserved_extract.tcl
+	@mkdir -p $(RESERVED_DIR)
+	@$(RESERVED_ENV) LAYOUT_DEF=$(2) SPEF=$$@ $(BACKEND_LAYPNR) -log $(RESERVED_DIR)/extract_$(1).log \
+	    flow/reserved_extract.tcl > /dev/null 2>&1 || { tail -20 $(RESERVED_DIR)/extract_$(1).log; exit 1; }
+	grep 'RCX-0045' $(RESERVED_DIR)/extract_$(1).log
+endef
+$(eval $(call reserved_extract,empty,$(BACKEND_DIR)/final.def))
+$(eval $(call reserved_extract,wired,$(RESERVED_DIR)/wired.def))
+
+RESERVED_SPEFS := $(foreach side,setup typical hold,$(RESERVED_DIR)/wired_$(side).spef)
+$(RESERVED_SPEFS) $(RESERVED_DIR)/coupled_nets.tsv &: $(RESERVED_DIR)/wired.spef flow/scale_track_coupling.py
+	python3 flow/scale_track_coupling.py --spef $< --out 2=$(RESERVED_DIR)/wired_setup.spef \
+	    --out 1=$(RESERVED_DIR)/wired_typical.spef --out 0=$(RESERVED_DIR)/wired_hold.spef \
+	    --nets $(RESERVED_DIR)/coupled_nets.tsv
+
+define reserved_timing
+$(RESERVED_DIR)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(RESERVED_SPEFS) flow/reserved_timing.tcl
+	@$(RESERVED_ENV) CORNER=$(1) LIBS='$(2)' $(BACKEND_LAYPNR) -log $(RESERVED_DIR)/timing_$(1).log \
+	    flow/reserved_timing.tcl > /dev/null 2>&1 || { tail -20 $(RESERVED_DIR)/timing_$(1).log; exit 1; }
+	head -3 $$@
+endef
+$(eval $(call reserved_timing,ss,$(SS_LIBS)))
+$(eval $(call reserved_timing,ff,$(FF_LIBS)))
+
+.PHONY: reserved-tracks
+reserved-tracks: $(RESERVED_DIR)/timing_ss.rpt $(RESERVED_DIR)/timing_ff.rpt
+	cat $^
+
+# STATIC DROP
+# Power at TT from the timer's default activity, with 1.5 mW added to each SRAM, fed over the M9
+# supply pins.
+IR_DIR := $(BACKEND_DIR)/ir
+IR_LIMIT := 2.0
+TT_SUPPLY := 0.70
+
+.PHONY: ir-drop
+ir-drop: $(BACKEND_DIR)/final.odb $(VIEWS_DIR)/$(TOP)_tt.spef flow/ir_drop.tcl
+	@mkdir -p $(IR_DIR)
+	@$(BACKEND_ENV) LIBS='$(TT_LIBS)' SPEF=$(VIEWS_DIR)/$(TOP)_tt.spef IR_DIR=$(IR_DIR) IR_LIMIT=$(IR_LIMIT) \
+	    SUPPLY_VOLTAGE=$(TT_SUPPLY) $(BACKEND_LAYPNR) -log $(IR_DIR)/ir_drop.log flow/ir_drop.tcl > /dev/null 2>&1; \
+	    status=$$?; cat $(IR_DIR)/ir_drop.rpt 2>/dev/null || tail -20 $(IR_DIR)/ir_drop.log; exit $$status
+
 # OWN CHECKS
 CLOCK_CHECK_ENV = $(BACKEND_ENV) SKEW_LIMIT=$(SKEW_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
                   INSERTION_LIMIT=$(INSERTION_LIMIT)
@@ -122,9 +180,12 @@ clock_check = ( $(CLOCK_CHECK_ENV) CORNER=$(1) LIBS='$(2)' DATABASE=$(3) SPEF=$(
     $(BACKEND_LAYPNR) -log $(CHECKS_DIR)/clock_$(5).log scripts/check_clock_tree.tcl > /dev/null 2>&1; \
     status=$$?; grep -E '^(PASS|FAIL|clock tree|      |Error)' $(CHECKS_DIR)/clock_$(5).log; exit $$status )
 
-.PHONY: check-backend check-m7 check-layers check-slvt check-clock
+.PHONY: check-backend check-m7 check-abstract check-layers check-slvt check-clock
 check-m7: $(BACKEND_DIR)/final.gds
 	python3 scripts/check_m7_reservation --gds $<
+
+check-abstract: $(VIEWS_DIR)/$(TOP).lef
+	python3 scripts/check_abstract --lef $<
 
 check-layers: $(BACKEND_DIR)/final.def
 	python3 scripts/check_routing_layers --def $< --lef $(TECH_LEF)
@@ -138,14 +199,15 @@ check-clock: $(BACKEND_DIR)/final.odb $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(T
 	@$(call clock_check,tt,$(TT_LIBS),$(BACKEND_DIR)/final.odb,$(VIEWS_DIR)/$(TOP)_tt.spef,tt)
 	@$(call clock_check,ff,$(FF_LIBS),$(BACKEND_DIR)/final.odb,$(VIEWS_DIR)/$(TOP)_ff.spef,ff)
 
-check-backend: check-m7 check-layers check-slvt check-clock
+check-backend: check-m7 check-abstract check-layers check-slvt check-clock
 
 # Each check must fail on a copy of the final layout with one fault planted.
 .PHONY: check-backend-fails
-check-backend-fails: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.odb
+check-backend-fails: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.odb $(VIEWS_DIR)/$(TOP).lef
 	@mkdir -p $(CHECKS_DIR)
 	python3 tests/cases/plant_m7_wire.py $(BACKEND_DIR)/final.gds $(CHECKS_DIR)/m7_wire.gds
 	! python3 scripts/check_m7_reservation --gds $(CHECKS_DIR)/m7_wire.gds
+	! python3 scripts/check_abstract --lef $(BACKEND_DIR)/abstract_full.lef
 	awk '/^NETS /{nets=1} nets && !done && sub(/\+ ROUTED M2 /, "+ ROUTED M8 "){done=1} {print}' \
 	    $(BACKEND_DIR)/final.def > $(CHECKS_DIR)/signal_on_m8.def
 	test "$$(diff $(BACKEND_DIR)/final.def $(CHECKS_DIR)/signal_on_m8.def | grep -c '^>')" = 1
@@ -160,7 +222,7 @@ check-backend-fails: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.def $(BACKEND
 # FULL BUILD
 # Every result from a clean checkout, to GDS, views and the project's own checks.
 .PHONY: signoff-build
-signoff-build: $(VIEWS) check-backend check-backend-fails
+signoff-build: $(VIEWS) check-backend check-backend-fails reserved-tracks ir-drop
 
 # SIGN-OFF BETWEEN LAYOUTS
 # Slack, electrical and clock checks on the back end's database, with a copy of the configuration
