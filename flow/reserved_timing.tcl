@@ -83,3 +83,8 @@ for {set row 0} {$row < 15 && [gets $table line] >= 0} {incr row} {
 }
 close $table
 close $report
+
+if {[lindex $wired 0] < 0 || [lindex $wired 2] < 0} {
+    error [format "with the top's wires in place setup slack is %.1f ps and hold slack %.1f ps at %s" \
+        [lindex $wired 0] [lindex $wired 2] $corner]
+}
