@@ -78,7 +78,7 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out build/signoff/early
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 CI_TARGETS := bench place equivalence-layout check-floorplan check-floorplan-fails early
 
