@@ -22,6 +22,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	@! grep -E 'SDC-0[0-9]+\] [^ ]*\.sdc:' $(SYNTH_DIR)/synth.log
 
+$(SYNTH_DIR)/synchronizers.txt: $(SYNTH_NETLIST)
+	@test -f $@
+
 .PHONY: synth synth-units
 synth: $(SYNTH_NETLIST)
 
@@ -91,7 +94,7 @@ LAYOUT_COMMON := flow/common.tcl $(SDC_FILES)
 # A stage fails on a constraint that matches nothing (STA-0366 and kin, or an exception that the
 # timer says does nothing), besides its own checks.
 define layout_stage
-$(LAYOUT_DIR)/$(1).stamp: FORCE
+$(LAYOUT_DIR)/$(1).stamp: FORCE $(4)
 	@flow/stamp $$@ -t "$(LAYPNR_RUN) $(SS_LIBS) $(DONT_USE_CELLS)" flow/$(2).tcl $(LAYOUT_COMMON) $(4)
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp $(3)
