@@ -1,11 +1,15 @@
 Layout runs
 ===========
 
-Each row is one run of the flow through detailed placement at SS (0.63 V, 100 C) with scan flops
-and clock gates in, 5% derates and 27 ps of setup uncertainty. Clocks are ideal, since no run has
-reached the clock tree, so hold is shown only as a guide. Overflow is that of global placement
-(no run has been globally routed), and no run has been checked for DRC. SRAM timing rests on the
+Every run is timed at SS (0.63 V, 100 C) for setup and at FF for hold, with scan flops and clock
+gates in, 5% derates, and 27 ps of setup and 8 ps of hold uncertainty. SRAM timing rests on the
 typical-only view with a 10% derate, so every slack here is an estimate.
+
+Placed runs
+-----------
+
+These runs reach detailed placement. Clocks are ideal, so hold is shown at SS only as a guide.
+Overflow is that of global placement, and none was checked for DRC.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +65,93 @@ typical-only view with a 10% derate, so every slack here is an estimate.
      - 3,452 um2
      - ``05_taps5.rst``
 
+Routed runs
+-----------
+
+Slack is sign-off's (``--only slack,electrical,clocks``) where it was run, else the flow's own
+figure on its extracted layout, marked "flow". Overflow is that of the last global route, and DRC
+gives the router's violations and the rules of sign-off's deck that stock blocks do not break.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS at FF
+     - Route overflow
+     - DRC
+     - Cell area
+     - Record
+   * - 06
+     - run 03 (``TAPS = 4``)
+     - clock tree
+     - +37.6 ps (flow, placed)
+     - 0
+     - +6.8 ps (flow, placed)
+     - not routed
+     - not run
+     - 3,266 um2
+     - ``06_clock_tree_sram.rst``
+   * - 07
+     - run 05 (``TAPS = 5``)
+     - GDS and views
+     - +40.2 ps
+     - 0
+     - +7.7 ps
+     - 0
+     - router 0, deck not run
+     - 3,719.1 um2
+     - ``07_first_route.rst``
+   * - 08
+     - run 05
+     - GDS and views
+     - +38.0 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - router 0, deck V7.M7.EN.1 (5 in 36 of 150 windows)
+     - 3,679.2 um2
+     - ``08_clock_leaf_layers.rst``
+   * - 09
+     - ``6576750``, synchronizer ports whole
+     - GDS and views
+     - +38.1 ps (flow)
+     - 0
+     - +7.2 ps (flow)
+     - 0
+     - router 0, deck 0 (36 windows)
+     - not kept
+     - ``09_via_enclosure.rst``
+   * - 10
+     - ``6576750``
+     - GDS and views
+     - +46.4 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - router 0, deck 0 (36 windows)
+     - 3,692.7 um2
+     - ``10_static_drop.rst``
+   * - 11
+     - run 10 with the top's M7 wires
+     - timing of a copy
+     - +33.5 ps (SS, reserved tracks wired)
+     - 0
+     - +6.5 ps (FF, reserved tracks wired)
+     - as run 10
+     - as run 10
+     - as run 10
+     - ``11_top_tracks.rst``
+
+Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
+
 Cell area is the placed standard-cell area without taps and macros. The core was
-141.53 x 88.56 um in runs 02 and 03 and is 145.75 x 90.99 um from run 05 on, and the eight
-SRAMs take 2,809 um2 of it.
+141.53 x 88.56 um in runs 02 and 03, 145.75 x 90.99 um in runs 05 to 08, and is
+145.53 x 90.99 um from run 09 on, since the outline follows the netlist until it is frozen. The
+eight SRAMs take 2,809 um2 of it.
 
 The picture ``pacg_placed.png`` shows the placed block of the last run, without the power grid
 and the M7 obstructions: the SRAM pairs across the middle band, the ``pa_word`` pins along the
