@@ -1,0 +1,212 @@
+`timescale 1ns/1ps
+
+module pacg_xcheck_tb;
+
+  // CLOCKS
+  real period_ns;
+  real core_high_ns;
+  real core_low_ns;
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    core_high_ns = (period_ps / 2) / 1000.0;
+    core_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.337;
+    forever begin
+      apb_clk = 1'b1;
+      #2.5 apb_clk = 1'b0;
+      #2.5;
+    end
+  end
+
+  // DUT
+  // Every input but the clocks and the test controls starts unknown.
+  logic core_rst_n = 1'bx;
+  logic apb_rst_n = 1'bx;
+  logic dfe_valid = 1'bx;
+  logic [11:0] dfe_amp = 'x;
+  logic [13:0] dfe_phase = 'x;
+  wire [527:0] pa_word;
+  wire pa_valid;
+  wire [55:0] pm_phase;
+  wire pm_valid;
+  logic apb_psel = 1'bx;
+  logic apb_penable = 1'bx;
+  logic apb_pwrite = 1'bx;
+  logic [11:0] apb_paddr = 'x;
+  logic [31:0] apb_pwdata = 'x;
+  logic [3:0] apb_pstrb = 'x;
+  logic [2:0] apb_pprot = 'x;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  pacg dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .dfe_valid(dfe_valid),
+    .dfe_amp(dfe_amp),
+    .dfe_phase(dfe_phase),
+    .pa_word(pa_word),
+    .pa_valid(pa_valid),
+    .pm_phase(pm_phase),
+    .pm_valid(pm_valid),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CHECKS
+  int errors = 0;
+  int checked = 0;
+  bit core_checking = 0;
+  bit apb_checking = 0;
+  bit inject_data = 0;
+
+  always @(negedge core_clk) begin
+    if (core_checking) begin
+      checked++;
+      if ($isunknown(pa_valid) || $isunknown(pm_valid)) begin
+        errors++;
+        $error("pa_valid %b or pm_valid %b is unknown at %0t", pa_valid, pm_valid, $realtime);
+      end
+      if ($isunknown(pa_word) || $isunknown(pm_phase)) begin
+        errors++;
+        $error("pa_word or pm_phase has unknown bits at %0t", $realtime);
+      end
+    end
+  end
+
+  // Under +inject=x the read data holding register, which has no reset, is
+  // also required to be known, so the run must fail.
+  always @(negedge apb_clk) begin
+    if (apb_checking) begin
+      if ($isunknown(apb_pready) || $isunknown(apb_pslverr)) begin
+        errors++;
+        $error("apb_pready %b or apb_pslverr %b is unknown at %0t", apb_pready, apb_pslverr, $realtime);
+      end
+      if (inject_data && $isunknown(apb_prdata)) begin
+        errors++;
+        $error("apb_prdata is unknown at %0t", $realtime);
+      end
+    end
+  end
+
+  // APB MASTER
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata);
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    apb_pstrb = write ? 4'hF : 4'h0;
+    apb_pprot = 3'b000;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    for (int waited = 0; apb_pready !== 1'b1; waited++) begin
+      if (waited > 100) begin
+        errors++;
+        $error("no apb_pready for the access to 0x%03h", addr);
+        break;
+      end
+      @(negedge apb_clk);
+    end
+    rdata = apb_prdata;
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // RUN
+  initial begin
+    string inject;
+    bit [31:0] rdata;
+    if (!$value$plusargs("inject=%s", inject)) inject = "";
+    inject_data = (inject == "x");
+    fork
+      begin
+        #20000;
+        errors++;
+        $error("watchdog: the run did not finish");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // both resets from an unknown start, control inputs quiet, data unknown
+    #2;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    dfe_valid = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    // outputs settle once each reset has acted, and while it is held
+    repeat (6) @(posedge core_clk);
+    core_checking = 1;
+    repeat (4) @(posedge apb_clk);
+    apb_checking = 1;
+    #40;
+    apb_rst_n = 1'b1;
+    #3.3;
+    core_rst_n = 1'b1;
+    #200;
+
+    // a register access and a short transmission with known inputs
+    apb_access(0, 12'h004, 32'h0, rdata);
+    if (rdata !== 32'h1) begin
+      errors++;
+      $error("STATUS reads 0x%08h after reset, expected 0x00000001", rdata);
+    end
+    apb_access(1, 12'h000, 32'h1, rdata);
+    repeat (4) @(negedge core_clk);
+    for (int n = 0; n < 24; n++) begin
+      @(negedge core_clk);
+      dfe_valid = (n % 5 != 4);
+      dfe_amp = 12'(n * 170);
+      dfe_phase = 14'(n * 611);
+    end
+    @(negedge core_clk);
+    dfe_valid = 1'b0;
+    dfe_amp = 'x;
+    dfe_phase = 'x;
+    apb_access(1, 12'h000, 32'h0, rdata);
+    #100;
+
+    $display("%0d core cycles checked", checked);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
