@@ -159,8 +159,9 @@ To stop, write 0 to ``TX_CTRL``. The groups in flight leave within 12
 ``STATUS`` reports ``idle``. After a core reset the coefficients and ``CONFIG``
 must be written again. The tables need not be.
 
-In test mode ``test_mode`` routes the reset pins past the synchronizers, so
-the tester drives them directly.
+In test mode a low reset pin asserts the reset directly, past the
+synchronizers. Release still passes the synchronizers, so the pin must be
+high for four clocks of its domain before a capture.
 
 Scan
 ----

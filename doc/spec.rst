@@ -484,9 +484,13 @@ reset input rises. The synchronizer's output then passes two more plain flops
 in the same domain before any logic uses it, so that assertion reaches every
 region on the same clock edge, as release does. The core reset is registered
 once more per region to keep its fanout local. All logic behind these uses
-synchronous reset. ``test_mode`` selects the reset input directly in place of
-the output of the synchronizer and its two plain flops; the regional registers
-stay in the path.
+synchronous reset. With ``test_mode`` set, the reset input also asserts the
+reset directly, past the synchronizer and its two plain flops, so a tester
+controls assertion from the pin. Release still waits for the synchronizer,
+which has settled by the end of any shift of four clocks or more with the pin
+high. The regional registers stay in the path. The bypass is written as gates
+rather than a choice, because synthesis mapped a choice with a term through
+which the raw reset reached the logic while ``test_mode`` was held low.
 
 Edge counts below are for a reset edge that meets the synchronizer's recovery
 and removal window. One that falls inside it moves the event by one clock

@@ -23,6 +23,9 @@ module pacg_reset_sync (
     retime <= {retime[0], sync[1]};
   end
 
-  assign reset_out_n = test_mode ? reset_in_n : retime[1];
+  // In test mode the reset pin also asserts the reset directly. A plain test-mode choice between the
+  // pin and the retimed reset was mapped with the term that both arms agree on, through which the raw
+  // reset reached the logic with test_mode held low.
+  assign reset_out_n = retime[1] & (reset_in_n | ~test_mode);
 
 endmodule
