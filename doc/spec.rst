@@ -512,12 +512,21 @@ Core reset alone
   ``apb_pslverr`` in its access phase after one wait state, with no request,
   and a request that is up is dropped.
 * The flag is set by the third ``apb_clk`` edge after ``core_rst_n`` falls
-  and clears on the fourth ``apb_clk`` edge after ``core_rst_n`` rises. A
-  transfer that is pending while the flag is set ends with ``apb_pslverr``.
+  and clears on the fourth ``apb_clk`` edge after ``core_rst_n`` rises. The
+  bridge takes no transfer while the flag is set. A transfer whose access
+  phase is sampled while the flag is set ends with ``apb_pslverr`` and no
+  request. One whose setup phase is sampled while the flag is set and whose
+  access phase is sampled after it clears is taken then, as usual.
 * A transfer in flight when ``core_rst_n`` falls may or may not have taken
   effect, and ends with ``apb_pslverr`` unless its acknowledge was seen first.
 * After its reset the core side waits for the request to be seen low, so a
-  request left up is never executed twice.
+  request left up is never executed twice. It also takes no request for 31
+  ``core_clk`` cycles after its reset ends. The flag reaches the bridge up to
+  three ``apb_clk`` edges after ``core_rst_n`` falls, so a short core reset can
+  end before the bridge knows of it, and a transfer taken in that time is
+  dropped with ``apb_pslverr`` when the flag rises. The guard, longer than
+  three ``apb_clk`` periods at the specified clocks, keeps the core from
+  executing such a request.
 
 APB reset alone
 ~~~~~~~~~~~~~~~

@@ -68,6 +68,7 @@ module pacg_control #(
   logic [31:0]   register_value;
   logic [31:0]   table_value;
   logic [1:0]    respond_count;                     // edges left before the acknowledge
+  logic [4:0]    guard_count;                       // edges left before the first access after reset
   logic [2:0]    read_pipe;                         // table read at the pair, macro and data register
   logic [1:0]    read_copy;
 
@@ -86,7 +87,7 @@ module pacg_control #(
   );
 
   // COMMAND CAPTURE
-  assign capture = (access_state == READY) && request_seen;
+  assign capture = (access_state == READY) && request_seen && (guard_count == 5'd0);
 
   pacg_clock_gate u_command_gate (
     .clock       (clock),
@@ -160,6 +161,18 @@ module pacg_control #(
     end
   end
 
+  // RESET GUARD
+  // The APB side learns of a core reset up to three of its edges late, and drops a request it
+  // raised meanwhile with an error. After a reset the core therefore executes no request for 31
+  // edges, longer than three apb_clk periods, so such a request never takes effect.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      guard_count <= 5'd31;
+    end else if (guard_count != 5'd0) begin
+      guard_count <= guard_count - 5'd1;
+    end
+  end
+
   // ACCESS SEQUENCE
   // A register access is acknowledged on the edge after it executes. A table write waits one
   // edge more, for the SRAM write, and a table read three more, for the entry to come back
@@ -182,7 +195,7 @@ module pacg_control #(
           end
         end
         READY: begin
-          if (request_seen) begin
+          if (request_seen && guard_count == 5'd0) begin
             access_state <= EXECUTE;
           end
         end
