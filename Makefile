@@ -92,3 +92,21 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# FULL SIGN-OFF
+# Every result from the sources to GDS and the views, the project's own checks, then the whole
+# sign-off run. A failing check does not stop the others. It runs outside CI.
+OWN_CHECKS := check-backend check-backend-fails check-abstract reserved-tracks ir-drop \
+              check-floorplan check-floorplan-fails equivalence-layout scan-shift scan-shift-fails
+
+.PHONY: signoff
+signoff: $(VIEWS)
+	@passed=0; failed=0; \
+	for target in $(OWN_CHECKS); do \
+	    echo "== $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$target FAILED"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	signoff run signoff/$(TOP).toml; status=$$?; \
+	test $$status -eq 0 && test $$failed -eq 0
