@@ -71,6 +71,21 @@ sim-xcheck:
 	    grep -E '^(ERROR|BENCH)' $(POPPY_DIR)/xcheck.log; \
 	    test $$status -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(POPPY_DIR)/xcheck.log | tail -1)" = "BENCH PASS"
 
+# SYNTHESIZED NETLIST
+# Every run and the reset check on the synthesized netlist, four-state from unknown flops, with
+# cell models made from the Liberty files. It takes the netlist as it stands and starts no synthesis.
+GATE_DIR := $(SIM_DIR)/gate
+GATE_SOURCES = $(SCAN_DIR)/cells.v $(SIM_MODELS) $(SYNTH_NETLIST)
+GATE_SIM = poppy sim --timescale 1ns/1ps -nospecify $(GATE_SOURCES)
+
+.PHONY: sim-gate
+sim-gate: $(SCAN_DIR)/cells.v
+	@test -s $(SYNTH_NETLIST) || { echo "no synthesized netlist at $(SYNTH_NETLIST)"; exit 1; }
+	@mkdir -p $(GATE_DIR); $(GATE_SIM) tb/pacg_xcheck_tb.sv --top pacg_xcheck_tb $(SIM_PERIOD) > $(GATE_DIR)/xcheck.log 2>&1; \
+	    status=$$?; echo "xcheck  $$(grep -E '^(ERROR|BENCH)' $(GATE_DIR)/xcheck.log | tail -1)"; \
+	    test $$status -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(GATE_DIR)/xcheck.log | tail -1)" = "BENCH PASS"
+	$(call run_bench,$(GATE_SIM) tb/pacg_model.sv tb/pacg_tb.sv --top pacg_tb,$(GATE_DIR))
+
 .PHONY: sim
 sim: sim-verilator sim-poppy sim-verilate sim-xcheck
 
