@@ -4,14 +4,16 @@ Design review
 The architecture plan was reviewed against the requirements before design
 work started. Rows 1 to 12 are the findings of that review and rows S1 to S3
 the cases of a second review of the same plan. Every row held for the plan,
-and each fix is in the specification. No bench run or flow check exists yet,
-so every cover below is planned.
+and each fix is in the specification. Rows I1 to I3 are faults that the bench
+and the sign-off run found in the implementation of those fixes. The bench runs
+named below are the ``+test`` runs of the testbench, and every one of them
+passes on the RTL at the commit that the README names.
 
-Case S2 is still open. The block is timed with the reserved M7 tracks empty,
-while the top will route its own buses on them. We plan to extract a sign-off
-copy of the routed block with a wire on every reserved track, close setup and
-hold with that coupling counted as switching, and build the SPEF and Liberty
-views from that copy. The added wires stay out of the GDS and LEF.
+Case S2 was answered by a timing run with a wire on every reserved track
+(layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
++7.5 to +6.5 ps, so the block still closes, and the SPEF and Liberty views
+for the top are now taken from that copy. The added wires stay out of the GDS
+and the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +23,7 @@ views from that copy. The added wires stay out of the GDS and LEF.
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by (all planned)
+     - Covered by
    * - 1
      - Clock gates enabled by the valid alone skip synchronous clears. A
        restart while ``dfe_valid`` is low keeps a full-scale tap (y = 3998
@@ -32,9 +34,9 @@ views from that copy. The added wires stay out of the GDS and LEF.
      - A gate's enable includes reset and clears. Only reset-free datapath
        stages are gated by the valid, configuration by write strobe or reset.
        Valids, taps, pointer and outputs are ungated.
-     - startstop (restart with ``dfe_valid`` low), gaps (one-cycle gap gives
-       zero words), core_reset (``CONFIG`` read back after reset), four-state
-       simulation
+     - gaps (one-cycle gaps give zero words, restart after full-scale history
+       with ``dfe_valid`` low), core_reset (``CONFIG`` written, core reset,
+       read back), the four-state reset bench
    * - 2
      - Phase taken at ``n - 1 + k/4`` fits only a 9-tap prototype. With a
        15-tap symmetric prototype (G = 7) a coincident amplitude and phase
@@ -67,7 +69,7 @@ views from that copy. The added wires stay out of the GDS and LEF.
      - low
      - The fraction is registered at edges 5 and 6, and the bypass path
        matches.
-     - workload (random back-to-back amplitudes, steep slopes, bit-exact),
+     - slopes (back-to-back random amplitudes, steep slopes, bit-exact),
        dpd_off
    * - 6
      - A core reset shorter than one ``apb_clk`` period escapes a level
@@ -104,7 +106,8 @@ views from that copy. The added wires stay out of the GDS and LEF.
        because synthesis settings alone move the count by half. The planned
        placed count is held against the measured one, and ``TAPS`` is set to
        come nearest it.
-     - placed cell count from every layout run, sign-off run
+     - the size table of the specification, from synthesis at ``TAPS`` 3, 4
+       and 5 and the routed layout
    * - 10
      - A 12 um channel between the macros of a pair leaves 8 um rows after
        the halos. Rows under 14 um beside a macro get no tap, so every
@@ -112,7 +115,8 @@ views from that copy. The added wires stay out of the GDS and LEF.
      - medium
      - 18 um channels (14 um rows), pairs meeting on pinless edges, smaller
        gaps blocked, outer macros flush with the core.
-     - floorplan check (taps in each row segment)
+     - floorplan check (taps in each channel row segment), early sign-off tap
+       rule
    * - 11
      - A hand-built trunk with about 70 clock gates leaves the gated branches
        unbalanced far beyond the 30 ps port register target, and a 250 ps
@@ -120,7 +124,7 @@ views from that copy. The added wires stay out of the GDS and LEF.
      - medium
      - The tree is built from the port with bounded skew, with about 25 gates
        at one depth. The insertion target is set from the first tree.
-     - clock checks at every corner
+     - clock tree check at SS, TT and FF, sign-off clocks check
    * - 12
      - The outline mixed placed and synthesized counts. 30,000 synthesized
        cells give 35% on a 171 x 107 um core, not 46%.
@@ -128,7 +132,7 @@ views from that copy. The added wires stay out of the GDS and LEF.
      - Utilization counts synthesized area with scan flops, giving about
        150 x 94 um. The phase words cross the SRAM band over the macros and
        the phase delay line moves to the south-east.
-     - floorplan check (utilization of the first synthesized netlist)
+     - floorplan check (utilization from the synthesized netlist)
    * - S1
      - The asynchronously set core-in-reset flag drove ``apb_pready``,
        ``apb_pslverr`` and the request directly. A core reset falling just
@@ -139,10 +143,10 @@ views from that copy. The added wires stay out of the GDS and LEF.
      - The asynchronous set reaches only a catcher, which passes two
        ``apb_clk`` flops. Only that registered flag drives ``apb_pready``,
        ``apb_pslverr`` and the request.
-     - review (reset falling at many offsets before an ``apb_clk`` edge with
-       a write waiting, asserting that the outputs change only on clock edges
-       and the write ends once with an error), crossing check of the sign-off
-       run
+     - core_reset (pulses of 1, 2 and 4 core cycles at eight ``apb_clk``
+       phases with a transfer in flight, each ending once), crossing check of
+       the sign-off run. Zero-delay simulation cannot show the original race,
+       so the fix rests on the structure.
    * - S2
      - The reserved M7 tracks are empty at sign-off, so extraction sees no
        neighbour closer than two pitches beside a block wire. The top later
@@ -150,10 +154,11 @@ views from that copy. The added wires stay out of the GDS and LEF.
        height, and a path closed at zero slack can then miss setup or hold.
        The hand-off SPEF and Liberty views carry the same error.
      - high
-     - Open. A sign-off copy with wires on every reserved track, timed with
-       their coupling as switching, gives the timing views. The GDS and LEF
-       stay without them.
-     - sign-off run on that copy (open until it exists)
+     - A copy of the routed layout with a wire on every reserved track is
+       extracted and timed with their coupling doubled for setup and left out
+       for hold. The timing views come from that copy. The GDS and LEF stay
+       without the wires.
+     - layout run 11 (``make reserved-tracks``)
    * - S3
      - The reset synchronizer's output fell asynchronously into one flop per
        region, so two regions could capture the assertion one edge apart. A
@@ -162,5 +167,32 @@ views from that copy. The added wires stay out of the GDS and LEF.
      - high
      - Two plain flops follow each reset synchronizer, so assertion reaches
        every region on the same edge as release does.
-     - review (core reset at each ``core_clk`` phase during a table write, all
-       four copies read back and compared), crossing check of the sign-off run
+     - core_reset (table write met by core resets at eight phases, all four
+       copies read back and compared), crossing check of the sign-off run
+   * - I1
+     - With the flag of S1 two ``apb_clk`` edges late, a core reset of one
+       core cycle could end before the bridge knew of it. A ``CONFIG`` write
+       taken on the first APB edge after the release reached the core, which
+       had left reset, and took effect, while the flag then ended it with
+       ``apb_pslverr``.
+     - high
+     - The core executes no request for 31 ``core_clk`` cycles after its
+       reset, longer than three ``apb_clk`` periods, so a request raised
+       before the flag is always dropped first.
+     - core_reset (write on the first APB edge after resets of 1, 2 and 4
+       cycles, checked to take no effect when it ends with an error)
+   * - I2
+     - Synthesis mapped the ``test_mode`` choice of the reset synchronizers to
+       one cell with the term on which both arms agree, so with ``test_mode``
+       held low the raw ``apb_rst_n`` and ``core_rst_n`` still reached the
+       bridge and the regional reset registers.
+     - medium
+     - The bypass is written as gates: the retimed reset, ANDed in test mode
+       with the pin. The pin still asserts the reset at once in test mode.
+     - crossing check of the sign-off run
+   * - I3
+     - An 18 um channel snapped to whole sites gave rows of 13.986 um, under
+       the 14 um at which a row beside a macro gets a tap.
+     - medium
+     - The channel is 261 sites plus the two halos (18.09 um).
+     - floorplan check, early sign-off tap rule
