@@ -433,8 +433,9 @@ A transfer ends with ``apb_pslverr`` and changes nothing in these cases:
        ``4*TAPS - 1``
      - 0x0000_0202, or lane 1 written with 0x10 at ``TAPS`` = 4
    * - core-in-reset flag set
-     - a transfer pending while the flag is set, which lasts until the
-       fourth ``apb_clk`` edge after ``core_rst_n`` rises (see Resets)
+     - a transfer whose access phase is sampled while the flag is set, which
+       lasts until the fourth ``apb_clk`` edge after ``core_rst_n`` rises (see
+       Resets)
 
 A write with all strobes low to any other register that may be written at
 that time ends without error and changes nothing. Every error except the last
@@ -538,8 +539,9 @@ Each reset alone
      - Unchanged, transmission goes on.
    * - ``apb_pready``, ``apb_pslverr``
      - The core-in-reset flag is set by the third ``apb_clk`` edge after the
-       fall and clears on the fourth after the rise. While it is set every
-       transfer ends with ``apb_pslverr``.
+       fall and clears on the fourth after the rise. Every transfer whose
+       access phase is sampled while it is set ends with ``apb_pslverr`` and
+       changes nothing.
      - Low from the fourth ``apb_clk`` edge after the fall at the latest until
        the bridge leaves reset.
    * - ``apb_prdata``
@@ -571,16 +573,23 @@ First access after each reset
      - Accepted if the state is ``active``.
    * - APB transfer whose setup phase ends on the first ``apb_clk`` edge
      - Ends with ``apb_pslverr`` and changes nothing. So does every transfer
-       whose setup phase ends by the fourth edge. A transfer that starts after
-       that gets the normal response with registers at their reset values.
+       whose setup phase ends by the third edge. One whose setup phase ends on
+       the fourth edge is taken in its access phase, once the flag has
+       cleared, unless the release met the recovery window of the first edge.
+       A transfer that starts later gets the normal response with registers
+       at their reset values.
      - Waits with ``apb_pready`` low. The bridge takes it at the seventh edge
        (two edges for the reset synchronizer, two plain flops, and two for the
        acknowledge synchronizer, which resets to 1) and it then completes
        normally.
 
-The core leaves reset on the fifth ``core_clk`` edge after the rise and
-then waits for the request to be seen low, well before the flag clears, so the
-first transfer after the flag always finds the core ready.
+The core leaves reset on the fifth ``core_clk`` edge after the rise, waits
+for the request to be seen low, and executes no request for 31 more
+``core_clk`` cycles. A short core reset can end before the flag reaches the
+bridge, and a transfer taken in that time is dropped with ``apb_pslverr`` when
+the flag rises, so the guard keeps such a request from taking effect. The
+first transfer after the flag clears can wait a few ``apb_clk`` cycles more
+for the guard to end.
 
 Where requests meet
 -------------------
