@@ -57,6 +57,16 @@ $(LAYOUT_DIR)/pacg_placed.png: $(LAYOUT_DIR)/6_detail.def flow/picture.tcl
 picture: $(LAYOUT_DIR)/pacg_placed.png
 	cp $< runs/pacg_placed.png
 
+# The routed block at 0.35 um a pixel, small enough for the README.
+$(BACKEND_DIR)/pacg_routed.png: $(BACKEND_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' SRAM_LEF=$(SRAM_LEF) LAYOUT_DEF=$< PICTURE=$(abspath $@) \
+	    PICTURE_RESOLUTION=0.35 openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(BACKEND_DIR)/picture.log 2>&1
+	test -s $@
+
+.PHONY: picture-routed
+picture-routed: $(BACKEND_DIR)/pacg_routed.png
+	cp $< runs/pacg_routed.png
+
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = python3 scripts/check_floorplan --netlist $(SYNTH_NETLIST) --cell-lefs "$(CELL_LEFS)" \
                   --sram-lef $(SRAM_LEF) --synchronizers $(SYNTH_DIR)/synchronizers.txt

@@ -23,4 +23,8 @@ foreach net [$block getNets] {
 foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
-save_image -resolution 0.25 $::env(PICTURE)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)
