@@ -529,11 +529,11 @@ Each reset alone
      - ``apb_rst_n`` alone
    * - ``dfe_*``
      - Ignored from the edge at which the reset reaches the state register (the
-       fifth ``core_clk`` edge after the fall at the latest) until a new
+       fourth ``core_clk`` edge after the fall) until a new
        transmission starts. Samples still in flight then are lost.
      - Accepted as before.
    * - ``pa_*``, ``pm_*``
-     - Zero from the fifth ``core_clk`` edge after the fall at the latest until
+     - Zero from the fourth ``core_clk`` edge after the fall until
        the first group of a new transmission. A group in flight leaves whole
        before that edge or not at all.
      - Unchanged, transmission goes on.

@@ -502,8 +502,11 @@ Core reset alone
 * The core returns to ``idle`` with every register at its reset value, except
   the read data and error holding registers of the bridge, which have no
   reset. The SRAM contents are kept.
-* The outputs are zero from the fifth ``core_clk`` edge after ``core_rst_n``
-  falls at the latest, until the first group of a new transmission.
+* The outputs are zero from the fourth ``core_clk`` edge after ``core_rst_n``
+  falls until the first group of a new transmission. Assertion is
+  asynchronous into the synchronizer, so this count has no recovery window:
+  the two plain flops and the regional register take three edges, and the
+  output registers clear on the fourth.
 * The APB side holds a core-in-reset flag. A reset synchronizer clocked by
   ``apb_clk``, whose input is ``core_rst_n``, catches the reset at once, and
   two more ``apb_clk`` flops pass it on. Only that registered flag drives
