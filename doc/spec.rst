@@ -581,6 +581,13 @@ address. The kit's Liberty view is typical only, so SRAM timing is derated by
 model ORs each write into the old word, so the project has its own model that
 stores the written word.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f4b8a41`` with ``TAPS = 5``, together with the
+outline given under Floorplan. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
+
 Size
 ----
 
@@ -625,10 +632,11 @@ Floorplan
 
 The outline follows from 46% starting utilization: synthesized cell area with
 every flop counted at its scan twin's area, plus the macro area, over the core
-area, at a width of 1.6 times the height. With 3,297.4 um2 of cells and
-2,809.0 um2 of SRAMs this gives a core of 145.75 x 90.99 um. The die adds
-1.08 um on every side (147.91 x 93.15 um). The floorplan script computes the
-outline from the netlist, and the outline is frozen with the RTL.
+area, at a width of 1.6 times the height, on whole sites (0.054 um) and rows
+(0.27 um). The frozen netlist has 3,293.0 um2 of cells with 4,084 scan flops
+and 2,809.0 um2 of SRAMs, which gives a core of 145.692 x 90.99 um. The die
+adds 1.08 um on every side, for 147.852 x 93.15 um. This outline was frozen
+with the RTL and is written into the floorplan script.
 
 Data flows from north to south, with the phase path on the east side.
 
@@ -660,9 +668,13 @@ holds the routed block to it.
 
 * M1 and M2 followpins on every row.
 * M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um pitch.
-* M7 straps (0.032 um) on unreserved tracks only, at a pitch of 168 tracks,
-  to carry the vias from M6 to M8.
-* M8 and M9 straps (1.6 um) at a 10.8 um pitch. The supply pins are on M9.
+* M7 straps (0.032 um) on unreserved tracks only, at a pitch of 84 tracks
+  (5.376 um), to carry the vias from M6 to M8. They take 3.6% of the M7
+  tracks.
+* M8 straps (1.6 um) at a 5.4 um pitch, and M9 straps (1.6 um) at a 10.8 um
+  pitch. The supply pins are the M9 straps.
+* The V7 arrays hold at most 20 rows of cuts, so their end cuts keep the
+  kit's enclosure at the trimmed ends of the M7 straps.
 * Each SRAM has its own M5 straps at 2.16 um over its M4 supply pins.
 * Via arrays from M6 up use a cut pitch of 0.078 um (0.114 um from M8 to M9)
   to keep the kit's via spacing.
@@ -681,7 +693,10 @@ Clock tree
   SRAM gets its own buffer on the leaf net of its nearest registers. This
   keeps the macros off a tree of their own and clocks them about 45 ps after
   their registers, which eases their hold.
-* Trunk nets get double spacing. The rest of the tree routes on M5 and M6.
+* Trunk nets get double spacing at the least width, because the kit allows
+  only the least width or five times it on M4 to M7. Leaf nets are held to M5
+  and M6.
 * Targets at SS: 25 ps of register skew and port registers within 30 ps of
   their mean arrival, both measured by a project check. The insertion delay
   bound of that check is 280 ps, set from the first routed tree (252.5 ps).
+  The frozen layout measures 260.2 ps at SS.

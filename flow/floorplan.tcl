@@ -25,13 +25,13 @@ foreach inst [[block] getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set utilization 0.46
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The outline was frozen with the RTL: 46% of the frozen netlist's 6,102 um2 at 1.6 to 1, on whole
+# sites and rows, is a core of 145.692 x 90.99 um. Later netlists keep it, and the utilization that
+# they give is printed and held near 46% by the floorplan check.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+set core_width 145.692
+set core_height 90.99
 puts [format "outline: cells %.1f um2 with %d scan flops, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $flops $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
