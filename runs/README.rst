@@ -145,6 +145,16 @@ gives the router's violations and the rules of sign-off's deck that stock blocks
      - as run 10
      - as run 10
      - ``11_top_tracks.rst``
+   * - 12
+     - RTL at ``f4b8a41`` (frozen), from synthesis
+     - GDS, views and a whole sign-off run
+     - +33.1 ps (sign-off)
+     - 0
+     - +8.3 ps (sign-off)
+     - 0
+     - 0 router; 0 outside the stock rules
+     - 3,725 um2
+     - ``12_signoff.rst``
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 
