@@ -71,11 +71,12 @@ with the top's wires on the reserved tracks, setup at SS falls from +26.6 to
 +15.9 ps and hold at FF from +8.2 to +6.3 ps by the flow's extraction. The
 scan shift simulation passes on all eight chains.
 
-An earlier build of the same RTL at eight threads gave a latest insertion
-delay of 291.3 ps, over the check's bound of 280 ps, with register skew of
-13.4 ps. At the project's four threads the tree came out at 260.2 ps. The
-tree builder's result moves with the thread count, so the flow pins it at
-four.
+Two builds of the RTL before the guard (``0b7bb08``), at eight and at four
+threads, both gave a latest insertion delay of 291.3 ps at SS, over the
+check's bound of 280 ps, with register skew of 13.4 ps. The tree of the
+frozen RTL came out at 260.2 ps. The cause of the 31 ps difference, for a
+netlist that differs by a five-bit counter, was not found. The bound leaves
+about 20 ps at SS, so a later netlist can miss it.
 
 Not run: the DRC deck on more than the 36 of 150 windows that sign-off
 draws. SRAM timing rests on the typical-only view with its 10% derate, so the
