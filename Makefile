@@ -90,7 +90,7 @@ early: $(PLACED_DEF)
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-CI_TARGETS := bench place equivalence-layout check-floorplan check-floorplan-fails early
+CI_TARGETS := bench sim-xcheck place equivalence-layout check-floorplan check-floorplan-fails early
 
 # Every step runs, and the last line counts them.
 ci:
@@ -107,7 +107,8 @@ ci:
 # Every result from the sources to GDS and the views, the project's own checks, then the whole
 # sign-off run. A failing check does not stop the others. It runs outside CI.
 OWN_CHECKS := check-backend check-backend-fails check-abstract reserved-tracks ir-drop \
-              check-floorplan check-floorplan-fails equivalence-layout scan-shift scan-shift-fails
+              check-floorplan check-floorplan-fails equivalence-layout scan-shift scan-shift-fails \
+              sim-xcheck sim-fails picture-routed
 
 .PHONY: signoff
 signoff: $(VIEWS)
