@@ -1,0 +1,98 @@
+# pacg: PA array code generator
+
+`pacg` turns the polar sample stream of a digital front end into the unit-cell
+codes of a switched-capacitor PA array. Each `core_clk` cycle it takes one
+sample (12-bit amplitude, 14-bit phase), interpolates it four times through a
+polyphase filter, predistorts each output through AM-AM and AM-PM tables held
+in eight SRAMs, splits the amplitude into 127 thermometer and 5 binary cells,
+rotates the thermometer cells by data-weighted averaging and remaps them to
+the array's physical order. It drives a 528-bit unit-cell word to the PA array
+driver and four 14-bit phase words to the phase modulator, 11 cycles after
+each sample. Control is APB4 on its own asynchronous clock.
+
+The block is one flat partition on ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V,
+100 C), in a fixed outline of 147.85 x 93.15 um, with every third M7 track
+left to the top.
+
+![Routed block](runs/pacg_routed.png)
+
+## Status
+
+The block is **not signed off**. The whole sign-off run on the routed layout
+gives `SIGNOFF OPEN`: every check passes but `sdc`, whose two open items are
+the scan ports' functional-mode budgets, which the locked limits do not give
+(see Open items). The RTL is frozen. Figures below come from the whole
+sign-off run of layout run 12 (RTL and flow at commit `f4b8a41`, bench at
+`ae92281`), recorded in `runs/signoff.csv`, and from the project's own checks
+on the same layout.
+
+| Item | Target | Measured | Source |
+| --- | --- | --- | --- |
+| `core_clk` at SS, 0.63 V, 100 C | 889 ps | met, setup slack +33.1 ps | sign-off slack |
+| Hold, SS / TT / FF | no violation | +27.8 / +14.2 / +8.3 ps | sign-off slack |
+| Setup and hold uncertainty | 27 ps / 8 ps | in both modes' SDC | sign-off sdc |
+| DFE input budget | 400 ps | met | sign-off sdc, slack |
+| PA array word output budget | 355 ps | met | sign-off sdc, slack |
+| Phase word output budget | 445 ps | met | sign-off sdc, slack |
+| APB input and output budget | 2.5 ns on `apb_clk` | met | sign-off sdc, slack |
+| Port registers from their mean arrival | 30 ps (5%) | 5.2 ps | sign-off clocks |
+| Register clock skew at SS | 25 ps | 13.1 ps (sign-off), 14.5 ps (own check) | sign-off clocks, `make check-clock` |
+| Clock slew at TT | 60 ps | 34.9 ps | sign-off clocks |
+| Starting utilization | 46% | 46.03% of a 145.69 x 90.99 um core | `make check-floorplan` |
+| Outline | about 1.6:1, fixed | die 147.85 x 93.15 um, core 145.69 x 90.99 um | sign-off placement |
+| SLVT share of cells | at most 25% | 12.2% | `make check-slvt` |
+| Static IR drop per rail | 2%, 1.5 mW per SRAM | 0.76% (sign-off, workload power 43.5 mW); 1.79% (own check at TT with default activity, 79.6 mW) | sign-off ir, `make ir-drop` |
+| M7 reservation | every third track untouched | no block shape on any of 770 reserved tracks; nothing but supplies above M7 | `make check-m7`, `make check-layers` |
+| Timing with the top's wires on the reserved tracks | no violation | setup at SS +15.9 ps, hold at FF +6.3 ps (flow extraction) | `make reserved-tracks` |
+| Throughput | 4 samples a cycle | 4.0 | bench workload |
+| Latency, amplitude and phase | equal, at most 14 cycles | 11 cycles, mismatch 0 | bench, every run |
+| Planned size | 47,000 placed cells (corrected) | 20,664 synthesized, 25,532 placed at `TAPS = 5` | sign-off size, placement |
+| DRC, LVS, routing | clean | 0 violations outside the stock rules, LVS clean, 0 router violations | sign-off drc, lvs, routing |
+| Bench, coverage, mutants, netlist simulation | pass | 11 of 11 runs; lines 100%, branches 100%; mutants 96.7% and 100% | sign-off bench, coverage, mutants, gatesim |
+| Equivalence | proved | synthesized and routed netlists equal to the RTL | sign-off equiv, rtl; `make equivalence-layout` |
+| Scan | 8 chains, 0 to 6 within one flop | 570 x 6, 569, and 85 on `apb_clk`, every chain shifts | `make check-floorplan`, `make scan-shift` |
+
+The planned size of 47,000 placed cells does not follow from the function:
+`TAPS` of 3, 4 and 5 gave 16,336, 18,519 and 20,550 synthesized cells, so
+`TAPS` is 5 and the specification carries the measured size.
+
+## Open items
+
+- `pacg:sdc:input_delay/func` and `output_delay/func`: the locked limits give
+  `scan_in` and `scan_out` a budget in shift mode only. The functional SDC
+  keeps half a period on them so that no endpoint is unconstrained, and the
+  sdc check finds no limit to hold that to. The limits need a functional-mode
+  entry for the scan ports.
+- The SRAM has a typical-only Liberty view, so every figure on a path through
+  it is an estimate, with a 10% derate.
+- The DRC deck ran on 36 of the die's 150 windows, as sign-off draws them.
+
+## Documents
+
+| Document | Contents |
+| --- | --- |
+| `doc/spec.rst` | specification: function, pipeline, registers, resets, floorplan, grid, clock tree, scan |
+| `doc/interface.rst` | ports, budgets, registers, APB timing, resets and request ordering, as seen from outside |
+| `doc/integration.rst` | hand-off views, pins, clocks, resets, scan and IR budget for chip integration |
+| `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
+| `runs/README.rst` | table of layout runs, with a record of each run that decided something |
+| `tools/README.rst` | the synthesis, layout, simulation and equivalence tools, their versions and the steps each runs |
+
+## Building
+
+The project needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
+OpenROAD, Yosys, Verilator, KLayout and the sign-off command `signoff`, plus
+the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`. Results go to `build/`, which may be a link to a cache
+folder.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the CI test: bench, coverage and mutants, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off |
+| `make signoff-build` | every result from the RTL to the routed GDS and the hand-off views (LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC), with the layout checks |
+| `make signoff` | `signoff-build`, the project's own checks, then the whole sign-off run |
+| `make scan-shift` | shift simulation through all eight scan chains of the routed netlist |
+| `make ir-drop`, `make reserved-tracks` | static drop at TT, and timing with the top's wires on the reserved M7 tracks |
+
+Only `SIGNOFF PASS` from `signoff run signoff/pacg.toml` signs the block off.
+Open items stand in `signoff/pending`.
