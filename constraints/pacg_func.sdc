@@ -41,16 +41,12 @@ set_output_delay {*}$apb_edge -max 2500 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # SCAN PORTS
-# The chains are idle in this mode, but their ends stay timed at half the period of their own clock.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge -max 444 $core_scan_in
-set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 444 $core_scan_out
-set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$apb_edge -max 2500 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb_edge -max 2500 [get_ports {scan_out[7]}]
-set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[7]}]
+# The chains do not shift in this mode, so the scan ports carry no functional data and have no
+# budget. They are bounded by one core period like asynchronous pins, so no endpoint is left
+# unconstrained, and they have no hold check.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 889 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 source [file join [file dirname [info script]] pacg_async.sdc]
