@@ -196,7 +196,8 @@ phase word ``k`` is ``pm_phase[14*k +: 14]``. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 shift on ``core_clk`` and
 chain 7 on ``apb_clk``. In ``func`` mode ``scan_out`` has no function. The RTL
 ties it low, and the stitched netlist drives it from the last flop of each
-chain.
+chain. In ``func`` mode the scan ports have no budget, and the constraints
+bound them by one ``core_clk`` period with no hold check, as for the resets.
 
 Timing budgets
 ~~~~~~~~~~~~~~
