@@ -38,7 +38,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* \
 
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc constraints/$(TOP)_async.sdc
+LAYOUT_SDC := constraints/$(TOP)_layout.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) constraints/$(TOP)_common.sdc constraints/$(TOP)_async.sdc
 
 PLACED_DEF := $(LAYOUT_DIR)/6_detail.def
 

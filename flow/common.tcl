@@ -17,8 +17,14 @@ proc open_stage {name} {
     read_constraints
 }
 
-proc read_constraints {} {
+# The functional constraints, and the layout stages' own budgets for the scan ports.
+proc read_stage_sdc {} {
     read_sdc $::env(SDC)
+    read_sdc $::env(LAYOUT_SDC)
+}
+
+proc read_constraints {} {
+    read_stage_sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
 }

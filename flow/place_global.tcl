@@ -18,7 +18,7 @@ unset_case_analysis [get_ports test_mode]
 buffer_ports
 estimate_parasitics -placement
 repair_design
-read_sdc $::env(SDC)
+read_stage_sdc
 
 report_worst_slack -max
 report_tns
