@@ -43,10 +43,10 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # SCAN PORTS
 # The chains do not shift in this mode, so the scan ports carry no functional data and have no
 # budget. They are bounded by one core period like asynchronous pins, so no endpoint is left
-# unconstrained, and they have no hold check.
+# unconstrained. With no clock here they have no hold check, and they take no hold exception,
+# which would also cover the layout stages' own scan budgets and leave the chain ends without
+# hold repair for shift mode.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 889 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
 
 source [file join [file dirname [info script]] pacg_async.sdc]
