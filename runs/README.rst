@@ -155,6 +155,16 @@ gives the router's violations and the rules of sign-off's deck that stock blocks
      - 0 router; 0 outside the stock rules
      - 3,725 um2
      - ``12_signoff.rst``
+   * - 13
+     - RTL at ``f4b8a41``, constraints at ``fa438d7``
+     - GDS, views and a whole sign-off run: SIGNOFF PASS
+     - +38.6 ps (sign-off)
+     - 0
+     - +8.0 ps (sign-off)
+     - 0
+     - 0 router; 0 outside the stock rules
+     - 3,737 um2
+     - ``13_scan_bounds.rst``
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 

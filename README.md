@@ -18,54 +18,60 @@ left to the top.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run on the routed layout
-gives `SIGNOFF OPEN`: every check passes but `sdc`, whose two open items are
-the scan ports' functional-mode budgets, which the locked limits do not give
-(see Open items). The RTL is frozen. Figures below come from the whole
-sign-off run of layout run 12 (RTL and flow at commit `f4b8a41`, bench at
-`ae92281`), recorded in `runs/signoff.csv`, and from the project's own checks
-on the same layout.
+The block is **signed off**: the whole sign-off run on the routed layout of
+run 13 gives `SIGNOFF PASS` with all 28 checks passing (RTL frozen at
+`f4b8a41`, layout built at `fa438d7`, figures recorded in
+`runs/signoff.csv`). The figures below come from that run and from the
+project's own checks on the same layout.
 
 | Item | Target | Measured | Source |
 | --- | --- | --- | --- |
-| `core_clk` at SS, 0.63 V, 100 C | 889 ps | met, setup slack +33.1 ps | sign-off slack |
-| Hold, SS / TT / FF | no violation | +27.8 / +14.2 / +8.3 ps | sign-off slack |
+| `core_clk` at SS, 0.63 V, 100 C | 889 ps | met, setup slack +38.6 ps | sign-off slack |
+| Hold, SS / TT / FF | no violation | +21.7 / +14.3 / +8.0 ps | sign-off slack |
+| Shift mode at 10 ns | no violation | setup +598.8 ps, hold +8.0 ps | sign-off slack |
 | Setup and hold uncertainty | 27 ps / 8 ps | in both modes' SDC | sign-off sdc |
 | DFE input budget | 400 ps | met | sign-off sdc, slack |
 | PA array word output budget | 355 ps | met | sign-off sdc, slack |
 | Phase word output budget | 445 ps | met | sign-off sdc, slack |
 | APB input and output budget | 2.5 ns on `apb_clk` | met | sign-off sdc, slack |
-| Port registers from their mean arrival | 30 ps (5%) | 5.2 ps | sign-off clocks |
-| Register clock skew at SS | 25 ps | 13.1 ps (sign-off), 14.5 ps (own check) | sign-off clocks, `make check-clock` |
-| Clock slew at TT | 60 ps | 34.9 ps | sign-off clocks |
-| Starting utilization | 46% | 46.03% of a 145.69 x 90.99 um core | `make check-floorplan` |
-| Outline | about 1.6:1, fixed | die 147.85 x 93.15 um, core 145.69 x 90.99 um | sign-off placement |
-| SLVT share of cells | at most 25% | 12.2% | `make check-slvt` |
-| Static IR drop per rail | 2%, 1.5 mW per SRAM | 0.76% (sign-off, workload power 43.5 mW); 1.79% (own check at TT with default activity, 79.6 mW) | sign-off ir, `make ir-drop` |
-| M7 reservation | every third track untouched | no block shape on any of 770 reserved tracks; nothing but supplies above M7 | `make check-m7`, `make check-layers` |
-| Timing with the top's wires on the reserved tracks | no violation | setup at SS +15.9 ps, hold at FF +6.3 ps (flow extraction) | `make reserved-tracks` |
+| Port registers from their mean arrival | 30 ps | 8.7 ps (sign-off), 6.3 ps at SS (own check) | sign-off clocks, `make check-clock` |
+| Register clock skew at SS | 25 ps | 17.9 ps (sign-off), 17.8 ps (own check) | sign-off clocks, `make check-clock` |
+| Clock slew at TT | 60 ps | 34.3 ps | sign-off clocks |
+| Starting utilization | 46% | 46.03% of the frozen core | `make check-floorplan` |
+| Final utilization (cells, taps and macros) | | 49.8% | sign-off placement |
+| Outline | about 1.6:1, fixed | die 147.852 x 93.15 um, core 145.692 x 90.99 um | sign-off placement |
+| SLVT share of cells | at most 25% | 12.8% | `make check-slvt` |
+| Static IR drop per rail | 2%, 1.5 mW per SRAM | 0.76% at the workload's 43.4 mW (sign-off); 1.61% at TT with default activity, 79.9 mW (own check) | sign-off ir, `make ir-drop` |
+| M7 reservation | every third track untouched | no block shape on any of 770 reserved tracks, nothing but supplies above M7 | `make check-m7`, `make check-layers` |
+| Timing with the top's wires on the reserved tracks | no violation | setup at SS +11.4 ps, hold at FF +2.4 ps (flow extraction) | `make reserved-tracks` |
 | Throughput | 4 samples a cycle | 4.0 | bench workload |
 | Latency, amplitude and phase | equal, at most 14 cycles | 11 cycles, mismatch 0 | bench, every run |
-| Planned size | 47,000 placed cells (corrected) | 20,664 synthesized, 25,532 placed at `TAPS = 5` | sign-off size, placement |
-| DRC, LVS, routing | clean | 0 violations outside the stock rules, LVS clean, 0 router violations | sign-off drc, lvs, routing |
-| Bench, coverage, mutants, netlist simulation | pass | 11 of 11 runs; lines 100%, branches 100%; mutants 96.7% and 100% | sign-off bench, coverage, mutants, gatesim |
-| Equivalence | proved | synthesized and routed netlists equal to the RTL | sign-off equiv, rtl; `make equivalence-layout` |
-| Scan | 8 chains, 0 to 6 within one flop | 570 x 6, 569, and 85 on `apb_clk`, every chain shifts | `make check-floorplan`, `make scan-shift` |
+| Planned size | 47,000 placed cells (corrected) | 20,664 synthesized, 25,727 placed at `TAPS = 5` | sign-off size, placement |
+| DRC, LVS, routing | clean | 0 markers outside the stock rules, LVS clean, 0 router violations | sign-off drc, lvs, routing |
+| Bench, coverage, mutants, netlist simulation | pass | 11 of 11 runs; lines and branches 100%; mutants 100% and 100% | sign-off bench, coverage, mutants, gatesim |
+| Equivalence | proved | synthesized, placed and routed netlists equal to the RTL | sign-off equiv, rtl; `make equivalence-layout` |
+| Scan | 8 chains, 0 to 6 within one flop | 570 (six chains), 569, and 85 on `apb_clk`; every chain shifts | `make check-floorplan`, `make scan-shift` |
 
-The planned size of 47,000 placed cells does not follow from the function:
+The block is flat, so there is no timing across a hierarchy to check. The
+planned size of 47,000 placed cells does not follow from the function:
 `TAPS` of 3, 4 and 5 gave 16,336, 18,519 and 20,550 synthesized cells, so
 `TAPS` is 5 and the specification carries the measured size.
 
 ## Open items
 
-- `pacg:sdc:input_delay/func` and `output_delay/func`: the locked limits give
-  `scan_in` and `scan_out` a budget in shift mode only. The functional SDC
-  keeps half a period on them so that no endpoint is unconstrained, and the
-  sdc check finds no limit to hold that to. The limits need a functional-mode
-  entry for the scan ports.
+Nothing is pending at sign-off. These points are not covered by it:
+
 - The SRAM has a typical-only Liberty view, so every figure on a path through
-  it is an estimate, with a 10% derate.
-- The DRC deck ran on 36 of the die's 150 windows, as sign-off draws them.
+  it, and its power, is an estimate, with a 10% derate on its timing.
+- The locked limits give the scan ports a budget in shift mode only. In
+  functional mode the constraints bound them by one core period, like the
+  resets, and the layout stages add a 444 ps budget of their own for repair.
+- With the top's wires on the reserved M7 tracks, hold at FF keeps 2.4 ps and
+  setup at SS 11.4 ps. The views handed to the top are built from that copy.
+- The clock tree check's insertion bound of 280 ps has about 25 ps of margin
+  at SS. A netlist before the RTL freeze missed it at 291 ps, and the cause
+  was not found.
+- The DRC deck runs on the 36 of the die's 150 windows that sign-off draws.
 
 ## Documents
 
