@@ -597,7 +597,7 @@ comes near the planned 47,000 placed cells, and ``TAPS = 5`` is the nearest.
 The planned size is corrected to the measured one below, and the design is
 neither padded nor cut. The counts come from a synthesis with the hierarchy
 kept (21,388 cells in all, run 05 of the layout records), and the placed
-count from the first routed layout (run 07).
+count from the signed-off layout (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +625,7 @@ count from the first routed layout (run 07).
    * - APB bridge and crossings (``pacg_apb_bridge``)
      - 221
    * - Placed, with clock tree, port and hold buffers (taps and fill aside)
-     - 25,552
+     - 25,727
 
 Floorplan
 ---------
@@ -699,4 +699,4 @@ Clock tree
 * Targets at SS: 25 ps of register skew and port registers within 30 ps of
   their mean arrival, both measured by a project check. The insertion delay
   bound of that check is 280 ps, set from the first routed tree (252.5 ps).
-  The frozen layout measures 260.2 ps at SS.
+  The layout of run 13 measures 254.6 ps at SS.
