@@ -7,8 +7,8 @@ and the PA array driver, which abuts its south edge. The phase modulator lies
 across a channel to the east. Port behaviour, registers and resets are in the
 PA array code generator interface, and the function in the specification.
 
-Nothing below comes from a layout run yet. Figures that only the layout will
-give are marked as such and are filled in from the first routed database.
+Layout figures below come from layout run 13, whose whole sign-off run
+passes.
 
 Hand-off views
 --------------
@@ -25,30 +25,31 @@ The Makefile builds every view from the routed database.
      - Block layout with the standard cells merged. The kit has no layout for
        ``fakeram7_256x32``, so the eight SRAM instances are empty in the GDS.
    * - LEF
-     - Outline, signal pins and supply pins. Layers below M7 are obstructed
-       apart from the pins. On M7 the reserved tracks are left free and the
-       rest is obstructed. ``VDD`` and ``VSS`` pins are on the M9 straps.
-       What the top may use of M8 and M9 over the block follows from the grid
-       of the layout run.
+     - Outline, 723 signal pins and the supply pins. M1 to M6 and M8 are
+       obstructed over the die apart from the pins. On M7 the reserved tracks
+       are left free and the rest is obstructed. ``VDD`` (13) and ``VSS``
+       (14) pins are the M9 straps, 1.6 um wide at a 10.8 um pitch, and M9 is
+       not obstructed, so the top feeds the block from above.
    * - Netlist
      - Routed Verilog with scan flops and stitched chains. The SRAMs appear as
        ``fakeram7_256x32`` instances.
    * - SPEF
-     - Parasitics of the routed block. ASAP7 has one RC set.
+     - Parasitics of the routed block, extracted from a copy with a wire on
+       every reserved M7 track. Their coupling is counted twice in the SS
+       file, once in TT and not at all in FF. ASAP7 has one RC set.
    * - SDC
      - ``func`` and ``shift`` modes, with the port budgets below.
    * - Liberty
-     - Timing views at SS (0.63 V, 100 C), TT and FF. Setup is closed at SS
-       and hold at SS and FF.
+     - Timing views at SS (0.63 V, 100 C), TT and FF, each written in a
+       session of its own from the same copy, from constraints without the
+       driving cell. Setup is closed at SS and hold at SS and FF.
 
 Floorplan and layers
 --------------------
 
-The block is a rectangle of about 1.6:1. The plan gives a core of about
-150 x 94 um, from 46% starting utilization of the synthesized cells with scan
-flops (about 3,600 um2) and the eight macros (about 2,800 um2). The outline is
-fixed at RTL freeze from the first synthesized netlist. Die size and
-coordinates come from the layout run.
+The die is 147.852 x 93.15 um with a core of 145.692 x 90.99 um, fixed at
+RTL freeze from 46% starting utilization of the synthesized cells with scan
+flops (3,293 um2) and the eight macros (2,809 um2).
 
 * Signal routing uses M1 to M7. M8 and M9 carry the block's power grid.
 * M7 runs north to south at a 0.064 um pitch. Every third track, index 0, 3,
@@ -94,7 +95,44 @@ slot ``4*m + k`` carries ``pa_word[132*k + m]``, physical cell ``m`` of phase
 
 The binary cells (physical cells 64 to 68) take slots 256 to 275. At the
 planned width the 528 slots get about 0.28 um each, close to six M5 tracks.
-The slot of ``pa_valid`` and every pin coordinate come from the layout run.
+``pa_valid`` follows slot 527 at the east end of the south edge. The other
+pins lie as follows (run 10; the pin placement is the same in every run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - South
+     - M5
+     - ``pa_word[527:0]``, ``pa_valid``
+     - x 1.21 to 146.46
+   * - North
+     - M5
+     - ``dfe_valid``, ``dfe_amp[11:0]``
+     - x 53.15 to 79.98
+   * - North
+     - M5
+     - ``dfe_phase[13:0]``
+     - x 111.28 to 138.30
+   * - East
+     - M4
+     - ``pm_phase[55:0]``, ``pm_valid``
+     - y 3.23 to 21.76
+   * - West
+     - M4
+     - APB pins
+     - y 74.36 to 89.96
+   * - West
+     - M6
+     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``
+     - y 69.39, 70.42, 71.44, 72.40
+   * - West
+     - M4
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - y 5.6 to 74.2
 
 Clocks
 ------
@@ -121,8 +159,11 @@ Port budgets count from the mean arrival of the clock at the block's port
 registers, which sit within 30 ps of that mean. The top must therefore clock
 the DFE, the PA array driver and the phase modulator so that their edges line
 up with that mean arrival, which the Liberty views carry as the block's clock
-latency. The insertion delay and skew come from the layout run. The budget,
-load and driver of every port are in the interface note, section Ports.
+latency. In run 13 the mean arrival of ``core_clk`` at the registers is
+219.6, 160.5 and 126.6 ps at SS, TT and FF, and of ``apb_clk`` 128.6, 95.2 and
+76.1 ps. Register skew is 17.9 ps and the port registers lie within 8.7 ps of
+their mean. The budget, load and driver of every port are in the interface
+note, section Ports.
 
 Resets and start-up
 -------------------
@@ -178,20 +219,27 @@ within one flop.
      - Ports
      - Length
      - Inversion
-   * - 0 to 6
+   * - 0 to 5
      - ``core_clk``
      - ``scan_in[i]``, ``scan_out[i]``
-     - from the layout run
-     - from the layout run
+     - 570
+     - true
+   * - 6
+     - ``core_clk``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 569
+     - inverted
    * - 7
      - ``apb_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - from the layout run
-     - from the layout run
+     - 85
+     - inverted
 
 The kit's scan flop has only an inverted output, so whether ``scan_out[i]``
 shows the shifted data true or inverted depends on the chain. The table gives
-it for each chain once the chains are stitched.
+it for the chains of run 13, as the shift simulation of the routed netlist
+measured them. The stitch may change with a new layout, and the flow writes
+the chains of each layout to its scan record.
 
 No chain crosses a clock domain, so the block has no lock-up latch. A top that
 joins chain 7 to a ``core_clk`` chain must add its own. Synchronizer flops are
@@ -206,7 +254,9 @@ supply pins (12.6 mV at the SS supply of 0.63 V). The analysis puts 1.5 mW on
 each SRAM, 12 mW for the eight. The drop in the top's grid down to those pins
 adds to ours, so the chip budget must give the top its own share on top of
 the 2% held here. The block's power, from the activity of the sustained
-workload run, and the measured drop come from the layout run.
+workload run, is 43.4 mW in run 13, and the drop from the M9 pins is 0.76%
+(5.3 mV) by sign-off. With the timer's default activity at TT (79.9 mW) the
+project's own analysis gives 1.61%.
 
 SRAM figures
 ------------
@@ -227,13 +277,6 @@ behind ``pacg_table_ram``, which stores the written word.
 Still open
 ----------
 
-* Die size, pin coordinates, the ``pa_valid`` slot, clock latency and skew,
-  chain lengths and inversion, power and IR drop. These come from the layout
-  run.
-* Coupling to the top's wires on the reserved M7 tracks. The SPEF and Liberty
-  views are extracted with those tracks empty until a sign-off copy with a
-  wire on every reserved track has been extracted and timed.
 * The SRAM estimates above.
-* The block is not signed off.
-* The points that the PA array code generator interface lists as open in the
-  specification.
+* With the top's wires on the reserved M7 tracks, hold at FF keeps 2.4 ps and
+  setup at SS 11.4 ps (run 13). The views carry this.
