@@ -96,7 +96,7 @@ slot ``4*m + k`` carries ``pa_word[132*k + m]``, physical cell ``m`` of phase
 The binary cells (physical cells 64 to 68) take slots 256 to 275. At the
 planned width the 528 slots get about 0.28 um each, close to six M5 tracks.
 ``pa_valid`` follows slot 527 at the east end of the south edge. The other
-pins lie as follows (run 10; the pin placement is the same in every run).
+pins of run 13 lie as follows.
 
 .. list-table::
    :header-rows: 1
@@ -108,15 +108,15 @@ pins lie as follows (run 10; the pin placement is the same in every run).
    * - South
      - M5
      - ``pa_word[527:0]``, ``pa_valid``
-     - x 1.21 to 146.46
+     - x 1.21 to 146.65
    * - North
      - M5
      - ``dfe_valid``, ``dfe_amp[11:0]``
-     - x 53.15 to 79.98
+     - x 53.20 to 80.08
    * - North
      - M5
      - ``dfe_phase[13:0]``
-     - x 111.28 to 138.30
+     - x 111.37 to 138.44
    * - East
      - M4
      - ``pm_phase[55:0]``, ``pm_valid``
@@ -132,7 +132,7 @@ pins lie as follows (run 10; the pin placement is the same in every run).
    * - West
      - M4
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - y 5.6 to 74.2
+     - y 5.63 to 74.17
 
 Clocks
 ------
