@@ -11,7 +11,7 @@ driver and four 14-bit phase words to the phase modulator, 11 cycles after
 each sample. Control is APB4 on its own asynchronous clock.
 
 The block is one flat partition on ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V,
-100 C), in a fixed outline of 147.85 x 93.15 um, with every third M7 track
+100 C), in a fixed outline of 147.852 x 93.15 um, with every third M7 track
 left to the top.
 
 ![Routed block](runs/pacg_routed.png)
@@ -94,11 +94,12 @@ folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the CI test: bench, coverage and mutants, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off |
+| `make ci` | the test command of CI: bench, coverage and mutants, the four-state reset check, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off; its last line counts the steps passed and failed |
 | `make signoff-build` | every result from the RTL to the routed GDS and the hand-off views (LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC), with the layout checks |
-| `make signoff` | `signoff-build`, the project's own checks, then the whole sign-off run |
+| `make signoff` | the views, the project's own checks and their failing cases, then the whole sign-off run |
 | `make scan-shift` | shift simulation through all eight scan chains of the routed netlist |
 | `make ir-drop`, `make reserved-tracks` | static drop at TT, and timing with the top's wires on the reserved M7 tracks |
 
 Only `SIGNOFF PASS` from `signoff run signoff/pacg.toml` signs the block off.
-Open items stand in `signoff/pending`.
+An item that does not pass stands in `signoff/pending` with its figure; the
+list is empty at run 13, so the file is absent.
