@@ -1,14 +1,8 @@
 set out $::env(VIEWS_DIR)
 set_thread_count $::env(BACKEND_THREADS)
 
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-    read_lef $lef
-}
-read_lef $::env(SRAM_LEF)
-foreach lib $::env(LIBS) {
-    read_liberty $lib
-}
+source flow/common.tcl
+read_libraries
 read_db $::env(BACKEND_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)

@@ -2,14 +2,8 @@ set corner $::env(CORNER)
 set out $::env(VIEWS_DIR)
 set_thread_count $::env(BACKEND_THREADS)
 
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-    read_lef $lef
-}
-read_lef $::env(SRAM_LEF)
-foreach lib $::env(LIBS) {
-    read_liberty $lib
-}
+source flow/common.tcl
+read_libraries
 read_db $::env(BACKEND_DIR)/final.odb
 
 # The constraints are a copy without the driving cell of the inputs, which the model would
