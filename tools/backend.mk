@@ -95,7 +95,7 @@ VIEWS_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/sdc/$(T
 # counts their coupling twice, TT once and FF not at all.
 define corner_view
 $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/wired_$(3).spef \
-        $(VIEWS_DIR)/sdc/$(TOP)_func.sdc flow/views.tcl
+        $(VIEWS_DIR)/sdc/$(TOP)_func.sdc flow/views.tcl flow/common.tcl
 	@$(VIEWS_ENV) CORNER=$(1) LIBS='$(2)' PARASITICS=$(RESERVED_DIR)/wired_$(3).spef \
 	    $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/$(1).log; exit 1; }
@@ -105,7 +105,7 @@ $(eval $(call corner_view,ss,$(SS_LIBS),setup))
 $(eval $(call corner_view,tt,$(TT_LIBS),typical))
 $(eval $(call corner_view,ff,$(FF_LIBS),hold))
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(BACKEND_DIR)/final.odb $(VIEWS_DIR)/sdc/$(TOP)_func.sdc flow/abstract.tcl
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(BACKEND_DIR)/final.odb $(VIEWS_DIR)/sdc/$(TOP)_func.sdc flow/abstract.tcl flow/common.tcl
 	@$(VIEWS_ENV) LIBS='$(SS_LIBS)' $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/abstract.log; exit 1; }
 	tail -1 $(VIEWS_DIR)/abstract.log
@@ -146,7 +146,7 @@ $(RESERVED_SPEFS) $(RESERVED_DIR)/coupled_nets.tsv &: $(RESERVED_DIR)/wired.spef
 	    --nets $(RESERVED_DIR)/coupled_nets.tsv
 
 define reserved_timing
-$(RESERVED_DIR)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(RESERVED_SPEFS) flow/reserved_timing.tcl
+$(RESERVED_DIR)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(RESERVED_SPEFS) flow/reserved_timing.tcl flow/common.tcl
 	@$(RESERVED_ENV) CORNER=$(1) LIBS='$(2)' $(BACKEND_LAYPNR) -log $(RESERVED_DIR)/timing_$(1).log \
 	    flow/reserved_timing.tcl > /dev/null 2>&1 || { tail -20 $(RESERVED_DIR)/timing_$(1).log; exit 1; }
 	head -3 $$@
@@ -166,7 +166,7 @@ IR_LIMIT := 2.0
 TT_SUPPLY := 0.70
 
 .PHONY: ir-drop
-ir-drop: $(BACKEND_DIR)/final.odb $(VIEWS_DIR)/$(TOP)_tt.spef flow/ir_drop.tcl
+ir-drop: $(BACKEND_DIR)/final.odb $(VIEWS_DIR)/$(TOP)_tt.spef flow/ir_drop.tcl flow/common.tcl
 	@mkdir -p $(IR_DIR)
 	@$(BACKEND_ENV) LIBS='$(TT_LIBS)' SPEF=$(VIEWS_DIR)/$(TOP)_tt.spef IR_DIR=$(IR_DIR) IR_LIMIT=$(IR_LIMIT) \
 	    SUPPLY_VOLTAGE=$(TT_SUPPLY) $(BACKEND_LAYPNR) -log $(IR_DIR)/ir_drop.log flow/ir_drop.tcl > /dev/null 2>&1; \
