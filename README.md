@@ -18,11 +18,13 @@ left to the top.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run on the routed layout of
-run 13 gives `SIGNOFF PASS` with all 28 checks passing (RTL frozen at
-`f4b8a41`, layout built at `fa438d7`, figures recorded in
-`runs/signoff.csv`). The figures below come from that run and from the
-project's own checks on the same layout.
+The block is **signed off**. On the routed layout of run 13 (RTL frozen at
+`f4b8a41`, layout built at `fa438d7`), the whole sign-off run gives
+`SIGNOFF PASS`, and `make signoff` at `bf7a66e` repeats it: 13 of 13 own checks
+pass, and the sign-off run passes 29 checks, its figures within 2% of
+`runs/signoff.csv`. The figures below come from that run and from the
+project's own checks on the same layout. `runs/13_signoff_report.txt` keeps
+the report.
 
 | Item | Target | Measured | Source |
 | --- | --- | --- | --- |
