@@ -75,3 +75,8 @@ eight chains, and each failing case fails.
 Hold at FF with the top's wires on the reserved tracks fell to +2.4 ps, under
 the 6 ps that the ECO stage keeps on the block alone. It is positive, and the
 views for the top carry it, but it leaves little room.
+
+``make signoff`` at ``bf7a66e``, on the same layout, ran all 13 of the
+project's own checks and their failing cases (13 passed) and then the whole
+sign-off run, which gave ``SIGNOFF PASS`` with 29 checks, the record among
+them: its figures lie within 2% of ``runs/signoff.csv``.
