@@ -56,33 +56,7 @@ module pacg_xcheck_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
-  pacg dut (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .dfe_valid(dfe_valid),
-    .dfe_amp(dfe_amp),
-    .dfe_phase(dfe_phase),
-    .pa_word(pa_word),
-    .pa_valid(pa_valid),
-    .pm_phase(pm_phase),
-    .pm_valid(pm_valid),
-    .apb_clk(apb_clk),
-    .apb_rst_n(apb_rst_n),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_pstrb(apb_pstrb),
-    .apb_pprot(apb_pprot),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  pacg dut (.*);
 
   // CHECKS
   int errors = 0;
