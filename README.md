@@ -48,16 +48,19 @@ the report.
 | Timing with the top's wires on the reserved tracks | no violation | setup at SS +11.4 ps, hold at FF +2.4 ps (flow extraction) | `make reserved-tracks` |
 | Throughput | 4 samples a cycle | 4.0 | bench workload |
 | Latency, amplitude and phase | equal, at most 14 cycles | 11 cycles, mismatch 0 | bench, every run |
-| Planned size | 47,000 placed cells (corrected) | 20,664 synthesized, 25,727 placed at `TAPS = 5` | sign-off size, placement |
+| Size, requirements' estimate | about 47,000 placed cells | not a target: see below | |
+| Size, corrected planned size | about 25,700 placed cells at `TAPS = 5`; ceiling 52,000 synthesized cells | 20,664 synthesized, 25,727 placed | sign-off size, placement |
 | DRC, LVS, routing | clean | 0 markers outside the stock rules, LVS clean, 0 router violations | sign-off drc, lvs, routing |
 | Bench, coverage, mutants, netlist simulation | pass | 11 of 11 runs; lines and branches 100%; mutants 100% and 100% | sign-off bench, coverage, mutants, gatesim |
 | Equivalence | proved | synthesized, placed and routed netlists equal to the RTL | sign-off equiv, rtl; `make equivalence-layout` |
 | Scan | 8 chains, 0 to 6 within one flop | 570 (six chains), 569, and 85 on `apb_clk`; every chain shifts | `make check-floorplan`, `make scan-shift` |
 
 The block is flat, so there is no timing across a hierarchy to check. The
-planned size of 47,000 placed cells does not follow from the function:
-`TAPS` of 3, 4 and 5 gave 16,336, 18,519 and 20,550 synthesized cells, so
-`TAPS` is 5 and the specification carries the measured size.
+requirements' estimate of about 47,000 placed cells does not follow from the
+function: `TAPS` of 3, 4 and 5 gave 16,336, 18,519 and 20,550 synthesized
+cells, so `TAPS` is 5 and the planned size is corrected to the measured one,
+about 25,700 placed cells. The specification's ceiling on the synthesized
+netlist is twice that, 52,000 cells.
 
 ## Open items
 
