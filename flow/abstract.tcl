@@ -4,12 +4,9 @@ set_thread_count $::env(BACKEND_THREADS)
 source flow/common.tcl
 read_libraries
 read_db $::env(BACKEND_DIR)/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
 
-# NETLIST AND CONSTRAINTS
+# NETLIST
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $out/$::env(TOP).v
-write_sdc $out/$::env(TOP).sdc
 
 # ABSTRACT
 # Every layer in use is obstructed over the die, then the M7 obstruction is cut back so that each
