@@ -62,3 +62,12 @@ reason = "held while the acknowledge is up, and loaded by the APB side only once
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "the protection type of APB4 is accepted and not used, since every register has one access level"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/pacg.lef"
+built = "build/backend/views/pacg.lef"
+
+[[rebuilt]]
+committed = "views/pacg_*.lib"
+built = "build/backend/views/pacg_*.lib"
