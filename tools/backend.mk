@@ -98,7 +98,8 @@ $(VIEWS_DIR)/sdc/$(TOP)_func.sdc: $(SDC_FILES)
 VIEWS_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/sdc/$(TOP)_func.sdc
 
 # Each corner's SPEF and Liberty view come from the copy with the top's M7 wires in place: SS
-# counts their coupling twice, TT once and FF not at all.
+# counts their coupling twice, TT once and FF not at all. The session's copy of the SPEF keeps the
+# source's time in whole seconds, which can read older than the source, so it is touched.
 define corner_view
 $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/wired_$(3).spef \
         $(VIEWS_DIR)/sdc/$(TOP)_func.sdc flow/views.tcl flow/common.tcl
@@ -106,6 +107,7 @@ $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(BACKEND_DIR)/fin
 	    $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/$(1).log; exit 1; }
 	test -s $(VIEWS_DIR)/$(TOP)_$(1).lib && test -s $(VIEWS_DIR)/$(TOP)_$(1).spef
+	touch $(VIEWS_DIR)/$(TOP)_$(1).spef
 	$$(call view_header,/*,*/,$(VIEWS_DIR)/$(TOP)_$(1).lib)
 endef
 $(eval $(call corner_view,ss,$(SS_LIBS),setup))
@@ -138,9 +140,10 @@ VIEWS := $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR
          $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc \
          $(SCAN_DESCRIPTION) $(BACKEND_DIR)/final.gds
 
-.PHONY: views lef liberty spef sdc
+.PHONY: views lef netlist liberty spef sdc
 views: $(VIEWS)
 lef: $(VIEWS_DIR)/$(TOP).lef
+netlist: $(VIEWS_DIR)/$(TOP).v
 liberty: $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 spef: $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 sdc: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
