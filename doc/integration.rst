@@ -13,7 +13,10 @@ passes.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+``make`` builds every view from the routed database. The release notes list
+each file with its size and make target. The LEF and the three Liberty views
+are also committed in ``views/``, and sign-off holds them equal to a fresh
+build.
 
 .. list-table::
    :header-rows: 1
@@ -28,21 +31,32 @@ The Makefile builds every view from the routed database.
      - Outline, 723 signal pins and the supply pins. M1 to M6 and M8 are
        obstructed over the die apart from the pins. On M7 the reserved tracks
        are left free and the rest is obstructed. ``VDD`` (13) and ``VSS``
-       (14) pins are the M9 straps, 1.6 um wide at a 10.8 um pitch, and M9 is
-       not obstructed, so the top feeds the block from above.
+       (14) pins are the M9 straps, and M9 is not obstructed, so the top
+       feeds the block from above. ``make check-abstract`` holds the LEF to
+       these rules.
    * - Netlist
-     - Routed Verilog with scan flops and stitched chains. The SRAMs appear as
+     - Routed Verilog with scan flops, stitched chains, the clock tree and
+       the repair buffers, without taps and fill. The SRAMs appear as
        ``fakeram7_256x32`` instances.
    * - SPEF
      - Parasitics of the routed block, extracted from a copy with a wire on
        every reserved M7 track. Their coupling is counted twice in the SS
        file, once in TT and not at all in FF. ASAP7 has one RC set.
    * - SDC
-     - ``func`` and ``shift`` modes, with the port budgets below.
+     - One file for each mode, ``pacg_func.sdc`` and ``pacg_shift.sdc``,
+       written from the routed layout with the drivers, loads, derates and
+       port budgets that sign-off used. The budgets name the register nearest
+       the mean clock arrival as their reference pin, so they apply to the
+       netlist with its SPEF.
    * - Liberty
      - Timing views at SS (0.63 V, 100 C), TT and FF, each written in a
-       session of its own from the same copy, from constraints without the
-       driving cell. Setup is closed at SS and hold at SS and FF.
+       session of its own from the functional constraints without the
+       driving cell, so that no arc carries the clock port's driver. Setup
+       is closed at SS and hold at SS and FF.
+   * - Scan chain description
+     - Ports, clock, length, output inversion and flop order of each chain,
+       traced in the routed netlist and checked against the stitch record
+       (section Scan and test mode).
 
 Floorplan and layers
 --------------------
@@ -63,26 +77,63 @@ flops (3,293 um2) and the eight macros (2,809 um2).
 Pins
 ----
 
+Every signal pin is a 0.024 x 0.084 um rectangle that touches its edge.
+Positions below are pin centres in um from the die's lower-left corner, taken
+from the LEF of run 13.
+
 .. list-table::
    :header-rows: 1
+   :widths: 8 8 36 24 24
 
    * - Edge
-     - Ports
      - Layer
+     - Pins and order
+     - First pin
+     - Last pin
    * - South
-     - ``pa_word``, ``pa_valid``
      - M5
-   * - East
-     - ``pm_phase``, ``pm_valid``, below the SRAM band
-     - M4
+     - ``pa_word`` in slot order from west to east (below), then
+       ``pa_valid``, at a pitch of 0.240 to 0.288 um
+     - ``pa_word[0]``, x 1.212
+     - ``pa_valid``, x 146.652
    * - North
-     - ``dfe_valid``, ``dfe_amp``, ``dfe_phase``, over the multiplier band,
-       phase bits toward the east
      - M5
+     - ``dfe_valid``, then ``dfe_amp[0]`` to ``dfe_amp[11]`` from west to
+       east, at about 2.2 um
+     - ``dfe_valid``, x 53.196
+     - ``dfe_amp[11]``, x 80.076
+   * - North
+     - M5
+     - ``dfe_phase[0]`` to ``dfe_phase[13]`` from west to east, at about
+       2.1 um
+     - ``dfe_phase[0]``, x 111.372
+     - ``dfe_phase[13]``, x 138.444
+   * - East
+     - M4
+     - ``pm_phase[0]`` to ``pm_phase[55]`` from south to north, then
+       ``pm_valid``, at about 0.33 um
+     - ``pm_phase[0]``, y 3.228
+     - ``pm_valid``, y 21.756
    * - West
-     - APB, ``core_clk`` (just north of the SRAM band), ``apb_clk``, resets,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - M4 and M6
+     - M4
+     - ``scan_en``, ``test_mode``, then ``scan_in[i]`` and ``scan_out[i]``
+       for chains 0 to 6 in turn from south to north, at 1.056 um
+     - ``scan_en``, y 5.628
+     - ``scan_out[6]``, y 21.372
+   * - West
+     - M6
+     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n`` from south to
+       north, just north of the SRAM band
+     - ``core_clk``, y 69.392
+     - ``apb_rst_n``, y 72.400
+   * - West
+     - M4
+     - ``scan_in[7]``, ``scan_out[7]``, then the APB pins from south to north
+       in port order (``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr``), each bus from bit 0
+     - ``scan_in[7]``, y 74.028
+     - ``apb_pslverr``, y 89.964
 
 The south edge follows the driver's unit-cell order. Counting from the west,
 slot ``4*m + k`` carries ``pa_word[132*k + m]``, physical cell ``m`` of phase
@@ -93,46 +144,68 @@ slot ``4*m + k`` carries ``pa_word[132*k + m]``, physical cell ``m`` of phase
    slot    0    1    2    3    4    5  ...  527
    bit     0  132  264  396    1  133  ...  527
 
-The binary cells (physical cells 64 to 68) take slots 256 to 275. At the
-planned width the 528 slots get about 0.28 um each, close to six M5 tracks.
-``pa_valid`` follows slot 527 at the east end of the south edge. The other
-pins of run 13 lie as follows.
+The binary cells (physical cells 64 to 68) take slots 256 to 275. A
+floorplan check holds the placed pins to this order on every layout.
+
+Supply pins and the top's grid
+------------------------------
+
+The block's grid runs from M1 and M2 followpins through M5 and M6 straps to
+M8 and M9 straps. Its supply pins are the M9 straps, 1.6 um wide, running
+north to south from y 1.071 to 92.079 um at a pitch of 10.8 um for each net:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Layer
-     - Pins
-     - Position (um)
-   * - South
-     - M5
-     - ``pa_word[527:0]``, ``pa_valid``
-     - x 1.21 to 146.65
-   * - North
-     - M5
-     - ``dfe_valid``, ``dfe_amp[11:0]``
-     - x 53.20 to 80.08
-   * - North
-     - M5
-     - ``dfe_phase[13:0]``
-     - x 111.37 to 138.44
-   * - East
-     - M4
-     - ``pm_phase[55:0]``, ``pm_valid``
-     - y 3.23 to 21.76
-   * - West
-     - M4
-     - APB pins
-     - y 74.36 to 89.96
-   * - West
-     - M6
-     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``
-     - y 69.39, 70.42, 71.44, 72.40
-   * - West
-     - M4
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - y 5.63 to 74.17
+   * - Net
+     - Straps
+     - Left edge of strap ``n``
+   * - ``VSS``
+     - 14
+     - x = 2.28 + 10.8 n um, n = 0 to 13
+   * - ``VDD``
+     - 13
+     - x = 5.88 + 10.8 n um, n = 0 to 12
+
+M8 is obstructed over the whole block, so the top's grid meets the block on
+M9 only. We expect the top to run its own M9 straps over the block on the
+same 10.8 um pitch and offsets, so that each top strap lands on a block strap
+along its length, or else to join every block strap from above the north and
+south edges. Every strap must be fed. The drop figures below assume a supply
+point every 2.16 um along each strap.
+
+IR drop budget
+--------------
+
+The specification allows a static drop of 2% on each rail, and the drops of
+the block and of the top's grid down to the block's M9 pins add, so the 2% is
+shared between the two levels. The block's own share, with 1.5 mW on each
+SRAM, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis (run 13)
+     - Power
+     - ``VDD``
+     - ``VSS``
+     - Left to the top
+   * - Sign-off at TT, 0.70 V, activity of the sustained workload
+     - 43.4 mW
+     - 0.76% (5.3 mV)
+     - 0.75% (5.3 mV)
+     - 1.24% (8.7 mV)
+   * - ``make ir-drop`` at TT, 0.70 V, the timer's default activity
+     - 79.9 mW
+     - 1.51% (10.6 mV)
+     - 1.61% (11.3 mV)
+     - 0.39% (2.7 mV)
+
+We hand the top 1.24% of each rail, from the sign-off figure. The timer's
+default activity gives nearly twice the workload's power, so a top whose own
+analysis uses default activity should keep the block's share at 1.61% and its
+own at 0.39%. The block's own analysis is in ``build/backend/ir/ir_drop.rpt``,
+and its SRAM power is an assumption (section Known limits).
 
 Clocks
 ------
@@ -158,12 +231,110 @@ other.
 Port budgets count from the mean arrival of the clock at the block's port
 registers, which sit within 30 ps of that mean. The top must therefore clock
 the DFE, the PA array driver and the phase modulator so that their edges line
-up with that mean arrival, which the Liberty views carry as the block's clock
-latency. In run 13 the mean arrival of ``core_clk`` at the registers is
-219.6, 160.5 and 126.6 ps at SS, TT and FF, and of ``apb_clk`` 128.6, 95.2 and
-76.1 ps. Register skew is 17.9 ps and the port registers lie within 8.7 ps of
-their mean. The budget, load and driver of every port are in the interface
-note, section Ports.
+up with that mean arrival. The insertion delay of ``core_clk`` in run 13,
+from ``make check-clock`` (``build/backend/checks/clock_*.log``), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk``
+     - SS
+     - TT
+     - FF
+   * - Arrival at the 3,995 registers
+     - 236.8 to 254.6 ps
+     - 170.6 to 185.2 ps
+     - 131.9 to 145.7 ps
+   * - Mean arrival at the registers
+     - 245.9 ps
+     - 178.4 ps
+     - 139.9 ps
+   * - Mean arrival at the 744 port registers
+     - 243.7 ps
+     - 176.8 ps
+     - 138.4 ps
+   * - Register skew
+     - 17.8 ps
+     - 14.6 ps
+     - 13.8 ps
+   * - Port registers from their mean
+     - 6.3 ps
+     - 5.8 ps
+     - 6.2 ps
+   * - SRAM clock pins
+     - 288.2 to 307.6 ps
+     - 209.0 to 222.8 ps
+     - 163.7 to 173.9 ps
+
+These are late arrivals with the 5% derate, read on the parasitics with the
+top's wires in place. Sign-off's clock check takes the midpoint of early and
+late arrival, and puts the mean at the port registers 12 to 24 ps earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival at the port registers (sign-off, run 13)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 219.6 ps
+     - 160.5 ps
+     - 126.6 ps
+   * - ``apb_clk``
+     - 128.6 ps
+     - 95.2 ps
+     - 76.1 ps
+
+The Liberty views carry the clock tree of each port as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a top timer
+uses when it balances its own tree against the block. At the smallest input
+slew of the tables they read 190.0 and 265.3 ps for ``core_clk`` at SS, 139.0
+and 195.5 ps at TT and 110.4 and 155.2 ps at FF.
+
+Port budgets
+------------
+
+The delivered SDC files hold these budgets. Every input is driven by
+``BUFx4_ASAP7_75t_L``, and the loads are 2 fF on ``pa_*``, 6 fF on ``pm_*``
+and 4 fF on the other outputs. The smallest outside delay is 0 on every
+clocked port, and hold is checked against it with 8 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - ``dfe_*`` in
+     - 400 ps on ``core_clk``
+     - 5 ns on ``core_clk``
+   * - ``pa_*`` out
+     - 355 ps on ``core_clk``
+     - 5 ns on ``core_clk``
+   * - ``pm_*`` out
+     - 445 ps on ``core_clk``
+     - 5 ns on ``core_clk``
+   * - ``apb_*`` in and out
+     - 2.5 ns on ``apb_clk``
+     - 5 ns on ``apb_clk``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - no budget, bounded to 889 ps, no hold check
+     - 5 ns on ``core_clk``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - no budget, bounded to 889 ps, no hold check
+     - 5 ns on ``apb_clk``
+   * - ``core_rst_n``, ``apb_rst_n``
+     - bounded to 889 ps, no hold check
+     - bounded to 889 ps, no hold check
+   * - ``scan_en``, ``test_mode``
+     - held at 0
+     - held at 1
+
+The budgets of ``func`` are the specification's. In ``shift`` every port gets
+half the 10 ns period. The interface note, section Ports, gives the same
+figures from the block's side, with the share of each period that the block
+keeps.
 
 Resets and start-up
 -------------------
@@ -178,12 +349,20 @@ edge counts.
 The two resets need no order and either can be applied alone.
 
 * A core reset alone returns the datapath to ``idle`` and every register to
-  its reset value, and keeps the table contents. APB transfers end with an
-  error for a few ``apb_clk`` cycles after the release, so software waits
-  five ``apb_clk`` cycles before its first transfer or retries on
-  ``apb_pslverr``.
+  its reset value, and keeps the table contents. The outputs are zero from
+  the fourth ``core_clk`` edge after ``core_rst_n`` falls.
+* After ``core_rst_n`` rises, a transfer whose setup phase ends by the third
+  ``apb_clk`` edge ends with ``apb_pslverr`` and changes nothing. From the
+  fourth edge the bridge takes transfers again, but the core executes no
+  request before the 36th ``core_clk`` edge after the release (its reset ends
+  on the fifth edge and a guard of 31 cycles follows), 32 ns at 1.125 GHz.
+  A transfer issued in that time waits with ``apb_pready`` low and then
+  completes normally. Software can therefore start five ``apb_clk`` cycles
+  after the release, or retry on ``apb_pslverr``.
 * An APB reset alone leaves transmission and the registers as they were. A
-  transfer cut by it gets no response and may or may not have executed.
+  transfer cut by it gets no response and may or may not have executed. A
+  transfer started right after the release waits with ``apb_pready`` low
+  and is taken at the seventh ``apb_clk`` edge.
 
 We expect this sequence at power-up:
 
@@ -200,16 +379,17 @@ To stop, write 0 to ``TX_CTRL``. The groups in flight leave within 12
 ``STATUS`` reports ``idle``. After a core reset the coefficients and ``CONFIG``
 must be written again. The tables need not be.
 
-In test mode a low reset pin asserts the reset directly, past the
-synchronizers. Release still passes the synchronizers, so the pin must be
-high for four clocks of its domain before a capture.
+Scan and test mode
+------------------
 
-Scan
-----
-
-There are eight chains, shifted at 100 MHz with both clocks from the tester
-and ``scan_en`` and ``test_mode`` held at 1. Chains 0 to 6 are balanced to
-within one flop.
+There are eight chains. In shift mode both clocks come from the tester at
+10 ns, and ``scan_en`` and ``test_mode`` are held at 1. Every chain shifts on
+the rising edge of its clock. The scan description
+(``build/backend/views/pacg_scan_chains.txt``, ``make scan-description``)
+lists the flops of each chain in order from ``scan_in`` to ``scan_out``. It
+is traced in the routed netlist, including the clock of every flop back to
+its port, and its build fails when the netlist and the stitch record of the
+layout disagree. In run 13 the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -218,12 +398,12 @@ within one flop.
      - Clock
      - Ports
      - Length
-     - Inversion
+     - Output
    * - 0 to 5
      - ``core_clk``
      - ``scan_in[i]``, ``scan_out[i]``
      - 570
-     - true
+     - plain
    * - 6
      - ``core_clk``
      - ``scan_in[6]``, ``scan_out[6]``
@@ -236,47 +416,91 @@ within one flop.
      - inverted
 
 The kit's scan flop has only an inverted output, so whether ``scan_out[i]``
-shows the shifted data true or inverted depends on the chain. The table gives
-it for the chains of run 13, as the shift simulation of the routed netlist
-measured them. The stitch may change with a new layout, and the flow writes
-the chains of each layout to its scan record.
+shows the shifted data plain or inverted depends on the chain, and the
+stitch can change with a new layout. The description of each release gives
+it. ``make scan-shift`` shifts a pattern through every chain of the routed
+netlist and checks length and inversion.
 
 No chain crosses a clock domain, so the block has no lock-up latch. A top that
 joins chain 7 to a ``core_clk`` chain must add its own. Synchronizer flops are
 kept out of the chains. The clock gates take ``scan_en`` as their test enable,
 so gated registers shift.
 
-Power and IR drop
------------------
+In test mode a low reset pin asserts the reset directly, past the
+synchronizers. Release still passes the synchronizers, so the pin must be
+high for four clocks of its domain before a capture.
 
-The block is held to a static drop of 2% on each rail, measured from its M9
-supply pins (12.6 mV at the SS supply of 0.63 V). The analysis puts 1.5 mW on
-each SRAM, 12 mW for the eight. The drop in the top's grid down to those pins
-adds to ours, so the chip budget must give the top its own share on top of
-the 2% held here. The block's power, from the activity of the sustained
-workload run, is 43.4 mW in run 13, and the drop from the M9 pins is 0.76%
-(5.3 mV) by sign-off. With the timer's default activity at TT (79.9 mW) the
-project's own analysis gives 1.61%.
+Reserved M7 tracks
+------------------
 
-SRAM figures
+M7 tracks run north to south at a 0.064 um pitch from x = 0.016 um. Tracks
+0, 3, 6 and so on (x = 0.016 + 0.192 n um, 770 tracks across the die) belong
+to the top. The block keeps every shape at least 0.048 um from the centre of
+each reserved track, and the LEF obstructs M7 everywhere else. Rules for the
+top:
+
+* Wires on the reserved tracks use the least M7 width (0.032 um) and stay on
+  their track across the block.
+* M6 and M8 are obstructed over the block, so the top places no via from a
+  reserved-track wire inside the outline.
+* The block's M7 straps and wires use only the other two tracks of every
+  three, and the block has no pin on M7.
+
+Timing with a wire on every reserved track over the full die height was
+checked on run 13 with ``make reserved-tracks``
+(``build/backend/reserved/timing_ss.rpt`` and ``timing_ff.rpt``). The
+coupling to those wires was counted twice for setup and not at all for
+hold, which bounds any activity on the top's buses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and check
+     - Tracks empty
+     - Tracks wired
+   * - SS setup WNS
+     - +26.1 ps
+     - +11.4 ps
+   * - SS hold WNS
+     - +23.8 ps
+     - +11.6 ps
+   * - FF setup WNS
+     - +251.5 ps
+     - +234.2 ps
+   * - FF hold WNS
+     - +8.2 ps
+     - +2.4 ps
+
+These slacks are the flow's own extraction, not sign-off's. The SPEF and
+Liberty views handed over are built from the wired copy, so the top's timing
+already carries this loss.
+
+SRAM timing budget
+------------------
+
+This section follows from the SRAM budget script.
+
+Spare cells
+-----------
+
+This section follows from the spare cell script.
+
+Known limits
 ------------
 
-The eight ``fakeram7_256x32`` macros (8.36 x 42 um) have a typical-only
-Liberty view and no power model. Timing at SS and FF uses that view with a
-10% derate, so every figure that depends on the SRAMs is an estimate:
-
-* setup and hold of the paths into and out of the macros,
-* the SRAM power of 1.5 mW each and the drop that rests on it.
-
-The block's port timing does not pass through the SRAMs, because every port
-is registered. The SRAMs need about 50 ps of hold at every corner, which is
-met by buffers inside the block. The kit's simulation model ORs each write
-into the old word, so chip-level simulation must use the project's own model
-behind ``pacg_table_ram``, which stores the written word.
-
-Still open
-----------
-
-* The SRAM estimates above.
-* With the top's wires on the reserved M7 tracks, hold at FF keeps 2.4 ps and
-  setup at SS 11.4 ps (run 13). The views carry this.
+* The eight ``fakeram7_256x32`` macros (8.36 x 42 um) have a typical-only
+  Liberty view and no power model. Timing at SS and FF uses that view with a
+  10% derate, so setup and hold into and out of the macros are estimates, as
+  are their power of 1.5 mW each and the drop that rests on it. No port path
+  passes through them, because every port is registered.
+* The kit's simulation model of the SRAM ORs each write into the old word, so
+  chip-level simulation must use the project's model behind
+  ``pacg_table_ram``, which stores the written word.
+* With the top's wires on the reserved tracks, hold at FF keeps 2.4 ps and
+  setup at SS 11.4 ps.
+* The insertion bound of the clock tree check is 280 ps, with about 25 ps of
+  margin at SS.
+* The views of this release are built from run 13's layout. The final layout
+  (spare cells, an ECO against the top's wires, the clock tree) changes the
+  pins' neighbourhood, the clock figures and the chains' order, so these
+  figures are replaced when the views are rebuilt.
