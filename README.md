@@ -81,7 +81,8 @@ Nothing is pending at sign-off. These points are not covered by it:
 | --- | --- |
 | `doc/spec.rst` | specification: function, pipeline, registers, resets, floorplan, grid, clock tree, scan |
 | `doc/interface.rst` | ports, budgets, registers, APB timing, resets and request ordering, as seen from outside |
-| `doc/integration.rst` | hand-off views, pins, clocks, resets, scan and IR budget for chip integration |
+| `doc/integration.rst` | hand-off views, pins, supply, clocks, port budgets, resets, scan and IR budget for chip integration |
+| `doc/release_notes.rst` | draft notes of release 1.0: every view with its file, size and make target, figures and known limits |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | table of layout runs, with a record of each run that decided something |
 | `tools/README.rst` | the synthesis, layout, simulation and equivalence tools, their versions and the steps each runs |
@@ -97,7 +98,9 @@ folder.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command of CI: bench, coverage and mutants, the four-state reset check, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off; its last line counts the steps passed and failed |
-| `make signoff-build` | every result from the RTL to the routed GDS and the hand-off views (LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC), with the layout checks |
+| `make` | every hand-off view from the routed database: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of both modes and the scan chain description |
+| `make release-views` | copies the LEF and Liberty views into `views/`, where they are committed and sign-off holds them to the built ones |
+| `make signoff-build` | every result from the RTL to the routed GDS and the hand-off views, with the layout checks |
 | `make signoff` | the views, the project's own checks and their failing cases, then the whole sign-off run |
 | `make scan-shift` | shift simulation through all eight scan chains of the routed netlist |
 | `make ir-drop`, `make reserved-tracks` | static drop at TT, and timing with the top's wires on the reserved M7 tracks |
