@@ -1,12 +1,15 @@
 source flow/backend.tcl
+source flow/clock_levels.tcl
 open_backend_stage $::env(LAYOUT_DIR)/6_detail.odb {ss ff} 0
 
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well before the registers.
 # Their clock pins come off before the tree, together with the registers that shared their net.
 # After the tree each SRAM gets a buffer of its own on the leaf net of the nearest of those
-# registers. Its clock then comes a buffer later than theirs, which eases the SRAM's hold time
-# without loading the leaf with the SRAM's clock pin.
+# registers, placed beside the nearest of them. Its clock then comes a buffer later than theirs,
+# which eases the SRAM's hold time, and the leaf carries only a short stub, since the buffer drives
+# the wire to the macro. A buffer at the macro pin put that wire, up to 28 um, on the leaf and made
+# the leaf's registers 8 ps later.
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -34,12 +37,9 @@ foreach inst [[block] getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $srams]"
 
 # CLOCK TREE
-# The whole tree is built from each clock port, with the tool's own bound on skew passed in
-# CTS_ARGS. The trunk rule is given below rather than by the builder, whose own rule stops repair
-# after the tree.
-clock_tree_synthesis -apply_ndr none {*}$::env(CTS_ARGS) \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L
+# The whole tree is built from each clock port with the settings in CTS_ARGS, which fix its
+# masters, edge rate and bound on skew, and so its number of levels.
+clock_tree_synthesis -apply_ndr none {*}$::env(CTS_ARGS)
 
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set index 0
@@ -63,8 +63,8 @@ foreach entry $srams {
     [$buffer findITerm A] connect $leaf
     [$buffer findITerm Y] connect $net
     [$inst findITerm clk] connect $net
-    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-    $buffer setLocation $pin_x $pin_y
+    lassign [$nearest getLocation] register_x register_y
+    $buffer setLocation $register_x $register_y
     $buffer setPlacementStatus PLACED
     puts [format "SRAM %s clocked from %s, %.1f um from %s" [$inst getName] [$leaf getName] \
         [expr {$best / 1000.0}] [$nearest getName]]
@@ -115,6 +115,33 @@ report_corner_slack "after repair"
 report_clock_skew
 report_clock_latency
 report_cts -out_file $::env(BACKEND_DIR)/7_cts_tree.rpt
+
+# TREE AGAINST THE PLAN
+# Every register must sit at the planned level, and the stage's estimate at SS must meet the
+# insertion and skew bounds, or the tree is not routed.
+lassign [report_clock_levels core_clk] lines depths early late
+set plan_levels $::env(CTS_LEVELS)
+set skew [expr {$late - $early}]
+lappend lines "plan: registers at level $plan_levels, insertion up to $::env(INSERTION_LIMIT) ps,\
+ skew up to $::env(SKEW_LIMIT) ps"
+set misses {}
+if {$depths ne $plan_levels} {
+    lappend misses "registers at levels $depths"
+}
+if {$late > $::env(INSERTION_LIMIT)} {
+    lappend misses [format "insertion %.1f ps" $late]
+}
+if {$skew > $::env(SKEW_LIMIT)} {
+    lappend misses [format "skew %.1f ps" $skew]
+}
+lappend lines [expr {[llength $misses] ? "MISS: [join $misses {, }]" : "tree meets the plan"}]
+set report [open $::env(BACKEND_DIR)/7_cts_levels.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+if {[llength $misses]} {
+    error "clock tree misses its plan: [join $misses {, }]"
+}
 
 connect_supplies
 check_backend_constraints
