@@ -685,18 +685,146 @@ each SRAM.
 Clock tree
 ----------
 
-* ``core_clk`` and ``apb_clk`` enter on the west edge. The tree builder builds
-  each tree from its port with a skew bound, rather than below a hand-built
-  trunk, so that gated branches are balanced. The root buffer is
-  ``BUFx12_ASAP7_75t_L`` and clock wires are estimated on M5.
-* The SRAM clock pins are taken off the net before the tree is built and each
-  SRAM gets its own buffer on the leaf net of its nearest registers. This
-  keeps the macros off a tree of their own and clocks them about 45 ps after
-  their registers, which eases their hold.
-* Trunk nets get double spacing at the least width, because the kit allows
-  only the least width or five times it on M4 to M7. Leaf nets are held to M5
-  and M6.
-* Targets at SS: 25 ps of register skew and port registers within 30 ps of
-  their mean arrival, both measured by a project check. The insertion delay
-  bound of that check is 280 ps, set from the first routed tree (252.5 ps).
-  The layout of run 13 measures 254.6 ps at SS.
+``core_clk`` and ``apb_clk`` enter on the west edge, ``core_clk`` just north of
+the SRAM band. The tree builder builds each tree from its port with a skew
+bound, rather than below a hand-built trunk, so that gated branches are
+balanced. Its settings fix the masters and the edge rate, and with them the
+number of levels, and the clock tree stage stops when the built tree leaves
+the plan below.
+
+``core_clk`` clocks 3,995 registers, 26 clock gates and the eight SRAMs. Of
+the registers, 853 are ungated, and each gate holds between 9 and 316. A gate
+(``ICGx1_ASAP7_75t_L``) drives a single buffer, so a gated register sits two
+stages below its gate where an ungated one needs a single branch buffer. The
+plan gives every register six levels below the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Master
+     - Fanout
+     - Wire per net
+     - Stage delay SS / TT / FF
+   * - port net
+     - the top's driver
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 72 um
+     - 29 / 23 / 20 ps
+   * - 1, root
+     - 1
+     - ``BUFx16f_ASAP7_75t_L``
+     - 2
+     - 62 um
+     - 36 / 26 / 21 ps
+   * - 2, trunk
+     - 2
+     - ``BUFx16f_ASAP7_75t_L``
+     - 7
+     - 89 um
+     - 38 / 29 / 24 ps
+   * - 3, branch
+     - about 13
+     - ``BUFx16f_ASAP7_75t_L``, or a gate
+     - 3
+     - 25 um
+     - 29 / 21 / 17 ps
+   * - 4, gate level
+     - about 34
+     - ``ICGx1_ASAP7_75t_L``, or a buffer
+     - 1
+     - 6 um
+     - 31 / 21 / 16 ps
+   * - 5, gate driver
+     - about 47
+     - ``BUFx16f_ASAP7_75t_L``
+     - 5
+     - 46 um
+     - 32 / 23 / 18 ps
+   * - 6, leaf
+     - about 250
+     - ``BUFx12_ASAP7_75t_L``
+     - 16, at most 29
+     - 14 um
+     - 30 / 22 / 17 ps
+
+Cell counts are those of the tree that these settings give (run 14).
+
+* The root sits where the builder balances the trunk, near the centre of the
+  sinks, 72 um from the port. Moving it to the port after the tree made the
+  trunk's two branches unequal (24 ps of skew by the builder's count).
+* The leaves aim at a 25 ps edge at the registers. At the libraries' aim of
+  33 ps, with smaller buffers allowed, the stages were slower and the
+  registers ended on levels 5 and 6. Leaf clusters of 24 registers added a
+  seventh level.
+* Most gates (19 of 26) sit at level 4 with a driver below them, and the
+  ungated branches take a buffer there. Six gates sit at level 3 with one more
+  buffer level below, and one at level 5 drives a leaf directly, so every
+  register ends on level 6.
+* Trunk nets, those that drive only tree cells, get double spacing at the
+  least width, because the kit allows only the least width or five times it
+  on M4 to M7. Every clock net is routed on M5 and M6.
+
+Each stage delay is the LVT library's table at the level's load, pins plus
+wire at 0.172 fF/um, and at the edge from the level above, plus the Elmore
+delay of M5 (19.3 ohm/um) from the driver to its farthest load, taken as half
+the net. For the port net only the part of the driver's delay that grows with
+the load counts, as the timer treats a driving cell. With the 5% late derate
+the latest insertion is 237 ps at SS, 175 ps at TT and 141 ps at FF. The
+builder holds skew to 15 ps at SS with its reserve for routing, so the plan
+allows 16 ps at SS with the derate. Skew does not shrink at TT and FF, since
+the builder balances at SS only, and gate, buffer and wire delays scale
+differently between corners.
+
+The targets at every corner are 25 ps of register skew (measured as the
+spread of the late arrival at every register clock pin, gates and SRAMs
+aside) and port registers within 30 ps of their mean arrival. The insertion
+bound is 250 ps at every corner, the planned 237 ps at SS with 5% margin for
+extraction and repair. A seventh level costs 30 to 38 ps at SS and fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Latest insertion, planned
+     - 237 ps
+     - 175 ps
+     - 141 ps
+   * - Latest insertion, clock tree stage (estimate)
+     - 241.8 ps
+     - not estimated
+     - not estimated
+   * - Latest insertion, routed (run 14)
+     - 239.4 ps
+     - 180.3 ps
+     - 147.8 ps
+   * - Register skew, planned
+     - 16 ps
+     - at most 25 ps
+     - at most 25 ps
+   * - Register skew, clock tree stage (estimate)
+     - 11.7 ps
+     - not estimated
+     - not estimated
+   * - Register skew, routed (run 14)
+     - 15.5 ps
+     - 16.7 ps
+     - 17.7 ps
+   * - Port registers from their mean, routed (run 14)
+     - 7.1 ps
+     - 7.3 ps
+     - 8.8 ps
+
+The routed figures come from the clock tree check on the extracted layout of
+run 14. The stage's estimate is at SS only.
+
+The SRAM clock pins are taken off the net before the tree is built, and each
+SRAM gets its own buffer on the leaf net of its nearest register, placed
+beside that register. This keeps the macros off a tree of their own and
+clocks them about 30 to 60 ps after their registers (270 to 299 ps at SS in run 14),
+which eases their hold.
