@@ -165,6 +165,16 @@ gives the router's violations and the rules of sign-off's deck that stock blocks
      - 0 router; 0 outside the stock rules
      - 3,737 um2
      - ``13_scan_bounds.rst``
+   * - 14
+     - run 13, planned clock tree
+     - GDS, views, own checks; sign-off slack, electrical and clocks
+     - +29.1 ps (sign-off)
+     - 0
+     - +10.5 ps (sign-off)
+     - 0
+     - 0 router; deck not run
+     - 3,791 um2
+     - ``14_clock_tree_plan.rst``
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 
