@@ -70,9 +70,11 @@ Nothing is pending at sign-off. These points are not covered by it:
   resets, and the layout stages add a 444 ps budget of their own for repair.
 - With the top's wires on the reserved M7 tracks, hold at FF keeps 2.4 ps and
   setup at SS 11.4 ps. The views handed to the top are built from that copy.
-- The clock tree check's insertion bound of 280 ps has about 25 ps of margin
-  at SS. A netlist before the RTL freeze missed it at 291 ps, and the cause
-  was not found.
+- The clock tree now follows a planned six-level structure with an insertion
+  bound of 250 ps (the planned 237 ps at SS with 5% margin). Its layout
+  (run 14, `runs/14_clock_tree_plan.rst`) measures 239.4 ps at SS and passes
+  sign-off's slack, electrical and clocks, but has not had a whole sign-off
+  run, so the figures above are still those of run 13.
 - The DRC deck runs on the 36 of the die's 150 windows that sign-off draws.
 
 ## Documents
