@@ -1,15 +1,15 @@
 source flow/backend.tcl
-open_backend_stage $::env(BACKEND_DIR)/10_finish.odb {ss ff} 1
 
-# Both corners get the extracted parasitics by name. Read once for all corners, the fast corner's
-# hold came out a few ps away from the sign-off figure.
-proc extract_corners {name} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set spef $::env(BACKEND_DIR)/$name.spef
-    write_spef $spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
+# Each corner is timed on two extractions of the input database: the block alone, and a copy with
+# the top's wires on the reserved M7 tracks, whose coupling counts twice for setup and not at all
+# for hold. The repair sees all four corners at once.
+set stage $::env(ECO_STAGE)
+set parasitics $::env(ECO_PARASITICS)
+open_backend_stage $::env(BACKEND_DIR)/$::env(ECO_INPUT).odb {ss ff ss_wired ff_wired} 1
+foreach corner {ss ff} {
+    read_spef -corner $corner $parasitics/empty.spef
+    read_spef -corner ${corner}_wired -max $parasitics/wired_setup.spef
+    read_spef -corner ${corner}_wired -min $parasitics/wired_hold.spef
 }
 
 proc worst {kind} {
@@ -23,8 +23,7 @@ proc worst {kind} {
 # SETUP AND HOLD
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-extract_corners 11_eco_before
-report_corner_slack "routed"
+report_corner_slack "input"
 set setup [worst max]
 set hold [worst min]
 
@@ -85,9 +84,23 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
         }
     }
     puts "ECO: [dict size $touched] nets routed again"
+
+    set added 0
+    set resized 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$master in $::env(PHYSICAL_CELLS)} continue
+        if {![dict exists $before $name]} {
+            incr added
+        } elseif {[lindex [dict get $before $name] 0] ne $master} {
+            incr resized
+        }
+    }
+    puts "ECO: $added cells added, $resized resized"
     global_route -end_incremental
 
-    set report $::env(BACKEND_DIR)/11_eco_drc.rpt
+    set report $::env(BACKEND_DIR)/${stage}_drc.rpt
     file delete -force $report
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
     set violations [router_violations $report]
@@ -99,13 +112,10 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
     read_backend_constraints
 }
 
-# FINAL DATABASE
-# Written before the last extraction, which may drop the router's patches.
+# RESULT
+# The next round, or the reserved-track timing for the last one, extracts what this one wrote.
 connect_supplies
 check_backend_constraints
-save_backend_stage final
-write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(BACKEND_DIR)/final.v
+save_backend_stage $::env(ECO_OUTPUT)
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(BACKEND_DIR)/$::env(ECO_OUTPUT).v
 puts [format "standard cell area %.1f um2" [standard_cell_area]]
-
-extract_corners 11_eco_after
-report_corner_slack "final"
