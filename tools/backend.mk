@@ -54,9 +54,37 @@ $(eval $(call backend_stage,7_cts,cts,7_cts,$(LAYOUT_DIR)/6_detail.odb,$(CTS_ARG
 $(eval $(call backend_stage,8_route_global,route_global,8_route_global,$(BACKEND_DIR)/7_cts.odb,,$(ROUTE_HOOK)))
 $(eval $(call backend_stage,9_route_detail,route_detail,9_route_detail,$(BACKEND_DIR)/8_route_global.odb,))
 $(eval $(call backend_stage,10_finish,finish,10_finish,$(BACKEND_DIR)/9_route_detail.odb,$(FILL_CELLS)))
-$(eval $(call backend_stage,11_eco,eco,final,$(BACKEND_DIR)/10_finish.odb,$(FILL_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
 
-$(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
+# ECO
+# Two rounds on the routed database, each timed on its input's extractions with the reserved tracks
+# empty and wired. The second round covers what the first one's routing changed, and only copies its
+# input when both extractions keep the margins.
+ECO_SETTINGS = $(BACKEND_SETTINGS) $(FILL_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+
+define eco_round
+$(BACKEND_DIR)/$(1).stamp: FORCE
+	@mkdir -p $(BACKEND_DIR)
+	@flow/stamp $$@ -t "$(ECO_SETTINGS)" flow/eco.tcl flow/backend.tcl flow/common.tcl $(SDC_FILES)
+
+$(BACKEND_DIR)/$(3).odb: $(BACKEND_DIR)/$(1).stamp $(BACKEND_DIR)/$(2).odb \
+        $(foreach spef,empty wired_setup wired_hold,$(RESERVED_DIR)/$(2)/$(spef).spef)
+	@echo "back end $(1): $(BACKEND_DIR)/$(1).log"
+	@$(BACKEND_ENV) SS_WIRED_LIBS='$(SS_LIBS)' FF_WIRED_LIBS='$(FF_LIBS)' \
+	    ECO_STAGE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_PARASITICS=$(RESERVED_DIR)/$(2) \
+	    $(BACKEND_LAYPNR) -log $(BACKEND_DIR)/$(1).log flow/eco.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BACKEND_DIR)/$(1).log; exit 1; }
+	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BACKEND_DIR)/$(1).log
+	grep -E '^(input|ECO:)' $(BACKEND_DIR)/$(1).log
+endef
+$(eval $(call eco_round,11_eco,10_finish,11_eco))
+$(eval $(call eco_round,12_eco,11_eco,final))
+
+ROUTED_STAGES := 10_finish 11_eco final
+
+$(foreach stage,$(ROUTED_STAGES),$(BACKEND_DIR)/$(stage).def): $(BACKEND_DIR)/%.def: $(BACKEND_DIR)/%.odb
+	@test -f $@
+
+$(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
 	@test -f $@
 
 .PHONY: cts route-global route-detail finish eco
@@ -94,9 +122,9 @@ VIEWS_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/sdc/$(T
 # Each corner's SPEF and Liberty view come from the copy with the top's M7 wires in place: SS
 # counts their coupling twice, TT once and FF not at all.
 define corner_view
-$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/wired_$(3).spef \
+$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/final/wired_$(3).spef \
         $(VIEWS_DIR)/sdc/$(TOP)_func.sdc flow/views.tcl flow/common.tcl
-	@$(VIEWS_ENV) CORNER=$(1) LIBS='$(2)' PARASITICS=$(RESERVED_DIR)/wired_$(3).spef \
+	@$(VIEWS_ENV) CORNER=$(1) LIBS='$(2)' PARASITICS=$(RESERVED_DIR)/final/wired_$(3).spef \
 	    $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/$(1).log; exit 1; }
 	test -s $(VIEWS_DIR)/$(TOP)_$(1).lib && test -s $(VIEWS_DIR)/$(TOP)_$(1).spef
@@ -120,43 +148,67 @@ liberty: $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 spef: $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
 # TOP WIRES ON THE RESERVED TRACKS
-# A copy of the routed DEF gets a wire on every reserved M7 track over the die height, as the top
-# will lay them. Both DEFs are extracted with couplings by net, and the coupling to the top's wires
-# is grounded at twice its value for setup, once for typical and not at all for hold.
+# For each routed stage, a copy of its DEF gets a wire on every reserved M7 track over the die
+# height, as the top will lay them. Both DEFs are extracted with couplings by net, each in a
+# session of its own, and the coupling to the top's wires is grounded at twice its value for setup,
+# once for typical and not at all for hold.
 RESERVED_ENV = $(BACKEND_ENV) RESERVED_DIR=$(RESERVED_DIR)
+RESERVED_SPEFS = $(foreach spef,empty wired wired_setup wired_typical wired_hold,$(RESERVED_DIR)/%/$(spef).spef)
 
-$(RESERVED_DIR)/wired.def: $(BACKEND_DIR)/final.def flow/fill_reserved_tracks.py
-	mkdir -p $(RESERVED_DIR)
+.NOTINTERMEDIATE: $(RESERVED_DIR)/%/wired.def $(RESERVED_SPEFS) $(RESERVED_DIR)/%/coupled_nets.tsv
+
+$(RESERVED_DIR)/%/wired.def: $(BACKEND_DIR)/%.def flow/fill_reserved_tracks.py
+	@mkdir -p $(@D)
 	python3 flow/fill_reserved_tracks.py --def $< --out $@
 
-define reserved_extract
-$(RESERVED_DIR)/$(1).spef: $(2) flow/reserved_extract.tcl
-	@mkdir -p $(RESERVED_DIR)
-	@$(RESERVED_ENV) LAYOUT_DEF=$(2) SPEF=$$@ $(BACKEND_LAYPNR) -log $(RESERVED_DIR)/extract_$(1).log \
-	    flow/reserved_extract.tcl > /dev/null 2>&1 || { tail -20 $(RESERVED_DIR)/extract_$(1).log; exit 1; }
-	grep 'RCX-0045' $(RESERVED_DIR)/extract_$(1).log
-endef
-$(eval $(call reserved_extract,empty,$(BACKEND_DIR)/final.def))
-$(eval $(call reserved_extract,wired,$(RESERVED_DIR)/wired.def))
+reserved_extract = @$(RESERVED_ENV) LAYOUT_DEF=$(1) SPEF=$(2) $(BACKEND_LAYPNR) -log $(2:.spef=.log) \
+    flow/reserved_extract.tcl > /dev/null 2>&1 || { tail -20 $(2:.spef=.log); exit 1; }; grep 'RCX-0045' $(2:.spef=.log)
 
-RESERVED_SPEFS := $(foreach side,setup typical hold,$(RESERVED_DIR)/wired_$(side).spef)
-$(RESERVED_SPEFS) $(RESERVED_DIR)/coupled_nets.tsv &: $(RESERVED_DIR)/wired.spef flow/scale_track_coupling.py
-	python3 flow/scale_track_coupling.py --spef $< --out 2=$(RESERVED_DIR)/wired_setup.spef \
-	    --out 1=$(RESERVED_DIR)/wired_typical.spef --out 0=$(RESERVED_DIR)/wired_hold.spef \
-	    --nets $(RESERVED_DIR)/coupled_nets.tsv
+$(RESERVED_DIR)/%/empty.spef: $(BACKEND_DIR)/%.def flow/reserved_extract.tcl
+	@mkdir -p $(@D)
+	$(call reserved_extract,$<,$@)
+
+$(RESERVED_DIR)/%/wired.spef: $(RESERVED_DIR)/%/wired.def flow/reserved_extract.tcl
+	$(call reserved_extract,$<,$@)
+
+$(RESERVED_DIR)/%/wired_setup.spef $(RESERVED_DIR)/%/wired_typical.spef $(RESERVED_DIR)/%/wired_hold.spef \
+        $(RESERVED_DIR)/%/coupled_nets.tsv: $(RESERVED_DIR)/%/wired.spef flow/scale_track_coupling.py
+	python3 flow/scale_track_coupling.py --spef $< --out 2=$(@D)/wired_setup.spef \
+	    --out 1=$(@D)/wired_typical.spef --out 0=$(@D)/wired_hold.spef --nets $(@D)/coupled_nets.tsv
+
+# Timing of the final database on both extractions at SS and FF, one corner a session.
+FINAL_RESERVED := $(RESERVED_DIR)/final
 
 define reserved_timing
-$(RESERVED_DIR)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(RESERVED_SPEFS) flow/reserved_timing.tcl flow/common.tcl
-	@$(RESERVED_ENV) CORNER=$(1) LIBS='$(2)' $(BACKEND_LAYPNR) -log $(RESERVED_DIR)/timing_$(1).log \
-	    flow/reserved_timing.tcl > /dev/null 2>&1 || { tail -20 $(RESERVED_DIR)/timing_$(1).log; exit 1; }
-	head -3 $$@
+$(FINAL_RESERVED)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(subst %,final,$(RESERVED_SPEFS)) \
+        $(FINAL_RESERVED)/coupled_nets.tsv flow/reserved_timing.tcl flow/common.tcl
+	@$(RESERVED_ENV) CORNER=$(1) LIBS='$(2)' DATABASE=$(BACKEND_DIR)/final.odb PARASITICS=$(FINAL_RESERVED) \
+	    REPORT=$$@ $(BACKEND_LAYPNR) -log $(FINAL_RESERVED)/timing_$(1).log flow/reserved_timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FINAL_RESERVED)/timing_$(1).log; exit 1; }
 endef
 $(eval $(call reserved_timing,ss,$(SS_LIBS)))
 $(eval $(call reserved_timing,ff,$(FF_LIBS)))
 
-.PHONY: reserved-tracks
-reserved-tracks: $(RESERVED_DIR)/timing_ss.rpt $(RESERVED_DIR)/timing_ff.rpt
-	cat $^
+# Both extractions must keep the ECO stage's margins at both corners.
+CHECK_TOP_WIRE_SLACK = python3 scripts/check_top_wire_slack --setup-margin $(ECO_SETUP_MARGIN) \
+                       --hold-margin $(ECO_HOLD_MARGIN)
+
+.PHONY: reserved-tracks reserved-tracks-fails
+reserved-tracks: $(FINAL_RESERVED)/timing_ss.rpt $(FINAL_RESERVED)/timing_ff.rpt
+	$(CHECK_TOP_WIRE_SLACK) --summary $(FINAL_RESERVED)/summary.rpt $^
+
+# The check must fail on a copy of the FF report whose wired hold misses the margin by 0.1 ps, and on
+# one without its wired row.
+reserved-tracks-fails: $(FINAL_RESERVED)/timing_ss.rpt $(FINAL_RESERVED)/timing_ff.rpt
+	@mkdir -p $(CHECKS_DIR)
+	awk '/^top tracks wired / {$$6 = sprintf("%.1f", $(ECO_HOLD_MARGIN) - 0.1)} {print}' \
+	    $(FINAL_RESERVED)/timing_ff.rpt > $(CHECKS_DIR)/timing_ff_short_hold.rpt
+	test "$$(diff $(FINAL_RESERVED)/timing_ff.rpt $(CHECKS_DIR)/timing_ff_short_hold.rpt | grep -c '^>')" = 1
+	! $(CHECK_TOP_WIRE_SLACK) --summary $(CHECKS_DIR)/summary_short_hold.rpt \
+	    $(FINAL_RESERVED)/timing_ss.rpt $(CHECKS_DIR)/timing_ff_short_hold.rpt
+	grep -v '^top tracks wired ' $(FINAL_RESERVED)/timing_ff.rpt > $(CHECKS_DIR)/timing_ff_no_wired.rpt
+	! $(CHECK_TOP_WIRE_SLACK) --summary $(CHECKS_DIR)/summary_no_wired.rpt \
+	    $(FINAL_RESERVED)/timing_ss.rpt $(CHECKS_DIR)/timing_ff_no_wired.rpt
 
 # STATIC DROP
 # Power at TT from the timer's default activity, with 1.5 mW added to each SRAM, fed over the M9
@@ -222,7 +274,7 @@ check-backend-fails: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.def $(BACKEND
 # FULL BUILD
 # Every result from a clean checkout, to GDS, views and the project's own checks.
 .PHONY: signoff-build
-signoff-build: $(VIEWS) check-backend check-backend-fails reserved-tracks ir-drop
+signoff-build: $(VIEWS) check-backend check-backend-fails reserved-tracks reserved-tracks-fails ir-drop
 
 # SIGN-OFF BETWEEN LAYOUTS
 # Slack, electrical and clock checks on the back end's database, with a copy of the configuration
