@@ -107,7 +107,7 @@ ci:
 # FULL SIGN-OFF
 # Every result from the sources to GDS and the views, the project's own checks, then the whole
 # sign-off run. A failing check does not stop the others. It runs outside CI.
-OWN_CHECKS := check-backend check-backend-fails check-abstract reserved-tracks ir-drop \
+OWN_CHECKS := check-backend check-backend-fails check-abstract reserved-tracks reserved-tracks-fails ir-drop \
               check-floorplan check-floorplan-fails equivalence-layout scan-shift scan-shift-fails \
               sim-xcheck sim-fails picture-routed
 
