@@ -69,8 +69,10 @@ Routed runs
 -----------
 
 Slack is sign-off's (``--only slack,electrical,clocks``) where it was run, else the flow's own
-figure on its extracted layout, marked "flow". Overflow is that of the last global route, and DRC
-gives the router's violations and the rules of sign-off's deck that stock blocks do not break.
+figure on its extracted layout, marked "flow". From run 14 on, every routed run also gives the
+flow's slack on both extractions of ``make reserved-tracks``, with the reserved M7 tracks empty and
+with the top's wires on them. Overflow is that of the last global route, and DRC gives the router's
+violations and the rules of sign-off's deck that stock blocks do not break.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +167,16 @@ gives the router's violations and the rules of sign-off's deck that stock blocks
      - 0 router; 0 outside the stock rules
      - 3,737 um2
      - ``13_scan_bounds.rst``
+   * - 14
+     - run 13 from ``10_finish``, ECO against both extractions
+     - ECO, views and sign-off's slack, electrical, clocks and routing
+     - +38.6 ps (sign-off); +26.1 / +11.4 ps (flow, empty / wired)
+     - 0
+     - +8.2 ps (sign-off); +8.6 / +7.6 ps (flow, empty / wired)
+     - not read
+     - 0 router; deck not run
+     - 3,737.8 um2
+     - ``14_top_wire_eco.rst``
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 
