@@ -278,5 +278,6 @@ Still open
 ----------
 
 * The SRAM estimates above.
-* With the top's wires on the reserved M7 tracks, hold at FF keeps 2.4 ps and
-  setup at SS 11.4 ps (run 13). The views carry this.
+* With the top's wires on the reserved M7 tracks, hold at FF keeps 7.6 ps and
+  setup at SS 11.4 ps (run 14, after the ECO repaired against that
+  extraction; run 13 kept 2.4 ps of hold). The views carry this.

@@ -68,8 +68,14 @@ Nothing is pending at sign-off. These points are not covered by it:
 - The locked limits give the scan ports a budget in shift mode only. In
   functional mode the constraints bound them by one core period, like the
   resets, and the layout stages add a 444 ps budget of their own for repair.
-- With the top's wires on the reserved M7 tracks, hold at FF keeps 2.4 ps and
-  setup at SS 11.4 ps. The views handed to the top are built from that copy.
+- With the top's wires on the reserved M7 tracks, run 13 kept 2.4 ps of hold
+  at FF and 11.4 ps of setup at SS. The ECO now repairs against that
+  extraction as well as the block alone. On run 14 (run 13's finished
+  database, ECO again) both keep the ECO's margins: hold at FF is 7.6 ps
+  wired and 8.6 ps alone, setup at SS 11.4 and 26.1 ps (flow extraction).
+  Run 14 passes sign-off's slack, electrical, clocks and routing groups, but
+  no whole sign-off run has been made on it. The views handed to the top are
+  built from the wired copy.
 - The clock tree check's insertion bound of 280 ps has about 25 ps of margin
   at SS. A netlist before the RTL freeze missed it at 291 ps, and the cause
   was not found.
