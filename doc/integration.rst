@@ -496,8 +496,9 @@ Known limits
 * The kit's simulation model of the SRAM ORs each write into the old word, so
   chip-level simulation must use the project's model behind
   ``pacg_table_ram``, which stores the written word.
-* With the top's wires on the reserved tracks, hold at FF keeps 2.4 ps and
-  setup at SS 11.4 ps.
+* With the top's wires on the reserved tracks, hold at FF keeps 7.6 ps and
+  setup at SS 11.4 ps by the flow's extraction (run 15, after the ECO
+  repaired against that extraction).
 * The insertion bound of the clock tree check is 280 ps, with about 25 ps of
   margin at SS.
 * The views of this release are built from run 13's layout. The final layout

@@ -71,8 +71,14 @@ Nothing is pending at sign-off. These points are not covered by it:
 - The locked limits give the scan ports a budget in shift mode only. In
   functional mode the constraints bound them by one core period, like the
   resets, and the layout stages add a 444 ps budget of their own for repair.
-- With the top's wires on the reserved M7 tracks, hold at FF keeps 2.4 ps and
-  setup at SS 11.4 ps. The views handed to the top are built from that copy.
+- With the top's wires on the reserved M7 tracks, run 13 kept 2.4 ps of hold
+  at FF and 11.4 ps of setup at SS. The ECO now repairs against that
+  extraction as well as the block alone. On run 15 (run 13's finished
+  database, ECO again) both keep the ECO's margins: hold at FF is 7.6 ps
+  wired and 8.6 ps alone, setup at SS 11.4 and 26.1 ps (flow extraction).
+  Run 15 passes sign-off's slack, electrical, clocks and routing groups, but
+  no whole sign-off run has been made on it. The views handed to the top are
+  built from the wired copy.
 - The clock tree now follows a planned six-level structure with an insertion
   bound of 250 ps (the planned 237 ps at SS with 5% margin). Its layout
   (run 14, `runs/14_clock_tree_plan.rst`) measures 239.4 ps at SS and passes
