@@ -72,12 +72,9 @@ proc standard_cell_area {} {
 # drive nothing (the unread APB inputs) as unconstrained endpoints. Those are left out here and
 # listed, and every other line of the report still fails the stage.
 proc check_backend_constraints {} {
-    sta::with_output_to_variable text {
-        check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-    }
     set kept {}
     set unread {}
-    foreach line [split $text \n] {
+    foreach line [setup_check_lines] {
         set name [string trim $line]
         set port [[block] findBTerm $name]
         if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {

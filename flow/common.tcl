@@ -61,13 +61,43 @@ proc connect_supplies {} {
     }
 }
 
-# Every endpoint must be constrained and every register clocked.
-proc check_constraints {} {
+# SETUP CHECK
+# Spare flops keep their clock pins tied low until a metal fix puts them to use, so the timer lists
+# those pins as unclocked. They are left out of the report, with the warning that counts them, and
+# every other line of it still fails the stage.
+proc spare_flop_clock {pin} {
+    if {![regexp {^(spare_\w+)/CLK$} $pin -> name]} {
+        return 0
+    }
+    set inst [[block] findInst $name]
+    return [expr {$inst ne "NULL" && [string match DFF* [[$inst getMaster] getName]]}]
+}
+
+proc setup_check_lines {} {
     sta::with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     }
-    if {[string trim $text] ne ""} {
-        puts $text
+    set spares 0
+    set lines {}
+    foreach line [split $text \n] {
+        if {[spare_flop_clock [string trim $line]]} {
+            incr spares
+        } elseif {[string trim $line] ne ""} {
+            lappend lines $line
+        }
+    }
+    if {$spares} {
+        puts "spare flops left out of the setup check: $spares"
+        set lines [lsearch -all -inline -not -regexp $lines "^Warning: There (is|are) $spares unclocked register/latch pins?\\.$"]
+    }
+    return $lines
+}
+
+# Every endpoint must be constrained and every register but the spares clocked.
+proc check_constraints {} {
+    set lines [setup_check_lines]
+    if {[llength $lines]} {
+        puts [join $lines \n]
         error "check_setup reports unconstrained or unclocked objects"
     }
 }
