@@ -111,17 +111,21 @@ $(eval $(call layout_stage,4_place,place_global,$(LAYOUT_DIR)/3_scan.odb,))
 $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/5_stitch.odb
 	@test -f $@
 $(eval $(call layout_stage,5_stitch,scan_stitch,$(LAYOUT_DIR)/4_place.odb,))
-$(eval $(call layout_stage,6_detail,place_detail,$(LAYOUT_DIR)/5_stitch.odb,))
+$(eval $(call layout_stage,5_1_spares,spares,$(LAYOUT_DIR)/5_stitch.odb,))
+$(LAYOUT_DIR)/spares.txt: $(LAYOUT_DIR)/5_1_spares.odb
+	@test -f $@
+$(eval $(call layout_stage,6_detail,place_detail,$(LAYOUT_DIR)/5_1_spares.odb,))
 
 $(LAYOUT_DIR)/6_detail.def $(LAYOUT_DIR)/6_detail.v: $(LAYOUT_DIR)/6_detail.odb
 	@test -f $@
 
-.PHONY: floorplan grid scan place stitch detail timing
+.PHONY: floorplan grid scan place stitch spares detail timing
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 grid: $(LAYOUT_DIR)/2_grid.odb
 scan: $(LAYOUT_DIR)/3_scan.odb
 place: $(LAYOUT_DIR)/4_place.odb
 stitch: $(LAYOUT_DIR)/5_stitch.odb
+spares: $(LAYOUT_DIR)/5_1_spares.odb
 detail: $(LAYOUT_DIR)/6_detail.odb
 
 timing: $(LAYOUT_DIR)/6_detail.odb
