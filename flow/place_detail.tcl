@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 5_stitch
+open_stage 5_1_spares
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
