@@ -76,11 +76,17 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan --netlist $(SYNTH_NETLIST) --c
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
-# The same check on a copy of the placed design with one AM-AM macro turned upright must fail.
+# The same check must fail on a copy of the placed design with one AM-AM macro turned upright, and
+# on one with a spare cell moved into the channel of the first SRAM pair.
 check-floorplan-fails: $(PLACED_DEF)
 	sed -E 's/^( *- g_phase\\\[0\\\]\.u_amam_ram\.u_sram .* \) )FN ;/\1N ;/' $(PLACED_DEF) > $(LAYOUT_DIR)/turned_macro.def
 	test "$$(diff $(PLACED_DEF) $(LAYOUT_DIR)/turned_macro.def | grep -c '^>')" = 1
 	! $(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/turned_macro.def
+	sed -E 's/^( *- spare_table_0_0 [A-Za-z0-9_]+ \+ PLACED \( )[0-9]+ [0-9]+ /\118036 45090 /' $(PLACED_DEF) \
+	    > $(LAYOUT_DIR)/spare_in_channel.def
+	test "$$(diff $(PLACED_DEF) $(LAYOUT_DIR)/spare_in_channel.def | grep -c '^>')" = 1
+	! $(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/spare_in_channel.def > $(LAYOUT_DIR)/spare_in_channel.log
+	grep '^FAIL  spare cells: .* 1 in the SRAM band' $(LAYOUT_DIR)/spare_in_channel.log
 
 # SIGN-OFF IN CI
 # Each sign-off run gets its own folder, since a run empties the folder it writes to.
