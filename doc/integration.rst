@@ -274,6 +274,129 @@ met by buffers inside the block. The kit's simulation model ORs each write
 into the old word, so chip-level simulation must use the project's own model
 behind ``pacg_table_ram``, which stores the written word.
 
+Spare cells
+-----------
+
+The layout holds 216 spare cells in 18 islands for a metal-only change, each
+island with its own tie cell. They are added after scan stitching and before
+detailed placement, so they are in no scan chain and are legalized with the
+other cells. The specification derives the mix and the count. The figures
+below are from layout run 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Area (um2)
+   * - ``INVx1_ASAP7_75t_L``
+     - 36
+     - 1.57
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 36
+     - 3.15
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 36
+     - 3.15
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 18
+     - 2.62
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 18
+     - 2.62
+   * - ``AO22x1_ASAP7_75t_L``
+     - 18
+     - 2.36
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 18
+     - 3.15
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 36
+     - 10.50
+   * - Spare cells in all
+     - 216
+     - 29.13
+   * - ``TIELOx1_ASAP7_75t_L`` (ties)
+     - 18
+     - 0.79
+
+The spares take 0.77% of the standard-cell area of run 14 (3,788.1 um2,
+taps and fill aside) and 0.22% of the core (13,256.5 um2). With their tie
+cells they take 29.92 um2, or 0.79% of the cell area, and 234 of the 26,221
+placed cells.
+
+Once legalized, each island spans 3.3 to 4.5 um in two to seven rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Serves
+     - x (um)
+     - y (um)
+   * - ``apb``
+     - APB bridge, north of the band
+     - 4.0 to 7.3
+     - 77.2 to 78.0
+   * - ``control``
+     - registers and transmit control
+     - 12.7 to 16.0
+     - 75.3 to 76.1
+   * - ``control_south``
+     - control and bridge registers south of the band
+     - 35.9 to 39.5
+     - 21.3 to 22.4
+   * - ``table_0`` to ``table_3``
+     - table access, below each pair's channel
+     - 16.8, 53.6, 90.3, 127.4, each 3.5 wide
+     - 21.1 to 22.9
+   * - ``output_0`` to ``output_3``
+     - window compare and output registers of each quarter
+     - 24.5, 50.1, 83.5, 119.1, each 3.6 to 4.5 wide
+     - 3.5 to 5.1
+   * - ``predistort``
+     - predistortion arithmetic
+     - 65.6 to 70.1
+     - 19.2 to 20.0
+   * - ``segment``
+     - segmentation and pointer
+     - 59.2 to 62.5
+     - 12.4 to 13.8
+   * - ``phase_interp``
+     - phase interpolator
+     - 97.3 to 100.9
+     - 12.2 to 13.5
+   * - ``phase_out``
+     - phase delay and ``pm_phase`` registers at the east pins
+     - 140.5 to 143.3
+     - 12.2 to 13.0
+   * - ``branch_west``, ``branch_centre``, ``branch_east``
+     - multiplier band, coefficient loading and valid gating
+     - 38.0, 70.5, 100.4, each 3.3 to 4.4 wide
+     - 72.6 to 79.4
+
+Half of the placed cells outside the SRAM band lie within 10.5 um of an
+island's centre and 90% within 19.5 um (Manhattan distance). Cells inside
+the SRAM channels are up to 48.5 um from the nearest island.
+
+For a metal-only change, note the following:
+
+* Cells are named ``spare_ISLAND_N``. N counts the mix in order: 0 and 1
+  ``INVx1``, 2 and 3 ``NAND2x1``, 4 and 5 ``NOR2x1``, 6 ``AOI22x1``, 7
+  ``OAI22x1``, 8 ``AO22x1``, 9 ``XOR2x1``, 10 and 11 ``DFFHQNx1``. The tie
+  cell is ``spare_ISLAND_tie`` on net ``spare_ISLAND_low``. The layout flow
+  writes the list, with each cell's place before legalization, to
+  ``build/layout/spares.txt``.
+* Gates, tie cells and tie nets are marked dont_touch in the database, so
+  the mark must be cleared before a pin is moved. The spare flops are not
+  marked.
+* The spare flops are plain flops with their clock pin tied low. A register
+  bit built from one needs its clock pin moved to a ``core_clk`` leaf net
+  near it, and it will not be in a scan chain.
+* Until they are used, the spare flops are unclocked registers with no
+  fanout, and the spare gates drive nothing. The timing views and the
+  routed netlist carry them as such.
+
 Still open
 ----------
 

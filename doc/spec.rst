@@ -700,3 +700,100 @@ Clock tree
   their mean arrival, both measured by a project check. The insertion delay
   bound of that check is 280 ps, set from the first routed tree (252.5 ps).
   The layout of run 13 measures 254.6 ps at SS.
+
+Spare cells
+-----------
+
+The block is placed in all four transmit chains, so a fault found after
+hand-off should be mendable by a change to the metal layers alone. The
+layout therefore carries spare cells in small islands. Each island is sized
+for one typical fix: a missed qualifier, a wrong reset value or an off-by-one
+compare, or one added register bit with a load enable. That takes a flop, a
+2:1 mux and four to six gates. The kit has no mux cell, so the mux is an
+``AO22x1`` with an ``INVx1`` on its select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - In each island
+     - Use
+   * - ``INVx1``
+     - 2
+     - inversion, mux select
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - decode and qualifiers
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-term decode in one cell
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux with an inverter
+   * - ``XOR2x1``
+     - 1
+     - compare or count bit
+   * - ``DFFHQNx1``
+     - 2
+     - register bits, or a two-bit state
+   * - ``TIELOx1``
+     - 1
+     - ties every spare input of the island
+
+Only x1 cells are used, because the thin xp cells crowd pin access and the
+flow bars them.
+
+The count follows from where a fix is likely. Control, the table access, the
+output stage, predistortion and segmentation and the phase path hold about
+10,800 of the 21,388 cells of the synthesis by unit (see Size), and each gets
+islands by its spread and its number of units. The interpolator's 9,926 cells are
+arithmetic that no handful of gates can mend, so it gets islands only for
+its coefficient loading and valid gating.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Synthesized cells
+     - Islands
+   * - Control and APB bridge, north and south of the SRAM band
+     - 867
+     - 3
+   * - Table access, one at each pair's channel
+     - 1,505
+     - 4
+   * - Output stage, one for each quarter of the south edge
+     - 3,932
+     - 4
+   * - Predistortion and segmentation
+     - 2,330
+     - 2
+   * - Phase interpolator, and the phase words at the east pins
+     - 2,161
+     - 2
+   * - Multiplier band, in thirds
+     - 9,926
+     - 3
+
+This gives 18 islands of 12 spare cells, 216 in all, or one spare for every
+50 synthesized cells of the first five regions. At 1.62 um2 an island
+(1.66 um2 with its tie cell) the spares take 29.1 um2, 0.77% of the cell
+area and 0.22% of the core in layout run 14, which the core's 50%
+utilization absorbs.
+
+Placement rules:
+
+* The islands are created after scan stitching and before detailed
+  placement, so they never join a chain and are legalized with the rest.
+* Each island sits at the median position of its unit's registers, which
+  keep their module path in the flat netlist. Table access islands face the
+  mouth of each pair's channel on the side where most of the pair's
+  registers sit, and the phase output island lies at the ``pm_*`` pins.
+* No island lies in the SRAM band, its channels or its halos, because the
+  channel rows hold the SRAMs' hold buffers.
+* Inputs are tied low by the island's own tie cell and outputs are left
+  open. Gates, tie cells and tie nets are marked dont_touch, so repair
+  leaves them alone. The flops are not, because the clock tree builder stops
+  on a flop that it may not touch. Their clock pins are tied low, so the
+  tree builder ignores them and the timer sees them as unclocked. The flow's
+  constraint checks leave those pins out, and only those.
