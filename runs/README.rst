@@ -165,6 +165,16 @@ gives the router's violations and the rules of sign-off's deck that stock blocks
      - 0 router; 0 outside the stock rules
      - 3,737 um2
      - ``13_scan_bounds.rst``
+   * - 14
+     - run 13 with 216 spare cells in 18 islands
+     - GDS, views, sign-off structure, placement, routing, lvs, slack and clocks
+     - +37.6 ps (sign-off)
+     - 0
+     - +8.0 ps (sign-off)
+     - 0
+     - 0 router; deck not run
+     - 3,788 um2
+     - ``14_spare_cells.rst``
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 
