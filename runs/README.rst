@@ -187,6 +187,16 @@ violations and the rules of sign-off's deck that stock blocks do not break.
      - 0 router; deck not run
      - 3,737.8 um2
      - ``15_top_wire_eco.rst``
+   * - 16
+     - run 13 with 216 spare cells in 18 islands
+     - GDS, views, sign-off structure, placement, routing, lvs, slack and clocks
+     - +37.6 ps (sign-off)
+     - 0
+     - +8.0 ps (sign-off)
+     - 0
+     - 0 router; deck not run
+     - 3,788 um2
+     - ``16_spare_cells.rst``
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 
