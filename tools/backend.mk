@@ -232,3 +232,44 @@ backend-slack: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.gds
 	sed -e 's|^def = .*|def = "$(BACKEND_DIR)/final.def"|' -e 's|^gds = .*|gds = "$(BACKEND_DIR)/final.gds"|' \
 	    -e '1i name = "$(TOP)"' signoff/$(TOP).toml > $(BACKEND_DIR)/$(TOP).toml
 	signoff run $(BACKEND_DIR)/$(TOP).toml -j $(BACKEND_THREADS) --only slack,electrical,clocks --out build/signoff/backend
+
+# SRAM TIMING
+# Slack at each SRAM pin class, setup at SS and hold at FF, on the block alone and with the top's
+# wires on the reserved tracks, and the budget that a real memory view of each corner must meet.
+SRAM_DIR := $(BACKEND_DIR)/sram
+SRAM_BUDGET = python3 scripts/sram_budget --setup $(SRAM_DIR)/timing_ss.rpt
+
+define sram_timing
+$(SRAM_DIR)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(VIEWS_DIR)/$(TOP)_$(1).spef \
+        flow/sram_timing.tcl flow/common.tcl $(SDC_FILES)
+	@mkdir -p $(SRAM_DIR)
+	@$(BACKEND_ENV) CORNER=$(1) CHECK=$(3) LIBS='$(2)' ALONE_SPEF=$(RESERVED_DIR)/empty.spef \
+	    WIRED_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef REPORT=$$@ $(BACKEND_LAYPNR) -log $(SRAM_DIR)/timing_$(1).log \
+	    flow/sram_timing.tcl > /dev/null 2>&1 || { tail -20 $(SRAM_DIR)/timing_$(1).log; exit 1; }
+	test -s $$@
+endef
+$(eval $(call sram_timing,ss,$(SS_LIBS),setup))
+$(eval $(call sram_timing,ff,$(FF_LIBS),hold))
+
+.PHONY: sram-budget sram-budget-fails
+sram-budget: $(SRAM_DIR)/timing_ss.rpt $(SRAM_DIR)/timing_ff.rpt scripts/sram_budget
+	@$(SRAM_BUDGET) --hold $(SRAM_DIR)/timing_ff.rpt > $(SRAM_DIR)/budget.rpt; status=$$?; \
+	    cat $(SRAM_DIR)/budget.rpt; exit $$status
+
+# The budget must refuse a hold report with one class of one macro dropped, one with a garbled
+# slack, and one with a negative slack.
+sram-budget-fails: $(SRAM_DIR)/timing_ss.rpt $(SRAM_DIR)/timing_ff.rpt scripts/sram_budget
+	grep -v '^g_phase\[2\]\.u_ampm_ram\.u_sram *chip_enable ' $(SRAM_DIR)/timing_ff.rpt > $(SRAM_DIR)/dropped_class.rpt
+	test "$$(diff $(SRAM_DIR)/timing_ff.rpt $(SRAM_DIR)/dropped_class.rpt | grep -c '^<')" = 1
+	! $(SRAM_BUDGET) --hold $(SRAM_DIR)/dropped_class.rpt 2> $(SRAM_DIR)/dropped_class.log
+	grep '^FAIL  sram budget: .*no chip_enable row for g_phase\[2\]\.u_ampm_ram\.u_sram' $(SRAM_DIR)/dropped_class.log
+	sed -E '0,/^(g_phase\[1\]\.u_amam_ram\.u_sram +address +[^ ]+ +)[0-9]/s//\1x/' $(SRAM_DIR)/timing_ff.rpt \
+	    > $(SRAM_DIR)/garbled_line.rpt
+	test "$$(diff $(SRAM_DIR)/timing_ff.rpt $(SRAM_DIR)/garbled_line.rpt | grep -c '^>')" = 1
+	! $(SRAM_BUDGET) --hold $(SRAM_DIR)/garbled_line.rpt 2> $(SRAM_DIR)/garbled_line.log
+	grep '^FAIL  sram budget: .*unparsed line' $(SRAM_DIR)/garbled_line.log
+	sed -E '0,/^(g_phase\[0\]\.u_ampm_ram\.u_sram +write_data +[^ ]+ +)[0-9.]+/s//\1-1.00/' $(SRAM_DIR)/timing_ff.rpt \
+	    > $(SRAM_DIR)/negative_slack.rpt
+	test "$$(diff $(SRAM_DIR)/timing_ff.rpt $(SRAM_DIR)/negative_slack.rpt | grep -c '^>')" = 1
+	! $(SRAM_BUDGET) --hold $(SRAM_DIR)/negative_slack.rpt > /dev/null 2> $(SRAM_DIR)/negative_slack.log
+	grep '^FAIL  sram budget: negative slack on write_data of g_phase\[0\]\.u_ampm_ram\.u_sram' $(SRAM_DIR)/negative_slack.log
