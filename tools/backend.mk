@@ -273,3 +273,38 @@ sram-budget-fails: $(SRAM_DIR)/timing_ss.rpt $(SRAM_DIR)/timing_ff.rpt scripts/s
 	test "$$(diff $(SRAM_DIR)/timing_ff.rpt $(SRAM_DIR)/negative_slack.rpt | grep -c '^>')" = 1
 	! $(SRAM_BUDGET) --hold $(SRAM_DIR)/negative_slack.rpt > /dev/null 2> $(SRAM_DIR)/negative_slack.log
 	grep '^FAIL  sram budget: negative slack on write_data of g_phase\[0\]\.u_ampm_ram\.u_sram' $(SRAM_DIR)/negative_slack.log
+
+# POWER BY GROUP
+# Power of the routed block alone on the activity of the bench's workload run on the routed
+# netlist, at TT and SS, split into clock tree, registers, combinational logic and SRAMs. The
+# SRAMs also get the 1.5 mW each that the drop analysis adds to their view.
+POWER_DIR := $(BACKEND_DIR)/power
+WORKLOAD_VCD := $(POWER_DIR)/workload.vcd
+WORKLOAD_LOG := $(POWER_DIR)/workload.log
+WORKLOAD_SCOPE := pacg_tb/dut
+SRAM_ADDED_MW := 1.5
+
+power_session = $(BACKEND_ENV) CORNER=$(1) LIBS='$(2)' SPEF=$(RESERVED_DIR)/empty.spef ACTIVITY=$(WORKLOAD_VCD) \
+    ACTIVITY_SCOPE=$(3) WORKLOAD_LOG=$(WORKLOAD_LOG) SRAM_POWER_MW=$(SRAM_ADDED_MW) REPORT=$(4) \
+    $(BACKEND_LAYPNR) -log $(5) flow/power_groups.tcl > /dev/null 2>&1
+
+define power_groups
+$(POWER_DIR)/power_$(1).rpt: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(WORKLOAD_VCD) \
+        flow/power_groups.tcl flow/common.tcl $(SDC_FILES)
+	@$(call power_session,$(1),$(2),$(WORKLOAD_SCOPE),$$@,$(POWER_DIR)/power_$(1).log) \
+	    || { tail -20 $(POWER_DIR)/power_$(1).log; exit 1; }
+	test -s $$@
+endef
+$(eval $(call power_groups,tt,$(TT_LIBS)))
+$(eval $(call power_groups,ss,$(SS_LIBS)))
+
+.PHONY: power-groups power-groups-fails
+power-groups: $(POWER_DIR)/power_tt.rpt $(POWER_DIR)/power_ss.rpt
+	cat $^
+
+# Matched one level too high, under the bench, the dump names only the block's ports, and the
+# analysis must stop on the pins left without activity.
+power-groups-fails: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(WORKLOAD_VCD)
+	! $(call power_session,tt,$(TT_LIBS),pacg_tb,$(POWER_DIR)/wrong_scope.rpt,$(POWER_DIR)/wrong_scope.log)
+	grep -E 'pins got no activity' $(POWER_DIR)/wrong_scope.log
+	test ! -e $(POWER_DIR)/wrong_scope.rpt

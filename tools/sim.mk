@@ -123,3 +123,25 @@ sim-fails: $(VERILATOR_BENCH)
 	fi; \
 	echo "$$caught passed, $$missed failed"; \
 	test $$missed -eq 0
+
+# WORKLOAD ACTIVITY
+# The workload run on the routed netlist, two-state with the cell models, dumping every net of
+# the block for the power analysis. It passes only with BENCH PASS as its last verdict.
+ACTIVITY_DIR := $(SIM_DIR)/activity
+ACTIVITY_BENCH := $(ACTIVITY_DIR)/obj/Vpacg_tb
+ACTIVITY_TIMEOUT := 600
+ACTIVITY_SOURCES = $(SCAN_DIR)/cells.v $(SIM_MODELS) $(BACKEND_DIR)/final.v tb/pacg_model.sv tb/pacg_tb.sv \
+                   tests/power/activity_dump.sv
+
+$(ACTIVITY_BENCH): $(ACTIVITY_SOURCES)
+	@mkdir -p $(ACTIVITY_DIR)
+	poppy verilate --binary --timing -Wno-fatal -j $(THREADS) --build-jobs $(THREADS) --top-module pacg_tb \
+	    --trace-vcd --trace-underscore --trace-depth 2 -Mdir $(ACTIVITY_DIR)/obj $(ACTIVITY_SOURCES) \
+	    > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
+
+$(WORKLOAD_VCD) $(WORKLOAD_LOG) &: $(ACTIVITY_BENCH)
+	@mkdir -p $(POWER_DIR)
+	timeout $(ACTIVITY_TIMEOUT) $(ACTIVITY_BENCH) +test=workload $(SIM_PERIOD) +vcd=$(WORKLOAD_VCD) > $(WORKLOAD_LOG) 2>&1 \
+	    || { tail -20 $(WORKLOAD_LOG); exit 1; }
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $(WORKLOAD_LOG) | tail -1)" = "BENCH PASS"
+	grep '^FIGURE' $(WORKLOAD_LOG)
