@@ -68,6 +68,32 @@ proc groups {} {
     return $result
 }
 
+# REGISTERS BY UNIT
+# Only registers keep their RTL names in the flat netlist, so they alone can be summed by unit: the
+# name without its last part, with every index turned to [*].
+set registers {}
+foreach cell [all_registers -cells -edge_triggered] {
+    if {[get_property $cell ref_name] eq $::env(SRAM)} continue
+    set name [get_full_name $cell]
+    set unit [regsub -all {\[[0-9]+\]} [regsub {\.?[^.]*$} $name ""] {[*]}]
+    if {$unit eq ""} {
+        set unit "top level"
+    }
+    dict lappend registers $unit $cell
+}
+
+proc unit_power {} {
+    set result {}
+    dict for {unit cells} $::registers {
+        set sum 0.0
+        foreach cell $cells {
+            set sum [expr {$sum + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+        }
+        lappend result [list $unit [llength $cells] $sum]
+    }
+    return [lsort -real -decreasing -index 2 $result]
+}
+
 set lines [list "power at $corner, routed database, parasitics $::env(SPEF)" \
     "activity $activity under $::env(ACTIVITY_SCOPE), from the run in $::env(WORKLOAD_LOG)"]
 foreach {window begin end} $windows {
@@ -100,6 +126,11 @@ foreach {window begin end} $windows {
     set budget [expr {[llength $srams] * $sram_power}]
     lappend lines [format "%-34s %43.3f" "SRAMs, $::env(SRAM_POWER_MW) mW each added" [expr {$budget * 1e3}]]
     lappend lines [format "%-34s %43.3f" "total with the SRAM addition" [expr {($total + $budget) * 1e3}]]
+    lappend lines "" [format "%-34s %10s %10s" "registers by unit" registers total_mW]
+    foreach entry [unit_power] {
+        lassign $entry unit count sum
+        lappend lines [format "%-34s %10d %10.3f" $unit $count [expr {$sum * 1e3}]]
+    }
 }
 
 set report [open $::env(REPORT) w]
