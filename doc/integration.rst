@@ -255,7 +255,7 @@ each SRAM, 12 mW for the eight. The drop in the top's grid down to those pins
 adds to ours, so the chip budget must give the top its own share on top of
 the 2% held here. The block's power, from the activity of the sustained
 workload run, is 43.4 mW in run 13, and the drop from the M9 pins is 0.76%
-(5.3 mV) by sign-off. With the timer's default activity at TT (79.9 mW) the
+(5.3 mV) by sign-off. Run record 14 splits that power by group and corner. With the timer's default activity at TT (79.9 mW) the
 project's own analysis gives 1.61%.
 
 SRAM figures
@@ -273,6 +273,71 @@ is registered. The SRAMs need about 50 ps of hold at every corner, which is
 met by buffers inside the block. The kit's simulation model ORs each write
 into the old word, so chip-level simulation must use the project's own model
 behind ``pacg_table_ram``, which stores the written word.
+
+SRAM timing budget
+------------------
+
+The kit's view of ``fakeram7_256x32`` gives 50 ps of setup and of hold on every
+input and 218 ps from ``clk`` to ``rd_out``, whatever the slew and load. The
+constraints derate the macro by 10% (late 1.10, early 0.90). A cell-delay
+derate scales delay arcs only, so the clock-to-output is timed at 239.8 ps at
+SS and 196.2 ps at FF, while setup and hold stay at 50 ps.
+
+The table gives the worst slack of each pin class over the eight macros, and
+the largest figure that a real SS or FF view may have before the block fails,
+which is the view's figure plus that slack. Each slack is the lower of the
+block alone and the block with the top's wires on the reserved M7 tracks
+(the SPEF of the views). The figures come from ``make sram-budget`` on the
+routed database of layout run 13 and rest on the typical-only view, so they
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Pins
+     - Setup slack at SS
+     - Hold slack at FF
+     - Largest figure of a real view
+   * - Address
+     - ``addr_in[7:0]``
+     - 488.9 ps
+     - 32.7 ps
+     - setup 538.9 ps, hold 82.7 ps
+   * - Write data
+     - ``wd_in[31:0]``
+     - 371.3 ps
+     - 27.4 ps
+     - setup 421.3 ps, hold 77.4 ps
+   * - Write enable
+     - ``we_in``
+     - 529.9 ps
+     - 22.7 ps
+     - setup 579.9 ps, hold 72.7 ps
+   * - Chip enable
+     - ``ce_in``
+     - 511.7 ps
+     - 18.6 ps
+     - setup 561.7 ps, hold 68.6 ps
+   * - Read data
+     - ``rd_out[31:0]``
+     - 467.7 ps
+     - 197.8 ps
+     - clock-to-output 707.5 ps at SS as timed, no lower bound at FF
+
+Hold at FF binds. A real FF view may ask at most 68.6 ps of hold on ``ce_in``
+(at ``g_phase[1].u_ampm_ram``), against the 50 ps of the kit's view.
+Setup at SS leaves over 370 ps on every input.
+
+The read-data limit includes the derate. Under the 5% derate of the other
+cells, a real SS view may take up to 673.8 ps from ``clk`` to ``rd_out``. At FF
+the read paths keep their hold with no clock-to-output at all.
+
+The SRAM clock pins join the register tree after it is built. In run 13 they
+see the clock 40.3 to 61.6 ps after the mean register arrival at SS, and 22.6
+to 31.6 ps after it at FF. A real view with another clock pin load moves that
+arrival. A later clock at the macro takes from the input hold and read-data
+setup slacks above, and adds to the other two.
 
 Still open
 ----------
