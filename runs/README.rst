@@ -168,6 +168,9 @@ gives the router's violations and the rules of sign-off's deck that stock blocks
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 
+Run 14 (``14_power_sram.rst``) analyses the layout of run 13 and changes nothing in it: power by
+group at TT and SS on the workload's activity, and the SRAM timing budget.
+
 Cell area is the placed standard-cell area without taps and macros. The core was
 141.53 x 88.56 um in runs 02 and 03, 145.75 x 90.99 um in runs 05 to 08, and is
 145.53 x 90.99 um from run 09 on, since the outline follows the netlist until it is frozen. The
