@@ -109,7 +109,8 @@ ci:
 # sign-off run. A failing check does not stop the others. It runs outside CI.
 OWN_CHECKS := check-backend check-backend-fails check-abstract reserved-tracks ir-drop \
               check-floorplan check-floorplan-fails equivalence-layout scan-shift scan-shift-fails \
-              sim-xcheck sim-fails picture-routed
+              sim-xcheck sim-fails sram-budget sram-budget-fails power-groups power-groups-fails \
+              picture-routed
 
 .PHONY: signoff
 signoff: $(VIEWS)

@@ -64,7 +64,9 @@ planned size of 47,000 placed cells does not follow from the function:
 Nothing is pending at sign-off. These points are not covered by it:
 
 - The SRAM has a typical-only Liberty view, so every figure on a path through
-  it, and its power, is an estimate, with a 10% derate on its timing.
+  it, and its power, is an estimate, with a 10% derate on its timing. The
+  integration notes give the budget that a real view must meet, and
+  `runs/14_power_sram.rst` the power by group.
 - The locked limits give the scan ports a budget in shift mode only. In
   functional mode the constraints bound them by one core period, like the
   resets, and the layout stages add a 444 ps budget of their own for repair.
@@ -101,6 +103,8 @@ folder.
 | `make signoff` | the views, the project's own checks and their failing cases, then the whole sign-off run |
 | `make scan-shift` | shift simulation through all eight scan chains of the routed netlist |
 | `make ir-drop`, `make reserved-tracks` | static drop at TT, and timing with the top's wires on the reserved M7 tracks |
+| `make sram-budget` | slack of each SRAM pin class at SS and FF, and the setup, hold and clock-to-output that a real memory view may have |
+| `make power-groups` | power at TT and SS on the workload's activity, by clock tree, registers, combinational logic and SRAMs |
 
 Only `SIGNOFF PASS` from `signoff run signoff/pacg.toml` signs the block off.
 An item that does not pass stands in `signoff/pending` with its figure; the
