@@ -305,6 +305,8 @@ power-groups: $(POWER_DIR)/power_tt.rpt $(POWER_DIR)/power_ss.rpt
 # Matched one level too high, under the bench, the dump names only the block's ports, and the
 # analysis must stop on the pins left without activity.
 power-groups-fails: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(WORKLOAD_VCD)
-	! $(call power_session,tt,$(TT_LIBS),pacg_tb,$(POWER_DIR)/wrong_scope.rpt,$(POWER_DIR)/wrong_scope.log)
+	rm -f $(POWER_DIR)/wrong_scope.rpt
+	@echo "power at tt with the dump matched under pacg_tb: $(POWER_DIR)/wrong_scope.log"
+	@! $(call power_session,tt,$(TT_LIBS),pacg_tb,$(POWER_DIR)/wrong_scope.rpt,$(POWER_DIR)/wrong_scope.log)
 	grep -E 'pins got no activity' $(POWER_DIR)/wrong_scope.log
 	test ! -e $(POWER_DIR)/wrong_scope.rpt
