@@ -128,7 +128,8 @@ ci:
 # sign-off run. A failing check does not stop the others. It runs outside CI.
 OWN_CHECKS := check-backend check-backend-fails check-abstract reserved-tracks reserved-tracks-fails ir-drop \
               check-floorplan check-floorplan-fails equivalence-layout scan-shift scan-shift-fails \
-              scan-description-fails sim-xcheck sim-fails picture-routed
+              scan-description-fails sim-xcheck sim-fails sram-budget sram-budget-fails power-groups \
+              power-groups-fails picture-routed
 
 .PHONY: signoff
 signoff: $(VIEWS)
