@@ -38,8 +38,31 @@ puts "SRAM clock pins taken off the tree: [llength $srams]"
 
 # CLOCK TREE
 # The whole tree is built from each clock port with the settings in CTS_ARGS, which fix its
-# masters, edge rate and bound on skew, and so its number of levels.
-clock_tree_synthesis -apply_ndr none {*}$::env(CTS_ARGS)
+# masters, edge rate and bound on skew. The builder's upper levels follow its clustering of the
+# leaves, and one leaf size can give a seventh level where its neighbour gives six on the same
+# placement. The planned leaf sizes are tried in order, and the first tree with every register on
+# the planned level is kept.
+set plan_levels $::env(CTS_LEVELS)
+set kept ""
+foreach size $::env(CTS_LEAF_SIZES) {
+    clock_tree_synthesis -apply_ndr none {*}$::env(CTS_ARGS) -sink_clustering_size $size
+    set depths {}
+    foreach sink [lindex [clock_tree_levels core_clk] 1] {
+        lassign $sink pin master level
+        if {![string match fakeram* $master]} {
+            dict incr depths $level
+        }
+    }
+    puts "leaf size $size: registers at levels [lsort -integer [dict keys $depths]]"
+    if {[dict keys $depths] eq $plan_levels} {
+        set kept $size
+        break
+    }
+}
+if {$kept eq ""} {
+    error "no planned leaf size ($::env(CTS_LEAF_SIZES)) puts every register on level $plan_levels"
+}
+puts "clock tree kept with leaf size $kept"
 
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set index 0
@@ -120,7 +143,6 @@ report_cts -out_file $::env(BACKEND_DIR)/7_cts_tree.rpt
 # Every register must sit at the planned level, and the stage's estimate at SS must meet the
 # insertion and skew bounds, or the tree is not routed.
 lassign [report_clock_levels core_clk] lines depths early late
-set plan_levels $::env(CTS_LEVELS)
 set skew [expr {$late - $early}]
 lappend lines "plan: registers at level $plan_levels, insertion up to $::env(INSERTION_LIMIT) ps,\
  skew up to $::env(SKEW_LIMIT) ps"
