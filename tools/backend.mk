@@ -14,6 +14,8 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CTS_ARGS := -max_skew 15 -max_slew 25 -root_buf BUFx16f_ASAP7_75t_L \
             -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 CTS_LEVELS := 6
+# Leaf cluster sizes of the plan, in the order tried.
+CTS_LEAF_SIZES := 20 18 22 16
 ROUTE_HOOK := tools/hooks/clock_leaf_layers.tcl
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L $(FILL_CELLS)
@@ -32,7 +34,7 @@ SLVT_LIMIT := 25
 BACKEND_ENV = TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
               SRAM_LEF=$(SRAM_LEF) SRAM=$(SRAM) SS_LIBS='$(SS_LIBS)' FF_LIBS='$(FF_LIBS)' \
               DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC=$(FUNC_SDC) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
-              BACKEND_DIR=$(BACKEND_DIR) BACKEND_THREADS=$(BACKEND_THREADS) CTS_ARGS='$(CTS_ARGS)' CTS_LEVELS=$(CTS_LEVELS) \
+              BACKEND_DIR=$(BACKEND_DIR) BACKEND_THREADS=$(BACKEND_THREADS) CTS_ARGS='$(CTS_ARGS)' CTS_LEVELS=$(CTS_LEVELS) CTS_LEAF_SIZES='$(CTS_LEAF_SIZES)' \
               INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) ROUTE_HOOK=$(ROUTE_HOOK) \
               FILL_CELLS='$(FILL_CELLS)' PHYSICAL_CELLS='$(PHYSICAL_CELLS)' \
               ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
@@ -54,7 +56,7 @@ $(BACKEND_DIR)/$(3).odb: $(BACKEND_DIR)/$(1).stamp $(4)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BACKEND_DIR)/$(1).log
 endef
 
-$(eval $(call backend_stage,7_cts,cts,7_cts,$(LAYOUT_DIR)/6_detail.odb,$(CTS_ARGS) $(CTS_LEVELS) $(INSERTION_LIMIT) \
+$(eval $(call backend_stage,7_cts,cts,7_cts,$(LAYOUT_DIR)/6_detail.odb,$(CTS_ARGS) $(CTS_LEVELS) $(CTS_LEAF_SIZES) $(INSERTION_LIMIT) \
     $(SKEW_LIMIT),flow/clock_levels.tcl))
 $(eval $(call backend_stage,8_route_global,route_global,8_route_global,$(BACKEND_DIR)/7_cts.odb,,$(ROUTE_HOOK)))
 $(eval $(call backend_stage,9_route_detail,route_detail,9_route_detail,$(BACKEND_DIR)/8_route_global.odb,))
