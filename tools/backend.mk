@@ -215,9 +215,22 @@ check-backend-fails: $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.def $(BACKEND
 	sed -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L( \+ (PLACED|FIXED))/\1SL\2/' $(BACKEND_DIR)/final.def \
 	    > $(CHECKS_DIR)/all_slvt.def
 	! python3 scripts/check_slvt_share --def $(CHECKS_DIR)/all_slvt.def --limit $(SLVT_LIMIT)
+	@$(MAKE) --no-print-directory unbalanced-clock
+	@! $(call clock_check,ss,$(SS_LIBS),$(CHECKS_DIR)/unbalanced.odb,,unbalanced_ss)
+
+# AS BUILT
+# The clock tree check at SS on the final database as it stands, and the copy with one output
+# register moved to the clock root. Neither has prerequisites, so that a copy of the build with new
+# file dates reruns no stage. Sign-off plants its clock fault with these.
+.PHONY: check-clock-as-built unbalanced-clock
+check-clock-as-built:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call clock_check,ss,$(SS_LIBS),$(BACKEND_DIR)/final.odb,,as_built_ss)
+
+unbalanced-clock:
+	@mkdir -p $(CHECKS_DIR)
 	@$(BACKEND_ENV) $(BACKEND_LAYPNR) -log $(CHECKS_DIR)/unbalanced.log tests/cases/unbalance_clock.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/unbalanced.log; exit 1; }
-	@! $(call clock_check,ss,$(SS_LIBS),$(CHECKS_DIR)/unbalanced.odb,,unbalanced_ss)
 
 # FULL BUILD
 # Every result from a clean checkout, to GDS, views and the project's own checks.

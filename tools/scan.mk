@@ -24,11 +24,13 @@ $(SCAN_DIR)/expected.f: $(SCAN_NETLIST) $(LAYOUT_DIR)/scan_chains.txt tests/scan
 scan_shift = timeout $(SCAN_TIMEOUT) poppy sim --timescale 1ns/1ps --top scan_shift_tb --threads 3 --build-threads 3 \
     tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_MODELS) -f $(1) > $(2) 2>&1
 
+scan_shift_check = $(call scan_shift,$(1),$(SCAN_DIR)/shift.log); status=$$?; \
+    grep -E '^(chain|PASS|FAIL|ERROR)' $(SCAN_DIR)/shift.log; \
+    test $$status -eq 0 && tail -1 $(SCAN_DIR)/shift.log | grep -q '^PASS  scan shift'
+
 .PHONY: scan-shift scan-shift-fails
 scan-shift: $(SCAN_DIR)/expected.f
-	@$(call scan_shift,$<,$(SCAN_DIR)/shift.log); status=$$?; \
-	    grep -E '^(chain|PASS|FAIL|ERROR)' $(SCAN_DIR)/shift.log; \
-	    test $$status -eq 0 && tail -1 $(SCAN_DIR)/shift.log | grep -q '^PASS  scan shift'
+	@$(call scan_shift_check,$<)
 
 # One chain is expected one flop longer, and another with the opposite inversion. Each run must
 # fail on that chain's own check. The trace must also refuse a stitch record with one chain's
@@ -50,3 +52,17 @@ scan-shift-fails: $(SCAN_DIR)/expected.f
 	! $(call scan_shift,$(SCAN_DIR)/wrong_inversion.f,$(SCAN_DIR)/wrong_inversion.log)
 	grep -E '^ERROR: .*chain 7: (plain|inverted) output, expected' $(SCAN_DIR)/wrong_inversion.log
 	tail -1 $(SCAN_DIR)/wrong_inversion.log | grep '^FAIL  scan shift'
+
+# AS BUILT
+# The trace and the shift simulation on the routed netlist and stitch record as they stand. Only
+# the cell models are prerequisites, so that a copy of the build with new file dates reruns no
+# layout stage. The shift takes the expected chains already traced, if any. Sign-off plants its
+# scan faults with these.
+.PHONY: scan-trace-as-built scan-shift-as-built
+scan-trace-as-built: $(SCAN_MODELS)
+	python3 tests/scan/trace_chains.py --netlist $(SCAN_NETLIST) --record $(LAYOUT_DIR)/scan_chains.txt \
+	    --models $(SCAN_MODELS) --output $(SCAN_DIR)/expected.f
+
+scan-shift-as-built: $(SCAN_MODELS)
+	@test -f $(SCAN_DIR)/expected.f || $(MAKE) --no-print-directory scan-trace-as-built
+	@$(call scan_shift_check,$(SCAN_DIR)/expected.f)
