@@ -62,3 +62,62 @@ reason = "held while the acknowledge is up, and loaded by the APB side only once
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "the protection type of APB4 is accepted and not used, since every register has one access level"
+
+# PLANTED FAULTS
+# Each is planted in a copy of the project and its build. Layout faults edit the built files in
+# that copy by relative path, and their checks run on the files as they stand, so no stage reruns.
+[[fault]]
+name = "m7_wire_on_reserved_track"
+build = "python3 tests/cases/plant_m7_wire.py build/backend/final.gds build/backend/final.gds"
+command = "python3 scripts/check_m7_reservation --gds build/backend/final.gds"
+says = "FAIL  m7 reservation"
+
+[[fault]]
+name = "abstract_fully_obstructed"
+build = "cp build/backend/abstract_full.lef build/backend/views/pacg.lef"
+command = "python3 scripts/check_abstract --lef build/backend/views/pacg.lef"
+says = "FAIL  abstract"
+
+[[fault]]
+name = "signal_on_m8"
+build = '''awk '/^NETS /{nets=1} nets && !done && sub(/\+ ROUTED M2 /, "+ ROUTED M8 "){done=1} {print}' build/backend/final.def > build/backend/planted.def && mv build/backend/planted.def build/backend/final.def'''
+command = "python3 scripts/check_routing_layers --def build/backend/final.def --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef"
+says = "FAIL  routing layers"
+
+[[fault]]
+name = "all_cells_slvt"
+build = '''sed -i -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L( \+ (PLACED|FIXED))/\1SL\2/' build/backend/final.def'''
+command = "python3 scripts/check_slvt_share --def build/backend/final.def --limit 25"
+says = "FAIL  slvt share"
+
+# The -o keeps make from remaking the placed DEF, whose stage stamps may differ in the copy.
+[[fault]]
+name = "amam_macro_turned_upright"
+build = '''sed -i -E 's/^( *- g_phase\\\[0\\\]\.u_amam_ram\.u_sram .* \) )FN ;/\1N ;/' build/layout/6_detail.def'''
+command = "make -o build/layout/6_detail.def check-floorplan"
+says = "FAIL  macro orientation"
+
+# One output register is moved onto the clock root, ahead of the whole tree.
+[[fault]]
+name = "unbalanced_clock"
+build = "make unbalanced-clock && mv build/backend/checks/unbalanced.odb build/backend/final.odb"
+command = "make check-clock-as-built"
+says = "FAIL  port registers from mean"
+
+[[fault]]
+name = "scan_record_inversion_turned"
+build = '''awk '$1 == "chain" && $2 == 7 { $5 = ($5 == "plain" ? "inverted" : "plain") } { print }' build/layout/scan_chains.txt > build/layout/planted.txt && mv build/layout/planted.txt build/layout/scan_chains.txt'''
+command = "make scan-trace-as-built"
+says = "chain 7: netlist and record disagree on the inversion"
+
+[[fault]]
+name = "scan_chain_one_flop_longer"
+build = '''make scan-trace-as-built && awk -F= -v OFS== '$1 == "+chain_length_3" { $2 = $2 + 1 } { print }' build/scan/expected.f > build/scan/planted.f && mv build/scan/planted.f build/scan/expected.f'''
+command = "make scan-shift-as-built"
+says = "chain 3: length 570, expected 571"
+
+[[fault]]
+name = "scan_chain_inversion_turned"
+build = '''make scan-trace-as-built && awk -F= -v OFS== '$1 == "+chain_inverted_7" { $2 = 1 - $2 } { print }' build/scan/expected.f > build/scan/planted.f && mv build/scan/planted.f build/scan/expected.f'''
+command = "make scan-shift-as-built"
+says = "chain 7: inverted output, expected plain"
