@@ -121,3 +121,49 @@ name = "scan_chain_inversion_turned"
 build = '''make scan-trace-as-built && awk -F= -v OFS== '$1 == "+chain_inverted_7" { $2 = 1 - $2 } { print }' build/scan/expected.f > build/scan/planted.f && mv build/scan/planted.f build/scan/expected.f'''
 command = "make scan-shift-as-built"
 says = "chain 7: inverted output, expected plain"
+
+# RTL AND MODEL FAULTS
+[[fault]]
+patch = "tests/faults/status_without_reset.patch"
+command = "make sim-xcheck"
+says = "is unknown at"
+
+[[fault]]
+patch = "tests/faults/pointer_moves_in_gaps.patch"
+fails = "bench:run/test=gaps"
+release = true
+
+[[fault]]
+patch = "tests/faults/word_held_in_gaps.patch"
+fails = "bench:run/test=gaps"
+release = true
+
+[[fault]]
+patch = "tests/faults/coefficient_taps_unbounded.patch"
+fails = "bench:run/test=apb"
+release = true
+
+[[fault]]
+patch = "tests/faults/intake_while_idle.patch"
+fails = "bench:run/test=startstop"
+release = true
+
+[[fault]]
+patch = "tests/faults/outputs_cut_at_stop.patch"
+fails = "bench:run/test=startstop"
+release = true
+
+[[fault]]
+patch = "tests/faults/rounding_truncates.patch"
+fails = "bench:run/test=corners"
+release = true
+
+[[fault]]
+patch = "tests/faults/ready_flag_level.patch"
+fails = "bench:run/test=core_reset"
+release = true
+
+[[fault]]
+patch = "tests/faults/model_table_rounding.patch"
+fails = "bench:run/test=slopes"
+release = true
