@@ -106,10 +106,11 @@ ci:
 
 # FULL SIGN-OFF
 # Every result from the sources to GDS and the views, the project's own checks, then the whole
-# sign-off run. A failing check does not stop the others. It runs outside CI.
-OWN_CHECKS := check-backend check-backend-fails check-abstract reserved-tracks ir-drop \
-              check-floorplan check-floorplan-fails equivalence-layout scan-shift scan-shift-fails \
-              sim-xcheck sim-fails picture-routed
+# sign-off run. A failing check does not stop the others. It runs outside CI. The sign-off run
+# plants the layout and scan faults, so their failing cases are left out here. The bench's
+# injections stay, because its RTL faults are planted only at a release.
+OWN_CHECKS := check-backend check-abstract reserved-tracks ir-drop check-floorplan equivalence-layout \
+              scan-shift sim-xcheck sim-fails picture-routed
 
 .PHONY: signoff
 signoff: $(VIEWS)

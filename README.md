@@ -98,7 +98,7 @@ folder.
 | --- | --- |
 | `make ci` | the test command of CI: bench, coverage and mutants, the four-state reset check, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off; its last line counts the steps passed and failed |
 | `make signoff-build` | every result from the RTL to the routed GDS and the hand-off views (LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC), with the layout checks |
-| `make signoff` | the views, the project's own checks and their failing cases, then the whole sign-off run |
+| `make signoff` | the views, the project's own checks, then the whole sign-off run, which plants the project's faults (`[[fault]]` in `signoff/pacg.toml`, patches in `tests/faults/`) and sees each caught (the RTL and model faults only with `--release`) |
 | `make scan-shift` | shift simulation through all eight scan chains of the routed netlist |
 | `make ir-drop`, `make reserved-tracks` | static drop at TT, and timing with the top's wires on the reserved M7 tracks |
 
