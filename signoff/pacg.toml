@@ -71,3 +71,108 @@ built = "build/backend/views/pacg.lef"
 [[rebuilt]]
 committed = "views/pacg_*.lib"
 built = "build/backend/views/pacg_*.lib"
+
+# PLANTED FAULTS
+# Each is planted in a copy of the project and its build. Layout faults edit the built files in
+# that copy by relative path, and their checks run on the files as they stand, so no stage reruns.
+[[fault]]
+name = "m7_wire_on_reserved_track"
+build = "python3 tests/cases/plant_m7_wire.py build/backend/final.gds build/backend/final.gds"
+command = "python3 scripts/check_m7_reservation --gds build/backend/final.gds"
+says = "FAIL  m7 reservation"
+
+[[fault]]
+name = "abstract_fully_obstructed"
+build = "cp build/backend/abstract_full.lef build/backend/views/pacg.lef"
+command = "python3 scripts/check_abstract --lef build/backend/views/pacg.lef"
+says = "FAIL  abstract"
+
+[[fault]]
+name = "signal_on_m8"
+build = '''awk '/^NETS /{nets=1} nets && !done && sub(/\+ ROUTED M2 /, "+ ROUTED M8 "){done=1} {print}' build/backend/final.def > build/backend/planted.def && mv build/backend/planted.def build/backend/final.def'''
+command = "python3 scripts/check_routing_layers --def build/backend/final.def --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef"
+says = "FAIL  routing layers"
+
+[[fault]]
+name = "all_cells_slvt"
+build = '''sed -i -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L( \+ (PLACED|FIXED))/\1SL\2/' build/backend/final.def'''
+command = "python3 scripts/check_slvt_share --def build/backend/final.def --limit 25"
+says = "FAIL  slvt share"
+
+# The -o keeps make from remaking the placed DEF, whose stage stamps may differ in the copy.
+[[fault]]
+name = "amam_macro_turned_upright"
+build = '''sed -i -E 's/^( *- g_phase\\\[0\\\]\.u_amam_ram\.u_sram .* \) )FN ;/\1N ;/' build/layout/6_detail.def'''
+command = "make -o build/layout/6_detail.def check-floorplan"
+says = "FAIL  macro orientation"
+
+# One output register is moved onto the clock root, ahead of the whole tree.
+[[fault]]
+name = "unbalanced_clock"
+build = "make unbalanced-clock && mv build/backend/checks/unbalanced.odb build/backend/final.odb"
+command = "make check-clock-as-built"
+says = "FAIL  port registers from mean"
+
+[[fault]]
+name = "scan_record_inversion_turned"
+build = '''awk '$1 == "chain" && $2 == 7 { $5 = ($5 == "plain" ? "inverted" : "plain") } { print }' build/layout/scan_chains.txt > build/layout/planted.txt && mv build/layout/planted.txt build/layout/scan_chains.txt'''
+command = "make scan-trace-as-built"
+says = "chain 7: netlist and record disagree on the inversion"
+
+[[fault]]
+name = "scan_chain_one_flop_longer"
+build = '''make scan-trace-as-built && awk -F= -v OFS== '$1 == "+chain_length_3" { $2 = $2 + 1 } { print }' build/scan/expected.f > build/scan/planted.f && mv build/scan/planted.f build/scan/expected.f'''
+command = "make scan-shift-as-built"
+says = "chain 3: length 570, expected 571"
+
+[[fault]]
+name = "scan_chain_inversion_turned"
+build = '''make scan-trace-as-built && awk -F= -v OFS== '$1 == "+chain_inverted_7" { $2 = 1 - $2 } { print }' build/scan/expected.f > build/scan/planted.f && mv build/scan/planted.f build/scan/expected.f'''
+command = "make scan-shift-as-built"
+says = "chain 7: inverted output, expected plain"
+
+# RTL AND MODEL FAULTS
+[[fault]]
+patch = "tests/faults/status_without_reset.patch"
+command = "make sim-xcheck"
+says = "is unknown at"
+
+[[fault]]
+patch = "tests/faults/pointer_moves_in_gaps.patch"
+fails = "bench:run/test=gaps"
+release = true
+
+[[fault]]
+patch = "tests/faults/word_held_in_gaps.patch"
+fails = "bench:run/test=gaps"
+release = true
+
+[[fault]]
+patch = "tests/faults/coefficient_taps_unbounded.patch"
+fails = "bench:run/test=apb"
+release = true
+
+[[fault]]
+patch = "tests/faults/intake_while_idle.patch"
+fails = "bench:run/test=startstop"
+release = true
+
+[[fault]]
+patch = "tests/faults/outputs_cut_at_stop.patch"
+fails = "bench:run/test=startstop"
+release = true
+
+[[fault]]
+patch = "tests/faults/rounding_truncates.patch"
+fails = "bench:run/test=corners"
+release = true
+
+[[fault]]
+patch = "tests/faults/ready_flag_level.patch"
+fails = "bench:run/test=core_reset"
+release = true
+
+[[fault]]
+patch = "tests/faults/model_table_rounding.patch"
+fails = "bench:run/test=slopes"
+release = true

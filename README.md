@@ -114,7 +114,7 @@ folder.
 | `make` | every hand-off view from the routed database: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of both modes and the scan chain description |
 | `make release-views` | copies the LEF and Liberty views into `views/`, where they are committed and sign-off holds them to the built ones |
 | `make signoff-build` | every result from the RTL to the routed GDS and the hand-off views, with the layout checks |
-| `make signoff` | the views, the project's own checks and their failing cases, then the whole sign-off run |
+| `make signoff` | the views, the project's own checks, then the whole sign-off run, which plants the project's faults (`[[fault]]` in `signoff/pacg.toml`, patches in `tests/faults/`) and sees each caught (the RTL and model faults only with `--release`) |
 | `make scan-shift` | shift simulation through all eight scan chains of the routed netlist |
 | `make ir-drop`, `make reserved-tracks` | static drop at TT, and timing with the top's wires on the reserved M7 tracks |
 | `make sram-budget` | slack of each SRAM pin class at SS and FF, and the setup, hold and clock-to-output that a real memory view may have |
