@@ -75,6 +75,7 @@ built = "build/backend/views/pacg_*.lib"
 # PLANTED FAULTS
 # Each is planted in a copy of the project and its build. Layout faults edit the built files in
 # that copy by relative path, and their checks run on the files as they stand, so no stage reruns.
+# A large built file that only a fault reads is named under needs, so that the copy holds it.
 [[fault]]
 name = "m7_wire_on_reserved_track"
 build = "python3 tests/cases/plant_m7_wire.py build/backend/final.gds build/backend/final.gds"
@@ -104,6 +105,7 @@ says = "FAIL  slvt share"
 name = "amam_macro_turned_upright"
 build = '''sed -i -E 's/^( *- g_phase\\\[0\\\]\.u_amam_ram\.u_sram .* \) )FN ;/\1N ;/' build/layout/6_detail.def'''
 command = "make -o build/layout/6_detail.def check-floorplan"
+needs = ["build/layout/6_detail.def"]
 says = "FAIL  macro orientation"
 
 # One output register is moved onto the clock root, ahead of the whole tree.
@@ -111,24 +113,28 @@ says = "FAIL  macro orientation"
 name = "unbalanced_clock"
 build = "make unbalanced-clock && mv build/backend/checks/unbalanced.odb build/backend/final.odb"
 command = "make check-clock-as-built"
+needs = ["build/backend/final.odb"]
 says = "FAIL  port registers from mean"
 
 [[fault]]
 name = "scan_record_inversion_turned"
 build = '''awk '$1 == "chain" && $2 == 7 { $5 = ($5 == "plain" ? "inverted" : "plain") } { print }' build/layout/scan_chains.txt > build/layout/planted.txt && mv build/layout/planted.txt build/layout/scan_chains.txt'''
 command = "make scan-trace-as-built"
+needs = ["build/backend/final.v"]
 says = "chain 7: netlist and record disagree on the inversion"
 
 [[fault]]
 name = "scan_chain_one_flop_longer"
 build = '''make scan-trace-as-built && awk -F= -v OFS== '$1 == "+chain_length_3" { $2 = $2 + 1 } { print }' build/scan/expected.f > build/scan/planted.f && mv build/scan/planted.f build/scan/expected.f'''
 command = "make scan-shift-as-built"
+needs = ["build/backend/final.v"]
 says = "chain 3: length 570, expected 571"
 
 [[fault]]
 name = "scan_chain_inversion_turned"
 build = '''make scan-trace-as-built && awk -F= -v OFS== '$1 == "+chain_inverted_7" { $2 = 1 - $2 } { print }' build/scan/expected.f > build/scan/planted.f && mv build/scan/planted.f build/scan/expected.f'''
 command = "make scan-shift-as-built"
+needs = ["build/backend/final.v"]
 says = "chain 7: inverted output, expected plain"
 
 # RTL AND MODEL FAULTS
