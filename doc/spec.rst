@@ -752,7 +752,14 @@ plan gives every register six levels below the port:
      - 14 um
      - 30 / 22 / 17 ps
 
-Cell counts are those of the tree that these settings give (run 14).
+Cell counts and fanouts are those of run 14's tree, built with the builder's
+own leaf size. The builder's upper levels follow its clustering of the leaves,
+and on the placement with spare cells (run 17) that leaf size gave a seventh
+level. The stage therefore tries leaf sizes of 20, 18, 22 and 16 registers in
+that order and keeps the first tree with every register on level 6. Run 17
+kept 20: a root of fanout 4, four trunk cells, 19 cells on level 3, 29 on
+level 4 (19 of them gates), 51 gate drivers and 254 leaves of at most 20
+registers.
 
 * The root sits where the builder balances the trunk, near the centre of the
   sinks, 72 um from the port. Moving it to the port after the tree made the
@@ -797,33 +804,53 @@ extraction and repair. A seventh level costs 30 to 38 ps at SS and fails it.
      - 237 ps
      - 175 ps
      - 141 ps
-   * - Latest insertion, clock tree stage (estimate)
+   * - Latest insertion, clock tree stage (estimate, run 14)
      - 241.8 ps
+     - not estimated
+     - not estimated
+   * - Latest insertion, clock tree stage (estimate, run 17)
+     - 237.3 ps
      - not estimated
      - not estimated
    * - Latest insertion, routed (run 14)
      - 239.4 ps
      - 180.3 ps
      - 147.8 ps
+   * - Latest insertion, routed (run 17)
+     - 238.0 ps
+     - 176.0 ps
+     - 143.7 ps
    * - Register skew, planned
      - 16 ps
      - at most 25 ps
      - at most 25 ps
-   * - Register skew, clock tree stage (estimate)
+   * - Register skew, clock tree stage (estimate, run 14)
      - 11.7 ps
+     - not estimated
+     - not estimated
+   * - Register skew, clock tree stage (estimate, run 17)
+     - 7.7 ps
      - not estimated
      - not estimated
    * - Register skew, routed (run 14)
      - 15.5 ps
      - 16.7 ps
      - 17.7 ps
+   * - Register skew, routed (run 17)
+     - 12.1 ps
+     - 10.2 ps
+     - 12.0 ps
    * - Port registers from their mean, routed (run 14)
      - 7.1 ps
      - 7.3 ps
      - 8.8 ps
+   * - Port registers from their mean, routed (run 17)
+     - 4.3 ps
+     - 4.5 ps
+     - 5.5 ps
 
-The routed figures come from the clock tree check on the extracted layout of
-run 14. The stage's estimate is at SS only.
+The routed figures come from the clock tree check on the extracted layouts of
+runs 14 and 17. The stage's estimate is at SS only.
 
 The SRAM clock pins are taken off the net before the tree is built, and each
 SRAM gets its own buffer on the leaf net of its nearest register, placed
