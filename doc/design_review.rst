@@ -7,7 +7,9 @@ the cases of a second review of the same plan. Every row held for the plan,
 and each fix is in the specification. Rows I1 to I3 are faults that the bench
 and the sign-off run found in the implementation of those fixes. The bench runs
 named below are the ``+test`` runs of the testbench, and every one of them
-passes on the RTL at the commit that the README names.
+passes on the RTL at the commit that the README names. Rows C1 to C6 are the
+findings of a review of the signed-off layout of run 13, with the layout runs
+that answer them.
 
 Case S2 was answered by a timing run with a wire on every reserved track
 (layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
@@ -196,3 +198,64 @@ and the LEF.
      - medium
      - The channel is 261 sites plus the two halos (18.09 um).
      - floorplan check, early sign-off tap rule
+   * - C1
+     - With a wire on every reserved M7 track, hold at FF kept +2.4 ps and
+       setup at SS +11.4 ps, against +8.0 and +38.6 ps on the block alone.
+       The ECO stage held its 6 ps of hold on the block alone only, although
+       the chip has those wires.
+     - medium
+     - The ECO times both extractions in one session and repairs until both
+       keep its margins (0 ps setup, 6 ps hold), in up to two rounds, each on
+       a fresh extraction of the routed database. The reserved-track check
+       fails when either extraction misses a margin. The worst losers were an
+       input path into the phase history, whose 9.4 fF of coupling to the
+       top's wires counts as none for hold, and a tap broadcast on M7.
+     - ``make reserved-tracks`` and its failing cases, layout runs 15 and 17
+       (run 17 at FF: hold +6.1 ps alone, +6.0 ps wired)
+   * - C2
+     - The block had no spare cells, so a fault found after hand-off in four
+       placed copies would need new masks below metal.
+     - medium
+     - 216 spare cells in 18 islands of twelve (inverters, NAND, NOR, AOI,
+       OAI, AO22 as a mux, XOR and two flops), each with its own tie cell,
+       placed after scan stitching in the control, table access, output,
+       predistortion, segmentation, phase and multiplier regions and outside
+       the SRAM band. Gates are dont_touch, flops have their clock tied low.
+     - floorplan check (every spare tied, none in the band) and its failing
+       case, layout runs 16 and 17
+   * - C3
+     - The DRC deck ran on 36 of the die's 150 windows of 10 um, so most of
+       the die had never been checked.
+     - medium
+     - The sign-off drc ran on the final layout with further seeds, each with
+       its own folder. Seeds, windows and markers are recorded in the runs.
+     - ``runs/17_drc_windows.rst``
+   * - C4
+     - The latest insertion at SS was 254.6 ps, 29% of the period, with a
+       bound of 280 ps set from one tree, and an earlier netlist missed it at
+       291 ps with no cause found.
+     - medium
+     - The cause was depth and slow upper stages (long root and trunk wires
+       at 45 to 54 ps edges, a padding level), and the 291 ps tree had one
+       level more. The tree now has a planned structure of six levels with
+       ``BUFx16f`` and ``BUFx12`` cells at a 25 ps edge, from which 237 ps at
+       SS follows, and the bound is 250 ps. The stage stops on a tree that
+       leaves the plan.
+     - clock tree stage check, ``make check-clock`` at SS, TT and FF, layout
+       runs 14 and 17 (run 17: 238.0 ps at SS)
+   * - C5
+     - Every SRAM path rests on a typical-only view with a 10% derate, and
+       the top was given no figure that a real memory view must meet.
+     - medium
+     - A script reads the SRAM timing report of each corner and gives, per
+       pin class, the slack at SS and FF and the setup, hold and
+       clock-to-output that a real view may have. The integration notes carry
+       the budget.
+     - ``make sram-budget`` and its failing cases
+   * - C6
+     - Power was known only as one figure, so a power recovery had no place
+       to start.
+     - low
+     - Power on the workload's activity is split into clock tree, registers,
+       combinational logic and SRAMs, with leakage apart, at TT and SS.
+     - ``make power-groups`` and its failing case, ``runs/17_power_sram.rst``

@@ -200,7 +200,7 @@ violations and the rules of sign-off's deck that stock blocks do not break.
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 
-Run 14 (``14_power_sram.rst``) analyses the layout of run 13 and changes nothing in it: power by
+Record ``17_power_sram.rst`` analyses the layout of run 17 and changes nothing in it: power by
 group at TT and SS on the workload's activity, and the SRAM timing budget.
 
 Cell area is the placed standard-cell area without taps and macros. The core was

@@ -1,12 +1,13 @@
-Run 14: power by group and the SRAM timing budget of run 13
-============================================================
+Run 17: power by group and the SRAM timing budget
+=================================================
 
 Sign-off gives one power figure for the block (43.4 mW on the workload at
 TT) and times every SRAM path on the kit's typical-only view. This run splits
 that power by group at TT and SS, and turns the SRAM slacks into the figures
 that a real memory view must meet. It changes nothing in the layout. Both
-analyses ran on the routed database of layout run 13, copied unchanged, with
-the scripts at ``267908c``:
+analyses ran on the routed database of layout run 17 (built at ``5bf6654``),
+with the scripts of that commit. They were first written and run on layout
+run 13, and the figures below replace that run's:
 
 * ``make power-groups`` (``build/backend/power/power_tt.rpt`` and
   ``power_ss.rpt``), and ``make power-groups-fails``, which fails as it should,
@@ -20,7 +21,7 @@ Activity
 The bench's workload run (``+test=workload``) was simulated on the routed
 netlist with the cell models, and passed with 4.0 samples a cycle. Every net
 of the block was dumped, about 27,700 nets over 22,673.8 ns, and each net's
-activity goes to every pin on it, so all 100,281 pins have activity from the
+activity goes to every pin on it, so all 101,423 pins have activity from the
 run and none is left to a default. Parasitics are those of the block alone,
 as sign-off extracts it.
 
@@ -49,23 +50,23 @@ gives, and the drop analysis adds 1.5 mW to each SRAM on top of it.
      - Total, steady
      - Total, whole run
    * - Clock tree
-     - 1.106
-     - 1.919
-     - 0.001
-     - 3.026
-     - 1.464
+     - 2.161
+     - 1.981
+     - 0.002
+     - 4.143
+     - 1.943
    * - Registers
-     - 7.114
-     - 1.270
+     - 7.104
+     - 1.264
      - 0.011
-     - 8.395
-     - 2.974
+     - 8.380
+     - 2.968
    * - Combinational logic
-     - 3.049
-     - 3.849
+     - 3.166
+     - 3.807
      - 0.050
-     - 6.948
-     - 1.765
+     - 7.024
+     - 1.784
    * - SRAMs, view
      - 24.207
      - 0.037
@@ -73,17 +74,17 @@ gives, and the drop analysis adds 1.5 mW to each SRAM on top of it.
      - 25.275
      - 25.254
    * - Total
-     - 35.476
-     - 7.074
-     - 1.093
-     - 43.644
-     - 31.456
+     - 36.638
+     - 7.090
+     - 1.094
+     - 44.822
+     - 31.949
    * - With 1.5 mW added to each SRAM
      -
      -
      -
-     - 55.644
-     - 43.456
+     - 56.822
+     - 43.949
 
 .. list-table:: SS (0.63 V, 100 C)
    :header-rows: 1
@@ -95,23 +96,23 @@ gives, and the drop analysis adds 1.5 mW to each SRAM on top of it.
      - Total, steady
      - Total, whole run
    * - Clock tree
-     - 0.898
-     - 1.495
-     - 0.009
-     - 2.401
-     - 1.175
+     - 1.775
+     - 1.539
+     - 0.016
+     - 3.329
+     - 1.578
    * - Registers
-     - 5.887
-     - 0.982
-     - 0.100
-     - 6.969
-     - 2.536
+     - 5.859
+     - 0.978
+     - 0.101
+     - 6.938
+     - 2.523
    * - Combinational logic
-     - 2.977
-     - 2.963
-     - 0.369
-     - 6.309
-     - 1.872
+     - 3.079
+     - 2.928
+     - 0.371
+     - 6.378
+     - 1.889
    * - SRAMs, view
      - 24.207
      - 0.036
@@ -119,21 +120,21 @@ gives, and the drop analysis adds 1.5 mW to each SRAM on top of it.
      - 25.274
      - 25.254
    * - Total
-     - 33.969
-     - 5.476
-     - 1.509
-     - 40.953
-     - 30.836
+     - 34.920
+     - 5.481
+     - 1.519
+     - 41.920
+     - 31.243
    * - With 1.5 mW added to each SRAM
      -
      -
      -
-     - 52.953
-     - 42.836
+     - 53.920
+     - 43.243
 
-The whole run at TT with the SRAM addition gives 43.456 mW, against
-sign-off's 43.390 mW on the same layout, so the two activities agree to
-0.2%. Over the whole run the standard cells leak 0.53 mW at SS and 0.07 mW at TT.
+The whole run at TT with the SRAM addition gives 43.949 mW, against
+sign-off's POWER_SIGNOFF mW on the same layout. Over the whole run the standard
+cells leak 0.54 mW at SS and 0.07 mW at TT.
 The SRAM view is typical only and has the same figures at both corners.
 
 Only registers keep their RTL names in the flat netlist, so the report also
@@ -142,29 +143,31 @@ sums them by unit:
 .. code-block:: text
 
    registers by unit (TT, steady stream)  registers   total_mW
-   g_phase[*].u_branch                         1504      2.567
-   g_quarter[*].u_output                        768      1.925
-   u_phase_delay                                505      1.196
-   g_phase[*].u_pair                            508      1.119
-   u_input                                      146      0.423
+   g_phase[*].u_branch                         1504      2.566
+   g_quarter[*].u_output                        768      1.922
+   u_phase_delay                                505      1.194
+   g_phase[*].u_pair                            508      1.113
+   u_input                                      146      0.421
 
-Over the whole run the output registers lead with 1.023 mW, because they are
+Over the whole run the output registers lead with 1.021 mW, because they are
 left ungated and are clocked through the idle time too.
 
 Where power recovery should start
 ---------------------------------
 
-The SRAM view is 58% of the steady power at TT, and 24.2 mW of its 25.3 mW is
+The SRAM view is 56% of the steady power at TT, and 24.2 mW of its 25.3 mW is
 the clock pin's internal energy (1.345 pJ on each edge of every cycle, eight
 macros), whether ``ce_in`` is high or not. That figure belongs to the kit's
 placeholder memory and to no real one, so recovery on the SRAMs waits for
 real views. If those also draw power on a disabled clock, gating each SRAM
 clock with its chip enable is the first step, and it needs an RTL change.
 
-Of the 18.4 mW of logic in the steady stream, registers take 8.4 mW, mostly
+Of the 19.5 mW of logic in the steady stream, registers take 8.4 mW, mostly
 internal power, and the branch multiplier registers, the output registers and
-the phase delay line lead. Combinational logic takes 6.9 mW and the clock tree
-3.0 mW. Leakage is small at either corner, so swapping threshold flavours
+the phase delay line lead. Combinational logic takes 7.0 mW and the clock tree
+4.1 mW. The clock tree took 3.0 mW in run 13. The planned tree of ``BUFx16f``
+and ``BUFx12`` cells at a 25 ps edge costs the difference, so smaller leaf
+buffers are the next place to look once insertion has margin to give. Leakage is small at either corner, so swapping threshold flavours
 would save little here.
 
 SRAM timing
@@ -176,17 +179,16 @@ budget. The worst slacks over the eight macros, from the budget report:
 .. code-block:: text
 
    class         SS setup slack FF hold slack view setup view hold largest setup at SS largest hold at FF
-   address                488.9          32.7       50.0      50.0               538.9               82.7
-   write_data             371.3          27.4       50.0      50.0               421.3               77.4
-   write_enable           529.9          22.7       50.0      50.0               579.9               72.7
-   chip_enable            511.7          18.6       50.0      50.0               561.7               68.6
+   address                447.2          32.0       50.0      50.0               497.2               82.0
+   write_data             303.9          31.8       50.0      50.0               353.9               81.8
+   write_enable           452.1          37.5       50.0      50.0               502.1               87.5
+   chip_enable            469.6          16.5       50.0      50.0               519.6               66.5
 
-   read data: SS setup slack 467.7 ps, FF hold slack 197.8 ps
+   read data: SS setup slack 460.6 ps, FF hold slack 191.6 ps
      view clock-to-output 218.0 ps, timed at SS 239.8 ps (derate 1.10), at FF 196.2 ps
 
 Each slack is the lower of the block alone and the block with the top's wires
-on the reserved tracks. The two never differ by more than 15 ps on an SRAM
-pin. The 10% derate scales the clock-to-output arc only. Setup and hold are
+on the reserved tracks. The 10% derate scales the clock-to-output arc only. Setup and hold are
 timed at the view's 50 ps.
 
 Not checked
@@ -197,4 +199,4 @@ Not checked
 * Glitches are not counted, since the simulation has no delays.
 * The workload covers transmit with predistortion and rotation on. Idle power
   after the stream, and the other bench runs, were not analysed.
-* The whole sign-off run was not repeated, and the layout did not change.
+* The analyses change nothing in the layout.
