@@ -4,16 +4,16 @@ pacg,bench_latency_mismatch_cycles,0
 pacg,bench_samples_per_cycle,4
 pacg,bench_steady_end_ns,22627.3
 pacg,bench_steady_start_ns,17294.2
-pacg,cell_area_um2,3736.97
+pacg,cell_area_um2,3833.64
 pacg,core_area_um2,13256.5
 pacg,die_area_um2,13772.4
 pacg,excepted_endpoints,478
 pacg,exceptions,12
-pacg,hold_slack_ns,0.007954
+pacg,hold_slack_ns,0.008743
 pacg,max_delays_ns,0.889
 pacg,period_ns,0.889
-pacg,power_mw,43.3899
-pacg,setup_slack_ns,0.038582
+pacg,power_mw,43.9609
+pacg,setup_slack_ns,0.043469
 pacg,synth_cells,20664
 pacg,timed_endpoints,18319
-pacg,wire_length_um,146820
+pacg,wire_length_um,148298
