@@ -7,8 +7,12 @@ and the PA array driver, which abuts its south edge. The phase modulator lies
 across a channel to the east. Port behaviour, registers and resets are in the
 PA array code generator interface, and the function in the specification.
 
-Layout figures below come from layout run 13, whose whole sign-off run
-passes.
+Layout figures below come from layout run 17, the layout of this release:
+the RTL frozen at ``f4b8a41``, the layout built at ``5bf6654`` with 216 spare
+cells, the planned six-level clock tree and an ECO against the top's wires.
+Sign-off figures come from sign-off runs on run 17 that cover part of the
+checks. The whole sign-off run on run 17 is the release run, whose verdict
+the release notes carry.
 
 Hand-off views
 --------------
@@ -35,9 +39,9 @@ build.
        feeds the block from above. ``make check-abstract`` holds the LEF to
        these rules.
    * - Netlist
-     - Routed Verilog with scan flops, stitched chains, the clock tree and
-       the repair buffers, without taps and fill. The SRAMs appear as
-       ``fakeram7_256x32`` instances.
+     - Routed Verilog with scan flops, stitched chains, the clock tree, the
+       repair buffers and the spare cells, without taps and fill. The SRAMs
+       appear as ``fakeram7_256x32`` instances.
    * - SPEF
      - Parasitics of the routed block, extracted from a copy with a wire on
        every reserved M7 track. Their coupling is counted twice in the SS
@@ -77,9 +81,10 @@ flops (3,293 um2) and the eight macros (2,809 um2).
 Pins
 ----
 
-Every signal pin is a 0.024 x 0.084 um rectangle that touches its edge.
-Positions below are pin centres in um from the die's lower-left corner, taken
-from the LEF of run 13.
+Every signal pin on M4 and M5 is a 0.024 x 0.084 um rectangle that touches
+its edge, and the four pins on M6 are 0.070 x 0.032 um. Positions below are
+pin centres in um from the die's lower-left corner, taken from the LEF of run
+17. Every pin has the same shape and place as in run 13.
 
 .. list-table::
    :header-rows: 1
@@ -185,27 +190,24 @@ SRAM, is:
 .. list-table::
    :header-rows: 1
 
-   * - Analysis (run 13)
+   * - Analysis (run 17)
      - Power
      - ``VDD``
      - ``VSS``
      - Left to the top
-   * - Sign-off at TT, 0.70 V, activity of the sustained workload
-     - 43.4 mW
-     - 0.76% (5.3 mV)
-     - 0.75% (5.3 mV)
-     - 1.24% (8.7 mV)
    * - ``make ir-drop`` at TT, 0.70 V, the timer's default activity
-     - 79.9 mW
-     - 1.51% (10.6 mV)
-     - 1.61% (11.3 mV)
-     - 0.39% (2.7 mV)
+     - 80.8 mW
+     - 1.67% (11.7 mV)
+     - 1.66% (11.6 mV)
+     - 0.33% (2.3 mV)
 
-We hand the top 1.24% of each rail, from the sign-off figure. The timer's
-default activity gives nearly twice the workload's power, so a top whose own
-analysis uses default activity should keep the block's share at 1.61% and its
-own at 0.39%. The block's own analysis is in ``build/backend/ir/ir_drop.rpt``,
-and its SRAM power is an assumption (section Known limits).
+Sign-off's drop analysis uses the activity of the sustained workload, which
+gives 43.96 mW at TT on run 17 by sign-off's power check. Its drop for run 17
+comes from the release run and is given in the release notes. On run 13 it
+read 0.76% at 43.4 mW. Until that figure is in, the top should take the
+block's share as 1.67% of each rail and keep its own to 0.33%. The block's own
+analysis is in ``build/backend/ir/ir_drop.rpt``, and its SRAM power is an
+assumption (section Known limits).
 
 Clocks
 ------
@@ -231,7 +233,7 @@ other.
 Port budgets count from the mean arrival of the clock at the block's port
 registers, which sit within 30 ps of that mean. The top must therefore clock
 the DFE, the PA array driver and the phase modulator so that their edges line
-up with that mean arrival. The insertion delay of ``core_clk`` in run 13,
+up with that mean arrival. The insertion delay of ``core_clk`` in run 17,
 from ``make check-clock`` (``build/backend/checks/clock_*.log``), is:
 
 .. list-table::
@@ -242,55 +244,60 @@ from ``make check-clock`` (``build/backend/checks/clock_*.log``), is:
      - TT
      - FF
    * - Arrival at the 3,995 registers
-     - 236.8 to 254.6 ps
-     - 170.6 to 185.2 ps
-     - 131.9 to 145.7 ps
+     - 225.8 to 238.0 ps
+     - 165.8 to 176.0 ps
+     - 131.7 to 143.7 ps
    * - Mean arrival at the registers
-     - 245.9 ps
-     - 178.4 ps
-     - 139.9 ps
+     - 230.9 ps
+     - 170.8 ps
+     - 137.5 ps
    * - Mean arrival at the 744 port registers
-     - 243.7 ps
-     - 176.8 ps
-     - 138.4 ps
+     - 230.1 ps
+     - 172.0 ps
+     - 139.8 ps
    * - Register skew
-     - 17.8 ps
-     - 14.6 ps
-     - 13.8 ps
+     - 12.1 ps
+     - 10.2 ps
+     - 12.0 ps
    * - Port registers from their mean
-     - 6.3 ps
-     - 5.8 ps
-     - 6.2 ps
+     - 4.3 ps
+     - 4.5 ps
+     - 5.5 ps
    * - SRAM clock pins
-     - 288.2 to 307.6 ps
-     - 209.0 to 222.8 ps
-     - 163.7 to 173.9 ps
+     - 273.3 to 292.6 ps
+     - 202.1 to 222.5 ps
+     - 162.1 to 183.6 ps
 
 These are late arrivals with the 5% derate, read on the parasitics with the
-top's wires in place. Sign-off's clock check takes the midpoint of early and
-late arrival, and puts the mean at the port registers 12 to 24 ps earlier:
+top's wires in place. Every register sits on level 6 of the planned tree, and
+the check bounds the latest arrival at 250 ps at every corner. Sign-off's
+clock check takes the midpoint of early and late arrival, and puts the mean at
+the port registers 17 to 25 ps earlier:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival at the port registers (sign-off, run 13)
+   * - Mean arrival at the port registers (sign-off, run 17)
      - SS
      - TT
      - FF
    * - ``core_clk``
-     - 219.6 ps
-     - 160.5 ps
-     - 126.6 ps
+     - 205.4 ps
+     - 152.4 ps
+     - 122.8 ps
    * - ``apb_clk``
-     - 128.6 ps
-     - 95.2 ps
-     - 76.1 ps
+     - 99.3 ps
+     - 74.4 ps
+     - 60.5 ps
+
+By the same check, the register clock skew is 11.0 ps and the port registers
+lie within 5.7 ps of their mean at every corner.
 
 The Liberty views carry the clock tree of each port as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a top timer
 uses when it balances its own tree against the block. At the smallest input
-slew of the tables they read 190.0 and 265.3 ps for ``core_clk`` at SS, 139.0
-and 195.5 ps at TT and 110.4 and 155.2 ps at FF.
+slew of the tables the views of run 17 read 178.8 and 254.8 ps for
+``core_clk`` at SS, 134.2 and 197.3 ps at TT and 109.1 and 165.4 ps at FF.
 
 Port budgets
 ------------
@@ -389,7 +396,8 @@ the rising edge of its clock. The scan description
 lists the flops of each chain in order from ``scan_in`` to ``scan_out``. It
 is traced in the routed netlist, including the clock of every flop back to
 its port, and its build fails when the netlist and the stitch record of the
-layout disagree. In run 13 the chains are:
+layout disagree. In run 17 the chains are as follows, with the same lengths
+and outputs as in run 13:
 
 .. list-table::
    :header-rows: 1
@@ -447,10 +455,10 @@ top:
   three, and the block has no pin on M7.
 
 Timing with a wire on every reserved track over the full die height was
-checked on run 13 with ``make reserved-tracks``
-(``build/backend/reserved/timing_ss.rpt`` and ``timing_ff.rpt``). The
-coupling to those wires was counted twice for setup and not at all for
-hold, which bounds any activity on the top's buses:
+checked on run 17 with ``make reserved-tracks``
+(``build/backend/reserved/final/summary.rpt``, ``timing_ss.rpt`` and
+``timing_ff.rpt``). The coupling to those wires was counted twice for setup
+and not at all for hold, which bounds any activity on the top's buses:
 
 .. list-table::
    :header-rows: 1
@@ -459,21 +467,32 @@ hold, which bounds any activity on the top's buses:
      - Tracks empty
      - Tracks wired
    * - SS setup WNS
-     - +26.1 ps
-     - +11.4 ps
+     - +37.1 ps
+     - +17.2 ps
    * - SS hold WNS
-     - +23.8 ps
-     - +11.6 ps
+     - +24.1 ps
+     - +23.3 ps
    * - FF setup WNS
-     - +251.5 ps
-     - +234.2 ps
+     - +248.3 ps
+     - +244.2 ps
    * - FF hold WNS
-     - +8.2 ps
-     - +2.4 ps
+     - +6.1 ps
+     - +6.0 ps
 
-These slacks are the flow's own extraction, not sign-off's. The SPEF and
+TNS is zero in every case. These slacks are the flow's own extraction, not
+sign-off's. The layout's ECO now repairs against both extractions in two
+rounds, and ``make reserved-tracks`` fails when either misses the ECO's
+margins of 0 ps for setup and 6 ps for hold. Run 17 meets them on both, with
+hold at FF at exactly 6.0 ps with the wires in place. The SPEF and
 Liberty views handed over are built from the wired copy, so the top's timing
 already carries this loss.
+
+In run 17, 720 of the block's nets couple to the top's wires. The most
+coupled, ``net449``, takes 11.6 fF of its 28.6 fF from them, and 43 nets take
+more than 5 fF. The least slack through any of the 15 most coupled nets is
+181.7 ps of setup at SS and 19.0 ps of hold at FF, so none of them limits the
+block. Two of them are scan nets at the ports (``scan_in[4]`` and the net to
+``scan_out[6]``).
 
 SRAM timing budget
 ------------------
@@ -488,9 +507,9 @@ The table gives the worst slack of each pin class over the eight macros, and
 the largest figure that a real SS or FF view may have before the block fails,
 which is the view's figure plus that slack. Each slack is the lower of the
 block alone and the block with the top's wires on the reserved M7 tracks
-(the SPEF of the views). The figures come from ``make sram-budget`` on the
-routed database of layout run 13 and rest on the typical-only view, so they
-are estimates.
+(the SPEF of the views). The figures come from ``make sram-budget``
+(``build/backend/sram/budget.rpt``) on the routed database of layout run 17
+and rest on the typical-only view, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -502,43 +521,44 @@ are estimates.
      - Largest figure of a real view
    * - Address
      - ``addr_in[7:0]``
-     - 488.9 ps
-     - 32.7 ps
-     - setup 538.9 ps, hold 82.7 ps
+     - 447.2 ps
+     - 32.0 ps
+     - setup 497.2 ps, hold 82.0 ps
    * - Write data
      - ``wd_in[31:0]``
-     - 371.3 ps
-     - 27.4 ps
-     - setup 421.3 ps, hold 77.4 ps
+     - 303.9 ps
+     - 31.8 ps
+     - setup 353.9 ps, hold 81.8 ps
    * - Write enable
      - ``we_in``
-     - 529.9 ps
-     - 22.7 ps
-     - setup 579.9 ps, hold 72.7 ps
+     - 452.1 ps
+     - 37.5 ps
+     - setup 502.1 ps, hold 87.5 ps
    * - Chip enable
      - ``ce_in``
-     - 511.7 ps
-     - 18.6 ps
-     - setup 561.7 ps, hold 68.6 ps
+     - 469.6 ps
+     - 16.5 ps
+     - setup 519.6 ps, hold 66.5 ps
    * - Read data
      - ``rd_out[31:0]``
-     - 467.7 ps
-     - 197.8 ps
-     - clock-to-output 707.5 ps at SS as timed, no lower bound at FF
+     - 460.6 ps
+     - 191.6 ps
+     - clock-to-output 700.4 ps at SS as timed, at least 4.6 ps at FF
 
-Hold at FF binds. A real FF view may ask at most 68.6 ps of hold on ``ce_in``
-(at ``g_phase[1].u_ampm_ram``), against the 50 ps of the kit's view.
-Setup at SS leaves over 370 ps on every input.
+Hold at FF binds. A real FF view may ask at most 66.5 ps of hold on ``ce_in``
+(at ``g_phase[3].u_amam_ram``), against the 50 ps of the kit's view.
+Setup at SS leaves over 300 ps on every input.
 
 The read-data limit includes the derate. Under the 5% derate of the other
-cells, a real SS view may take up to 673.8 ps from ``clk`` to ``rd_out``. At FF
-the read paths keep their hold with no clock-to-output at all.
+cells, a real SS view may take up to 667.1 ps from ``clk`` to ``rd_out``. At FF
+the read paths keep their hold down to a clock-to-output of 4.6 ps.
 
-The SRAM clock pins join the register tree after it is built. In run 13 they
-see the clock 40.3 to 61.6 ps after the mean register arrival at SS, and 22.6
-to 31.6 ps after it at FF. A real view with another clock pin load moves that
-arrival. A later clock at the macro takes from the input hold and read-data
-setup slacks above, and adds to the other two.
+The SRAM clock pins join the register tree after it is built. In run 17 they
+see the clock 14.4 to 61.7 ps after the mean register arrival at SS, and 8.0
+to 41.4 ps after it at FF. The earliest figures are those of the block alone
+and the latest those with the top's wires in place. A real view with another
+clock pin load moves that arrival. A later clock at the macro takes from the
+input hold and read-data setup slacks above, and adds to the other two.
 
 Spare cells
 -----------
@@ -547,7 +567,8 @@ The layout holds 216 spare cells in 18 islands for a metal-only change, each
 island with its own tie cell. They are added after scan stitching and before
 detailed placement, so they are in no scan chain and are legalized with the
 other cells. The specification derives the mix and the count. The figures
-below are from layout run 16.
+below are from layout run 17, with masters, counts and places read from its
+legalized DEF (``build/backend/final.def``).
 
 .. list-table::
    :header-rows: 1
@@ -586,12 +607,14 @@ below are from layout run 16.
      - 18
      - 0.79
 
-The spares take 0.77% of the standard-cell area of run 16 (3,788.1 um2,
-taps and fill aside) and 0.22% of the core (13,256.5 um2). With their tie
-cells they take 29.92 um2, or 0.79% of the cell area, and 234 of the 26,221
-placed cells.
+The spares take 0.76% of the standard-cell area of run 17 (3,833.6 um2 by
+sign-off's placement check, taps and fill aside) and 0.22% of the core
+(13,256.5 um2). With their tie cells they take 29.92 um2, or 0.78% of the
+cell area, and 234 of the 26,271 placed cells.
 
-Once legalized, each island spans 3.3 to 4.5 um in two to seven rows.
+Once legalized, each island spans 2.9 to 3.8 um in two to six rows.
+Legalization moved no spare cell more than 0.9 um from its place in the
+spare list.
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +625,7 @@ Once legalized, each island spans 3.3 to 4.5 um in two to seven rows.
      - y (um)
    * - ``apb``
      - APB bridge, north of the band
-     - 4.0 to 7.3
+     - 4.2 to 7.5
      - 77.2 to 78.0
    * - ``control``
      - registers and transmit control
@@ -610,27 +633,27 @@ Once legalized, each island spans 3.3 to 4.5 um in two to seven rows.
      - 75.3 to 76.1
    * - ``control_south``
      - control and bridge registers south of the band
-     - 35.9 to 39.5
+     - 35.9 to 39.4
      - 21.3 to 22.4
    * - ``table_0`` to ``table_3``
      - table access, below each pair's channel
-     - 16.8, 53.6, 90.3, 127.4, each 3.5 wide
-     - 21.1 to 22.9
+     - 16.8, 53.8, 90.3, 127.4, each 3.3 to 3.6 wide
+     - 21.3 to 23.0
    * - ``output_0`` to ``output_3``
      - window compare and output registers of each quarter
-     - 24.5, 50.1, 83.5, 119.1, each 3.6 to 4.5 wide
+     - 24.5, 50.1, 83.6, 119.3, each 3.6 to 3.7 wide
      - 3.5 to 5.1
    * - ``predistort``
      - predistortion arithmetic
-     - 65.6 to 70.1
-     - 19.2 to 20.0
+     - 65.8 to 69.5
+     - 19.2 to 20.3
    * - ``segment``
      - segmentation and pointer
-     - 59.2 to 62.5
+     - 59.2 to 62.3
      - 12.4 to 13.8
    * - ``phase_interp``
      - phase interpolator
-     - 97.3 to 100.9
+     - 97.3 to 100.8
      - 12.2 to 13.5
    * - ``phase_out``
      - phase delay and ``pm_phase`` registers at the east pins
@@ -638,12 +661,12 @@ Once legalized, each island spans 3.3 to 4.5 um in two to seven rows.
      - 12.2 to 13.0
    * - ``branch_west``, ``branch_centre``, ``branch_east``
      - multiplier band, coefficient loading and valid gating
-     - 38.0, 70.5, 100.4, each 3.3 to 4.4 wide
+     - 38.0, 70.5, 101.0, each 3.5 to 3.8 wide
      - 72.6 to 79.4
 
 Half of the placed cells outside the SRAM band lie within 10.5 um of an
-island's centre and 90% within 19.5 um (Manhattan distance). Cells inside
-the SRAM channels are up to 48.5 um from the nearest island.
+island's centre and 90% within 19.3 um (Manhattan distance, run 17). Cells
+inside the band are up to 47.9 um from the nearest island.
 
 For a metal-only change, note the following:
 
@@ -667,19 +690,16 @@ Known limits
 ------------
 
 * The eight ``fakeram7_256x32`` macros (8.36 x 42 um) have a typical-only
-  Liberty view and no power model. Timing at SS and FF uses that view with a
-  10% derate, so setup and hold into and out of the macros are estimates, as
-  are their power of 1.5 mW each and the drop that rests on it. No port path
-  passes through them, because every port is registered.
+  Liberty view. Timing at SS and FF uses that view with a 10% derate, so
+  setup and hold into and out of the macros are estimates. So are their
+  power, the view's figure with 1.5 mW added to each, and the drop that rests
+  on it. No port path passes through them, because every port is registered.
 * The kit's simulation model of the SRAM ORs each write into the old word, so
   chip-level simulation must use the project's model behind
   ``pacg_table_ram``, which stores the written word.
-* With the top's wires on the reserved tracks, hold at FF keeps 7.6 ps and
-  setup at SS 11.4 ps by the flow's extraction (run 15, after the ECO
-  repaired against that extraction).
-* The insertion bound of the clock tree check is 280 ps, with about 25 ps of
-  margin at SS.
-* The views of this release are built from run 13's layout. The final layout
-  (spare cells, an ECO against the top's wires, the clock tree) changes the
-  pins' neighbourhood, the clock figures and the chains' order, so these
-  figures are replaced when the views are rebuilt.
+* With the top's wires on the reserved tracks, hold at FF keeps 6.0 ps and
+  setup at SS 17.2 ps by the flow's extraction (run 17). Hold stands at the
+  ECO's margin of 6 ps and no further.
+* The clock tree check bounds the insertion at 250 ps, the planned 237 ps at
+  SS with 5% margin. Run 17 reaches 238.0 ps at SS. A tree with a seventh
+  level adds 30 to 38 ps at SS and fails the check.
