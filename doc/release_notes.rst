@@ -7,10 +7,12 @@ array code generator hardened flat on ASAP7 at 1.125 GHz (889 ps at SS,
 M7 track left to the top. The RTL is frozen at ``f4b8a41`` with
 ``TAPS = 5``.
 
-This draft is written against layout run 13, the signed-off layout. The final
-layout still changes (spare cells, an ECO against the top's wires, the clock
-tree), so every view, size and figure below is run 13's until the views are
-rebuilt from the final layout and this file is updated with them.
+This draft is written against layout run 17, the final layout. It was built
+at ``5bf6654`` with 216 spare cells in 18 islands, the planned six-level clock
+tree and an ECO that repairs against the block alone and with a wire on every
+reserved M7 track. Every view, size and figure below is run 17's. The whole
+sign-off run on this layout is the release run, and its verdict and figures
+are added here when it ends.
 
 Contents
 --------
@@ -29,7 +31,8 @@ build. Netlists, GDS and SPEF are built and never committed.
 Views
 -----
 
-Sizes are those of the build of run 13's routed database.
+Sizes are those of the build of run 17's routed database
+(``build/backend/views`` and ``build/backend/final.gds``).
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +43,7 @@ Sizes are those of the build of run 13's routed database.
      - Make target
    * - Layout
      - ``build/backend/final.gds``
-     - 45.1 MB
+     - 45.5 MB
      - ``make gds``
    * - Abstract
      - ``build/backend/views/pacg.lef``, committed as ``views/pacg.lef``
@@ -48,31 +51,32 @@ Sizes are those of the build of run 13's routed database.
      - ``make lef``, ``make release-views``
    * - Timing model at SS (0.63 V, 100 C)
      - ``build/backend/views/pacg_ss.lib``, committed as ``views/pacg_ss.lib``
-     - 2.09 MB
+     - 2.00 MB
      - ``make liberty``, ``make release-views``
    * - Timing model at TT
      - ``build/backend/views/pacg_tt.lib``, committed as ``views/pacg_tt.lib``
-     - 2.06 MB
+     - 2.12 MB
      - ``make liberty``, ``make release-views``
    * - Timing model at FF
      - ``build/backend/views/pacg_ff.lib``, committed as ``views/pacg_ff.lib``
-     - 1.99 MB
+     - 2.05 MB
      - ``make liberty``, ``make release-views``
-   * - Routed netlist with scan chains, clock tree and repair buffers
+   * - Routed netlist with scan chains, clock tree, repair buffers and spare
+       cells
      - ``build/backend/views/pacg.v``
-     - 3.05 MB
+     - 3.10 MB
      - ``make netlist``
    * - Parasitics at SS, TT and FF
      - ``build/backend/views/pacg_ss.spef``, ``pacg_tt.spef``, ``pacg_ff.spef``
-     - 24.8, 24.8 and 24.6 MB
+     - 25.1, 25.1 and 25.0 MB
      - ``make spef``
    * - Constraints, functional mode
      - ``build/backend/views/pacg_func.sdc``
-     - 291.7 kB
+     - 297.5 kB
      - ``make sdc``
    * - Constraints, shift mode
      - ``build/backend/views/pacg_shift.sdc``
-     - 297.1 kB
+     - 303.0 kB
      - ``make sdc``
    * - Scan chain description
      - ``build/backend/views/pacg_scan_chains.txt``
@@ -95,9 +99,9 @@ routed database:
 #. ``make release-views`` copies the LEF and the three Liberty views into
    ``views/``. Each opens with the line that names this target.
 #. ``signoff run signoff/pacg.toml --only rebuilt --out build/signoff/rebuilt``
-   compares the committed views with the built ones. Two builds of run 13's
-   views were equal byte for byte, and the check passed 4 of 4 items
-   (``build/signoff/rebuilt``).
+   compares the committed views with the built ones. The four views committed
+   from run 17 are equal byte for byte to those of its build (compared with
+   ``cmp``). Sign-off's own comparison of them runs in the release run.
 #. The changed files in ``views/`` are committed with the run that made them.
 
 The SPEF and Liberty views come from a copy of the layout with a wire on
@@ -107,107 +111,183 @@ the routed database rebuilds that copy as well.
 Figures of the release run
 --------------------------
 
-These are the figures of run 13 (whole sign-off run ``SIGNOFF PASS``, and
-``make signoff`` at ``bf7a66e`` with 13 of 13 own checks passing). The final
-layout's run replaces them.
+Run 17's figures come from two sign-off runs that cover part of the checks,
+and from the project's own checks. The first sign-off run
+(``build/signoff/run17_part``) covered placement, structure, lvs, equiv,
+electrical, slack, routing, clocks, constrained and sdc, and the second
+(``build/signoff/record17``) placement, size, slack, routing, constrained,
+exceptions, sdc and power. The own checks are those of
+``make signoff-build``, ``make sram-budget`` and ``make power-groups``.
+Sign-off's other checks (lock, design, bench, coverage, mutants, gatesim,
+rtl, crossings, frozen, macros, grid, antenna, ir, drc, corners, parasitics,
+rebuilt, levels, goals and faults) run on run 17 only in the release run, so
+rows marked "the release run" have no figure yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Run 13
+     - Run 17
+     - Source
+   * - Sign-off verdict
+     - ``SIGNOFF PASS``
+     - the release run
+     - sign-off, whole run
    * - ``core_clk`` setup at SS
      - 889 ps
-     - +38.6 ps slack
+     - +43.5 ps slack
+     - sign-off slack
    * - Hold at SS, TT and FF
      - no violation
-     - +21.7, +14.3 and +8.0 ps
+     - +22.2, +13.2 and +8.7 ps
+     - sign-off slack
    * - Shift mode at 10 ns
      - no violation
-     - setup +598.8 ps, hold +8.0 ps
+     - setup +568.0 ps, hold +8.7 ps
+     - sign-off slack
    * - Setup and hold uncertainty
      - 27 ps and 8 ps
-     - in both modes' constraints
+     - in both modes' constraints, 18,319 endpoints timed, none unconstrained
+     - sign-off sdc, constrained
    * - DFE input, PA word output, phase word output budgets
      - 400, 355 and 445 ps
      - met
+     - sign-off sdc, slack
    * - APB input and output budget
      - 2.5 ns on ``apb_clk``
      - met
+     - sign-off sdc, slack
    * - Port registers from their mean clock arrival
      - 30 ps
-     - 8.7 ps (sign-off), 6.3 ps at SS (own check)
+     - 5.7 ps (sign-off), 4.3 ps at SS (own check)
+     - sign-off clocks, ``make check-clock``
    * - Register clock skew at SS
      - 25 ps
-     - 17.9 ps (sign-off), 17.8 ps (own check)
+     - 11.0 ps (sign-off), 12.1 ps (own check)
+     - sign-off clocks, ``make check-clock``
+   * - Clock slew at TT
+     - 60 ps
+     - 20.8 ps
+     - sign-off clocks
+   * - Latest insertion of ``core_clk`` at SS, TT and FF
+     - 250 ps
+     - 238.0, 176.0 and 143.7 ps, every register on level 6
+     - ``make check-clock``
    * - Starting utilization
      - 46%
-     - 46.03%
+     - 46.0% (netlist of the RTL freeze)
+     - floorplan stage
    * - SLVT share of cells
      - at most 25%
-     - 12.8%
+     - 13.3%
+     - ``make check-slvt``
    * - Static IR drop per rail, 1.5 mW per SRAM
      - 2%
-     - 0.76% (sign-off, workload activity)
+     - sign-off: the release run. Own check at TT with default activity
+       (80.8 mW): 1.67% on ``VDD``, 1.66% on ``VSS``
+     - sign-off ir, ``make ir-drop``
+   * - Power on the sustained workload at TT
+     - no limit
+     - 43.96 mW (estimate, SRAM view typical only)
+     - sign-off power
    * - M7 reservation
      - every third track untouched
-     - no block shape on any of the 770 reserved tracks
+     - no block shape within the keep-out of a reserved track, no signal
+       above M7
+     - ``make check-m7``, ``make check-layers``, sign-off routing
+   * - Timing with the top's wires on the reserved tracks
+     - no violation
+     - setup at SS +17.2 ps, hold at FF +6.0 ps (flow extraction)
+     - ``make reserved-tracks``
    * - Throughput
      - 4 samples a cycle
-     - 4.0
+     - 4.0 on the routed netlist
+     - workload run of ``make power-groups``
    * - Latency, amplitude and phase
      - equal, at most 14 cycles
-     - 11 cycles, mismatch 0
+     - 11 cycles, mismatch 0, on the routed netlist
+     - workload run of ``make power-groups``
    * - Cell count
      - at most 52,000 synthesized
-     - 20,664 synthesized, 25,727 placed
+     - 20,664 synthesized, 26,271 placed (234 of them spare and tie cells)
+     - sign-off size, placement
    * - Die area
      - at most 13,772.5 um2
      - 13,772.4 um2 (147.852 x 93.15 um)
-   * - DRC, LVS and routing
+     - sign-off placement
+   * - DRC
+     - no class of error beyond a stock block's
+     - the release run
+     - sign-off drc
+   * - LVS and routing
      - clean
-     - 0 markers outside the stock rules, LVS clean, 0 router violations
+     - LVS clean, 0 router violations, 0 opens and 0 shorts
+     - sign-off lvs, routing
    * - Equivalence
      - proved
-     - synthesized, placed and routed netlists equal to the RTL
+     - routed layout equal to the synthesized netlist with ``scan_en`` at 0
+       (4,090 registers, 620 outputs); synthesized netlist against the RTL:
+       the release run
+     - sign-off equiv, rtl
+   * - Timing exceptions
+     - a written reason for each
+     - 12 exceptions, each with a reason, on 478 endpoints
+     - sign-off exceptions
    * - Scan
      - 8 chains, 0 to 6 within one flop
-     - 570 (chains 0 to 5), 569 and 85 flops, every chain shifts
+     - 570 (chains 0 to 5), 569 and 85 flops, traced in the routed netlist
+     - ``make scan-description``
+   * - Bench, coverage, mutants, netlist simulation, crossings
+     - pass
+     - the release run
+     - sign-off bench, coverage, mutants, gatesim, crossings
 
 Open items
 ----------
 
-* Every view and figure above is run 13's. The views are rebuilt, the
-  release run repeated and this table replaced once the final layout lands.
-* The sections of the integration notes on the SRAM timing budget and the
-  spare cells are still to be written.
+* The verdict and figures of the release run are still to be entered in the
+  table above.
+* Sign-off's DRC deck draws a part of the die's 150 windows on each run (36
+  on earlier layouts). ``runs/17_drc_windows.rst`` records how many of them
+  were drawn on run 17.
+* The shift simulation through every chain (``make scan-shift``) was last run
+  before run 17, on a netlist with the same chain lengths and outputs. It has
+  not been run on run 17's routed netlist.
 
 Known limits
 ------------
 
-* The SRAM has a typical-only Liberty view and no power model. Every timing
-  figure on a path through it is an estimate with a 10% derate, and its power
-  of 1.5 mW is an assumption, so the drop figures rest on it too.
+* The SRAM has a typical-only Liberty view. Every timing figure on a path
+  through it is an estimate with a 10% derate, and its power (the view's
+  figure plus 1.5 mW for each macro) is an assumption, so the drop figures
+  rest on it too. The integration notes give the timing that a real view must
+  meet, and ``runs/17_power_sram.rst`` the power by group.
 * The kit has no SRAM layout. The GDS holds empty cells for the macros, and
   LVS and DRC take them as their LEF pins.
 * ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins and extracts no device.
-* The DRC deck runs on 36 of the die's 150 windows, the ones that sign-off
-  draws. The kit has no antenna rules.
+* ASAP7 has no antenna rules, and sign-off's DRC deck covers only the windows
+  that it draws (open items).
 * ASAP7 has one RC set, so the three SPEF files differ only in how the
   coupling to the top's wires on the reserved tracks is counted (twice at SS,
   once at TT, not at FF).
-* With those wires in place, hold at FF keeps 2.4 ps and setup at SS
-  11.4 ps by the flow's extraction.
-* The clock tree check's insertion bound of 280 ps has about 25 ps of margin
-  at SS (254.6 ps). A netlist before the RTL freeze reached 291 ps, and the
-  cause was not found.
+* With those wires in place, hold at FF keeps 6.0 ps and setup at SS 17.2 ps
+  by the flow's extraction. The ECO repairs against both extractions to a
+  hold margin of 6 ps, and hold at FF stands at that margin. Sign-off times
+  the block without the top's wires and reads +8.7 ps there.
 * The locked limits give the scan ports a budget in shift mode only. In
   functional mode the constraints bound them by one core period, like the
-  resets, with no hold check.
-* The planned size of 47,000 placed cells does not follow from the function.
-  ``TAPS`` is 5, the largest accepted value, and the specification carries the
-  measured size.
+  resets, with no hold check, and the layout stages add a 444 ps budget of
+  their own for repair.
+* The requirements estimate about 47,000 placed cells, which does not follow
+  from the function. ``TAPS`` of 3, 4 and 5 gave 16,336, 18,519 and 20,550
+  synthesized cells, so ``TAPS`` is 5, the largest accepted value, and the
+  specification corrects the planned size to about 25,700 placed cells. The
+  locked ceiling of 52,000 synthesized cells is twice that. Run 17 places
+  26,271 cells, 234 of them spare and tie cells.
+* The clock tree check bounds insertion at 250 ps, the planned 237 ps at SS
+  with 5% margin, and run 17 reaches 238.0 ps. A tree with a seventh level
+  adds 30 to 38 ps and fails the check.
 * Chain 7 shifts on ``apb_clk``. A top that joins it to a ``core_clk`` chain
   must add its own lock-up latch.
