@@ -197,6 +197,16 @@ violations and the rules of sign-off's deck that stock blocks do not break.
      - 0 router; deck not run
      - 3,788 um2
      - ``16_spare_cells.rst``
+   * - 17
+     - runs 14 to 16 joined: spare cells, planned tree, ECO on both extractions
+     - GDS, views, own checks, sign-off with ``--release``
+     - +43.5 ps (sign-off); +37.1 / +17.2 ps (flow, empty / wired)
+     - 0
+     - +8.7 ps (sign-off); +6.1 / +6.0 ps (flow, empty / wired)
+     - 3 tracks
+     - 0 router
+     - 3,833.6 um2
+     - ``17_closure.rst``
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 
