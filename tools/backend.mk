@@ -1,6 +1,7 @@
 BACKEND_DIR := build/backend
 VIEWS_DIR := $(BACKEND_DIR)/views
 RESERVED_DIR := $(BACKEND_DIR)/reserved
+FINAL_RESERVED := $(RESERVED_DIR)/final
 CHECKS_DIR := $(BACKEND_DIR)/checks
 BACKEND_THREADS = $(THREADS)
 BACKEND_LAYPNR := laypnr -no_init -no_splash -exit -threads $(BACKEND_THREADS)
@@ -159,9 +160,9 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(BACKEND_DIR)/final.odb flow/a
 # Each mode's constraints as the top receives them, written from the routed layout with the SS
 # parasitics, so that the port budgets name this layout's reference registers.
 define mode_sdc
-$(VIEWS_DIR)/$(TOP)_$(1).sdc: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/wired_setup.spef $(SDC_FILES) flow/view_sdc.tcl flow/common.tcl
+$(VIEWS_DIR)/$(TOP)_$(1).sdc: $(BACKEND_DIR)/final.odb $(FINAL_RESERVED)/wired_setup.spef $(SDC_FILES) flow/view_sdc.tcl flow/common.tcl
 	@mkdir -p $(VIEWS_DIR)
-	@$(VIEWS_ENV) LIBS='$(SS_LIBS)' PARASITICS=$(RESERVED_DIR)/wired_setup.spef MODE_SDC=constraints/$(TOP)_$(1).sdc \
+	@$(VIEWS_ENV) LIBS='$(SS_LIBS)' PARASITICS=$(FINAL_RESERVED)/wired_setup.spef MODE_SDC=constraints/$(TOP)_$(1).sdc \
 	    MODE_SDC_OUT=$$@ $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/sdc_$(1).log flow/view_sdc.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/sdc_$(1).log; exit 1; }
 	grep -q '^create_clock -name core_clk ' $$@ && grep -q '^set_driving_cell ' $$@
@@ -213,7 +214,6 @@ $(RESERVED_DIR)/%/wired_setup.spef $(RESERVED_DIR)/%/wired_typical.spef $(RESERV
 	    --out 1=$(@D)/wired_typical.spef --out 0=$(@D)/wired_hold.spef --nets $(@D)/coupled_nets.tsv
 
 # Timing of the final database on both extractions at SS and FF, one corner a session.
-FINAL_RESERVED := $(RESERVED_DIR)/final
 
 define reserved_timing
 $(FINAL_RESERVED)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(subst %,final,$(RESERVED_SPEFS)) \
@@ -341,10 +341,10 @@ SRAM_DIR := $(BACKEND_DIR)/sram
 SRAM_BUDGET = python3 scripts/sram_budget --setup $(SRAM_DIR)/timing_ss.rpt
 
 define sram_timing
-$(SRAM_DIR)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(VIEWS_DIR)/$(TOP)_$(1).spef \
+$(SRAM_DIR)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(FINAL_RESERVED)/empty.spef $(VIEWS_DIR)/$(TOP)_$(1).spef \
         flow/sram_timing.tcl flow/common.tcl $(SDC_FILES)
 	@mkdir -p $(SRAM_DIR)
-	@$(BACKEND_ENV) CORNER=$(1) CHECK=$(3) LIBS='$(2)' ALONE_SPEF=$(RESERVED_DIR)/empty.spef \
+	@$(BACKEND_ENV) CORNER=$(1) CHECK=$(3) LIBS='$(2)' ALONE_SPEF=$(FINAL_RESERVED)/empty.spef \
 	    WIRED_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef REPORT=$$@ $(BACKEND_LAYPNR) -log $(SRAM_DIR)/timing_$(1).log \
 	    flow/sram_timing.tcl > /dev/null 2>&1 || { tail -20 $(SRAM_DIR)/timing_$(1).log; exit 1; }
 	test -s $$@
@@ -385,12 +385,12 @@ WORKLOAD_LOG := $(POWER_DIR)/workload.log
 WORKLOAD_SCOPE := pacg_tb/dut
 SRAM_ADDED_MW := 1.5
 
-power_session = $(BACKEND_ENV) CORNER=$(1) LIBS='$(2)' SPEF=$(RESERVED_DIR)/empty.spef ACTIVITY=$(WORKLOAD_VCD) \
+power_session = $(BACKEND_ENV) CORNER=$(1) LIBS='$(2)' SPEF=$(FINAL_RESERVED)/empty.spef ACTIVITY=$(WORKLOAD_VCD) \
     ACTIVITY_SCOPE=$(3) WORKLOAD_LOG=$(WORKLOAD_LOG) SRAM_POWER_MW=$(SRAM_ADDED_MW) REPORT=$(4) \
     $(BACKEND_LAYPNR) -log $(5) flow/power_groups.tcl > /dev/null 2>&1
 
 define power_groups
-$(POWER_DIR)/power_$(1).rpt: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(WORKLOAD_VCD) \
+$(POWER_DIR)/power_$(1).rpt: $(BACKEND_DIR)/final.odb $(FINAL_RESERVED)/empty.spef $(WORKLOAD_VCD) \
         flow/power_groups.tcl flow/common.tcl $(SDC_FILES)
 	@$(call power_session,$(1),$(2),$(WORKLOAD_SCOPE),$$@,$(POWER_DIR)/power_$(1).log) \
 	    || { tail -20 $(POWER_DIR)/power_$(1).log; exit 1; }
@@ -405,7 +405,7 @@ power-groups: $(POWER_DIR)/power_tt.rpt $(POWER_DIR)/power_ss.rpt
 
 # Matched one level too high, under the bench, the dump names only the block's ports, and the
 # analysis must stop on the pins left without activity.
-power-groups-fails: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/empty.spef $(WORKLOAD_VCD)
+power-groups-fails: $(BACKEND_DIR)/final.odb $(FINAL_RESERVED)/empty.spef $(WORKLOAD_VCD)
 	rm -f $(POWER_DIR)/wrong_scope.rpt
 	@echo "power at tt with the dump matched under pacg_tb: $(POWER_DIR)/wrong_scope.log"
 	@! $(call power_session,tt,$(TT_LIBS),pacg_tb,$(POWER_DIR)/wrong_scope.rpt,$(POWER_DIR)/wrong_scope.log)
