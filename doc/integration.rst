@@ -521,29 +521,29 @@ and rest on the typical-only view, so they are estimates.
      - Largest figure of a real view
    * - Address
      - ``addr_in[7:0]``
-     - 447.2 ps
+     - 452.9 ps
      - 32.0 ps
-     - setup 497.2 ps, hold 82.0 ps
+     - setup 502.9 ps, hold 82.0 ps
    * - Write data
      - ``wd_in[31:0]``
-     - 303.9 ps
-     - 31.8 ps
-     - setup 353.9 ps, hold 81.8 ps
+     - 319.8 ps
+     - 31.7 ps
+     - setup 369.8 ps, hold 81.7 ps
    * - Write enable
      - ``we_in``
-     - 452.1 ps
-     - 37.5 ps
-     - setup 502.1 ps, hold 87.5 ps
+     - 457.7 ps
+     - 37.4 ps
+     - setup 507.7 ps, hold 87.4 ps
    * - Chip enable
      - ``ce_in``
-     - 469.6 ps
+     - 484.3 ps
      - 16.5 ps
-     - setup 519.6 ps, hold 66.5 ps
+     - setup 534.3 ps, hold 66.5 ps
    * - Read data
      - ``rd_out[31:0]``
      - 460.6 ps
-     - 191.6 ps
-     - clock-to-output 700.4 ps at SS as timed, at least 4.6 ps at FF
+     - 198.2 ps
+     - clock-to-output 700.4 ps at SS as timed, no lower bound at FF
 
 Hold at FF binds. A real FF view may ask at most 66.5 ps of hold on ``ce_in``
 (at ``g_phase[3].u_amam_ram``), against the 50 ps of the kit's view.
@@ -551,12 +551,12 @@ Setup at SS leaves over 300 ps on every input.
 
 The read-data limit includes the derate. Under the 5% derate of the other
 cells, a real SS view may take up to 667.1 ps from ``clk`` to ``rd_out``. At FF
-the read paths keep their hold down to a clock-to-output of 4.6 ps.
+the read paths meet hold with no clock-to-output at all, so a real FF view
+sets no lower bound.
 
 The SRAM clock pins join the register tree after it is built. In run 17 they
-see the clock 14.4 to 61.7 ps after the mean register arrival at SS, and 8.0
-to 41.4 ps after it at FF. The earliest figures are those of the block alone
-and the latest those with the top's wires in place. A real view with another
+see the clock 41.5 to 61.7 ps after the mean register arrival at SS, and 24.1
+to 41.9 ps after it at FF. A real view with another
 clock pin load moves that arrival. A later clock at the macro takes from the
 input hold and read-data setup slacks above, and adds to the other two.
 

@@ -1,5 +1,5 @@
-Release notes, pacg 1.0 (draft)
-===============================
+Release notes, pacg 1.0
+=======================
 
 Release 1.0 is the ``pacg`` block as chip integration receives it: the PA
 array code generator hardened flat on ASAP7 at 1.125 GHz (889 ps at SS,
@@ -10,9 +10,10 @@ M7 track left to the top. The RTL is frozen at ``f4b8a41`` with
 This draft is written against layout run 17, the final layout. It was built
 at ``5bf6654`` with 216 spare cells in 18 islands, the planned six-level clock
 tree and an ECO that repairs against the block alone and with a wire on every
-reserved M7 track. Every view, size and figure below is run 17's. The whole
-sign-off run on this layout is the release run, and its verdict and figures
-are added here when it ends.
+reserved M7 track. Every view, size and figure below is run 17's. The release
+run, ``signoff run signoff/pacg.toml --release`` at ``544f523``, gives
+``SIGNOFF PASS`` with 31 checks (frozen, antenna and levels do not apply), and
+its report is kept in ``runs/17_signoff_report.txt``.
 
 Contents
 --------
@@ -101,7 +102,7 @@ routed database:
 #. ``signoff run signoff/pacg.toml --only rebuilt --out build/signoff/rebuilt``
    compares the committed views with the built ones. The four views committed
    from run 17 are equal byte for byte to those of its build (compared with
-   ``cmp``). Sign-off's own comparison of them runs in the release run.
+   ``cmp``), and the release run's rebuilt check passes 4 of 4.
 #. The changed files in ``views/`` are committed with the run that made them.
 
 The SPEF and Liberty views come from a copy of the layout with a wire on
@@ -111,17 +112,12 @@ the routed database rebuilds that copy as well.
 Figures of the release run
 --------------------------
 
-Run 17's figures come from two sign-off runs that cover part of the checks,
-and from the project's own checks. The first sign-off run
-(``build/signoff/run17_part``) covered placement, structure, lvs, equiv,
-electrical, slack, routing, clocks, constrained and sdc, and the second
-(``build/signoff/record17``) placement, size, slack, routing, constrained,
-exceptions, sdc and power. The own checks are those of
-``make signoff-build``, ``make sram-budget`` and ``make power-groups``.
-Sign-off's other checks (lock, design, bench, coverage, mutants, gatesim,
-rtl, crossings, frozen, macros, grid, antenna, ir, drc, corners, parasitics,
-rebuilt, levels, goals and faults) run on run 17 only in the release run, so
-rows marked "the release run" have no figure yet.
+The figures come from the release run and from the project's own checks
+(``make signoff-build``, ``make sram-budget`` and ``make power-groups``) on
+the same layout. ``runs/signoff.csv`` holds sign-off's figures of run 17,
+written just before the release run by a run of the checks that give them,
+because sign-off refuses ``--record`` together with ``--release``. The release
+run held its figures to that record and passed.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +128,8 @@ rows marked "the release run" have no figure yet.
      - Source
    * - Sign-off verdict
      - ``SIGNOFF PASS``
-     - the release run
-     - sign-off, whole run
+     - ``SIGNOFF PASS``, 31 checks, 18 of 18 planted faults caught
+     - sign-off, ``--release``
    * - ``core_clk`` setup at SS
      - 889 ps
      - +43.5 ps slack
@@ -184,8 +180,9 @@ rows marked "the release run" have no figure yet.
      - ``make check-slvt``
    * - Static IR drop per rail, 1.5 mW per SRAM
      - 2%
-     - sign-off: the release run. Own check at TT with default activity
-       (80.8 mW): 1.67% on ``VDD``, 1.66% on ``VSS``
+     - 0.96% on ``VDD`` and 0.75% on ``VSS`` at the workload's 43.96 mW
+       (sign-off). Own check at TT with default activity (80.8 mW): 1.67% on
+       ``VDD``, 1.66% on ``VSS``
      - sign-off ir, ``make ir-drop``
    * - Power on the sustained workload at TT
      - no limit
@@ -218,7 +215,9 @@ rows marked "the release run" have no figure yet.
      - sign-off placement
    * - DRC
      - no class of error beyond a stock block's
-     - the release run
+     - 0 markers outside the stock rules (18,562 in 14 stock rules) in the 36
+       windows of the release run, and none in the other seeds' windows
+       (``runs/17_drc_windows.rst``)
      - sign-off drc
    * - LVS and routing
      - clean
@@ -227,8 +226,9 @@ rows marked "the release run" have no figure yet.
    * - Equivalence
      - proved
      - routed layout equal to the synthesized netlist with ``scan_en`` at 0
-       (4,090 registers, 620 outputs); synthesized netlist against the RTL:
-       the release run
+       (4,090 registers, 620 outputs); synthesized netlist against the RTL,
+       620 of 620 outputs and every register's clock and reset proved, no
+       difference in 64 random runs
      - sign-off equiv, rtl
    * - Timing exceptions
      - a written reason for each
@@ -236,24 +236,22 @@ rows marked "the release run" have no figure yet.
      - sign-off exceptions
    * - Scan
      - 8 chains, 0 to 6 within one flop
-     - 570 (chains 0 to 5), 569 and 85 flops, traced in the routed netlist
-     - ``make scan-description``
+     - 570 (chains 0 to 5), 569 and 85 flops, traced in the routed netlist;
+       every chain shifts in the four-state simulation of the routed netlist
+     - ``make scan-description``, ``make scan-shift``
    * - Bench, coverage, mutants, netlist simulation, crossings
      - pass
-     - the release run
+     - 11 of 11 runs; lines and branches 100%; mutants 100% (30 of 30) and
+       control mutants 100% (20 of 20); the synthesized and routed netlists
+       pass every run from four start states; 90 crossings, each listed
      - sign-off bench, coverage, mutants, gatesim, crossings
 
 Open items
 ----------
 
-* The verdict and figures of the release run are still to be entered in the
-  table above.
 * Sign-off's DRC deck draws a part of the die's 150 windows on each run (36
   on earlier layouts). ``runs/17_drc_windows.rst`` records how many of them
   were drawn on run 17.
-* The shift simulation through every chain (``make scan-shift``) was last run
-  before run 17, on a netlist with the same chain lengths and outputs. It has
-  not been run on run 17's routed netlist.
 
 Known limits
 ------------

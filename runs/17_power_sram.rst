@@ -50,23 +50,23 @@ gives, and the drop analysis adds 1.5 mW to each SRAM on top of it.
      - Total, steady
      - Total, whole run
    * - Clock tree
-     - 2.161
-     - 1.981
+     - 2.163
+     - 2.066
      - 0.002
-     - 4.143
-     - 1.943
+     - 4.231
+     - 1.997
    * - Registers
-     - 7.104
-     - 1.264
+     - 7.103
+     - 1.281
      - 0.011
-     - 8.380
-     - 2.968
+     - 8.395
+     - 2.971
    * - Combinational logic
-     - 3.166
-     - 3.807
+     - 3.180
+     - 3.870
      - 0.050
-     - 7.024
-     - 1.784
+     - 7.100
+     - 1.804
    * - SRAMs, view
      - 24.207
      - 0.037
@@ -74,17 +74,17 @@ gives, and the drop analysis adds 1.5 mW to each SRAM on top of it.
      - 25.275
      - 25.254
    * - Total
-     - 36.638
-     - 7.090
+     - 36.653
+     - 7.254
      - 1.094
-     - 44.822
-     - 31.949
+     - 45.001
+     - 32.027
    * - With 1.5 mW added to each SRAM
      -
      -
      -
-     - 56.822
-     - 43.949
+     - 57.001
+     - 44.027
 
 .. list-table:: SS (0.63 V, 100 C)
    :header-rows: 1
@@ -97,22 +97,22 @@ gives, and the drop analysis adds 1.5 mW to each SRAM on top of it.
      - Total, whole run
    * - Clock tree
      - 1.775
-     - 1.539
+     - 1.608
      - 0.016
-     - 3.329
-     - 1.578
+     - 3.399
+     - 1.621
    * - Registers
      - 5.859
-     - 0.978
+     - 0.992
      - 0.101
-     - 6.938
-     - 2.523
+     - 6.951
+     - 2.526
    * - Combinational logic
-     - 3.079
-     - 2.928
+     - 3.089
+     - 2.979
      - 0.371
-     - 6.378
-     - 1.889
+     - 6.439
+     - 1.905
    * - SRAMs, view
      - 24.207
      - 0.036
@@ -120,20 +120,20 @@ gives, and the drop analysis adds 1.5 mW to each SRAM on top of it.
      - 25.274
      - 25.254
    * - Total
-     - 34.920
-     - 5.481
+     - 34.931
+     - 5.614
      - 1.519
-     - 41.920
-     - 31.243
+     - 42.063
+     - 31.305
    * - With 1.5 mW added to each SRAM
      -
      -
      -
-     - 53.920
-     - 43.243
+     - 54.063
+     - 43.305
 
-The whole run at TT with the SRAM addition gives 43.949 mW, against
-sign-off's 43.96 mW on the same layout, so the two activities agree to 0.03%. Over the whole run the standard
+The whole run at TT with the SRAM addition gives 44.027 mW, against
+sign-off's 43.96 mW on the same layout, so the two agree to 0.2%. Over the whole run the standard
 cells leak 0.54 mW at SS and 0.07 mW at TT.
 The SRAM view is typical only and has the same figures at both corners.
 
@@ -143,13 +143,13 @@ sums them by unit:
 .. code-block:: text
 
    registers by unit (TT, steady stream)  registers   total_mW
-   g_phase[*].u_branch                         1504      2.566
-   g_quarter[*].u_output                        768      1.922
-   u_phase_delay                                505      1.194
-   g_phase[*].u_pair                            508      1.113
-   u_input                                      146      0.421
+   g_phase[*].u_branch                       1504      2.568
+   g_quarter[*].u_output                      768      1.934
+   u_phase_delay                              505      1.194
+   g_phase[*].u_pair                          508      1.113
+   u_input                                    146      0.422
 
-Over the whole run the output registers lead with 1.021 mW, because they are
+Over the whole run the output registers lead with 1.024 mW, because they are
 left ungated and are clocked through the idle time too.
 
 Where power recovery should start
@@ -162,10 +162,10 @@ placeholder memory and to no real one, so recovery on the SRAMs waits for
 real views. If those also draw power on a disabled clock, gating each SRAM
 clock with its chip enable is the first step, and it needs an RTL change.
 
-Of the 19.5 mW of logic in the steady stream, registers take 8.4 mW, mostly
+Of the 19.7 mW of logic in the steady stream, registers take 8.4 mW, mostly
 internal power, and the branch multiplier registers, the output registers and
-the phase delay line lead. Combinational logic takes 7.0 mW and the clock tree
-4.1 mW. The clock tree took 3.0 mW in run 13. The planned tree of ``BUFx16f``
+the phase delay line lead. Combinational logic takes 7.1 mW and the clock tree
+4.2 mW. The clock tree took 3.0 mW in run 13. The planned tree of ``BUFx16f``
 and ``BUFx12`` cells at a 25 ps edge costs the difference, so smaller leaf
 buffers are the next place to look once insertion has margin to give. Leakage is small at either corner, so swapping threshold flavours
 would save little here.
@@ -179,12 +179,12 @@ budget. The worst slacks over the eight macros, from the budget report:
 .. code-block:: text
 
    class         SS setup slack FF hold slack view setup view hold largest setup at SS largest hold at FF
-   address                447.2          32.0       50.0      50.0               497.2               82.0
-   write_data             303.9          31.8       50.0      50.0               353.9               81.8
-   write_enable           452.1          37.5       50.0      50.0               502.1               87.5
-   chip_enable            469.6          16.5       50.0      50.0               519.6               66.5
+   address                452.9          32.0       50.0      50.0               502.9               82.0
+   write_data             319.8          31.7       50.0      50.0               369.8               81.7
+   write_enable           457.7          37.4       50.0      50.0               507.7               87.4
+   chip_enable            484.3          16.5       50.0      50.0               534.3               66.5
 
-   read data: SS setup slack 460.6 ps, FF hold slack 191.6 ps
+   read data: SS setup slack 460.6 ps, FF hold slack 198.2 ps
      view clock-to-output 218.0 ps, timed at SS 239.8 ps (derate 1.10), at FF 196.2 ps
 
 Each slack is the lower of the block alone and the block with the top's wires
@@ -200,3 +200,6 @@ Not checked
 * The workload covers transmit with predistortion and rotation on. Idle power
   after the stream, and the other bench runs, were not analysed.
 * The analyses change nothing in the layout.
+* A first pass on run 17 read run 13's extraction of the block alone, which a
+  merge of the make rules had left as their input. The figures here are from
+  the repeat on run 17's own extraction (``build/backend/reserved/final``).
