@@ -119,9 +119,22 @@ The worst hold path at FF is a shift path into a scan input
 +8.7 ps). The worst setup path at SS runs from the tap line into the first
 multiplier stage (+43.5 ps).
 
+Repeat from a fresh clone
+-------------------------
+
+A fresh clone of ``89aab6c`` with an empty build folder ran
+``make signoff THREADS=8``: synthesis, the layout, the views, the 16 own
+checks (all passed) and the whole sign-off run, which gave ``SIGNOFF PASS``
+with 30 checks and every recorded figure equal to ``runs/signoff.csv``
+(setup +43.5 ps, hold +8.7 ps, 3,833.6 um2, 43.96 mW). It took 28 min 37 s
+on the 15 cores of this machine while two DRC runs of other seeds shared
+them. The lock check does not apply there, since the clone lies outside the
+project's home folder. The release run had shown the same layout built
+incrementally in the working build.
+
 Not checked here
 ----------------
 
 The own checks of ``make signoff-build`` passed, and ``make scan-shift`` was
-run on the routed netlist afterwards. The DRC deck's windows are in
+run on the routed netlist afterwards (every chain shifts). The DRC deck's windows are in
 ``17_drc_windows.rst``.
