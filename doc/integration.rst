@@ -202,10 +202,12 @@ SRAM, is:
      - 0.33% (2.3 mV)
 
 Sign-off's drop analysis uses the activity of the sustained workload, which
-gives 43.96 mW at TT on run 17 by sign-off's power check. Its drop for run 17
-comes from the release run and is given in the release notes. On run 13 it
-read 0.76% at 43.4 mW. Until that figure is in, the top should take the
-block's share as 1.67% of each rail and keep its own to 0.33%. The block's own
+gives 43.96 mW at TT on run 17 by sign-off's power check. The release run
+reads 0.96% on ``VDD`` (6.7 mV) and 0.75% on ``VSS`` (5.3 mV) from the M9
+pins. The block's own analysis at the timer's default activity is the
+larger, so we ask the top to take the block's share as 1.67% of each rail
+and keep its own to 0.33%. On the workload's activity alone the top would
+have 1.04% of each rail. The block's own
 analysis is in ``build/backend/ir/ir_drop.rpt``, and its SRAM power is an
 assumption (section Known limits).
 

@@ -7,7 +7,7 @@ array code generator hardened flat on ASAP7 at 1.125 GHz (889 ps at SS,
 M7 track left to the top. The RTL is frozen at ``f4b8a41`` with
 ``TAPS = 5``.
 
-This draft is written against layout run 17, the final layout. It was built
+These notes are written against layout run 17, the final layout. It was built
 at ``5bf6654`` with 216 spare cells in 18 islands, the planned six-level clock
 tree and an ECO that repairs against the block alone and with a wire on every
 reserved M7 track. Every view, size and figure below is run 17's. The release
@@ -93,7 +93,10 @@ Rebuilding the views
 
 The views follow from the committed files and the routed database
 ``build/backend/final.odb``. From a clean checkout, ``make signoff-build``
-runs synthesis, the layout, every view and the layout checks. On an existing
+runs synthesis, the layout, every view and the layout checks, and
+``make signoff`` adds the own checks and the whole sign-off run. From a fresh
+clone of ``89aab6c`` with ``build/`` empty, ``make signoff THREADS=8`` gave
+``SIGNOFF PASS`` with every recorded figure equal in 28 min 37 s on 15 cores. On an existing
 routed database:
 
 #. ``make`` builds every view.
