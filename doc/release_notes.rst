@@ -73,11 +73,11 @@ Sizes are those of the build of run 17's routed database
      - ``make spef``
    * - Constraints, functional mode
      - ``build/backend/views/pacg_func.sdc``
-     - 297.5 kB
+     - 285.2 kB
      - ``make sdc``
    * - Constraints, shift mode
      - ``build/backend/views/pacg_shift.sdc``
-     - 303.0 kB
+     - 290.5 kB
      - ``make sdc``
    * - Scan chain description
      - ``build/backend/views/pacg_scan_chains.txt``

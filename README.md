@@ -18,42 +18,55 @@ left to the top.
 
 ## Status
 
-The block is **signed off**. On the routed layout of run 13 (RTL frozen at
-`f4b8a41`, layout built at `fa438d7`), the whole sign-off run gives
-`SIGNOFF PASS`, and `make signoff` at `bf7a66e` repeats it: 13 of 13 own checks
-pass, and the sign-off run passes 29 checks, its figures within 2% of
-`runs/signoff.csv`. The figures below come from that run and from the
-project's own checks on the same layout. `runs/13_signoff_report.txt` keeps
-the report.
+Release 1.0 is **signed off**. On the routed layout of run 17 (RTL frozen at
+`f4b8a41`, layout built at `5bf6654`), `signoff run signoff/pacg.toml
+--release` gives `SIGNOFF PASS` with 31 checks, the 18 planted faults among
+them, at `544f523` (`runs/17_signoff_report.txt`). Its figures were recorded
+in `runs/signoff.csv` just before, by a run of the checks that give them
+(sign-off refuses `--record` with `--release`). From a fresh clone of
+`89aab6c` with `build/` empty, `make signoff THREADS=8` rebuilt every result,
+passed its 16 own checks and gave `SIGNOFF PASS` with 30 checks and every
+recorded figure equal, in 28 min 37 s on this 15-core machine while two other
+DRC runs shared it (the lock check does not apply outside the project's home
+folder). The figures
+below come from the release run and from the project's own checks on the same
+layout. Run 17 holds 216 spare cells, the planned six-level clock tree and an
+ECO that closes against the block alone and with the top's wires on the
+reserved M7 tracks (`runs/17_closure.rst`).
 
 | Item | Target | Measured | Source |
 | --- | --- | --- | --- |
-| `core_clk` at SS, 0.63 V, 100 C | 889 ps | met, setup slack +38.6 ps | sign-off slack |
-| Hold, SS / TT / FF | no violation | +21.7 / +14.3 / +8.0 ps | sign-off slack |
-| Shift mode at 10 ns | no violation | setup +598.8 ps, hold +8.0 ps | sign-off slack |
+| `core_clk` at SS, 0.63 V, 100 C | 889 ps | met, setup slack +43.5 ps | sign-off slack |
+| Hold, SS / TT / FF | no violation | +22.2 / +13.2 / +8.7 ps | sign-off slack |
+| Shift mode at 10 ns | no violation | setup +568.0 ps, hold +8.7 ps | sign-off slack |
 | Setup and hold uncertainty | 27 ps / 8 ps | in both modes' SDC | sign-off sdc |
 | DFE input budget | 400 ps | met | sign-off sdc, slack |
 | PA array word output budget | 355 ps | met | sign-off sdc, slack |
 | Phase word output budget | 445 ps | met | sign-off sdc, slack |
 | APB input and output budget | 2.5 ns on `apb_clk` | met | sign-off sdc, slack |
-| Port registers from their mean arrival | 30 ps | 8.7 ps (sign-off), 6.3 ps at SS (own check) | sign-off clocks, `make check-clock` |
-| Register clock skew at SS | 25 ps | 17.9 ps (sign-off), 17.8 ps (own check) | sign-off clocks, `make check-clock` |
-| Clock slew at TT | 60 ps | 34.3 ps | sign-off clocks |
+| Port registers from their mean arrival | 30 ps | 5.7 ps (sign-off), 4.3 ps at SS (own check) | sign-off clocks, `make check-clock` |
+| Register clock skew at SS | 25 ps | 11.0 ps (sign-off), 12.1 ps (own check) | sign-off clocks, `make check-clock` |
+| Latest clock insertion, SS / TT / FF | 250 ps, from the planned tree | 238.0 / 176.0 / 143.7 ps, every register on level 6 | `make check-clock` |
+| Clock slew at TT | 60 ps | 20.8 ps | sign-off clocks |
 | Starting utilization | 46% | 46.03% of the frozen core | `make check-floorplan` |
-| Final utilization (cells, taps and macros) | | 49.8% | sign-off placement |
-| Outline | about 1.6:1, fixed | die 147.852 x 93.15 um, core 145.692 x 90.99 um | sign-off placement |
-| SLVT share of cells | at most 25% | 12.8% | `make check-slvt` |
-| Static IR drop per rail | 2%, 1.5 mW per SRAM | 0.76% at the workload's 43.4 mW (sign-off); 1.61% at TT with default activity, 79.9 mW (own check) | sign-off ir, `make ir-drop` |
-| M7 reservation | every third track untouched | no block shape on any of 770 reserved tracks, nothing but supplies above M7 | `make check-m7`, `make check-layers` |
-| Timing with the top's wires on the reserved tracks | no violation | setup at SS +11.4 ps, hold at FF +2.4 ps (flow extraction) | `make reserved-tracks` |
+| Final utilization (cells, taps and macros) | | 50.6% | sign-off placement |
+| Outline | about 1.6:1, fixed; die at most 13,772.5 um2 | die 147.852 x 93.15 um (13,772.4 um2), core 145.692 x 90.99 um | sign-off placement, goals |
+| SLVT share of cells | at most 25% | 13.3% | `make check-slvt` |
+| Static IR drop per rail | 2%, 1.5 mW per SRAM | 0.96% on VDD, 0.75% on VSS at the workload's 43.96 mW (sign-off); 1.67% at TT with default activity, 80.8 mW (own check) | sign-off ir, `make ir-drop` |
+| M7 reservation | every third track untouched | no block shape within a reserved track's keep-out, nothing but supplies above M7 | `make check-m7`, `make check-layers` |
+| Timing with the top's wires on the reserved tracks | no violation, the ECO's margins kept | setup at SS +17.2 ps, hold at FF +6.0 ps (block alone +37.1 and +6.1 ps; flow extraction) | `make reserved-tracks` |
 | Throughput | 4 samples a cycle | 4.0 | bench workload |
 | Latency, amplitude and phase | equal, at most 14 cycles | 11 cycles, mismatch 0 | bench, every run |
 | Size, requirements' estimate | about 47,000 placed cells | not a target: see below | |
-| Size, corrected planned size | about 25,700 placed cells at `TAPS = 5`; ceiling 52,000 synthesized cells | 20,664 synthesized, 25,727 placed | sign-off size, placement |
+| Size, corrected planned size | about 25,700 placed cells at `TAPS = 5`; ceiling 52,000 synthesized cells | 20,664 synthesized, 26,271 placed (234 spare and tie cells) | sign-off size, placement |
+| Spare cells | capacity for a metal-only change | 216 in 18 islands, 0.76% of the cell area | `make check-floorplan`, `runs/16_spare_cells.rst` |
 | DRC, LVS, routing | clean | 0 markers outside the stock rules, LVS clean, 0 router violations | sign-off drc, lvs, routing |
-| Bench, coverage, mutants, netlist simulation | pass | 11 of 11 runs; lines and branches 100%; mutants 100% and 100% | sign-off bench, coverage, mutants, gatesim |
+| DRC windows drawn | every window of 10 um | DRC_WINDOWS_LINE | `runs/17_drc_windows.rst` |
+| Bench, coverage, mutants, netlist simulation | pass | 11 of 11 runs; lines and branches 100%; mutants 100% and 100%; synthesized and routed netlists pass every run | sign-off bench, coverage, mutants, gatesim |
+| Planted faults | each caught | 18 of 18 (10 layout, scan and four-state faults, 8 RTL and model faults) | sign-off faults, `--release` |
 | Equivalence | proved | synthesized, placed and routed netlists equal to the RTL | sign-off equiv, rtl; `make equivalence-layout` |
-| Scan | 8 chains, 0 to 6 within one flop | 570 (six chains), 569, and 85 on `apb_clk`; every chain shifts | `make check-floorplan`, `make scan-shift` |
+| Scan | 8 chains, 0 to 6 within one flop | 570 (six chains), 569, and 85 on `apb_clk`; every chain shifts | `make scan-description`, `make scan-shift` |
+| Power on the workload at TT | no limit | 43.96 mW; logic 6.7 mW over the whole run, split by group in `runs/17_power_sram.rst` | sign-off power, `make power-groups` |
 
 The block is flat, so there is no timing across a hierarchy to check. The
 requirements' estimate of about 47,000 placed cells does not follow from the
@@ -68,25 +81,18 @@ Nothing is pending at sign-off. These points are not covered by it:
 
 - The SRAM has a typical-only Liberty view, so every figure on a path through
   it, and its power, is an estimate, with a 10% derate on its timing. The
-  integration notes give the budget that a real view must meet, and
-  `runs/14_power_sram.rst` the power by group.
+  integration notes give the budget that a real view must meet (the chip
+  enable's hold at FF binds: a real view may ask at most 66.5 ps), and
+  `runs/17_power_sram.rst` the power by group.
 - The locked limits give the scan ports a budget in shift mode only. In
   functional mode the constraints bound them by one core period, like the
   resets, and the layout stages add a 444 ps budget of their own for repair.
-- With the top's wires on the reserved M7 tracks, run 13 kept 2.4 ps of hold
-  at FF and 11.4 ps of setup at SS. The ECO now repairs against that
-  extraction as well as the block alone. On run 15 (run 13's finished
-  database, ECO again) both keep the ECO's margins: hold at FF is 7.6 ps
-  wired and 8.6 ps alone, setup at SS 11.4 and 26.1 ps (flow extraction).
-  Run 15 passes sign-off's slack, electrical, clocks and routing groups, but
-  no whole sign-off run has been made on it. The views handed to the top are
-  built from the wired copy.
-- The clock tree now follows a planned six-level structure with an insertion
-  bound of 250 ps (the planned 237 ps at SS with 5% margin). Its layout
-  (run 14, `runs/14_clock_tree_plan.rst`) measures 239.4 ps at SS and passes
-  sign-off's slack, electrical and clocks, but has not had a whole sign-off
-  run, so the figures above are still those of run 13.
-- The DRC deck runs on the 36 of the die's 150 windows that sign-off draws.
+- With the top's wires on the reserved M7 tracks, hold at FF keeps 6.0 ps by
+  the flow's extraction, the ECO's margin. Sign-off times the block alone.
+- DRC_OPEN_LINE
+- The clock tree's level count follows the builder's leaf clustering, which
+  flips between neighbouring sizes. The stage tries four planned sizes and
+  stops when none gives six levels.
 
 ## Documents
 
@@ -95,7 +101,7 @@ Nothing is pending at sign-off. These points are not covered by it:
 | `doc/spec.rst` | specification: function, pipeline, registers, resets, floorplan, grid, clock tree, scan |
 | `doc/interface.rst` | ports, budgets, registers, APB timing, resets and request ordering, as seen from outside |
 | `doc/integration.rst` | hand-off views, pins, supply, clocks, port budgets, resets, scan and IR budget for chip integration |
-| `doc/release_notes.rst` | draft notes of release 1.0: every view with its file, size and make target, figures and known limits |
+| `doc/release_notes.rst` | notes of release 1.0: every view with its file, size and make target, figures and known limits |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | table of layout runs, with a record of each run that decided something |
 | `tools/README.rst` | the synthesis, layout, simulation and equivalence tools, their versions and the steps each runs |
@@ -122,4 +128,4 @@ folder.
 
 Only `SIGNOFF PASS` from `signoff run signoff/pacg.toml` signs the block off.
 An item that does not pass stands in `signoff/pending` with its figure; the
-list is empty at run 13, so the file is absent.
+list is empty at run 17, so the file is absent.
