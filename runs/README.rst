@@ -204,7 +204,7 @@ violations and the rules of sign-off's deck that stock blocks do not break.
      - 0
      - +8.7 ps (sign-off); +6.1 / +6.0 ps (flow, empty / wired)
      - 3 tracks
-     - 0 router
+     - 0 router; 0 outside the stock rules (``17_drc_windows.rst``)
      - 3,833.6 um2
      - ``17_closure.rst``
 

@@ -1,0 +1,185 @@
+Run 17: DRC windows drawn by further seeds
+==========================================
+
+Sign-off's drc cuts the die of 147.852 x 93.15 um into 150 windows of about
+10 um (15 columns of 9.857 um by 10 rows of 9.315 um) and runs the deck on 36
+of them, drawn anew for each ``--seed``. The release run drew 36. To check
+the rest of run 17's GDS, the drc ran again with further seeds, each in a run
+of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pacg.toml --only drc --seed SEED -j 4 --out build/signoff/drc_seed_SEED
+
+The windows of each run were read from the window files that it writes
+(``drc/windowN.gds``): the shapes of each file lie in one cell of the grid,
+with a margin of about 0.6 um. Seeds were picked to add windows that earlier
+runs had not drawn. To find them, runs were started and stopped as soon as
+their window files were written, which shows a seed's draw in about 90
+seconds. Those stopped runs checked nothing, and only the runs in the table
+below count.
+
+Results
+-------
+
+16 runs drew 123 of the 150 windows, and the deck found no marker outside
+the rules that stock blocks break (0 in all). Every run passed. The
+stock markers differ from run to run with the windows drawn. Seed 0 draws
+the same windows as a run without a seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Windows drawn
+     - New windows
+     - Drawn so far
+     - Markers outside the stock rules
+     - Stock markers
+     - Time
+   * - release run (no seed)
+     - 36
+     - 36
+     - 36
+     - 0
+     - 18,562
+     - 856 s
+   * - seed 52
+     - 36
+     - 20
+     - 56
+     - 0
+     - 18,796
+     - 631 s
+   * - seed 3
+     - 36
+     - 14
+     - 70
+     - 0
+     - 20,002
+     - 725 s
+   * - seed 32
+     - 36
+     - 11
+     - 81
+     - 0
+     - 20,273
+     - 705 s
+   * - seed 34
+     - 36
+     - 11
+     - 92
+     - 0
+     - 18,647
+     - 663 s
+   * - seed 9
+     - 36
+     - 8
+     - 100
+     - 0
+     - 19,049
+     - 604 s
+   * - seed 19
+     - 36
+     - 4
+     - 104
+     - 0
+     - 19,062
+     - 600 s
+   * - seed 12
+     - 36
+     - 4
+     - 108
+     - 0
+     - 18,546
+     - 532 s
+   * - seed 28
+     - 36
+     - 5
+     - 113
+     - 0
+     - 18,539
+     - 517 s
+   * - seed 7
+     - 36
+     - 3
+     - 116
+     - 0
+     - 18,990
+     - 551 s
+   * - seed 49
+     - 36
+     - 2
+     - 118
+     - 0
+     - 19,698
+     - 617 s
+   * - seed 0
+     - 36
+     - 0
+     - 118
+     - 0
+     - 18,562
+     - 1026 s
+   * - seed 46
+     - 36
+     - 2
+     - 120
+     - 0
+     - 18,849
+     - 1038 s
+   * - seed 4
+     - 36
+     - 1
+     - 121
+     - 0
+     - 19,974
+     - 744 s
+   * - seed 15
+     - 36
+     - 1
+     - 122
+     - 0
+     - 19,129
+     - 722 s
+   * - seed 203
+     - 36
+     - 1
+     - 123
+     - 0
+     - 18,901
+     - 735 s
+
+Coverage
+--------
+
+The map gives, for each window, the run that drew it first, and a dot for a
+window that no run drew. Row 0 is the south edge and column 0 the west edge.
+
+.. code-block:: text
+
+            0  1  2  3  4  5  6  7  8  9 10 11 12 13 14
+   row 9   I  .  D  A  E  C  D  D  E  A  B  A  B  A  .
+   row 8   B  E  A  A  A  C  A  B  A  C  A  A  C  .  M
+   row 7   G  C  A  A  E  A  F  B  B  B  A  A  C  H  .
+   row 6   .  A  F  I  M  A  B  .  B  A  .  .  F  I  P
+   row 5   .  A  H  .  D  C  D  .  B  C  B  .  B  D  J
+   row 4   .  .  E  .  H  H  B  .  E  F  K  .  E  .  .
+   row 3   N  .  I  .  J  A  I  .  A  F  J  .  G  A  .
+   row 2   O  .  A  A  F  A  B  A  B  B  A  A  B  C  .
+   row 1   K  .  G  F  A  D  C  E  F  A  E  C  C  G  E
+   row 0   B  A  B  D  C  A  D  E  B  A  D  A  C  A  D
+
+   A release run (no seed), B seed 52, C seed 3, D seed 32, E seed 34, F seed 9, G seed 19, H seed 12, I seed 28, J seed 7, K seed 49, L seed 0, M seed 46, N seed 4, O seed 15, P seed 203
+
+Not drawn
+---------
+
+27 windows were never drawn (column, row): (1, 1), (1, 2), (14, 2), (1, 3), (3, 3), (7, 3), (11, 3), (14, 3), (0, 4), (1, 4), (3, 4), (7, 4), (11, 4), (13, 4), (14, 4), (0, 5), (3, 5), (7, 5), (11, 5), (0, 6), (7, 6), (10, 6), (11, 6), (14, 7), (13, 8), (1, 9), (14, 9). Most of them
+lie over the SRAM macros (rows 3 to 7 of columns 0, 3, 7, 11 and 14, where a
+window holds a macro that has no layout in the kit) or in column 1. Sign-off's
+draw is not even: windows along the north and south edges came up in most
+draws, while these came up in none of the 92 draws that were looked at
+(runs and stopped runs together), so no run checked them. The deck's rules
+there are open, and another seed that draws them must run before they can be
+called clean.
