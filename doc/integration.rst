@@ -10,9 +10,9 @@ PA array code generator interface, and the function in the specification.
 Layout figures below come from layout run 17, the layout of this release:
 the RTL frozen at ``f4b8a41``, the layout built at ``5bf6654`` with 216 spare
 cells, the planned six-level clock tree and an ECO against the top's wires.
-Sign-off figures come from sign-off runs on run 17 that cover part of the
-checks. The whole sign-off run on run 17 is the release run, whose verdict
-the release notes carry.
+Sign-off figures come from the release run on run 17
+(``signoff run signoff/pacg.toml --release``), which gives ``SIGNOFF PASS``,
+and from the runs of part of the checks made on the same layout before it.
 
 Hand-off views
 --------------
