@@ -22,7 +22,7 @@ below count.
 Results
 -------
 
-16 runs drew 123 of the 150 windows, and the deck found no marker outside
+27 runs drew 136 of the 150 windows, and the deck found no marker outside
 the rules that stock blocks break (0 in all). Every run passed. The
 stock markers differ from run to run with the windows drawn. Seed 0 draws
 the same windows as a run without a seed.
@@ -149,6 +149,83 @@ the same windows as a run without a seed.
      - 0
      - 18,901
      - 735 s
+   * - seed 16
+     - 36
+     - 1
+     - 124
+     - 0
+     - 19,037
+     - 722 s
+   * - seed 26
+     - 36
+     - 1
+     - 125
+     - 0
+     - 20,110
+     - 782 s
+   * - seed 204
+     - 36
+     - 2
+     - 127
+     - 0
+     - 20,003
+     - 778 s
+   * - seed 43
+     - 36
+     - 1
+     - 128
+     - 0
+     - 18,815
+     - 765 s
+   * - seed 53
+     - 36
+     - 1
+     - 129
+     - 0
+     - 20,526
+     - 828 s
+   * - seed 207
+     - 36
+     - 1
+     - 130
+     - 0
+     - 18,971
+     - 708 s
+   * - seed 58
+     - 36
+     - 1
+     - 131
+     - 0
+     - 18,640
+     - 706 s
+   * - seed 226
+     - 36
+     - 2
+     - 133
+     - 0
+     - 18,930
+     - 718 s
+   * - seed 216
+     - 36
+     - 1
+     - 134
+     - 0
+     - 19,960
+     - 686 s
+   * - seed 220
+     - 36
+     - 1
+     - 135
+     - 0
+     - 19,836
+     - 665 s
+   * - seed 229
+     - 36
+     - 1
+     - 136
+     - 0
+     - 19,876
+     - 693 s
 
 Coverage
 --------
@@ -160,26 +237,26 @@ window that no run drew. Row 0 is the south edge and column 0 the west edge.
 
             0  1  2  3  4  5  6  7  8  9 10 11 12 13 14
    row 9   I  .  D  A  E  C  D  D  E  A  B  A  B  A  .
-   row 8   B  E  A  A  A  C  A  B  A  C  A  A  C  .  M
-   row 7   G  C  A  A  E  A  F  B  B  B  A  A  C  H  .
-   row 6   .  A  F  I  M  A  B  .  B  A  .  .  F  I  P
-   row 5   .  A  H  .  D  C  D  .  B  C  B  .  B  D  J
-   row 4   .  .  E  .  H  H  B  .  E  F  K  .  E  .  .
-   row 3   N  .  I  .  J  A  I  .  A  F  J  .  G  A  .
+   row 8   B  E  A  A  A  C  A  B  A  C  A  A  C  T  M
+   row 7   G  C  A  A  E  A  F  B  B  B  A  A  C  H  Y
+   row 6   .  A  F  I  M  A  B  .  B  A  V  .  F  I  P
+   row 5   Q  A  H  Z  D  C  D  R  B  C  B  .  B  D  J
+   row 4   .  U  E  W  H  H  B  a  E  F  K  S  E  .  S
+   row 3   N  X  I  X  J  A  I  .  A  F  J  .  G  A  .
    row 2   O  .  A  A  F  A  B  A  B  B  A  A  B  C  .
    row 1   K  .  G  F  A  D  C  E  F  A  E  C  C  G  E
    row 0   B  A  B  D  C  A  D  E  B  A  D  A  C  A  D
 
-   A release run (no seed), B seed 52, C seed 3, D seed 32, E seed 34, F seed 9, G seed 19, H seed 12, I seed 28, J seed 7, K seed 49, L seed 0, M seed 46, N seed 4, O seed 15, P seed 203
+   A release run (no seed), B seed 52, C seed 3, D seed 32, E seed 34, F seed 9, G seed 19, H seed 12, I seed 28, J seed 7, K seed 49, L seed 0, M seed 46, N seed 4, O seed 15, P seed 203, Q seed 16, R seed 26, S seed 204, T seed 43, U seed 53, V seed 207, W seed 58, X seed 226, Y seed 216, Z seed 220, a seed 229
 
 Not drawn
 ---------
 
-27 windows were never drawn (column, row): (1, 1), (1, 2), (14, 2), (1, 3), (3, 3), (7, 3), (11, 3), (14, 3), (0, 4), (1, 4), (3, 4), (7, 4), (11, 4), (13, 4), (14, 4), (0, 5), (3, 5), (7, 5), (11, 5), (0, 6), (7, 6), (10, 6), (11, 6), (14, 7), (13, 8), (1, 9), (14, 9). Most of them
+14 windows were never drawn (column, row): (1, 1), (1, 2), (14, 2), (7, 3), (11, 3), (14, 3), (0, 4), (13, 4), (11, 5), (0, 6), (7, 6), (11, 6), (1, 9), (14, 9). Most of them
 lie over the SRAM macros (rows 3 to 7 of columns 0, 3, 7, 11 and 14, where a
 window holds a macro that has no layout in the kit) or in column 1. Sign-off's
 draw is not even: windows along the north and south edges came up in most
-draws, while these came up in none of the 92 draws that were looked at
-(runs and stopped runs together), so no run checked them. The deck's rules
+draws, while these came up in none of the 194 draws that were looked at
+(167 stopped runs and 27 whole runs), so no run checked them. The deck's rules
 there are open, and another seed that draws them must run before they can be
 called clean.
