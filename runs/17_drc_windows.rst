@@ -256,7 +256,7 @@ Not drawn
 lie over the SRAM macros (rows 3 to 7 of columns 0, 3, 7, 11 and 14, where a
 window holds a macro that has no layout in the kit) or in column 1. Sign-off's
 draw is not even: windows along the north and south edges came up in most
-draws, while these came up in none of the 194 draws that were looked at
-(167 stopped runs and 27 whole runs), so no run checked them. The deck's rules
+draws, while these came up in none of the 169 draws whose windows were looked at
+(27 of them whole runs), so no run checked them. The deck's rules
 there are open, and another seed that draws them must run before they can be
 called clean.
