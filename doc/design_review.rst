@@ -227,8 +227,10 @@ and the LEF.
      - The DRC deck ran on 36 of the die's 150 windows of 10 um, so most of
        the die had never been checked.
      - medium
-     - The sign-off drc ran on the final layout with further seeds, each with
-       its own folder. Seeds, windows and markers are recorded in the runs.
+     - The sign-off drc ran on the final layout with 37 further seeds, each
+       with its own folder, and drew 148 of the 150 windows with no marker
+       outside the stock rules. Two windows in the SRAM band came up in none
+       of 262 draws and stay unchecked.
      - ``runs/17_drc_windows.rst``
    * - C4
      - The latest insertion at SS was 254.6 ps, 29% of the period, with a

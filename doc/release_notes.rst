@@ -219,8 +219,8 @@ run held its figures to that record and passed.
    * - DRC
      - no class of error beyond a stock block's
      - 0 markers outside the stock rules (18,562 in 14 stock rules) in the 36
-       windows of the release run, and none in the 26 further seeds'
-       windows, 136 of 150 drawn in all (``runs/17_drc_windows.rst``)
+       windows of the release run, and none in the 37 further seeds'
+       windows, 148 of 150 drawn in all (``runs/17_drc_windows.rst``)
      - sign-off drc
    * - LVS and routing
      - clean
@@ -253,9 +253,9 @@ Open items
 ----------
 
 * Sign-off's DRC deck draws 36 of the die's 150 windows on each run. The
-  release run and 26 further seeds drew 136 of them on run 17, with no
-  marker outside the stock rules. The other 14, most over the SRAM macros,
-  came up in no draw and are unchecked (``runs/17_drc_windows.rst``).
+  release run and 37 further seeds drew 148 of them on run 17, with no
+  marker outside the stock rules. The other 2, in the SRAM band, came up in
+  no draw and are unchecked (``runs/17_drc_windows.rst``).
 
 Known limits
 ------------

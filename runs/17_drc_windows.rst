@@ -22,7 +22,7 @@ below count.
 Results
 -------
 
-27 runs drew 136 of the 150 windows, and the deck found no marker outside
+38 runs drew 148 of the 150 windows, and the deck found no marker outside
 the rules that stock blocks break (0 in all). Every run passed. The
 stock markers differ from run to run with the windows drawn. Seed 0 draws
 the same windows as a run without a seed.
@@ -226,6 +226,83 @@ the same windows as a run without a seed.
      - 0
      - 19,876
      - 693 s
+   * - seed 240
+     - 36
+     - 2
+     - 138
+     - 0
+     - 19,258
+     - 660 s
+   * - seed 245
+     - 36
+     - 1
+     - 139
+     - 0
+     - 20,050
+     - 718 s
+   * - seed 251
+     - 36
+     - 1
+     - 140
+     - 0
+     - 18,818
+     - 662 s
+   * - seed 273
+     - 36
+     - 1
+     - 141
+     - 0
+     - 18,909
+     - 679 s
+   * - seed 276
+     - 36
+     - 1
+     - 142
+     - 0
+     - 19,431
+     - 699 s
+   * - seed 283
+     - 36
+     - 1
+     - 143
+     - 0
+     - 19,430
+     - 686 s
+   * - seed 289
+     - 36
+     - 1
+     - 144
+     - 0
+     - 19,873
+     - 654 s
+   * - seed 292
+     - 36
+     - 1
+     - 145
+     - 0
+     - 18,565
+     - 769 s
+   * - seed 307
+     - 36
+     - 1
+     - 146
+     - 0
+     - 19,770
+     - 750 s
+   * - seed 371
+     - 36
+     - 1
+     - 147
+     - 0
+     - 18,790
+     - 620 s
+   * - seed 383
+     - 36
+     - 1
+     - 148
+     - 0
+     - 19,300
+     - 625 s
 
 Coverage
 --------
@@ -236,27 +313,26 @@ window that no run drew. Row 0 is the south edge and column 0 the west edge.
 .. code-block:: text
 
             0  1  2  3  4  5  6  7  8  9 10 11 12 13 14
-   row 9   I  .  D  A  E  C  D  D  E  A  B  A  B  A  .
+   row 9   I  b  D  A  E  C  D  D  E  A  B  A  B  A  c
    row 8   B  E  A  A  A  C  A  B  A  C  A  A  C  T  M
    row 7   G  C  A  A  E  A  F  B  B  B  A  A  C  H  Y
-   row 6   .  A  F  I  M  A  B  .  B  A  V  .  F  I  P
-   row 5   Q  A  H  Z  D  C  D  R  B  C  B  .  B  D  J
-   row 4   .  U  E  W  H  H  B  a  E  F  K  S  E  .  S
-   row 3   N  X  I  X  J  A  I  .  A  F  J  .  G  A  .
-   row 2   O  .  A  A  F  A  B  A  B  B  A  A  B  C  .
-   row 1   K  .  G  F  A  D  C  E  F  A  E  C  C  G  E
+   row 6   .  A  F  I  M  A  B  g  B  A  V  b  F  I  P
+   row 5   Q  A  H  Z  D  C  D  R  B  C  B  j  B  D  J
+   row 4   l  U  E  W  H  H  B  a  E  F  K  S  E  .  S
+   row 3   N  X  I  X  J  A  I  f  A  F  J  k  G  A  h
+   row 2   O  e  A  A  F  A  B  A  B  B  A  A  B  C  i
+   row 1   K  d  G  F  A  D  C  E  F  A  E  C  C  G  E
    row 0   B  A  B  D  C  A  D  E  B  A  D  A  C  A  D
 
-   A release run (no seed), B seed 52, C seed 3, D seed 32, E seed 34, F seed 9, G seed 19, H seed 12, I seed 28, J seed 7, K seed 49, L seed 0, M seed 46, N seed 4, O seed 15, P seed 203, Q seed 16, R seed 26, S seed 204, T seed 43, U seed 53, V seed 207, W seed 58, X seed 226, Y seed 216, Z seed 220, a seed 229
+   A release run (no seed), B seed 52, C seed 3, D seed 32, E seed 34, F seed 9, G seed 19, H seed 12, I seed 28, J seed 7, K seed 49, L seed 0, M seed 46, N seed 4, O seed 15, P seed 203, Q seed 16, R seed 26, S seed 204, T seed 43, U seed 53, V seed 207, W seed 58, X seed 226, Y seed 216, Z seed 220, a seed 229, b seed 240, c seed 245, d seed 251, e seed 273, f seed 276, g seed 283, h seed 289, i seed 292, j seed 307, k seed 371, l seed 383
 
 Not drawn
 ---------
 
-14 windows were never drawn (column, row): (1, 1), (1, 2), (14, 2), (7, 3), (11, 3), (14, 3), (0, 4), (13, 4), (11, 5), (0, 6), (7, 6), (11, 6), (1, 9), (14, 9). Most of them
-lie over the SRAM macros (rows 3 to 7 of columns 0, 3, 7, 11 and 14, where a
-window holds a macro that has no layout in the kit) or in column 1. Sign-off's
-draw is not even: windows along the north and south edges came up in most
-draws, while these came up in none of the 169 draws whose windows were looked at
-(27 of them whole runs), so no run checked them. The deck's rules
-there are open, and another seed that draws them must run before they can be
-called clean.
+Two windows were never drawn: column 13 of row 4, in the channel of the
+easternmost SRAM pair, and column 0 of row 6, over the westernmost AM-AM
+macro. Sign-off's draw is not even. Windows along the north and south edges
+came up in most draws, while those over the SRAM band came up rarely, and
+these two in none of the 262 draws whose windows were looked at (38 of them
+whole runs). No run checked them, so the deck's rules there are open until a
+seed that draws them has run.

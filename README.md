@@ -61,7 +61,7 @@ reserved M7 tracks (`runs/17_closure.rst`).
 | Size, corrected planned size | about 25,700 placed cells at `TAPS = 5`; ceiling 52,000 synthesized cells | 20,664 synthesized, 26,271 placed (234 spare and tie cells) | sign-off size, placement |
 | Spare cells | capacity for a metal-only change | 216 in 18 islands, 0.76% of the cell area | `make check-floorplan`, `runs/16_spare_cells.rst` |
 | DRC, LVS, routing | clean | 0 markers outside the stock rules, LVS clean, 0 router violations | sign-off drc, lvs, routing |
-| DRC windows drawn | every window of 10 um | 136 of 150 drawn by the release run and 26 further seeds, no marker outside the stock rules; 14 never drawn | `runs/17_drc_windows.rst` |
+| DRC windows drawn | every window of 10 um | 148 of 150 drawn by the release run and 37 further seeds, no marker outside the stock rules; 2 never drawn | `runs/17_drc_windows.rst` |
 | Bench, coverage, mutants, netlist simulation | pass | 11 of 11 runs; lines and branches 100%; mutants 100% and 100%; synthesized and routed netlists pass every run | sign-off bench, coverage, mutants, gatesim |
 | Planted faults | each caught | 18 of 18 (10 layout, scan and four-state faults, 8 RTL and model faults) | sign-off faults, `--release` |
 | Equivalence | proved | synthesized, placed and routed netlists equal to the RTL | sign-off equiv, rtl; `make equivalence-layout` |
@@ -89,7 +89,7 @@ Nothing is pending at sign-off. These points are not covered by it:
   resets, and the layout stages add a 444 ps budget of their own for repair.
 - With the top's wires on the reserved M7 tracks, hold at FF keeps 6.0 ps by
   the flow's extraction, the ECO's margin. Sign-off times the block alone.
-- The DRC deck checked 136 of the die's 150 windows over the release run and 26 further seeds, with no marker outside the stock rules. 14 windows, most over the SRAM macros, came up in no draw and are unchecked (`runs/17_drc_windows.rst`).
+- The DRC deck checked 148 of the die's 150 windows over the release run and 37 further seeds, with no marker outside the stock rules. The other 2, in the SRAM band, came up in no draw and are unchecked (`runs/17_drc_windows.rst`).
 - The clock tree's level count follows the builder's leaf clustering, which
   flips between neighbouring sizes. The stage tries four planned sizes and
   stops when none gives six levels.
