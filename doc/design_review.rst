@@ -230,7 +230,7 @@ and the LEF.
      - The sign-off drc ran on the final layout with 37 further seeds, each
        with its own folder, and drew 148 of the 150 windows with no marker
        outside the stock rules. Two windows in the SRAM band came up in none
-       of 262 draws and stay unchecked.
+       of 491 draws and stay unchecked.
      - ``runs/17_drc_windows.rst``
    * - C4
      - The latest insertion at SS was 254.6 ps, 29% of the period, with a

@@ -333,6 +333,6 @@ Two windows were never drawn: column 13 of row 4, in the channel of the
 easternmost SRAM pair, and column 0 of row 6, over the westernmost AM-AM
 macro. Sign-off's draw is not even. Windows along the north and south edges
 came up in most draws, while those over the SRAM band came up rarely, and
-these two in none of the 262 draws whose windows were looked at (38 of them
+these two in none of the 491 draws whose windows were looked at (38 of them
 whole runs). No run checked them, so the deck's rules there are open until a
 seed that draws them has run.
