@@ -214,7 +214,6 @@ $(RESERVED_DIR)/%/wired_setup.spef $(RESERVED_DIR)/%/wired_typical.spef $(RESERV
 	    --out 1=$(@D)/wired_typical.spef --out 0=$(@D)/wired_hold.spef --nets $(@D)/coupled_nets.tsv
 
 # Timing of the final database on both extractions at SS and FF, one corner a session.
-
 define reserved_timing
 $(FINAL_RESERVED)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(subst %,final,$(RESERVED_SPEFS)) \
         $(FINAL_RESERVED)/coupled_nets.tsv flow/reserved_timing.tcl flow/common.tcl

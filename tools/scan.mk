@@ -14,9 +14,11 @@ $(SCAN_DIR)/cells.v: $(SCAN_CELL_LIBS)
 	    || { tail -20 $(SCAN_DIR)/models.log; exit 1; }
 
 # EXPECTED CHAINS
+TRACE_CHAINS = python3 tests/scan/trace_chains.py --netlist $(SCAN_NETLIST) --record $(LAYOUT_DIR)/scan_chains.txt \
+               --models $(SCAN_MODELS) --output $(SCAN_DIR)/expected.f
+
 $(SCAN_DIR)/expected.f: $(SCAN_NETLIST) $(LAYOUT_DIR)/scan_chains.txt tests/scan/trace_chains.py $(SCAN_MODELS)
-	python3 tests/scan/trace_chains.py --netlist $(SCAN_NETLIST) --record $(LAYOUT_DIR)/scan_chains.txt \
-	    --models $(SCAN_MODELS) --output $@
+	$(TRACE_CHAINS)
 
 # SHIFT SIMULATION
 # The simulation is four-state and every flop starts unknown. A run passes only on a zero exit
@@ -92,8 +94,7 @@ scan-description-fails: $(VIEWS_DIR)/$(TOP).v $(LAYOUT_DIR)/scan_chains.txt $(SC
 # scan faults with these.
 .PHONY: scan-trace-as-built scan-shift-as-built
 scan-trace-as-built: $(SCAN_MODELS)
-	python3 tests/scan/trace_chains.py --netlist $(SCAN_NETLIST) --record $(LAYOUT_DIR)/scan_chains.txt \
-	    --models $(SCAN_MODELS) --output $(SCAN_DIR)/expected.f
+	$(TRACE_CHAINS)
 
 scan-shift-as-built: $(SCAN_MODELS)
 	@test -f $(SCAN_DIR)/expected.f || $(MAKE) --no-print-directory scan-trace-as-built
