@@ -122,6 +122,21 @@ multiplier stage (+43.5 ps).
 Repeat from a fresh clone
 -------------------------
 
+The first attempt, a fresh clone of ``544f523``, stopped after 137 s:
+
+.. code-block:: text
+
+   make: *** No rule to make target 'build/backend/reserved/wired_setup.spef', needed by 'build/backend/views/pacg_func.sdc'.  Stop.
+
+When the ECO's extraction rules moved the extractions of the final database
+under ``build/backend/reserved/final``, the rules of the mode SDC views, the
+SRAM timing and the power split kept the old top-level paths. The working
+build still held run 13's files there, so those three had read run 13's
+parasitics on run 17's database without a complaint. ``89aab6c`` points the
+three at ``reserved/final``. The SRAM budget and the power split were then
+repeated on run 17's own extraction (``17_power_sram.rst``), and the mode SDC
+views were rebuilt. The Liberty and SPEF views already read the right files.
+
 A fresh clone of ``89aab6c`` with an empty build folder ran
 ``make signoff THREADS=8``: synthesis, the layout, the views, the 16 own
 checks (all passed) and the whole sign-off run, which gave ``SIGNOFF PASS``
