@@ -1,5 +1,5 @@
 Run 17: spare cells, the planned clock tree and the ECO on both extractions
-==========================================================================
+===========================================================================
 
 This run joins the three changes that runs 14 to 16 made one at a time on
 run 13: the spare cell stage, the planned six-level clock tree and the ECO that
