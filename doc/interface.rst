@@ -335,6 +335,11 @@ addresses with ``t >= TAPS``, 0x180 to 0x7FC and any address with
      - ``draining``
      - 0
      - the groups in flight are leaving
+   * - ``STATUS``
+     - 3
+     - ``underrun``
+     - 0
+     - a gap in the stream since this transmission started (release 1.1)
    * - ``CONFIG``
      - 0
      - ``dpd_enable``
@@ -390,6 +395,30 @@ addresses with ``t >= TAPS``, 0x180 to 0x7FC and any address with
      - ``S``
      - none
      - slope, two's complement, 4 fraction bits
+
+Underrun flag
+~~~~~~~~~~~~~
+
+Release 1.1 adds ``STATUS.underrun``. Release 1.0 reads bit 3 of ``STATUS`` as
+zero. The flag tells firmware, after a burst, whether the DFE stream had a
+hole in it, so that the block put zero words on the PA array in the middle of
+the burst.
+
+* It is set at a ``core_clk`` edge where a sample is accepted, when no sample
+  was accepted at the edge before and the state before that edge was
+  ``active``, and a sample was accepted at an earlier edge of the same
+  transmission.
+* Edges before the first accepted sample of a transmission never set it, so
+  a DFE that starts late does not. Nor does a DFE that stops before
+  ``tx_enable`` is cleared, because no sample follows the gap.
+* It is sticky and read-only. It holds through the rest of the transmission,
+  through ``draining`` and through ``idle``, so it is read after the burst.
+* It clears at the edge that moves the state from ``idle`` to ``active``, the
+  same edge at which ``STATUS`` first reads ``active``. It also clears on a
+  core reset. An APB reset alone leaves it unchanged.
+
+``STATUS`` still resets to 0x0000_0001, and a write to it still ends with
+``apb_pslverr`` and changes nothing.
 
 The field resets of ``CONFIG`` are read from its reset word. At ``TAPS`` = 3
 and 5 the reset words of ``CONFIG`` are 0x0000_0502 and 0x0000_0902, and of
@@ -583,6 +612,11 @@ First access after each reset
        (two edges for the reset synchronizer, two plain flops, and two for the
        acknowledge synchronizer, which resets to 1) and it then completes
        normally.
+   * - First ``STATUS`` read that completes
+     - Returns 0x0000_0001. ``underrun`` is clear, whatever it was before the
+       reset.
+     - Returns the state and ``underrun`` as they stand. The flag of a burst
+       before the APB reset is kept.
 
 The core leaves reset on the fifth ``core_clk`` edge after the rise, waits
 for the request to be seen low, and executes no request for 31 more
@@ -625,6 +659,14 @@ state changes only through ``TX_CTRL``, the end of draining and a core reset.
        above), so the bench reaches this only with ``core_clk`` slowed.
    * - ``TX_CTRL`` written 1 while ``active``, or 0 while ``idle``
      - No effect.
+   * - ``STATUS`` read and an edge that sets or clears ``underrun``
+     - A read returns the register as it stands before the ``core_clk`` edge
+       at which the core executes it. A read executed at the edge that sets
+       the flag returns 0 in bit 3, and the next read returns 1. A read
+       executed at the edge that moves ``idle`` to ``active`` returns
+       ``idle`` with the old flag, and the next read returns ``active`` with
+       the flag clear. ``STATUS`` never reads ``active`` with the flag of an
+       earlier transmission.
    * - DFE sample on the edge where the state changes
      - The state before the edge decides. A sample on the edge that moves
        ``idle`` to ``active`` is ignored, and one on the edge that moves

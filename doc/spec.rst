@@ -366,6 +366,28 @@ accepted phase into every entry. Setting ``tx_enable`` again while
 ``draining`` has no effect until the state reaches ``idle``, and then starts a
 new transmission with the same clearing.
 
+From release 1.1, ``STATUS.underrun`` records a gap in the stream. It is set
+at an edge that accepts a sample when the edge before accepted none, with the
+state ``active`` before it, and an earlier edge of the same transmission
+accepted a sample. So a DFE that starts late or stops before ``tx_enable`` is
+cleared does not set it. The flag is sticky through ``draining`` and
+``idle``, and clears on the move from ``idle`` to ``active`` and on a core
+reset. In terms of the input stage's registers, the set term at an edge is
+
+::
+
+    gap_end = accept && !valid && !start && !first
+
+where ``valid`` holds the accept of the edge before, and ``first`` is set
+until the first accepted sample after ``start``. The flag's next state is
+
+::
+
+    underrun_next = reset_n && !(idle && tx_enable) && (underrun || gap_end)
+
+so the core reset clears it through the logic, as for every register whose
+flop has no reset pin.
+
 Registers
 ---------
 
@@ -389,7 +411,8 @@ interface document.
      - read and write at any time
    * - 0x004
      - ``STATUS``
-     - 0 ``idle``, 1 ``active``, 2 ``draining`` (one hot)
+     - 0 ``idle``, 1 ``active``, 2 ``draining`` (one hot), 3 ``underrun``
+       (release 1.1)
      - 0x1
      - read only
    * - 0x008
@@ -954,3 +977,139 @@ Placement rules:
   on a flop that it may not touch. Their clock pins are tied low, so the
   tree builder ignores them and the timer sees them as unclocked. The flow's
   constraint checks leave those pins out, and only those.
+
+Underrun flag ECO (release 1.1)
+-------------------------------
+
+Release 1.1 adds ``STATUS.underrun`` (see Transmit control) as a metal-only
+change to release 1.0's routed database. No cell is added, removed, moved or
+resized. Spare cells of two islands take the new logic, and only their
+connections, the connections of the cells they tap and one rewired input pin
+change.
+
+Logic
+~~~~~
+
+The release 1.0 netlist already carries every term of the flag, so the
+change needs no decode of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Release 1.0 net
+     - Driver and place
+   * - ``accept``
+     - ``net845``
+     - buffer of the accept tree at the input stage, (85.9, 27.0) um
+   * - ``valid``
+     - ``net449``
+     - inverter on the QN of ``u_input.valid``, (85.5, 29.7)
+   * - ``!start && !first``
+     - ``_21950_``
+     - AND2 of the QN of ``u_input.first`` and a buffer of the QN of
+       ``u_control.start``, (86.0, 21.9)
+   * - ``reset_n && idle && tx_enable``
+     - ``_22533_``
+     - AND3 on the D pin of ``u_control.start``, (43.2, 71.0)
+   * - ``!reset_n``
+     - ``net451``
+     - inverter on the control reset, (48.5, 63.7)
+   * - ``STATUS`` address decoded
+     - ``_04617_``
+     - AND3 of the address decode, (41.7, 71.6)
+   * - access state ``EXECUTE``
+     - ``net720``
+     - buffer of the state decode, (42.5, 69.9)
+
+Each term was found by simulating the release 1.0 netlist with its registers
+cut, and each was then read in the netlist gate by gate. The sign-off
+equivalence checks are what prove the result.
+
+The spares build the next state and the read path as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Spare
+     - Function
+   * - ``branch_west`` (38.6, 78.3)
+     - ``NOR2x1``
+     - ``clear_n = !(start_next || !reset_n)``
+   * - ``table_2`` (90.9, 21.9)
+     - ``NAND2x1``
+     - ``no_sample_n = !(accept && !start && !first)``
+   * - ``table_2``
+     - ``OAI22x1``
+     - ``held = !(!underrun && (no_sample_n || valid))``, that is
+       ``underrun || gap_end``
+   * - ``table_2``
+     - ``NAND2x1``, ``INVx1``
+     - ``underrun_next = clear_n && held``
+   * - ``table_2``
+     - ``DFFHQNx1``
+     - ``underrun``, clocked by ``clknet_leaf_36_core_clk``, the leaf that
+       clocks ``u_input.first``
+   * - ``branch_west``
+     - ``NAND2x1``
+     - ``status_execute_n = !(hit_status && EXECUTE)``
+   * - ``branch_west``
+     - ``NOR2x1``
+     - ``status_read = !(status_execute_n || !underrun)``
+   * - ``branch_west``
+     - ``AO22x1``
+     - ``term_or = term || status_read``, both inputs of each pair joined
+
+``start_next`` is the D input of ``u_control.start``, which is
+``reset_n && idle && tx_enable``, so ``clear_n`` is
+``reset_n && !(idle && tx_enable)``.
+
+The read term joins the read data of bit 3 at input A of the OR5 whose output,
+loaded by the response register's AO32 (``_35988_``), is bit 3 of the read
+value. When ``STATUS`` is read, every other term of bit 3 is zero, because the
+address decodes are exclusive. The AO32 loads its A term only on an executed
+read or a returning table read, and ``status_read`` is zero on the second
+because it needs ``EXECUTE``. So bit 3 of ``response_data`` gets exactly the
+patched RTL's next state in every register state, not only in reachable ones,
+which the register-by-register equivalence checks need. Input A was chosen
+because it had 175 ps of setup slack at SS with the top's wires (the flow's
+extraction of run 17). Input C, on the path from ``command_address[10]``, had
+18 ps and is not touched.
+
+Placement and wires
+~~~~~~~~~~~~~~~~~~~
+
+Two nets run between the islands, about 108 um each: ``clear_n`` from
+``branch_west`` to ``table_2`` and ``underrun``'s QN back. Both paths start at
+a register or an early decode and have most of the period. The late term is
+``accept``, which arrives from the DFE input tree. Its path to the new flop has
+four local gates within about 10 um of the input stage. Every other tap is
+within about 12 um of its island, except input A of the OR5, whose net takes
+a detour of about 40 um through ``branch_west``.
+
+The new flop is not scanned, because the spare flops never joined a chain.
+Its state is neither loaded nor observed by the scan chains, so stuck-at
+faults in the flag logic are left to the functional test, and a scan capture
+into bit 3 of ``response_data`` sees the flag's unknown value.
+
+Masks
+~~~~~
+
+New wires use M1 to M5 and the vias V1 to V4 only. Nothing changes on M6 or
+above or on V5 and above, so the top's M7 reservation and the power grid stay
+as they are. Every net that the change does not touch keeps its wiring. The
+ECO routes the changed nets in a scratch copy of the database in which every
+other net is held as special wiring, and splices their new wiring into the
+patched database.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration with the same limits and a
+``[frozen]`` table against release 1.0's routed database. It keeps the base
+layers, the ports, pins, pin order, outline and the clock tree, except for the
+new flop, which joins the tree on one leaf. The equivalence checks compare the
+routed netlist with the patched RTL, synthesized. Setup and hold must keep the
+ECO stage's margins of release 1.0 (0 ps setup, 6 ps hold) on both
+extractions, with the reserved M7 tracks empty and wired.
