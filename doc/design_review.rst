@@ -9,7 +9,9 @@ and the sign-off run found in the implementation of those fixes. The bench runs
 named below are the ``+test`` runs of the testbench, and every one of them
 passes on the RTL at the commit that the README names. Rows C1 to C6 are the
 findings of a review of the signed-off layout of run 13, with the layout runs
-that answer them.
+that answer them. Rows E1 to E4 are the findings of a review of the underrun
+flag of release 1.1 and its ECO plan, given only the specification change and
+the plan.
 
 Case S2 was answered by a timing run with a wire on every reserved track
 (layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
@@ -261,3 +263,41 @@ and the LEF.
      - Power on the workload's activity is split into clock tree, registers,
        combinational logic and SRAMs, with leakage apart, at TT and SS.
      - ``make power-groups`` and its failing case, ``runs/17_power_sram.rst``
+   * - E1
+     - Five tapped nets of the plan (``net720``, ``net449``, ``net845``,
+       ``net451`` and clock leaf 36) have wire on M6 or M7. A net that gains a
+       pin is routed again whole, so either their M6 and M7 wire and V5 and V6
+       vias go, or the new route may use those layers. Both change a held
+       mask.
+     - medium
+     - The taps moved to nets of the same function that release 1.0 routed on
+       M5 or below, and every touched net is held to M2 to M5. The first ECO
+       layout showed the router still branching the clock off the leaf's M6
+       trunk with a new V5 via, so the flop's clock is wired by the ECO
+       script onto the leaf's M5 drop.
+     - sign-off ``frozen`` with V5 to M9 held, ``runs/18_underrun_eco.rst``
+   * - E2
+     - The two nets between the islands, about 108 um each, are driven by x1
+       cells. Their far-end slew at SS was estimated at 266 to 336 ps against
+       the Liberty limit of 320 ps.
+     - medium
+     - The flag's QN is split by an inverter of the ``branch_centre`` island,
+       which lies on a monotone path between the islands. ``hold_n`` was
+       measured at 204 ps at SS with the top's wires and is left as it is.
+     - sign-off ``electrical``, ``runs/18_underrun_eco.rst``
+   * - E3
+     - The plan said that every other term of bit 3 is zero under the
+       ``STATUS`` address because the decodes are exclusive. Inputs C and D of
+       the OR5, the returning table data, are 1 in about a quarter of random
+       register states with that address outside ``EXECUTE``.
+     - low
+     - The conclusion holds, because C and D are zero under ``EXECUTE`` and
+       the new term needs it. The specification gives that reason.
+     - sign-off ``equiv`` and ``rtl``, register by register
+   * - E4
+     - The plan gave every tap as within about 12 um of its island. The
+       reset tap was 24.5 um from its spare.
+     - low
+     - The specification lists each tap with its driver and the distance from
+       the spare to the nearest pin of the tapped net.
+     - ``doc/spec.rst``, Underrun flag ECO

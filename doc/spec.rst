@@ -983,48 +983,65 @@ Underrun flag ECO (release 1.1)
 
 Release 1.1 adds ``STATUS.underrun`` (see Transmit control) as a metal-only
 change to release 1.0's routed database. No cell is added, removed, moved or
-resized. Spare cells of two islands take the new logic, and only their
-connections, the connections of the cells they tap and one rewired input pin
-change.
+resized. Eleven spare cells of three islands take the new logic, and only
+their connections, the connections of the nets they tap and one rewired input
+pin change.
 
 Logic
 ~~~~~
 
 The release 1.0 netlist already carries every term of the flag, so the
-change needs no decode of its own.
+change needs no decode of its own. A net that gains a pin is routed again
+whole, so every tap is a net that release 1.0 routed on M5 or below.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
      - Release 1.0 net
-     - Driver and place
-   * - ``accept``
-     - ``net845``
-     - buffer of the accept tree at the input stage, (85.9, 27.0) um
-   * - ``valid``
-     - ``net449``
-     - inverter on the QN of ``u_input.valid``, (85.5, 29.7)
-   * - ``!start && !first``
-     - ``_21950_``
-     - AND2 of the QN of ``u_input.first`` and a buffer of the QN of
-       ``u_control.start``, (86.0, 21.9)
+     - Driver and place (um)
+     - Spare it feeds, distance to its nearest pin
+   * - ``!accept``
+     - ``net847``
+     - INVx2 of the accept tree, (91.2, 22.9)
+     - ``table_2`` NOR2, 0.4 um
+   * - ``start || first``
+     - ``_21951_``
+     - inverter of the AND2 of the QN of ``u_input.first`` and a buffer of
+       the QN of ``u_control.start``, (89.6, 22.4)
+     - ``table_2`` NOR2, 1.9 um
+   * - ``!valid``
+     - ``_04042_``
+     - QN of ``u_input.valid``, (86.0, 28.4)
+     - ``table_2`` AOI22, 13.1 um
    * - ``reset_n && idle && tx_enable``
      - ``_22533_``
      - AND3 on the D pin of ``u_control.start``, (43.2, 71.0)
+     - ``branch_west`` NOR2, 11.0 um
    * - ``!reset_n``
-     - ``net451``
-     - inverter on the control reset, (48.5, 63.7)
+     - ``_04044_``
+     - QN of ``control_reset_n``, (18.8, 70.2)
+     - ``branch_west`` NOR2, 28.1 um
    * - ``STATUS`` address decoded
      - ``_04617_``
-     - AND3 of the address decode, (41.7, 71.6)
+     - AND3 of the address decode, (41.7, 71.5)
+     - ``branch_west`` NAND2, 9.0 um
    * - access state ``EXECUTE``
-     - ``net720``
-     - buffer of the state decode, (42.5, 69.9)
+     - ``_04604_``
+     - AND2 of the state decode, (18.8, 69.1)
+     - ``branch_west`` NAND2, 8.6 um
+   * - bit 3 of the read value, input A of the OR5
+     - ``_19027_``
+     - OR4, (59.0, 78.8)
+     - ``branch_west`` AO22, 20.8 um
+   * - clock
+     - ``clknet_leaf_38_core_clk``
+     - leaf buffer of the input stage's phase history, (93.6, 21.3)
+     - ``table_2`` DFFHQNx1, 0.6 um
 
 Each term was found by simulating the release 1.0 netlist with its registers
 cut, and each was then read in the netlist gate by gate. The sign-off
-equivalence checks are what prove the result.
+equivalence checks prove the result.
 
 The spares build the next state and the read path as follows.
 
@@ -1035,81 +1052,83 @@ The spares build the next state and the read path as follows.
      - Spare
      - Function
    * - ``branch_west`` (38.6, 78.3)
-     - ``NOR2x1``
-     - ``clear_n = !(start_next || !reset_n)``
+     - ``NOR2x1``, ``INVx1``
+     - ``hold_n = !(reset_n && !(idle && tx_enable))``, from the start
+       register's D input and the reset
    * - ``table_2`` (90.9, 21.9)
-     - ``NAND2x1``
-     - ``no_sample_n = !(accept && !start && !first)``
+     - ``NOR2x1``
+     - ``sample_after_start = accept && !start && !first``
    * - ``table_2``
-     - ``OAI22x1``
-     - ``held = !(!underrun && (no_sample_n || valid))``, that is
-       ``underrun || gap_end``
+     - ``INVx1``, ``AOI22x1``
+     - ``kept_n = !(underrun || (sample_after_start && !valid))``
    * - ``table_2``
-     - ``NAND2x1``, ``INVx1``
-     - ``underrun_next = clear_n && held``
+     - ``NOR2x1``
+     - ``underrun_next = !(hold_n || kept_n)``
    * - ``table_2``
      - ``DFFHQNx1``
-     - ``underrun``, clocked by ``clknet_leaf_36_core_clk``, the leaf that
-       clocks ``u_input.first``
+     - ``underrun``, on the clock leaf of the phase history beside it
+   * - ``branch_centre`` (70.8, 72.9)
+     - ``INVx1``
+     - repeats the flag on its way to the read decode
    * - ``branch_west``
-     - ``NAND2x1``
-     - ``status_execute_n = !(hit_status && EXECUTE)``
-   * - ``branch_west``
-     - ``NOR2x1``
-     - ``status_read = !(status_execute_n || !underrun)``
+     - ``NAND2x1``, ``INVx1``
+     - ``status_execute = hit_status && EXECUTE``
    * - ``branch_west``
      - ``AO22x1``
-     - ``term_or = term || status_read``, both inputs of each pair joined
+     - ``term = term_old || (status_execute && underrun)``, into the OR5's
+       input A
 
-``start_next`` is the D input of ``u_control.start``, which is
-``reset_n && idle && tx_enable``, so ``clear_n`` is
-``reset_n && !(idle && tx_enable)``.
-
-The read term joins the read data of bit 3 at input A of the OR5 whose output,
+The read term joins bit 3 at input A of the OR5 (``_35987_``) whose output,
 loaded by the response register's AO32 (``_35988_``), is bit 3 of the read
-value. When ``STATUS`` is read, every other term of bit 3 is zero, because the
-address decodes are exclusive. The AO32 loads its A term only on an executed
-read or a returning table read, and ``status_read`` is zero on the second
-because it needs ``EXECUTE``. So bit 3 of ``response_data`` gets exactly the
-patched RTL's next state in every register state, not only in reachable ones,
-which the register-by-register equivalence checks need. Input A was chosen
-because it had 175 ps of setup slack at SS with the top's wires (the flow's
-extraction of run 17). Input C, on the path from ``command_address[10]``, had
-18 ps and is not touched.
+value. The AO32 loads its A term on ``EXECUTE`` of a read or on a returning
+table read without ``EXECUTE``, so the new term, which needs ``EXECUTE``,
+never reaches a table read. Under ``EXECUTE`` with the ``STATUS`` address the
+OR5's inputs are zero: A, B and E are address decodes of other registers,
+and C and D, the returning table data, are zero under ``EXECUTE``. So bit 3 of ``response_data`` gets
+exactly the patched RTL's next state in every register state, not only in
+reachable ones, which the register-by-register equivalence checks need. Input
+A was chosen because it had 175 ps of setup slack at SS with the top's wires
+(the flow's extraction of run 17). Input C, on the path from
+``command_address[10]``, had 18 ps and is not touched.
 
 Placement and wires
 ~~~~~~~~~~~~~~~~~~~
 
-Two nets run between the islands, about 108 um each: ``clear_n`` from
-``branch_west`` to ``table_2`` and ``underrun``'s QN back. Both paths start at
-a register or an early decode and have most of the period. The late term is
-``accept``, which arrives from the DFE input tree. Its path to the new flop has
-four local gates within about 10 um of the input stage. Every other tap is
-within about 12 um of its island, except input A of the OR5, whose net takes
-a detour of about 40 um through ``branch_west``.
+Two nets cross between the islands: ``hold_n`` from ``branch_west`` to
+``table_2`` (about 108 um) and the flag's QN back to the read decode, split by
+the inverter in ``branch_centre``, which lies on a monotone path between the
+two. Both paths start at a register or an early decode and have most of the
+period. The late term is ``accept``, which arrives from the DFE input tree.
+Its path to the new flop has three gates within 2 um of the input stage.
 
 The new flop is not scanned, because the spare flops never joined a chain.
 Its state is neither loaded nor observed by the scan chains, so stuck-at
 faults in the flag logic are left to the functional test, and a scan capture
 into bit 3 of ``response_data`` sees the flag's unknown value.
 
-Masks
-~~~~~
+Masks and routing
+~~~~~~~~~~~~~~~~~
 
-New wires use M1 to M5 and the vias V1 to V4 only. Nothing changes on M6 or
-above or on V5 and above, so the top's M7 reservation and the power grid stay
-as they are. Every net that the change does not touch keeps its wiring. The
-ECO routes the changed nets in a scratch copy of the database in which every
-other net is held as special wiring, and splices their new wiring into the
-patched database.
+New and touched signal nets are routed on M2 to M5 and reach the pins through
+V1. Nothing changes on M6 or above or on V5 and above, so the top's M7
+reservation and the power grid stay as they are. The router keeps the wires of
+every net that the change does not touch.
+
+The clock leaf is the exception. The router branches a new clock pin off the
+leaf's M6 trunk, which adds a V5 via, and a leaf held to M5 is routed again
+whole. The flop's clock is therefore wired by the ECO script: the router's own
+via stack from the pin to M4, and a jog of 0.14 um on M4 onto the leaf's M5
+drop at x = 91.452 um. The router's rule check and wiring check run on the
+result.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
 The ECO has its own sign-off configuration with the same limits and a
-``[frozen]`` table against release 1.0's routed database. It keeps the base
+``[frozen]`` table against release 1.0's routed layout. It keeps the base
 layers, the ports, pins, pin order, outline and the clock tree, except for the
-new flop, which joins the tree on one leaf. The equivalence checks compare the
-routed netlist with the patched RTL, synthesized. Setup and hold must keep the
-ECO stage's margins of release 1.0 (0 ps setup, 6 ps hold) on both
-extractions, with the reserved M7 tracks empty and wired.
+new flop, which joins the tree on one leaf, and holds every shape on V5 to M9.
+The equivalence checks compare the routed netlist with the patched RTL,
+synthesized. Setup and hold must keep the ECO stage's margins of release 1.0
+(0 ps setup, 6 ps hold) on both extractions, with the reserved M7 tracks
+empty and wired.
