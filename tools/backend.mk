@@ -84,8 +84,11 @@ $(BACKEND_DIR)/$(3).odb: $(BACKEND_DIR)/$(1).stamp $(BACKEND_DIR)/$(2).odb \
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BACKEND_DIR)/$(1).log
 	grep -E '^(input|ECO:)' $(BACKEND_DIR)/$(1).log
 endef
+# Release 1.1 makes its final database by its own ECO stage (eco.mk).
+ifndef SPARE_ECO
 $(eval $(call eco_round,11_eco,10_finish,11_eco))
 $(eval $(call eco_round,12_eco,11_eco,final))
+endif
 
 ROUTED_STAGES := 10_finish 11_eco final
 

@@ -29,3 +29,52 @@ eco-bench: $(ECO_DESIGN)
 .PHONY: eco-xcheck
 eco-xcheck: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory sim-xcheck RTL_FILES='$(ECO_RTL_FILES)' SIM_DIR=$(ECO_DIR)/sim
+
+# SYNTHESIS
+# The patched RTL, synthesized as release 1.0's was. Sign-off compares the ECO's routed netlist
+# with it.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES='$(ECO_RTL_FILES)'
+
+# LAYOUT
+# The ECO stage edits release 1.0's routed database. Its results have their own back-end folder,
+# in which a second make builds the views, extractions and checks of backend.mk again.
+ECO_BACKEND := $(ECO_DIR)/backend
+RELEASE_BACKEND := build/backend
+ECO_MAKE = $(MAKE) --no-print-directory SPARE_ECO=1 BACKEND_DIR=$(ECO_BACKEND)
+
+ifdef SPARE_ECO
+$(BACKEND_DIR)/spare_eco.stamp: FORCE
+	@mkdir -p $(BACKEND_DIR)
+	@flow/stamp $@ -t "$(BACKEND_SETTINGS)" flow/spare_eco.tcl flow/backend.tcl flow/common.tcl $(SDC_FILES)
+
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/spare_eco.stamp $(RELEASE_BACKEND)/final.odb
+	@echo "ECO: $(BACKEND_DIR)/spare_eco.log"
+	@$(BACKEND_ENV) ECO_START=$(RELEASE_BACKEND)/final.odb $(BACKEND_LAYPNR) -log $(BACKEND_DIR)/spare_eco.log \
+	    flow/spare_eco.tcl > /dev/null 2>&1 || { tail -30 $(BACKEND_DIR)/spare_eco.log; exit 1; }
+	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BACKEND_DIR)/spare_eco.log
+	grep '^ECO:' $(BACKEND_DIR)/spare_eco.log
+endif
+
+.PHONY: eco-layout eco-views
+eco-layout: $(RELEASE_BACKEND)/final.odb
+	@$(ECO_MAKE) $(ECO_BACKEND)/final.odb
+
+eco-views: $(VIEWS)
+	@$(ECO_MAKE) views
+
+# EQUIVALENCE
+# The ECO's routed netlist against the patched RTL, in full, with the scan outputs taken off.
+ECO_EQ_DIR := $(ECO_DIR)/eq
+
+# The job reads RTL_FILES, so it runs in a second make that has the patched copy's. A
+# target-specific value would reach release 1.0's prerequisites as well.
+.PHONY: eco-equivalence eco-equivalence-job
+eco-equivalence: eco-synth eco-layout
+	@$(MAKE) --no-print-directory eco-equivalence-job RTL_FILES='$(ECO_RTL_FILES)'
+
+eco-equivalence-job:
+	$(call eqcheck_job,$(ECO_EQ_DIR),$(ECO_BACKEND)/final.v,$(ECO_SYNTH_DIR)/stages,--remove-port scan_out,scan_out)
