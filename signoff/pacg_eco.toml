@@ -80,3 +80,27 @@ built = "build/eco/backend/views/pacg.lef"
 [[rebuilt]]
 committed = "views/1.1/pacg_*.lib"
 built = "build/eco/backend/views/pacg_*.lib"
+
+# ECO TARGETS
+# A metal-only change: no cell is added, removed, resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The 11 new nets and the 12 nets that they tap or that lost a tie, with room for neighbours that
+# the router moves below M6.
+[[goal]]
+figure = "nets_rerouted"
+max = 40
