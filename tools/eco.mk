@@ -116,4 +116,18 @@ eco-wiring: eco-views
 	grep -A1 '^NETS' $(ECO_DIR)/wiring.rpt | tail -2
 	cat $(ECO_DIR)/wire_length.rpt
 
-ECO_OWN_CHECKS := eco-views eco-equivalence eco-reserved-tracks eco-check-backend eco-ir-drop eco-xcheck eco-wiring
+ECO_OWN_CHECKS := eco-views eco-equivalence eco-equivalence-fails eco-reserved-tracks eco-check-backend eco-ir-drop eco-xcheck eco-wiring
+
+# The proof must fail on a copy of the routed netlist whose read term takes the flag's inverse.
+ECO_EQ_FAULT_DIR := $(ECO_DIR)/eq_inverted_flag
+
+.PHONY: eco-equivalence-fails eco-equivalence-fails-job
+eco-equivalence-fails: eco-equivalence
+	sed '/^ AO22x1_ASAP7_75t_L spare_branch_west_8 /,/;/s/\.B2(underrun_read)/.B2(underrun_n)/' \
+	    $(ECO_BACKEND)/final.v > $(ECO_DIR)/inverted_flag.v
+	test "$$(diff $(ECO_BACKEND)/final.v $(ECO_DIR)/inverted_flag.v | grep -c '^>')" = 1
+	! $(MAKE) --no-print-directory eco-equivalence-fails-job RTL_FILES='$(ECO_RTL_FILES)'
+	grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_EQ_FAULT_DIR)/eqcheck.log
+
+eco-equivalence-fails-job:
+	$(call eqcheck_job,$(ECO_EQ_FAULT_DIR),$(ECO_DIR)/inverted_flag.v,$(ECO_EQ_HINTS),--remove-port scan_out,scan_out)
