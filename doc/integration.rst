@@ -688,6 +688,60 @@ For a metal-only change, note the following:
   fanout, and the spare gates drive nothing. The timing views and the
   routed netlist carry them as such.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS.underrun`` (the interface note gives its behaviour)
+as a metal-only ECO on release 1.0's routed database, so the base layers of
+both releases are the same. Its views are built beside release 1.0's in
+``build/eco/backend``, and its LEF and Liberty are committed in
+``views/1.1/``. The LEF equals release 1.0's apart from its first line, so the
+pins, obstructions and reserved tracks are unchanged. The timing views are
+written from release 1.1's own extraction. At SS and TT every value lies
+within 0.6 ps of release 1.0's (compared line by line). The FF view holds its
+tables in another order and was not compared value by value.
+
+Eleven spare cells of three islands build the flag. The ECO changed no cell,
+only connections and wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Used
+     - Left
+   * - ``table_2``
+     - ``_0`` INVx1, ``_4`` and ``_5`` NOR2x1, ``_6`` AOI22x1, ``_10``
+       DFFHQNx1 (the flag)
+     - ``_1`` INVx1, ``_2`` and ``_3`` NAND2x1, ``_7`` OAI22x1, ``_8``
+       AO22x1, ``_9`` XOR2x1, ``_11`` DFFHQNx1
+   * - ``branch_west``
+     - ``_0`` and ``_1`` INVx1, ``_2`` NAND2x1, ``_4`` NOR2x1, ``_8`` AO22x1
+     - ``_3`` NAND2x1, ``_5`` NOR2x1, ``_6`` AOI22x1, ``_7`` OAI22x1, ``_9``
+       XOR2x1, ``_10`` and ``_11`` DFFHQNx1
+   * - ``branch_centre``
+     - ``_0`` INVx1
+     - the other eleven
+   * - the other 15 islands
+     - none
+     - all 180
+
+So 205 of the 216 spares are left, 33 of them flops. The used gates keep
+their dont_touch mark, and the unused inputs of every island stay on its
+tie net.
+
+The masks that changed are M2 to M5 and V1 to V4, eight in all, by an XOR of
+each GDS layer of the two releases (``scripts/compare_gds_layers``). M1 and
+everything from V5 up are unchanged, so the top's M7 reservation, the M9
+supply pins and the power grid are those of release 1.0.
+
+The flag's flop is not in a scan chain, and the scan description of release
+1.1 equals release 1.0's. ATPG cannot load or observe the flag, so its logic
+is tested only by function. Bit 3 of ``response_data``, which is scanned,
+captures the flag's value in a read of ``STATUS``, so a pattern that captures
+that register with the ``STATUS`` address and ``EXECUTE`` loaded must treat
+the bit as unknown.
+
 Known limits
 ------------
 
