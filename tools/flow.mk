@@ -83,6 +83,13 @@ $(LAYOUT_DIR)/eq/done: $(LAYOUT_DIR)/6_detail.v
 	$(call eqcheck_job,$(LAYOUT_DIR)/eq,$<,$(SYNTH_DIR)/stages,--remove-port scan_out,scan_out)
 	touch $@
 
+# The routed netlist of the final database, with the clock tree, repair buffers and spare cells.
+.PHONY: equivalence-routed
+equivalence-routed: $(BACKEND_DIR)/eq/done
+$(BACKEND_DIR)/eq/done: $(BACKEND_DIR)/final.v
+	$(call eqcheck_job,$(BACKEND_DIR)/eq,$<,$(SYNTH_DIR)/stages,--remove-port scan_out,scan_out)
+	touch $@
+
 # LAYOUT
 LAYOUT_ENV = THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' \
              CELL_LEFS='$(CELL_LEFS)' SRAM_LEF=$(SRAM_LEF) SRAM=$(SRAM) LIBS='$(SS_LIBS)' \
