@@ -133,7 +133,7 @@ ci:
 # plants the layout and scan faults, so their failing cases are left out here. The bench's
 # injections stay, because its RTL faults are planted only at a release.
 OWN_CHECKS := check-backend check-abstract reserved-tracks reserved-tracks-fails ir-drop check-floorplan \
-              equivalence-layout scan-shift scan-description-fails sim-xcheck sim-fails sram-budget \
+              equivalence-layout equivalence-routed scan-shift scan-description-fails sim-xcheck sim-fails sram-budget \
               sram-budget-fails power-groups power-groups-fails picture-routed
 
 # Release 1.1 follows with its own checks and its own sign-off configuration.
