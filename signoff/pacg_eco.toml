@@ -104,3 +104,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 40
+
+# PLANTED FAULTS
+# The patch edits the patched copy of the sources in the build, which is what the bench reads.
+[[fault]]
+patch = "tests/faults/underrun_kept_through_reset.patch"
+fails = "bench:run/test=underrun"
+release = true
