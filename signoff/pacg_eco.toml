@@ -106,8 +106,9 @@ figure = "nets_rerouted"
 max = 40
 
 # PLANTED FAULTS
-# The patch edits the patched copy of the sources in the build, which is what the bench reads.
+# The fault edits the RTL patch in eco/, and make applies it to the copy that the bench reads.
 [[fault]]
 patch = "tests/faults/underrun_kept_through_reset.patch"
+build = "make eco-source"
 fails = "bench:run/test=underrun"
 release = true
