@@ -250,8 +250,39 @@ drew:
 The run of seed 32 was stopped once its windows were written, since seed 12
 had drawn window 79 as well. It checked nothing and is not counted.
 
+Bench and mutants
+-----------------
+
+The model gains the flag, every ``STATUS`` read of the bench checks bit 3,
+and a new run (``+test=underrun``) covers a late start and an early stop, a
+one-cycle gap, the flag through draining and idle, the next start, a core
+reset and an APB reset in mid-traffic and in idle, the first ``STATUS`` read
+after each reset, and five reads placed from two edges before to two edges
+after a setting edge. ``make eco-bench`` passes 12 runs. On the patched RTL
+sign-off's mutants caught 30 of 30 and 20 of 20 in their default draw, one
+of them in the flag (``!start`` stuck at 0). Nine mutants of the flag made by
+hand were each caught by the underrun run: the reset term dropped, each of
+``!first``, ``!start`` and ``!valid`` dropped, no clear, not sticky, a clear
+on idle or on ``tx_enable`` alone, the raw valid in place of the accept, the
+read stuck at 0, and bit 3 leaking into ``TX_CTRL``. The planted fault (the
+reset term dropped, ``tests/faults/underrun_kept_through_reset.patch``) fails
+the underrun run (``first STATUS read to complete after a core reset gave
+0x00000009, expected 0x00000001``) and the core_reset run.
+
 What was not checked
 --------------------
+
+* A flag that clears one edge late, on the start register in place of the
+  move to ``active``, survives the bench. No read reaches the edge between,
+  because two executions are at least about eight ``core_clk`` edges apart,
+  so the interface's row on a read at the edge that moves ``idle`` to
+  ``active`` is not exercised either.
+* The four-state reset check reads no ``STATUS``, so it passes with the
+  planted fault in. The two-state runs catch it.
+* A second draw of mutants (``--seed 2``) left two survivors in release
+  1.0's handshake: the request synchronizer's reset value and the
+  acknowledge stuck at 1. They are in logic that release 1.1 does not
+  change, and no test was added for them.
 
 * The DRC deck ran on the 27 changed windows and on the others that the ten
   seeds drew. The rest of the die is release 1.0's, whose record is

@@ -17,3 +17,21 @@ pacg,setup_slack_ns,0.043469
 pacg,synth_cells,20664
 pacg,timed_endpoints,18319
 pacg,wire_length_um,148298
+pacg_eco,bench_latency_cycles,11
+pacg_eco,bench_latency_mismatch_cycles,0
+pacg_eco,bench_samples_per_cycle,4
+pacg_eco,bench_steady_end_ns,22627.3
+pacg_eco,bench_steady_start_ns,17294.2
+pacg_eco,cell_area_um2,3833.64
+pacg_eco,core_area_um2,13256.5
+pacg_eco,die_area_um2,13772.4
+pacg_eco,excepted_endpoints,478
+pacg_eco,exceptions,12
+pacg_eco,hold_slack_ns,0.008743
+pacg_eco,max_delays_ns,0.889
+pacg_eco,period_ns,0.889
+pacg_eco,power_mw,43.9629
+pacg_eco,setup_slack_ns,0.043401
+pacg_eco,synth_cells,20615
+pacg_eco,timed_endpoints,18321
+pacg_eco,wire_length_um,148643
