@@ -1,5 +1,109 @@
-Release notes, pacg 1.0
-=======================
+Release notes, pacg
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register field, ``STATUS.underrun`` (bit 3),
+which tells firmware after a burst whether the DFE stream had a gap in it
+during the transmission. The interface note gives its behaviour. Nothing else
+changes: the datapath, latency, framing, ports, pins and outline are release
+1.0's.
+
+The change is a metal-only ECO on release 1.0's routed database (layout run
+17), so the base layers of both releases are the same and only eight masks
+differ. Release 1.0 stays as it was and is rebuilt unchanged by the same
+``make``.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL, model and testbench changes are patches in ``eco/``, applied by
+  make to a copy of the sources in ``build/eco/src``. The frozen sources are
+  release 1.0's.
+* The ECO stage (``flow/spare_eco.tcl``) builds the flag from 11 of the 216
+  spare cells: five of the ``table_2`` island beside the input stage, five of
+  ``branch_west`` beside the read decode, and one inverter of
+  ``branch_centre`` that repeats the flag on its way across the die. No cell
+  is added, removed, moved or resized.
+* The masks that changed are M2 to M5 and V1 to V4. M1 and V5 to M9 are equal
+  to release 1.0's, so the top's M7 reservation and the supply grid are
+  unchanged.
+* The flag's flop is in no scan chain. The scan chains and their description
+  are release 1.0's.
+* Sign-off has its own configuration for the ECO, ``signoff/pacg_eco.toml``,
+  with the same limits, a ``[frozen]`` table against release 1.0's routed
+  layout and the metal-only targets as goals.
+
+Views
+~~~~~
+
+``make`` builds both releases. Release 1.1's views are in
+``build/eco/backend/views`` and its GDS is ``build/eco/backend/final.gds``,
+under the same file names as release 1.0's. Its LEF and Liberty are committed
+in ``views/1.1/`` (``make eco-release-views``) and listed under
+``[[rebuilt]]`` in the ECO configuration. The LEF equals release 1.0's apart
+from its first line.
+
+Figures
+~~~~~~~
+
+The layout of release 1.1 is layout run 18 (``runs/18_underrun_eco.rst``).
+``signoff run signoff/pacg_eco.toml -j 8 --record`` at ``3d45b37`` gives
+``SIGNOFF PASS`` with 30 checks, both modes (``runs/18_signoff_report.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of the ECO
+     - Result
+     - Source
+   * - Metal only
+     - no cell added, removed, resized or moved; base layers, ports, pins,
+       pin order, outline and clock tree equal to release 1.0's but for the
+       flag's flop on its leaf
+     - sign-off frozen and goals
+   * - Fewest masks
+     - M2 to M5 and V1 to V4 changed; nothing on V5 and above
+     - sign-off frozen (V5 to M9 held), ``scripts/compare_gds_layers``
+   * - Sign-off in both modes
+     - ``SIGNOFF PASS``, 30 checks; setup at SS +43.4 ps, hold at SS, TT and
+       FF +22.2, +13.2 and +8.7 ps
+     - ``signoff run signoff/pacg_eco.toml``
+   * - Equivalence
+     - The equivalence checker proves the routed netlist equal to the
+       patched RTL in full. Sign-off's equiv proves it equal to the patched
+       RTL synthesized, and its rtl compares it with the patched RTL, with
+       735 of 13,237 points on random runs.
+     - ``make eco-equivalence``, sign-off equiv and rtl
+   * - The top's wires on the reserved tracks
+     - setup at SS +17.1 ps, hold at FF +6.0 ps (block alone +37.0 and
+       +6.1 ps), the ECO margins of 0 and 6 ps kept
+     - ``make eco-reserved-tracks``
+   * - Tests of the flag
+     - the underrun run and every ``STATUS`` read checked against the model;
+       mutants 100% and 100%; coverage 100%
+     - sign-off bench, mutants, coverage
+   * - DRC where the change lies
+     - the 27 windows that changed nets cross drawn by ten seeds, no marker
+       outside the stock rules
+     - ``runs/18_underrun_eco.rst``
+
+Power on the workload is 43.96 mW and the worst static drop 0.96%, as in
+release 1.0. Eleven spares are used and 205 are left, listed by island in the
+integration notes.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The flag's flop is not scanned, so ATPG neither loads nor observes it, and
+  a capture of ``response_data[3]`` under a ``STATUS`` read sees an unknown.
+* A flag that cleared one edge late would pass the bench, since no read of
+  the bench executes at the edge that moves ``idle`` to ``active``.
+* The SRAM figures rest on the typical-only view, as in release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 is the ``pacg`` block as chip integration receives it: the PA
 array code generator hardened flat on ASAP7 at 1.125 GHz (889 ps at SS,
@@ -16,7 +120,7 @@ run, ``signoff run signoff/pacg.toml --release`` at ``544f523``, gives
 its report is kept in ``runs/17_signoff_report.txt``.
 
 Contents
---------
+~~~~~~~~
 
 The release holds the RTL with its testbench and reference model, the
 constraints of both modes, the flow from synthesis to GDS, the sign-off
@@ -30,7 +134,7 @@ the top. They are committed in ``views/`` and listed under ``[[rebuilt]]`` in
 build. Netlists, GDS and SPEF are built and never committed.
 
 Views
------
+~~~~~
 
 Sizes are those of the build of run 17's routed database
 (``build/backend/views`` and ``build/backend/final.gds``).
@@ -89,7 +193,7 @@ filler cells. The GDS has empty cells for the eight ``fakeram7_256x32``
 instances, because the kit has no layout for them.
 
 Rebuilding the views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The views follow from the committed files and the routed database
 ``build/backend/final.odb``. From a clean checkout, ``make signoff-build``
@@ -113,7 +217,7 @@ every reserved M7 track (``make reserved-tracks`` builds it), so a change to
 the routed database rebuilds that copy as well.
 
 Figures of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the release run and from the project's own checks
 (``make signoff-build``, ``make sram-budget`` and ``make power-groups``) on
@@ -227,12 +331,17 @@ run held its figures to that record and passed.
      - LVS clean, 0 router violations, 0 opens and 0 shorts
      - sign-off lvs, routing
    * - Equivalence
-     - proved
-     - routed layout equal to the synthesized netlist with ``scan_en`` at 0
-       (4,090 registers, 620 outputs); synthesized netlist against the RTL,
-       620 of 620 outputs and every register's clock and reset proved, no
-       difference in 64 random runs
-     - sign-off equiv, rtl
+     - netlists equal to the RTL
+     - Sign-off's equiv proves the routed netlist equal to the synthesized
+       one with ``scan_en`` at 0 (4,090 registers, 620 outputs). Sign-off's
+       rtl compares the routed netlist with the RTL register by register and
+       is not a full proof: 732 of its 13,234 compare points, the multiplier
+       product registers, rest on 64 random runs of 20,000 cycles. The equivalence checker
+       proves the synthesized, placed and routed netlists equal to the RTL in
+       full, with ``scan_en`` at 0 and the scan outputs left out, and its
+       proof checker accepts each certificate.
+     - sign-off equiv, rtl; ``make equivalence``, ``make
+       equivalence-layout``, ``make equivalence-routed``
    * - Timing exceptions
      - a written reason for each
      - 12 exceptions, each with a reason, on 478 endpoints
@@ -250,7 +359,7 @@ run held its figures to that record and passed.
      - sign-off bench, coverage, mutants, gatesim, crossings
 
 Open items
-----------
+~~~~~~~~~~
 
 * Sign-off's DRC deck draws 36 of the die's 150 windows on each run. The
   release run and 37 further seeds drew 148 of them on run 17, with no
@@ -258,7 +367,7 @@ Open items
   no draw and are unchecked (``runs/17_drc_windows.rst``).
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The SRAM has a typical-only Liberty view. Every timing figure on a path
   through it is an estimate with a 10% derate, and its power (the view's

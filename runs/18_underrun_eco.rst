@@ -130,9 +130,54 @@ Equivalence
   job now takes synthesis's hints with that one rename. The proof fails on a
   copy whose read term takes the flag's inverse (``make
   eco-equivalence-fails``).
-* Sign-off's ``equiv`` (routed against the patched RTL synthesized) and
-  ``frozen`` passed on the layout of try 5 before the repeater went in. The
-  whole sign-off run of release 1.1 is below.
+* Sign-off's ``equiv`` proves the routed netlist equal to the patched RTL
+  synthesized. Its ``rtl`` compares the routed netlist with the patched RTL
+  and is not a full proof: 735 of its 13,237 compare points, the multiplier
+  product registers, rest on random runs.
+
+Sign-off
+--------
+
+``signoff run signoff/pacg_eco.toml -j 8 --record`` at ``3d45b37`` gave
+``SIGNOFF PASS`` with 30 checks (antenna and levels do not apply, the one
+planted fault is planted only at a release, and the run wrote the record).
+The excerpt is in ``18_signoff_report.txt``.
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 94 s
+   PASS  equiv        6 of 6 items passed, 751 s
+   PASS  rtl          7 of 7 items passed, 907 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS pacg_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 17 (release 1.0)
+     - Run 18 (release 1.1)
+   * - Setup slack at SS
+     - +43.5 ps
+     - +43.4 ps
+   * - Hold slack at SS / TT / FF
+     - +22.2 / +13.2 / +8.7 ps
+     - +22.2 / +13.2 / +8.7 ps
+   * - Clock skew, port registers from mean, clock slew
+     - 11.0, 5.7, 20.8 ps
+     - 11.0, 5.7, 20.8 ps
+   * - Power on the workload at TT
+     - 43.96 mW
+     - 43.96 mW
+   * - Static drop, worst rail
+     - 0.96%
+     - 0.96%
+   * - Cells added, removed, resized, moved; nets routed again
+     -
+     - 0, 0, 0, 0; 23
+   * - Synthesized cells
+     - 20,664
+     - 20,615 (the patched RTL, synthesized again)
 
 DRC where the change lies
 -------------------------
@@ -273,10 +318,11 @@ What was not checked
 --------------------
 
 * A flag that clears one edge late, on the start register in place of the
-  move to ``active``, survives the bench. No read reaches the edge between,
-  because two executions are at least about eight ``core_clk`` edges apart,
-  so the interface's row on a read at the edge that moves ``idle`` to
-  ``active`` is not exercised either.
+  move to ``active``, survives the bench. No read of the bench executes at
+  the edge between. From ``idle`` the move follows the execution of the
+  ``TX_CTRL`` write by one edge, and two executions are at least about eight
+  ``core_clk`` edges apart. So the interface's row on a read at the edge that
+  moves ``idle`` to ``active`` is not exercised either.
 * The four-state reset check reads no ``STATUS``, so it passes with the
   planted fault in. The two-state runs catch it.
 * A second draw of mutants (``--seed 2``) left two survivors in release

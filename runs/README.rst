@@ -207,6 +207,18 @@ violations and the rules of sign-off's deck that stock blocks do not break.
      - 0 router; 0 outside the stock rules (``17_drc_windows.rst``)
      - 3,833.6 um2
      - ``17_closure.rst``
+   * - 18
+     - run 17 with the underrun flag of release 1.1 built from 11 spare
+       cells, metal only
+     - ECO stage, GDS, views, own checks, sign-off of the ECO configuration
+     - +43.4 ps (sign-off); +37.0 / +17.1 ps (flow, empty / wired)
+     - 0
+     - +8.7 ps (sign-off); +6.1 / +6.0 ps (flow, empty / wired)
+     - not run (no placement or global route)
+     - 0 router; 0 outside the stock rules in the 27 changed windows
+       (``18_underrun_eco.rst``)
+     - 3,833.6 um2
+     - ``18_underrun_eco.rst``
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 

@@ -18,8 +18,22 @@ left to the top.
 
 ## Status
 
-Release 1.0 is **signed off**. On the routed layout of run 17 (RTL frozen at
-`f4b8a41`, layout built at `5bf6654`), `signoff run signoff/pacg.toml
+Two releases are built from this checkout, and both are **signed off**.
+
+| Release | Contents | Layout | Verdict | Figures from |
+| --- | --- | --- | --- | --- |
+| 1.0 | the block as first handed off | run 17: RTL frozen at `f4b8a41`, built at `5bf6654` | `SIGNOFF PASS`, 31 checks with `--release` at `544f523` (`runs/17_signoff_report.txt`); repeated on this checkout, see below | the release run, and own checks on run 17 |
+| 1.1 | adds `STATUS.underrun`, a metal-only ECO on release 1.0's spare cells | run 18: run 17 with eleven spares rewired | `SIGNOFF PASS`, 30 checks at `3d45b37` (`runs/18_signoff_report.txt`) | that run, and own checks on run 18 |
+
+`make` builds both. Release 1.1's RTL and bench changes are patches in `eco/`
+that make applies to a copy, so the frozen sources still rebuild release 1.0
+unchanged. The first table gives the block's targets on release 1.0. Release
+1.1's sign-off gives the same figures but for setup at SS (+43.4 against
++43.5 ps) and the synthesized cell count of its patched RTL (20,615 against
+20,664), and the second table gives the ECO's own targets
+(`runs/18_underrun_eco.rst`).
+
+Release 1.0: on the routed layout of run 17, `signoff run signoff/pacg.toml
 --release` gives `SIGNOFF PASS` with 31 checks, the 18 planted faults among
 them, at `544f523` (`runs/17_signoff_report.txt`). Its figures were recorded
 in `runs/signoff.csv` just before, by a run of the checks that give them
@@ -28,11 +42,11 @@ in `runs/signoff.csv` just before, by a run of the checks that give them
 passed its 16 own checks and gave `SIGNOFF PASS` with 30 checks and every
 recorded figure equal, in 28 min 37 s on this 15-core machine while two other
 DRC runs shared it (the lock check does not apply outside the project's home
-folder). The figures
-below come from the release run and from the project's own checks on the same
-layout. Run 17 holds 216 spare cells, the planned six-level clock tree and an
+folder). Run 17 holds 216 spare cells, the planned six-level clock tree and an
 ECO that closes against the block alone and with the top's wires on the
 reserved M7 tracks (`runs/17_closure.rst`).
+
+### Release 1.0, the block's targets
 
 | Item | Target | Measured | Source |
 | --- | --- | --- | --- |
@@ -64,7 +78,7 @@ reserved M7 tracks (`runs/17_closure.rst`).
 | DRC windows drawn | every window of 10 um | 148 of 150 drawn by the release run and 37 further seeds, no marker outside the stock rules; 2 never drawn | `runs/17_drc_windows.rst` |
 | Bench, coverage, mutants, netlist simulation | pass | 11 of 11 runs; lines and branches 100%; mutants 100% and 100%; synthesized and routed netlists pass every run | sign-off bench, coverage, mutants, gatesim |
 | Planted faults | each caught | 18 of 18 (10 layout, scan and four-state faults, 8 RTL and model faults) | sign-off faults, `--release` |
-| Equivalence | proved | synthesized, placed and routed netlists equal to the RTL | sign-off equiv, rtl; `make equivalence-layout` |
+| Equivalence | netlists equal to the RTL | the equivalence checker proves the synthesized, placed and routed netlists equal to the RTL in full (scan outputs left out); sign-off's equiv proves routed equal to synthesized; sign-off's rtl compares routed with the RTL, with 732 of 13,234 points on random runs | `make equivalence`, `make equivalence-layout`, `make equivalence-routed`; sign-off equiv, rtl |
 | Scan | 8 chains, 0 to 6 within one flop | 570 (six chains), 569, and 85 on `apb_clk`; every chain shifts | `make scan-description`, `make scan-shift` |
 | Power on the workload at TT | no limit | 43.96 mW; logic 6.7 mW over the whole run, split by group in `runs/17_power_sram.rst` | sign-off power, `make power-groups` |
 
@@ -75,9 +89,35 @@ cells, so `TAPS` is 5 and the planned size is corrected to the measured one,
 about 25,700 placed cells. The specification's ceiling on the synthesized
 netlist is twice that, 52,000 cells.
 
+### Release 1.1, the ECO's targets
+
+| Target | Measured | Source |
+| --- | --- | --- |
+| Metal only: no cell added, removed, resized or moved | 0, 0, 0, 0; base layers, ports, pins, pin order, outline equal; the clock tree equal but for the flag's flop | sign-off frozen, goals |
+| Fewest masks: nothing on M6 and above or V5 and above | V5 to M9 unchanged; M2 to M5 and V1 to V4 changed (8 masks), M1 unchanged | sign-off frozen, `scripts/compare_gds_layers` |
+| Sign-off in both modes | `SIGNOFF PASS`, 30 checks; setup at SS +43.4 ps, hold at SS / TT / FF +22.2 / +13.2 / +8.7 ps | `signoff run signoff/pacg_eco.toml` at `3d45b37` |
+| Equivalence with the patched RTL | the equivalence checker proves the routed netlist equal to the patched RTL in full; sign-off's equiv proves it equal to the patched RTL synthesized; sign-off's rtl leaves 735 of 13,237 points on random runs | `make eco-equivalence`, sign-off equiv, rtl |
+| ECO margins with the top's wires (0 ps setup, 6 ps hold) | setup at SS +17.1 ps, hold at FF +6.0 ps; block alone +37.0 and +6.1 ps (flow extraction) | `make eco-reserved-tracks` |
+| Tests of the flag | a new bench run and every `STATUS` read checked against the model; mutants 100% and 100%; the planted fault caught at a release | sign-off bench, mutants, faults |
+| Spares | 11 of 216 used (5 in `table_2`, 5 in `branch_west`, 1 in `branch_centre`), 205 left | `doc/integration.rst` |
+| DRC where the change lies | the 27 windows crossed by changed nets drawn by ten seeds, no marker outside the stock rules | `runs/18_underrun_eco.rst` |
+| LEF pins | unchanged: the LEF equals release 1.0's but for its first line | `views/1.1/pacg.lef` |
+
 ## Open items
 
-Nothing is pending at sign-off. These points are not covered by it:
+Nothing is pending at sign-off of either release. These points are not
+covered by it:
+
+- Release 1.1's flag is in no scan chain, so ATPG neither loads nor observes
+  it, and a capture of `response_data[3]` under a `STATUS` read sees an
+  unknown.
+- A flag that cleared one edge late, on the start register, would pass the
+  bench, because no read of the bench executes at the edge that moves `idle`
+  to `active`. The four-state reset check reads no `STATUS`, so it passes
+  with the planted fault of release 1.1, which the two-state runs catch. A
+  second draw of mutants (`--seed 2`) left two survivors in release 1.0's
+  handshake (the request synchronizer's reset value, the acknowledge stuck at
+  1), with no test added for them.
 
 - The SRAM has a typical-only Liberty view, so every figure on a path through
   it, and its power, is an estimate, with a 10% derate on its timing. The
@@ -101,7 +141,7 @@ Nothing is pending at sign-off. These points are not covered by it:
 | `doc/spec.rst` | specification: function, pipeline, registers, resets, floorplan, grid, clock tree, scan |
 | `doc/interface.rst` | ports, budgets, registers, APB timing, resets and request ordering, as seen from outside |
 | `doc/integration.rst` | hand-off views, pins, supply, clocks, port budgets, resets, scan and IR budget for chip integration |
-| `doc/release_notes.rst` | notes of release 1.0: every view with its file, size and make target, figures and known limits |
+| `doc/release_notes.rst` | notes of releases 1.1 and 1.0: what changed, the views with their files and make targets, figures and known limits |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | table of layout runs, with a record of each run that decided something |
 | `tools/README.rst` | the synthesis, layout, simulation and equivalence tools, their versions and the steps each runs |
@@ -116,16 +156,20 @@ folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command of CI: bench, coverage and mutants, the four-state reset check, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off; its last line counts the steps passed and failed |
-| `make` | every hand-off view from the routed database: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of both modes and the scan chain description |
+| `make ci` | the test command of CI: bench, coverage and mutants, release 1.1's bench on the patched copy, the four-state reset check, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off; its last line counts the steps passed and failed |
+| `make` | every hand-off view of both releases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of both modes and the scan chain description, release 1.0's in `build/backend/views` and release 1.1's in `build/eco/backend/views` |
+| `make eco-layout`, `make eco-views` | release 1.1: the ECO stage on release 1.0's routed database, and its views |
+| `make eco-bench`, `make eco-equivalence` | release 1.1: sign-off's lock, design and bench on the patched copy, and the proof of the routed netlist against the patched RTL |
+| `make eco-release-views` | copies release 1.1's LEF and Liberty into `views/1.1/` |
 | `make release-views` | copies the LEF and Liberty views into `views/`, where they are committed and sign-off holds them to the built ones |
 | `make signoff-build` | every result from the RTL to the routed GDS and the hand-off views, with the layout checks |
-| `make signoff` | the views, the project's own checks, then the whole sign-off run, which plants the project's faults (`[[fault]]` in `signoff/pacg.toml`, patches in `tests/faults/`) and sees each caught (the RTL and model faults only with `--release`) |
+| `make signoff` | for each release in turn, the views, the project's own checks, then the whole sign-off run, which plants the project's faults (`[[fault]]` in `signoff/pacg.toml`, patches in `tests/faults/`) and sees each caught (the RTL and model faults only with `--release`) |
 | `make scan-shift` | shift simulation through all eight scan chains of the routed netlist |
 | `make ir-drop`, `make reserved-tracks` | static drop at TT, and timing with the top's wires on the reserved M7 tracks |
 | `make sram-budget` | slack of each SRAM pin class at SS and FF, and the setup, hold and clock-to-output that a real memory view may have |
 | `make power-groups` | power at TT and SS on the workload's activity, by clock tree, registers, combinational logic and SRAMs |
 
-Only `SIGNOFF PASS` from `signoff run signoff/pacg.toml` signs the block off.
-An item that does not pass stands in `signoff/pending` with its figure; the
-list is empty at run 17, so the file is absent.
+Only `SIGNOFF PASS` from `signoff run signoff/pacg.toml` signs release 1.0
+off, and from `signoff run signoff/pacg_eco.toml` release 1.1. An item that
+does not pass stands in `signoff/pending` with its figure; the list is empty
+at runs 17 and 18, so the file is absent.
