@@ -282,8 +282,10 @@ and the LEF.
        the Liberty limit of 320 ps.
      - medium
      - The flag's QN is split by an inverter of the ``branch_centre`` island,
-       which lies on a monotone path between the islands. ``hold_n`` was
-       measured at 204 ps at SS with the top's wires and is left as it is.
+       which lies on a monotone path between the islands. At SS with the
+       top's wires the QN reaches the inverter at 175 ps and the read decode
+       at 129 ps (279 ps without the inverter). ``hold_n`` reaches 202 ps and
+       is left as it is.
      - sign-off ``electrical``, ``runs/18_underrun_eco.rst``
    * - E3
      - The plan said that every other term of bit 3 is zero under the
