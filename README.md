@@ -22,7 +22,7 @@ Two releases are built from this checkout, and both are **signed off**.
 
 | Release | Contents | Layout | Verdict | Figures from |
 | --- | --- | --- | --- | --- |
-| 1.0 | the block as first handed off | run 17: RTL frozen at `f4b8a41`, built at `5bf6654` | `SIGNOFF PASS`, 31 checks with `--release` at `544f523` (`runs/17_signoff_report.txt`); repeated on this checkout, see below | the release run, and own checks on run 17 |
+| 1.0 | the block as first handed off | run 17: RTL frozen at `f4b8a41`, built at `5bf6654` | `SIGNOFF PASS`, 31 checks with `--release` at `544f523` (`runs/17_signoff_report.txt`); again 31 checks beside release 1.1 on the checkout of `87b71c8`, every recorded figure within its bound (`runs/18_release_1_0_signoff.txt`) | the release run, and own checks on run 17 |
 | 1.1 | adds `STATUS.underrun`, a metal-only ECO on release 1.0's spare cells | run 18: run 17 with eleven spares rewired | `SIGNOFF PASS`, 30 checks at `3d45b37` (`runs/18_signoff_report.txt`) | that run, and own checks on run 18 |
 
 `make` builds both. Release 1.1's RTL and bench changes are patches in `eco/`
