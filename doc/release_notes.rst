@@ -89,6 +89,11 @@ The layout of release 1.1 is layout run 18 (``runs/18_underrun_eco.rst``).
        outside the stock rules
      - ``runs/18_underrun_eco.rst``
 
+From a fresh clone of ``f65eb62`` with ``build/`` empty, ``make signoff
+THREADS=8`` rebuilt both releases, passed the own checks of both (25 of 25)
+and gave ``SIGNOFF PASS`` for each, with every recorded figure within its
+bound, in 32 min 21 s.
+
 Power on the workload is 43.96 mW and the worst static drop 0.96%, as in
 release 1.0. Eleven spares are used and 205 are left, listed by island in the
 integration notes.

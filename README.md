@@ -25,6 +25,13 @@ Two releases are built from this checkout, and both are **signed off**.
 | 1.0 | the block as first handed off | run 17: RTL frozen at `f4b8a41`, built at `5bf6654` | `SIGNOFF PASS`, 31 checks with `--release` at `544f523` (`runs/17_signoff_report.txt`); again 31 checks beside release 1.1 on the checkout of `87b71c8`, every recorded figure within its bound (`runs/18_release_1_0_signoff.txt`) | the release run, and own checks on run 17 |
 | 1.1 | adds `STATUS.underrun`, a metal-only ECO on release 1.0's spare cells | run 18: run 17 with eleven spares rewired | `SIGNOFF PASS`, 30 checks at `3d45b37` (`runs/18_signoff_report.txt`) | that run, and own checks on run 18 |
 
+From a fresh clone of `f65eb62` with `build/` empty, `make signoff THREADS=8`
+rebuilt both releases, passed the 25 own checks of both and gave `SIGNOFF
+PASS` for each (30 checks each, the lock check not applicable outside the
+project's home folder), every recorded figure within its bound, in 32 min
+21 s. `.ci/run` on a clean clone of the same commit with an empty HOME passed
+8 of 8 steps in 7 min 20 s.
+
 `make` builds both. Release 1.1's RTL and bench changes are patches in `eco/`
 that make applies to a copy, so the frozen sources still rebuild release 1.0
 unchanged. The first table gives the block's targets on release 1.0. Release
