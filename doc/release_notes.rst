@@ -49,8 +49,11 @@ Figures
 ~~~~~~~
 
 The layout of release 1.1 is layout run 18 (``runs/18_underrun_eco.rst``).
-``signoff run signoff/pacg_eco.toml -j 8 --record`` at ``3d45b37`` gives
-``SIGNOFF PASS`` with 30 checks, both modes (``runs/18_signoff_report.txt``).
+The release run, ``signoff run signoff/pacg_eco.toml --release`` at
+``6fcb254``, gives ``SIGNOFF PASS`` with 32 checks in both modes, its planted
+fault caught (``runs/18_release_report.txt``). Its figures were recorded just
+before by a run of 30 checks at ``3d45b37`` (``runs/18_signoff_report.txt``),
+since sign-off refuses ``--record`` with ``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +70,8 @@ The layout of release 1.1 is layout run 18 (``runs/18_underrun_eco.rst``).
      - M2 to M5 and V1 to V4 changed; nothing on V5 and above
      - sign-off frozen (V5 to M9 held), ``scripts/compare_gds_layers``
    * - Sign-off in both modes
-     - ``SIGNOFF PASS``, 30 checks; setup at SS +43.4 ps, hold at SS, TT and
-       FF +22.2, +13.2 and +8.7 ps
+     - ``SIGNOFF PASS``, 32 checks with ``--release``; setup at SS +43.4 ps,
+       hold at SS, TT and FF +22.2, +13.2 and +8.7 ps
      - ``signoff run signoff/pacg_eco.toml``
    * - Equivalence
      - The equivalence checker proves the routed netlist equal to the

@@ -141,7 +141,10 @@ Sign-off
 ``signoff run signoff/pacg_eco.toml -j 8 --record`` at ``3d45b37`` gave
 ``SIGNOFF PASS`` with 30 checks (antenna and levels do not apply, the one
 planted fault is planted only at a release, and the run wrote the record).
-The excerpt is in ``18_signoff_report.txt``.
+The excerpt is in ``18_signoff_report.txt``. The release run that followed
+at ``6fcb254`` (``--release``) gave ``SIGNOFF PASS`` with 32 checks, the
+planted fault caught and every figure within its bound of that record
+(``18_release_report.txt``).
 
 .. code-block:: text
 

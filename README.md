@@ -23,7 +23,7 @@ Two releases are built from this checkout, and both are **signed off**.
 | Release | Contents | Layout | Verdict | Figures from |
 | --- | --- | --- | --- | --- |
 | 1.0 | the block as first handed off | run 17: RTL frozen at `f4b8a41`, built at `5bf6654` | `SIGNOFF PASS`, 31 checks with `--release` at `544f523` (`runs/17_signoff_report.txt`); again 31 checks beside release 1.1 on the checkout of `87b71c8`, every recorded figure within its bound (`runs/18_release_1_0_signoff.txt`) | the release run, and own checks on run 17 |
-| 1.1 | adds `STATUS.underrun`, a metal-only ECO on release 1.0's spare cells | run 18: run 17 with eleven spares rewired | `SIGNOFF PASS`, 30 checks at `3d45b37` (`runs/18_signoff_report.txt`) | that run, and own checks on run 18 |
+| 1.1 | adds `STATUS.underrun`, a metal-only ECO on release 1.0's spare cells | run 18: run 17 with eleven spares rewired | `SIGNOFF PASS`, 32 checks with `--release` at `6fcb254`, its planted fault caught (`runs/18_release_report.txt`); figures recorded by a run of 30 checks at `3d45b37` (`runs/18_signoff_report.txt`) | those runs, and own checks on run 18 |
 
 From a fresh clone of `f65eb62` with `build/` empty, `make signoff THREADS=8`
 rebuilt both releases, passed the 25 own checks of both and gave `SIGNOFF
@@ -102,7 +102,7 @@ netlist is twice that, 52,000 cells.
 | --- | --- | --- |
 | Metal only: no cell added, removed, resized or moved | 0, 0, 0, 0; base layers, ports, pins, pin order, outline equal; the clock tree equal but for the flag's flop | sign-off frozen, goals |
 | Fewest masks: nothing on M6 and above or V5 and above | V5 to M9 unchanged; M2 to M5 and V1 to V4 changed (8 masks), M1 unchanged | sign-off frozen, `scripts/compare_gds_layers` |
-| Sign-off in both modes | `SIGNOFF PASS`, 30 checks; setup at SS +43.4 ps, hold at SS / TT / FF +22.2 / +13.2 / +8.7 ps | `signoff run signoff/pacg_eco.toml` at `3d45b37` |
+| Sign-off in both modes | `SIGNOFF PASS`, 32 checks with `--release`; setup at SS +43.4 ps, hold at SS / TT / FF +22.2 / +13.2 / +8.7 ps | `signoff run signoff/pacg_eco.toml --release` at `6fcb254` |
 | Equivalence with the patched RTL | the equivalence checker proves the routed netlist equal to the patched RTL in full; sign-off's equiv proves it equal to the patched RTL synthesized; sign-off's rtl leaves 735 of 13,237 points on random runs | `make eco-equivalence`, sign-off equiv, rtl |
 | ECO margins with the top's wires (0 ps setup, 6 ps hold) | setup at SS +17.1 ps, hold at FF +6.0 ps; block alone +37.0 and +6.1 ps (flow extraction) | `make eco-reserved-tracks` |
 | Tests of the flag | a new bench run and every `STATUS` read checked against the model; mutants 100% and 100%; the planted fault caught at a release | sign-off bench, mutants, faults |
