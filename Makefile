@@ -116,14 +116,18 @@ bench:
 
 CI_TARGETS := bench eco-bench sim-xcheck place equivalence-layout check-floorplan check-floorplan-fails early
 
+# Shell loop that makes each target of a list, counting in passed and failed, so that a failing
+# target does not stop the others.
+run_each = for target in $(1); do \
+	echo "== $$target"; \
+	if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "== $$target FAILED"; fi; \
+	done
+
 # Every step runs, and the last line counts them.
 ci:
 	@passed=0; failed=0; \
-	for target in $(CI_TARGETS); do \
-	    echo "== $$target"; \
-	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "== $$target FAILED"; fi; \
-	done; \
+	$(call run_each,$(CI_TARGETS)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -140,18 +144,10 @@ OWN_CHECKS := check-backend check-abstract reserved-tracks reserved-tracks-fails
 .PHONY: signoff
 signoff: $(VIEWS)
 	@passed=0; failed=0; \
-	for target in $(OWN_CHECKS); do \
-	    echo "== $$target"; \
-	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "== $$target FAILED"; fi; \
-	done; \
+	$(call run_each,$(OWN_CHECKS)); \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	signoff run signoff/$(TOP).toml; status=$$?; \
-	for target in $(ECO_OWN_CHECKS); do \
-	    echo "== $$target"; \
-	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "== $$target FAILED"; fi; \
-	done; \
+	$(call run_each,$(ECO_OWN_CHECKS)); \
 	echo "own checks of both releases: $$passed passed, $$failed failed"; \
 	signoff run signoff/$(TOP)_eco.toml; eco_status=$$?; \
 	test $$status -eq 0 && test $$eco_status -eq 0 && test $$failed -eq 0

@@ -52,6 +52,15 @@ proc join_pin {inst pin net} {
     dict set ::joined_nets [$net getName] $net
 }
 
+# One spare cell joined to its nets, as pin and net pairs in order.
+proc wire_spare {island index master connections} {
+    set inst [spare $island $index $master]
+    foreach {pin net} $connections {
+        join_pin $inst $pin $net
+    }
+    return $inst
+}
+
 set new_nets {}
 set used_spares {}
 set tie_nets {}
@@ -83,40 +92,23 @@ if {$bit_or eq "NULL" || [[$bit_or getMaster] getName] ne "OR5x1_ASAP7_75t_SL"
 # hold = reset_n && !(idle && tx_enable), from the D input of the start register
 set hold_n [new_net underrun_hold_n]
 set hold [new_net underrun_hold]
-set gate [spare branch_west 4 NOR2x1_ASAP7_75t_L]
-join_pin $gate A $start_next
-join_pin $gate B $reset
-join_pin $gate Y $hold
-set gate [spare branch_west 0 INVx1_ASAP7_75t_L]
-join_pin $gate A $hold
-join_pin $gate Y $hold_n
+wire_spare branch_west 4 NOR2x1_ASAP7_75t_L [list A $start_next B $reset Y $hold]
+wire_spare branch_west 0 INVx1_ASAP7_75t_L [list A $hold Y $hold_n]
 
 set sample_after_start [new_net underrun_sample_after_start]
-set gate [spare table_2 4 NOR2x1_ASAP7_75t_L]
-join_pin $gate A $accept_n
-join_pin $gate B $start_or_first
-join_pin $gate Y $sample_after_start
+wire_spare table_2 4 NOR2x1_ASAP7_75t_L [list A $accept_n B $start_or_first Y $sample_after_start]
 
 # kept_n = !(underrun || (accept && !start && !first && !valid))
 set underrun_n [new_net underrun_n]
 set underrun [new_net underrun]
-set gate [spare table_2 0 INVx1_ASAP7_75t_L]
-join_pin $gate A $underrun_n
-join_pin $gate Y $underrun
+wire_spare table_2 0 INVx1_ASAP7_75t_L [list A $underrun_n Y $underrun]
 
 set kept_n [new_net underrun_kept_n]
-set gate [spare table_2 6 AOI22x1_ASAP7_75t_L]
-join_pin $gate A1 $underrun
-join_pin $gate A2 $underrun
-join_pin $gate B1 $sample_after_start
-join_pin $gate B2 $valid_n
-join_pin $gate Y $kept_n
+wire_spare table_2 6 AOI22x1_ASAP7_75t_L \
+    [list A1 $underrun A2 $underrun B1 $sample_after_start B2 $valid_n Y $kept_n]
 
 set next [new_net underrun_next]
-set gate [spare table_2 5 NOR2x1_ASAP7_75t_L]
-join_pin $gate A $hold_n
-join_pin $gate B $kept_n
-join_pin $gate Y $next
+wire_spare table_2 5 NOR2x1_ASAP7_75t_L [list A $hold_n B $kept_n Y $next]
 
 # The flop's clock pin leaves its tie here and joins the leaf after routing (see CLOCK BRANCH).
 set flag [spare table_2 10 DFFHQNx1_ASAP7_75t_L]
@@ -131,28 +123,17 @@ join_pin $flag QN $underrun_n
 # the way splits it. The flag joins bit 3 of the read value at the OR5's input A, which has setup
 # slack to spare.
 set underrun_read [new_net underrun_read]
-set gate [spare branch_centre 0 INVx1_ASAP7_75t_L]
-join_pin $gate A $underrun_n
-join_pin $gate Y $underrun_read
+wire_spare branch_centre 0 INVx1_ASAP7_75t_L [list A $underrun_n Y $underrun_read]
 
 set status_execute_n [new_net status_execute_n]
-set gate [spare branch_west 2 NAND2x1_ASAP7_75t_L]
-join_pin $gate A $status_address
-join_pin $gate B $execute
-join_pin $gate Y $status_execute_n
+wire_spare branch_west 2 NAND2x1_ASAP7_75t_L [list A $status_address B $execute Y $status_execute_n]
 
 set status_execute [new_net status_execute]
-set gate [spare branch_west 1 INVx1_ASAP7_75t_L]
-join_pin $gate A $status_execute_n
-join_pin $gate Y $status_execute
+wire_spare branch_west 1 INVx1_ASAP7_75t_L [list A $status_execute_n Y $status_execute]
 
 set read_term [new_net read_bit_3_term]
-set gate [spare branch_west 8 AO22x1_ASAP7_75t_L]
-join_pin $gate A1 $read_bit
-join_pin $gate A2 $read_bit
-join_pin $gate B1 $status_execute
-join_pin $gate B2 $underrun_read
-join_pin $gate Y $read_term
+wire_spare branch_west 8 AO22x1_ASAP7_75t_L \
+    [list A1 $read_bit A2 $read_bit B1 $status_execute B2 $underrun_read Y $read_term]
 join_pin $bit_or A $read_term
 
 dict for {name inst} $used_spares {
@@ -163,7 +144,8 @@ dict for {name inst} $used_spares {
 dict for {name net} $tie_nets {
     $net setDoNotTouch 1
 }
-puts "ECO: [dict size $used_spares] spares used, [llength $new_nets] new nets, [dict size $joined_nets] nets with new pins, [dict size $left_nets] nets that lost pins"
+puts "ECO: [dict size $used_spares] spares used, [llength $new_nets] new nets,\
+    [dict size $joined_nets] nets with new pins, [dict size $left_nets] nets that lost pins"
 
 # ROUTING
 # Every net that the edit touched keeps to M2 to M5, so that no mask above M5 changes.
