@@ -87,11 +87,13 @@ ECO_EQ_DIR := $(ECO_DIR)/eq
 ECO_FLAG_INSTANCE := spare_table_2_10
 ECO_EQ_HINTS := $(ECO_DIR)/eq_hints
 
-.PHONY: eco-equivalence eco-equivalence-job
-eco-equivalence: eco-synth eco-layout
+.PHONY: eco-equivalence-hints eco-equivalence eco-equivalence-job
+eco-equivalence-hints: eco-synth eco-layout
 	rm -rf $(ECO_EQ_HINTS) && cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_HINTS)
 	sed -i 's/^\(u_control\.underrun\tkept\t\)u_control\.underrun\$$_DFF_P_\t/\1$(ECO_FLAG_INSTANCE)\t/' $(ECO_EQ_HINTS)/ladder.txt
 	grep -q '^u_control\.underrun	kept	$(ECO_FLAG_INSTANCE)	' $(ECO_EQ_HINTS)/ladder.txt
+
+eco-equivalence: eco-equivalence-hints
 	@$(MAKE) --no-print-directory eco-equivalence-job RTL_FILES='$(ECO_RTL_FILES)'
 
 eco-equivalence-job:
@@ -122,7 +124,7 @@ ECO_OWN_CHECKS := eco-views eco-equivalence eco-equivalence-fails eco-reserved-t
 ECO_EQ_FAULT_DIR := $(ECO_DIR)/eq_inverted_flag
 
 .PHONY: eco-equivalence-fails eco-equivalence-fails-job
-eco-equivalence-fails: eco-equivalence
+eco-equivalence-fails: eco-equivalence-hints
 	sed '/^ AO22x1_ASAP7_75t_L spare_branch_west_8 /,/;/s/\.B2(underrun_read)/.B2(underrun_n)/' \
 	    $(ECO_BACKEND)/final.v > $(ECO_DIR)/inverted_flag.v
 	test "$$(diff $(ECO_BACKEND)/final.v $(ECO_DIR)/inverted_flag.v | grep -c '^>')" = 1
