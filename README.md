@@ -32,6 +32,13 @@ project's home folder), every recorded figure within its bound, in 32 min
 21 s. `.ci/run` on a clean clone of the same commit with an empty HOME passed
 8 of 8 steps in 7 min 20 s.
 
+The commits after `fe85045` rewrite the ECO stage's spare wiring, the make
+loops of `ci` and `signoff` and the ECO equivalence's failing case without
+changing a result: the ECO database rebuilt at `eb9a805` has a DEF and netlist
+equal byte for byte to the signed-off ones, and the proof and its failing case
+give the same verdicts. The picture above is run 17's routed block, which
+release 1.1 shares but for the wires of its eleven spares.
+
 `make` builds both. Release 1.1's RTL and bench changes are patches in `eco/`
 that make applies to a copy, so the frozen sources still rebuild release 1.0
 unchanged. The first table gives the block's targets on release 1.0. Release
