@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 889 [get_ports core_clk]
+source [file join [file dirname [info script]] pacg_period.sdc]
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -46,7 +47,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # unconstrained. With no clock here they have no hold check, and they take no hold exception,
 # which would also cover the layout stages' own scan budgets and leave the chain ends without
 # hold repair for shift mode.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 889 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $::core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 source [file join [file dirname [info script]] pacg_async.sdc]
