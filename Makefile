@@ -39,7 +39,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* \
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 LAYOUT_SDC := constraints/$(TOP)_layout.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) constraints/$(TOP)_common.sdc constraints/$(TOP)_async.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SDC) constraints/$(TOP)_common.sdc constraints/$(TOP)_async.sdc \
+             constraints/$(TOP)_period.sdc
 
 PLACED_DEF := $(LAYOUT_DIR)/6_detail.def
 
@@ -87,7 +88,8 @@ picture-routed: $(BACKEND_DIR)/pacg_routed.png
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = python3 scripts/check_floorplan --netlist $(SYNTH_NETLIST) --cell-lefs "$(CELL_LEFS)" \
-                  --sram-lef $(SRAM_LEF) --synchronizers $(SYNTH_DIR)/synchronizers.txt
+                  --sram-lef $(SRAM_LEF) --synchronizers $(SYNTH_DIR)/synchronizers.txt \
+                  $(if $(UTILIZATION_MAX),--utilization-max $(UTILIZATION_MAX))
 
 .PHONY: check-floorplan check-floorplan-fails
 check-floorplan: $(PLACED_DEF)
