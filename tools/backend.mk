@@ -127,21 +127,23 @@ view_header = sed -i -e '1i $(1) $(VIEW_HEADER)$(if $(2), $(2))' -e '1{/generate
     test "$$(head -1 $(3))" = "$(1) $(VIEW_HEADER)$(if $(2), $(2))"
 
 # The timing views read a copy of the constraints without the driving cell of the inputs.
-$(VIEWS_DIR)/sdc/$(TOP)_func.sdc: $(SDC_FILES)
+VIEWS_FUNC_SDC = $(VIEWS_DIR)/sdc/$(notdir $(FUNC_SDC))
+
+$(VIEWS_FUNC_SDC): $(SDC_FILES)
 	rm -rf $(VIEWS_DIR)/sdc && mkdir -p $(VIEWS_DIR)/sdc
 	cp $(SDC_FILES) $(VIEWS_DIR)/sdc/
 	sed -i '/^set_driving_cell /d' $(VIEWS_DIR)/sdc/*.sdc
 	test "$$(cat $(SDC_FILES) | grep -c '^set_driving_cell ')" -ge 1
 	! grep -q 'set_driving_cell' $(VIEWS_DIR)/sdc/*.sdc
 
-VIEWS_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/sdc/$(TOP)_func.sdc
+VIEWS_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_FUNC_SDC)
 
 # Each corner's SPEF and Liberty view come from the copy with the top's M7 wires in place: SS
 # counts their coupling twice, TT once and FF not at all. The session's copy of the SPEF keeps the
 # source's time in whole seconds, which can read older than the source, so it is touched.
 define corner_view
 $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/final/wired_$(3).spef \
-        $(VIEWS_DIR)/sdc/$(TOP)_func.sdc flow/views.tcl flow/common.tcl
+        $(VIEWS_FUNC_SDC) flow/views.tcl flow/common.tcl
 	@$(VIEWS_ENV) CORNER=$(1) LIBS='$(2)' PARASITICS=$(RESERVED_DIR)/final/wired_$(3).spef \
 	    $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/$(1).log; exit 1; }
@@ -165,13 +167,13 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(BACKEND_DIR)/final.odb flow/a
 define mode_sdc
 $(VIEWS_DIR)/$(TOP)_$(1).sdc: $(BACKEND_DIR)/final.odb $(FINAL_RESERVED)/wired_setup.spef $(SDC_FILES) flow/view_sdc.tcl flow/common.tcl
 	@mkdir -p $(VIEWS_DIR)
-	@$(VIEWS_ENV) LIBS='$(SS_LIBS)' PARASITICS=$(FINAL_RESERVED)/wired_setup.spef MODE_SDC=constraints/$(TOP)_$(1).sdc \
+	@$(VIEWS_ENV) LIBS='$(SS_LIBS)' PARASITICS=$(FINAL_RESERVED)/wired_setup.spef MODE_SDC=$(2) \
 	    MODE_SDC_OUT=$$@ $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/sdc_$(1).log flow/view_sdc.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/sdc_$(1).log; exit 1; }
 	grep -q '^create_clock -name core_clk ' $$@ && grep -q '^set_driving_cell ' $$@
 endef
-$(eval $(call mode_sdc,func))
-$(eval $(call mode_sdc,shift))
+$(eval $(call mode_sdc,func,$(FUNC_SDC)))
+$(eval $(call mode_sdc,shift,$(SHIFT_SDC)))
 
 SCAN_DESCRIPTION := $(VIEWS_DIR)/$(TOP)_scan_chains.txt
 

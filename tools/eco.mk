@@ -10,14 +10,18 @@ ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH_RUNS := +test=underrun
 
-$(ECO_DESIGN): $(ECO_PATCHES) $(ECO_COPIED) design.json scripts/relocate_design
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+# A patched copy: $(1) its folder, $(2) the patches in order, $(3) more arguments for its design.json.
+define patched_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp --parents $(ECO_COPIED) $(1)/
+	for patch in $(2); do \
+	    patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
-	python3 scripts/relocate_design --design design.json --root $(ECO_SRC) --out $@ \
-	    $(if $(wildcard eco/underrun_bench.patch),$(addprefix --bench-run ,$(ECO_BENCH_RUNS)))
+	python3 scripts/relocate_design --design design.json --root $(1) --out $(1)/design.json $(3)
+endef
+
+$(ECO_DESIGN): $(ECO_PATCHES) $(ECO_COPIED) design.json scripts/relocate_design
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),$(if $(wildcard eco/underrun_bench.patch),$(addprefix --bench-run ,$(ECO_BENCH_RUNS))))
 
 .PHONY: eco-source eco-bench
 eco-source: $(ECO_DESIGN)

@@ -1,6 +1,7 @@
 SIM_DIR := build/sim
 SIM_MODELS := models/fakeram7_256x32.sv models/ICGx1_ASAP7_75t_L.sv
-SIM_SOURCES = $(SIM_MODELS) $(RTL_FILES) tb/pacg_model.sv tb/pacg_tb.sv
+BENCH_FILES := tb/pacg_model.sv tb/pacg_tb.sv
+SIM_SOURCES = $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 SIM_PERIOD := +period_ns=0.889
 SIM_TIMEOUT := 120
 
@@ -84,7 +85,7 @@ sim-gate: $(SCAN_DIR)/cells.v
 	@mkdir -p $(GATE_DIR); $(GATE_SIM) tb/pacg_xcheck_tb.sv --top pacg_xcheck_tb $(SIM_PERIOD) > $(GATE_DIR)/xcheck.log 2>&1; \
 	    status=$$?; echo "xcheck  $$(grep -E '^(ERROR|BENCH)' $(GATE_DIR)/xcheck.log | tail -1)"; \
 	    test $$status -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(GATE_DIR)/xcheck.log | tail -1)" = "BENCH PASS"
-	$(call run_bench,$(GATE_SIM) tb/pacg_model.sv tb/pacg_tb.sv --top pacg_tb,$(GATE_DIR))
+	$(call run_bench,$(GATE_SIM) $(BENCH_FILES) --top pacg_tb,$(GATE_DIR))
 
 .PHONY: sim
 sim: sim-verilator sim-poppy sim-verilate sim-xcheck
@@ -130,7 +131,7 @@ sim-fails: $(VERILATOR_BENCH)
 ACTIVITY_DIR := $(SIM_DIR)/activity
 ACTIVITY_BENCH := $(ACTIVITY_DIR)/obj/Vpacg_tb
 ACTIVITY_TIMEOUT := 600
-ACTIVITY_SOURCES = $(SCAN_DIR)/cells.v $(SIM_MODELS) $(BACKEND_DIR)/final.v tb/pacg_model.sv tb/pacg_tb.sv \
+ACTIVITY_SOURCES = $(SCAN_DIR)/cells.v $(SIM_MODELS) $(BACKEND_DIR)/final.v $(BENCH_FILES) \
                    tests/power/activity_dump.sv
 
 $(ACTIVITY_BENCH): $(ACTIVITY_SOURCES)
