@@ -57,6 +57,17 @@ scheme = "qualified"
 from = ["u_control.response_data", "u_control.response_error"]
 reason = "held while the acknowledge is up, and loaded by the APB side only once its acknowledge synchronizer shows it"
 
+# REGISTER INTERFACE BENCH
+# Runs away from the specified clock ratio reach the handshake's timing. At apb_clk 8.9 ns the
+# reset guard of 31 core cycles still outlasts three APB periods, at 20 ns a request left up
+# outlasts it, and at core_clk 29.3 ns the APB side reads each response as soon as it is
+# acknowledged and every access executes on a known core edge.
+[[extra_bench]]
+top = "pacg_regs_tb"
+files = ["tb/pacg_regs_tb.sv"]
+plusargs = ["+test=core_reset", "+test=core_reset +apb_ns=8.9", "+test=core_reset +apb_ns=20", "+test=apb_reset",
+            "+test=apb_reset +core_ns=29.3", "+test=tables +core_ns=29.3", "+test=draining +core_ns=29.3"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
