@@ -95,9 +95,10 @@ module pacg_xcheck_tb;
   end
 
   // APB MASTER
+  // The read data stays four-state, so that an unknown register bit reaches the check.
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                            output bit [31:0] rdata);
-    @(negedge apb_clk);
+                            output logic [31:0] rdata, output logic error, input bit at_once = 0);
+    if (!at_once) @(negedge apb_clk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -116,15 +117,55 @@ module pacg_xcheck_tb;
       @(negedge apb_clk);
     end
     rdata = apb_prdata;
+    error = apb_pslverr;
     @(negedge apb_clk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
 
+  // FIRST READS AFTER A RESET
+  // STATUS and PARAM, the identity register, read from the first APB edge that can take a
+  // transfer after a reset ends. After a core reset the caller waits three edges, so that the
+  // read is set up on the fourth, as the core-in-reset flag clears. After an APB reset the read
+  // is set up on the first edge and waits for the bridge.
+  task automatic wait_apb_edges(int count);
+    repeat (count) @(posedge apb_clk);
+  endtask
+
+  task automatic first_reads(string after, bit [31:0] status, bit at_release = 0);
+    logic [31:0] rdata;
+    logic error;
+    bit [31:0] unknown;
+    bit [11:0] addresses[2] = '{12'h004, 12'h00C};
+    string names[2] = '{"STATUS", "PARAM"};
+    foreach (addresses[n]) begin
+      apb_access(0, addresses[n], 32'h0, rdata, error, at_release && n == 0);
+      for (int i = 0; i < 32; i++) unknown[i] = $isunknown(rdata[i]);
+      if ($isunknown(error) || error !== 1'b0) begin
+        errors++;
+        $error("%s read after the %s: apb_pslverr %b", names[n], after, error);
+      end else if ($isunknown(rdata)) begin
+        errors++;
+        $error("%s read after the %s: bits 0x%08h of 0x%08h, a bit that it reads is unknown at %0t", names[n],
+               after, unknown, rdata, $realtime);
+      end else if (n == 0 && rdata !== status) begin
+        errors++;
+        $error("STATUS reads 0x%08h after the %s, expected 0x%08h", rdata, after, status);
+      end else if (n == 1 && (rdata[15:8] !== 8'd11 || rdata[3:0] < 4'd3 || rdata[3:0] > 4'd5)) begin
+        errors++;
+        $error("PARAM reads 0x%08h after the %s", rdata, after);
+      end
+      reads++;
+    end
+  endtask
+
   // RUN
+  int reads = 0;
+
   initial begin
     string inject;
-    bit [31:0] rdata;
+    logic [31:0] rdata;
+    logic error;
     if (!$value$plusargs("inject=%s", inject)) inject = "";
     inject_data = (inject == "x");
     fork
@@ -154,15 +195,30 @@ module pacg_xcheck_tb;
     apb_rst_n = 1'b1;
     #3.3;
     core_rst_n = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h0;
+    apb_pwdata = 32'h0;
+    apb_pstrb = 4'h0;
+    apb_pprot = 3'h0;
+    wait_apb_edges(3);
+    first_reads("release of both resets", 32'h1);
+
+    // each reset alone
+    #17.3;
+    apb_rst_n = 1'b0;
+    #10;
+    apb_rst_n = 1'b1;
+    first_reads("APB reset", 32'h1, 1);
+    #23.9;
+    core_rst_n = 1'b0;
+    #4.4;
+    core_rst_n = 1'b1;
+    wait_apb_edges(3);
+    first_reads("core reset", 32'h1);
     #200;
 
-    // a register access and a short transmission with known inputs
-    apb_access(0, 12'h004, 32'h0, rdata);
-    if (rdata !== 32'h1) begin
-      errors++;
-      $error("STATUS reads 0x%08h after reset, expected 0x00000001", rdata);
-    end
-    apb_access(1, 12'h000, 32'h1, rdata);
+    // a short transmission with known inputs
+    apb_access(1, 12'h000, 32'h1, rdata, error);
     repeat (4) @(negedge core_clk);
     for (int n = 0; n < 24; n++) begin
       @(negedge core_clk);
@@ -174,10 +230,17 @@ module pacg_xcheck_tb;
     dfe_valid = 1'b0;
     dfe_amp = 'x;
     dfe_phase = 'x;
-    apb_access(1, 12'h000, 32'h0, rdata);
+    apb_access(1, 12'h000, 32'h0, rdata, error);
     #100;
 
-    $display("%0d core cycles checked", checked);
+    // and a core reset after it, which must clear what the transmission left
+    core_rst_n = 1'b0;
+    #4.4;
+    core_rst_n = 1'b1;
+    wait_apb_edges(3);
+    first_reads("core reset after a transmission", 32'h1);
+
+    $display("%0d core cycles checked, %0d register reads", checked, reads);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
