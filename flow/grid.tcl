@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(GRID_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 carries only one-track straps, VDD on track 3n+1 and VSS on track 3n+2, so the vias between M6
@@ -16,7 +16,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # centre, which is track 19 (x = 1.232 um from the die edge). At the least width these straps are
 # the most resistive part of the grid, since the current runs along them from M8 to M6, so they
 # come every 84 tracks and M8 every 5.4 um, with no M6 strap more than 2.7 um from its M8.
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 5.376 -offset 0.152 -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $::env(GRID_M7_PITCH) -offset 0.152 \
+    -starts_with POWER
 
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0

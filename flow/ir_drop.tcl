@@ -19,8 +19,8 @@ set_layer_rc -via V8 -resistance 6.3e-3
 
 # POWER
 # The timer's own activity: 0.1 transitions a period at the inputs, propagated through the logic.
-# Each SRAM gets the limit's 1.5 mW on top of what its view gives.
-set sram_power 1.5e-3
+# Each SRAM gets the limit's power on top of what its view gives.
+set sram_power [expr {$::env(SRAM_POWER_MW) * 1e-3}]
 set srams 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM)} continue
