@@ -251,8 +251,9 @@ reserved-tracks-fails: $(FINAL_RESERVED)/timing_ss.rpt $(FINAL_RESERVED)/timing_
 	    $(FINAL_RESERVED)/timing_ss.rpt $(CHECKS_DIR)/timing_ff_no_wired.rpt
 
 # STATIC DROP
-# Power at TT from the timer's default activity, with 1.5 mW added to each SRAM, fed over the M9
-# supply pins.
+# Power at TT from the timer's default activity, with the limit's power added to each SRAM (1.5 mW,
+# and 1.6 mW in the 1.2 GHz grade), fed over the M9 supply pins.
+SRAM_ADDED_MW := 1.5
 IR_DIR := $(BACKEND_DIR)/ir
 IR_LIMIT := 2.0
 TT_SUPPLY := 0.70
@@ -261,7 +262,7 @@ TT_SUPPLY := 0.70
 ir-drop: $(BACKEND_DIR)/final.odb $(VIEWS_DIR)/$(TOP)_tt.spef flow/ir_drop.tcl flow/common.tcl
 	@mkdir -p $(IR_DIR)
 	@$(BACKEND_ENV) LIBS='$(TT_LIBS)' SPEF=$(VIEWS_DIR)/$(TOP)_tt.spef IR_DIR=$(IR_DIR) IR_LIMIT=$(IR_LIMIT) \
-	    SUPPLY_VOLTAGE=$(TT_SUPPLY) $(BACKEND_LAYPNR) -log $(IR_DIR)/ir_drop.log flow/ir_drop.tcl > /dev/null 2>&1; \
+	    SRAM_POWER_MW=$(SRAM_ADDED_MW) SUPPLY_VOLTAGE=$(TT_SUPPLY) $(BACKEND_LAYPNR) -log $(IR_DIR)/ir_drop.log flow/ir_drop.tcl > /dev/null 2>&1; \
 	    status=$$?; cat $(IR_DIR)/ir_drop.rpt 2>/dev/null || tail -20 $(IR_DIR)/ir_drop.log; exit $$status
 
 # OWN CHECKS
@@ -382,12 +383,11 @@ sram-budget-fails: $(SRAM_DIR)/timing_ss.rpt $(SRAM_DIR)/timing_ff.rpt scripts/s
 # POWER BY GROUP
 # Power of the routed block alone on the activity of the bench's workload run on the routed
 # netlist, at TT and SS, split into clock tree, registers, combinational logic and SRAMs. The
-# SRAMs also get the 1.5 mW each that the drop analysis adds to their view.
+# SRAMs also get the power each that the drop analysis adds to their view.
 POWER_DIR := $(BACKEND_DIR)/power
 WORKLOAD_VCD := $(POWER_DIR)/workload.vcd
 WORKLOAD_LOG := $(POWER_DIR)/workload.log
 WORKLOAD_SCOPE := pacg_tb/dut
-SRAM_ADDED_MW := 1.5
 
 power_session = $(BACKEND_ENV) CORNER=$(1) LIBS='$(2)' SPEF=$(FINAL_RESERVED)/empty.spef ACTIVITY=$(WORKLOAD_VCD) \
     ACTIVITY_SCOPE=$(3) WORKLOAD_LOG=$(WORKLOAD_LOG) SRAM_POWER_MW=$(SRAM_ADDED_MW) REPORT=$(4) \

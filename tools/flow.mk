@@ -91,7 +91,12 @@ $(BACKEND_DIR)/eq/done: $(BACKEND_DIR)/final.v
 	touch $@
 
 # LAYOUT
-LAYOUT_ENV = THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' \
+# Strap pitches of the grid in um, as release 1.0 has them. The 1.2 GHz grade may set its own.
+GRID_M5_PITCH := 5.4
+GRID_M7_PITCH := 5.376
+GRID_SETTINGS = $(GRID_M5_PITCH) $(GRID_M7_PITCH)
+
+LAYOUT_ENV = GRID_M5_PITCH=$(GRID_M5_PITCH) GRID_M7_PITCH=$(GRID_M7_PITCH) THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' \
              CELL_LEFS='$(CELL_LEFS)' SRAM_LEF=$(SRAM_LEF) SRAM=$(SRAM) LIBS='$(SS_LIBS)' \
              DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC=$(FUNC_SDC) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
              SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_DIR=$(SYNTH_DIR)
@@ -102,7 +107,7 @@ LAYOUT_COMMON := flow/common.tcl $(SDC_FILES)
 # timer says does nothing), besides its own checks.
 define layout_stage
 $(LAYOUT_DIR)/$(1).stamp: FORCE $(4)
-	@flow/stamp $$@ -t "$(LAYPNR_RUN) $(SS_LIBS) $(DONT_USE_CELLS)" flow/$(2).tcl $(LAYOUT_COMMON) $(4)
+	@flow/stamp $$@ -t "$(LAYPNR_RUN) $(SS_LIBS) $(DONT_USE_CELLS) $(GRID_SETTINGS)" flow/$(2).tcl $(LAYOUT_COMMON) $(4)
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp $(3)
 	@echo "layout $(1): $(LAYOUT_DIR)/$(1).log"
