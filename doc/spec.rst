@@ -1132,3 +1132,147 @@ The equivalence checks compare the routed netlist with the patched RTL,
 synthesized. Setup and hold must keep the ECO stage's margins of release 1.0
 (0 ps setup, 6 ps hold) on both extractions, with the reserved M7 tracks
 empty and wired.
+
+1.2 GHz speed grade (release 2.0)
+---------------------------------
+
+Release 2.0 is release 1.1's function for the SoC's faster part, with
+``core_clk`` at 1.2 GHz (833 ps at SS). It drops into release 1.0's place in
+the top: the ports, pins, pin order and outline are release 1.0's, and
+everything inside is laid out again. Its RTL is release 1.1's patched copy,
+and its limits are release 1.0's but for the period, a crossing bound of
+833 ps and 1.6 mW on each SRAM. The port delays outside the block are those of
+the 1.125 GHz grade, so each port path keeps 56 ps less. The latency stays at
+11 cycles on both outputs, since the reference model and the ``ID`` register
+fix it.
+
+The grade shares every constraint and layout script with releases 1.0 and
+1.1. The core period is a parameter of the constraints (889 ps unless set),
+and the grade's own constraint files set 833 ps and read the shared ones. It
+builds in a folder of its own, from the same checkout.
+
+Starting point
+~~~~~~~~~~~~~~
+
+We timed run 17's routed database at 833 ps, at SS with the flow's
+extraction, once with the reserved M7 tracks empty and once with a wire on
+each, coupling counted twice for setup. The table gives the worst slack of
+each class of path, by endpoint, and the endpoints below 0 ps with the top's
+wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of path
+     - Alone (ps)
+     - Top's wires (ps)
+     - Endpoints below 0
+   * - Input register and tap line (``dfe_*`` to ``u_input``)
+     - +34.0
+     - +26.5
+     - 0
+   * - Phase selection and ``theta_k`` (``u_phase_interp``)
+     - -14.5
+     - -15.2
+     - 9
+   * - Multipliers and compressors (``product*``)
+     - -18.9
+     - -33.3
+     - 63
+   * - Branch sums (``sum``)
+     - -10.5
+     - -13.0
+     - 4
+   * - SRAM address and write registers
+     - +139.2
+     - +111.0
+     - 0
+   * - SRAM pins (setup of the macro inputs)
+     - +263.8
+     - +260.8
+     - 0
+   * - SRAM read data into the registers beside the macro
+     - +285.3
+     - +280.7
+     - 0
+   * - Table interpolation (``u_predistort``)
+     - -14.4
+     - -15.6
+     - 9
+   * - Segmentation and prefix sums
+     - -11.9
+     - -12.9
+     - 6
+   * - Pointer loop (``pointer`` to itself)
+     - +68.9
+     - +67.3
+     - 0
+   * - Window compare into the output registers
+     - +60.0
+     - +55.1
+     - 0
+   * - Output ports (``pa_*``, ``pm_*``)
+     - +211.2
+     - +209.7
+     - 0
+   * - Phase delay and ``pm_phase``
+     - +51.8
+     - +44.8
+     - 0
+   * - Register read-back (``u_control.response_data``)
+     - +49.5
+     - -38.8
+     - 4
+   * - Crossings (bound of 833 ps)
+     - +675.4
+     - +675.0
+     - 0
+
+Alone, 67 endpoints are below 0 ps and none below -30 ps (worst -18.9 ps).
+With the top's wires, 95 are below 0 ps and 3 below -30 ps (worst -38.8 ps,
+in the register read-back, whose address decode runs under the reserved
+tracks). Hold at FF is unchanged by the period, +6.0 ps with the top's wires.
+Every class that misses is a logic stage inside the core. The ports, the
+SRAM pins and the pointer loop keep more than 60 ps.
+
+Plan
+~~~~
+
+* Synthesis targets 833 ps with release 1.0's script and effort. It misses
+  its own estimate by 46 ps, against 36 ps for release 1.0 at 889 ps, whose
+  layout then closed with 43 ps to spare. A higher effort is held back for a
+  placement that misses by more than release 1.0's did at the same stage
+  (-32.8 ps at detailed placement).
+* Timing repair may use SLVT cells up to the specification's 25%. Run 17
+  used 13.3%. We keep the grade below 20%, so that a later ECO still has room.
+* The floorplan, macro places and pins stay as release 1.0 has them. The
+  netlist in the frozen outline must start at no more than 48% utilization,
+  against release 1.0's 46.03%.
+* The clock tree keeps the six-level plan and its 250 ps bound on insertion.
+  No skew is scheduled: the stages before and after the missing classes are
+  short too (tap line +26.5 ps, branch sums -13.0 ps), so no neighbour has
+  time to lend. Port budgets count from the mean arrival at the port
+  registers, so insertion takes nothing from them, and only the spread of the
+  port registers (at most 30 ps) does.
+* No RTL change. No class misses by more than 39 ps, and the misses are
+  spread over about a hundred endpoints that sizing and SLVT reach. The
+  pointer loop, which pipelining cannot shorten, keeps 67 ps.
+* The ECO stage keeps release 1.0's margins on both extractions: 0 ps of setup
+  at SS and 6 ps of hold at FF.
+* The spare cells are placed by release 1.0's script, 216 cells in 18 islands
+  of 12 (two flops each).
+
+Power at the grade's clock rises with the frequency, by 889/833, and each
+SRAM gets 1.6 mW. Run 17's own drop check at TT (1.67% at 80.8 mW) scaled so
+gives about 1.8%, inside the 2% of the specification but leaving the top
+little. The grid is kept as planned and judged on the first layout.
+
+SRAM budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+From run 17, every setup figure loses 56 ps at 833 ps and hold does not
+change. A real SS view may then ask at most 447 ps of setup on the address,
+314 ps on the write data, 452 ps on the write enable and 478 ps on the chip
+enable, and take at most 644 ps from ``clk`` to ``rd_out`` as timed. A real
+FF view may ask at most 66.5 ps of hold on the chip enable, which binds. The
+figures of the grade's own layout are in the integration notes.
