@@ -11,7 +11,10 @@ passes on the RTL at the commit that the README names. Rows C1 to C6 are the
 findings of a review of the signed-off layout of run 13, with the layout runs
 that answer them. Rows E1 to E4 are the findings of a review of the underrun
 flag of release 1.1 and its ECO plan, given only the specification change and
-the plan.
+the plan. Rows T1 to T5 are weaknesses of the tests of release 1.1, found by
+further draws of mutants and by reading the tests against the interface, with
+the tests that now cover them and two limits of the handshake that the new
+register interface bench found away from the specified clocks.
 
 Case S2 was answered by a timing run with a wire on every reserved track
 (layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
@@ -303,3 +306,61 @@ and the LEF.
      - The specification lists each tap with its driver and the distance from
        the spare to the nearest pin of the tapped net.
      - ``doc/spec.rst``, Underrun flag ECO
+   * - T1
+     - The bench runs the handshake only at the specified clocks, where the
+       APB side reads a response many core cycles after its acknowledge and
+       every request left up by a core reset falls long before the reset
+       guard ends. Draws of mutants with seeds 2 and 3 left 4 and 6 survivors
+       in the register interface, among them the request synchronizer's reset
+       value, an acknowledge raised early for table accesses, a draining state
+       four edges long and an acknowledge synchronizer without reset.
+     - medium
+     - A register interface bench of its own: each reset alone in
+       mid-transfer at eight phases, reads from the first APB edge that can
+       take a transfer after each reset with the completion edge checked, and
+       runs at ``apb_clk`` 8.9 and 20 ns and at ``core_clk`` 29.3 ns. It
+       catches 7 of the 10 survivors. The other three change no port in any
+       cycle that the interface defines, at any timing of the two clocks.
+     - register interface bench (all seven runs), sign-off mutants with seeds
+       2 and 3, ``runs/19_test_holes.rst``
+   * - T2
+     - A ``STATUS.underrun`` that cleared one edge after the move from
+       ``idle`` to ``active`` passes the bench, because no read executes at
+       that edge.
+     - low
+     - None needed. Two executions are at least eight ``core_clk`` edges
+       apart, so the first read after a start executes at E + 8 or S + 16,
+       never at E + 2 or S + 14 where the late clear would show. The interface
+       gives the count.
+     - interface description, Reads near a start; draining run of the register interface
+       bench (restart in draining, read at S + 16 to S + 20)
+   * - T3
+     - The four-state reset check read ``STATUS`` once, into a two-state
+       variable, so unknown bits read as zero and the planted fault of
+       release 1.1 (flag kept through a core reset) passed it.
+     - medium
+     - The check reads ``STATUS`` and ``PARAM`` from the first APB edge that
+       can take a transfer after the release of both resets, after an APB
+       reset alone and after two core resets alone, four-state, and fails on
+       any unknown bit.
+     - ``make sim-xcheck`` and ``make eco-xcheck``, seen to fail on a
+       ``STATUS`` bit without its reset and on the planted underrun fault
+   * - T4
+     - With ``apb_clk`` faster than ``core_clk`` (0.5 ns against 0.889 ns),
+       an APB reset that cuts a transfer lets the bridge raise the next
+       request before the core acknowledges the cut one, and the next
+       transfer returns the old response.
+     - low
+     - None in this release, since it needs a clock ratio far from the
+       specified one. The interface states the limit.
+     - register interface bench at ``apb_clk`` 0.5 ns (not among its sign-off
+       runs), ``runs/19_test_holes.rst``
+   * - T5
+     - With ``core_clk`` slower than four fifths of the ``apb_clk`` period
+       (4 ns against 5 ns), the core-in-reset flag clears before the core
+       leaves reset, and a transfer taken in between waits for ever.
+     - low
+     - None in this release, for the same reason. The interface states the
+       limit.
+     - register interface bench at ``core_clk`` 4 and 6 ns (not among its
+       sign-off runs), ``runs/19_test_holes.rst``

@@ -662,11 +662,11 @@ state changes only through ``TX_CTRL``, the end of draining and a core reset.
    * - ``STATUS`` read and an edge that sets or clears ``underrun``
      - A read returns the register as it stands before the ``core_clk`` edge
        at which the core executes it. A read executed at the edge that sets
-       the flag returns 0 in bit 3, and the next read returns 1. A read
-       executed at the edge that moves ``idle`` to ``active`` returns
-       ``idle`` with the old flag, and the next read returns ``active`` with
-       the flag clear. ``STATUS`` never reads ``active`` with the flag of an
-       earlier transmission.
+       the flag returns 0 in bit 3, and the next read returns 1. No read
+       executes at the edge that moves ``idle`` to ``active`` or at the edge
+       after it (see below), so the first read after a start returns
+       ``active`` with the flag clear. ``STATUS`` never reads ``active`` with
+       the flag of an earlier transmission.
    * - DFE sample on the edge where the state changes
      - The state before the edge decides. A sample on the edge that moves
        ``idle`` to ``active`` is ignored, and one on the edge that moves
@@ -696,6 +696,51 @@ state changes only through ``TX_CTRL``, the end of draining and a core reset.
        the reset.
    * - both resets together
      - No order is needed between them.
+
+Reads near a start
+~~~~~~~~~~~~~~~~~~
+
+A flag that cleared one edge after the move from ``idle`` to ``active`` would
+differ from this description only for a read executed at that later edge,
+and no read executes there. Counted in ``core_clk`` edges, two executions are
+at least eight edges apart whatever the APB side does, because the core waits
+on its own synchronizer twice:
+
+* the acknowledge rises on the edge after an execution (edge E + 1),
+* the falling request passes the two request synchronizer flops, and the core
+  drops the acknowledge on the edge after it sees it low (E + 4 at the
+  earliest),
+* the next request, raised only once the bridge has seen the acknowledge low,
+  passes the same two flops, and the core executes it two edges after it
+  sees it (E + 8 at the earliest).
+
+A start written in ``idle`` executes at edge E and moves the state at E + 1,
+so the first read after it executes at E + 8 or later, not at E + 2. A start
+written in ``draining`` executes at least eight edges after the stop (edge S).
+Draining ends at S + 12 and the state moves to ``active`` at S + 13, so the
+first read after the start executes at S + 16 or later, not at S + 14. The
+register interface bench runs this case with ``core_clk`` at 29.3 ns, where
+every execution edge is known, and reads at S + 16 to S + 20.
+
+These counts hold at every phase and ratio of the two clocks, with one
+exception. An APB reset lets the bridge raise a new request while the core is
+still executing the transfer that the reset cut, because the core raises the
+acknowledge only at the end of an execution. The new transfer then takes the
+old acknowledge as its own and returns the old response. This needs the APB
+reset and the seven ``apb_clk`` edges after its release to fit between the
+core's capture of a request and its acknowledge (two to five ``core_clk``
+edges), so ``apb_clk`` must run faster than ``core_clk``. It was seen in
+simulation with ``apb_clk`` at 0.5 ns against ``core_clk`` at 0.889 ns, and
+cannot occur at the specified clocks.
+
+A second limit of the clock ratio concerns the core reset. The core-in-reset
+flag clears on the fourth ``apb_clk`` edge after ``core_rst_n`` rises, and the
+core leaves reset on the fifth ``core_clk`` edge. When five ``core_clk``
+periods are longer than four ``apb_clk`` periods, a transfer taken in between
+is seen by the core as a request left up, and the bridge and the core wait for
+each other for ever. This was seen in simulation with ``core_clk`` at 4 and
+6 ns against ``apb_clk`` at 5 ns. At the specified clocks the core leaves
+reset more than 10 ns before the flag clears.
 
 Points left open
 ----------------

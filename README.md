@@ -125,13 +125,32 @@ covered by it:
 - Release 1.1's flag is in no scan chain, so ATPG neither loads nor observes
   it, and a capture of `response_data[3]` under a `STATUS` read sees an
   unknown.
-- A flag that cleared one edge late, on the start register, would pass the
-  bench, because no read of the bench executes at the edge that moves `idle`
-  to `active`. The four-state reset check reads no `STATUS`, so it passes
-  with the planted fault of release 1.1, which the two-state runs catch. A
-  second draw of mutants (`--seed 2`) left two survivors in release 1.0's
-  handshake (the request synchronizer's reset value, the acknowledge stuck at
-  1), with no test added for them.
+- Mutant draws with `--seed 2` and `--seed 3` left 4 and 6 survivors in the
+  register interface of release 1.0. A register interface bench
+  (`tb/pacg_regs_tb.sv`, an extra bench of both sign-off configurations)
+  resets each domain alone in mid-transfer at eight phases, reads from the
+  first APB edge that can take a transfer after each reset, checks the edge
+  of `apb_pready`, and runs the handshake with `apb_clk` at 8.9 and 20 ns and
+  `core_clk` at 29.3 ns. It catches 7 of the 10, the request synchronizer's
+  reset value and the early acknowledge among them. The other three change
+  no port in a cycle that the interface defines: the reset guard counted
+  with bit 4 inverted still reaches zero 31 edges after every reset, a
+  `finish` that ignores the core-in-reset flag changes only `apb_prdata`
+  after a read ended by `apb_pslverr`, and phase 3's AM-PM SRAM enabled
+  without the valid is read only where no group or table read takes the
+  data (`runs/19_test_holes.rst`). The bench also showed two limits of the
+  handshake far from the specified clock ratio, which the interface
+  description now states.
+- A flag that cleared one edge after the move from `idle` to `active` cannot
+  be seen at a port: two executions are at least eight `core_clk` edges
+  apart, so the first read after a start executes eight edges after it, or
+  16 edges after the stop when the start is written in `draining`, and never
+  on the edge where the late clear would show (interface description, Reads
+  near a start).
+- The four-state reset check reads `STATUS` and `PARAM` from the first APB
+  edge that can take a transfer after each reset and fails on any unknown
+  bit. It catches release 1.1's planted underrun fault on the patched copy
+  and a `STATUS` bit without its reset.
 
 - The SRAM has a typical-only Liberty view, so every figure on a path through
   it, and its power, is an estimate, with a 10% derate on its timing. The
