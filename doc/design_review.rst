@@ -318,9 +318,10 @@ and the LEF.
      - A register interface bench of its own: each reset alone in
        mid-transfer at eight phases, reads from the first APB edge that can
        take a transfer after each reset with the completion edge checked, and
-       runs at ``apb_clk`` 8.9 and 20 ns and at ``core_clk`` 29.3 ns. It
-       catches 7 of the 10 survivors. The other three change no port in any
-       cycle that the interface defines, at any timing of the two clocks.
+       runs at ``apb_clk`` 8.9 and 20 ns and at ``core_clk`` 29.3 ns. The
+       draws now catch 8 of the 10 survivors. The other two change no port
+       in any cycle that the interface defines, at any timing of the two
+       clocks.
      - register interface bench (all seven runs), sign-off mutants with seeds
        2 and 3, ``runs/19_test_holes.rst``
    * - T2

@@ -131,10 +131,9 @@ covered by it:
   resets each domain alone in mid-transfer at eight phases, reads from the
   first APB edge that can take a transfer after each reset, checks the edge
   of `apb_pready`, and runs the handshake with `apb_clk` at 8.9 and 20 ns and
-  `core_clk` at 29.3 ns. It catches 7 of the 10, the request synchronizer's
-  reset value and the early acknowledge among them. The other three change
-  no port in a cycle that the interface defines: the reset guard counted
-  with bit 4 inverted still reaches zero 31 edges after every reset, a
+  `core_clk` at 29.3 ns. Sign-off's draws now catch 8 of the 10, the
+  request synchronizer's reset value and the early acknowledge among them.
+  The other two change no port in a cycle that the interface defines: a
   `finish` that ignores the core-in-reset flag changes only `apb_prdata`
   after a read ended by `apb_pslverr`, and phase 3's AM-PM SRAM enabled
   without the valid is read only where no group or table read takes the
