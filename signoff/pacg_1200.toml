@@ -1,0 +1,151 @@
+include = "signoff/pacg_1200.limits.toml"
+design = "build/grade/src/design.json"
+
+[files]
+synth = "build/grade/synth/pacg.v"
+def = "build/grade/backend/final.def"
+gds = "build/grade/backend/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pacg_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pacg_1200_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync", "u_core_ready_sync.sync"]
+modes = ["func"]
+reason = "core reset, asserted at once and released by a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.sync"]
+modes = ["func"]
+reason = "APB reset, asserted at once and released by a synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_control.acknowledge"]
+reason = "four-phase request and acknowledge handshake of the register interface"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address", "u_apb_bridge.request_data", "u_apb_bridge.request_strobe", "u_apb_bridge.request_write"]
+reason = "held while the request is up, and loaded by the core only once its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.response_data", "u_control.response_error"]
+reason = "held while the acknowledge is up, and loaded by the APB side only once its acknowledge synchronizer shows it"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the protection type of APB4 is accepted and not used, since every register has one access level"
+
+# SLOT
+# Release 1.0's routed layout fixes the ports, their pins and order, and the outline. Everything
+# inside is laid out again.
+[frozen]
+start = "build/backend/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade takes release 1.0's place in the top"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/2.0/pacg.lef"
+built = "build/grade/backend/views/pacg.lef"
+
+[[rebuilt]]
+committed = "views/2.0/pacg_*.lib"
+built = "build/grade/backend/views/pacg_*.lib"
+
+# PLANTED FAULTS
+# Release 1.0's layout faults, planted in the grade's build, and release 1.1's underrun fault.
+[[fault]]
+name = "m7_wire_on_reserved_track"
+build = "python3 tests/cases/plant_m7_wire.py build/grade/backend/final.gds build/grade/backend/final.gds"
+command = "python3 scripts/check_m7_reservation --gds build/grade/backend/final.gds"
+says = "FAIL  m7 reservation"
+
+[[fault]]
+name = "abstract_fully_obstructed"
+build = "cp build/grade/backend/abstract_full.lef build/grade/backend/views/pacg.lef"
+command = "python3 scripts/check_abstract --lef build/grade/backend/views/pacg.lef"
+says = "FAIL  abstract"
+
+[[fault]]
+name = "signal_on_m8"
+build = '''awk '/^NETS /{nets=1} nets && !done && sub(/\+ ROUTED M2 /, "+ ROUTED M8 "){done=1} {print}' build/grade/backend/final.def > build/grade/backend/planted.def && mv build/grade/backend/planted.def build/grade/backend/final.def'''
+command = "python3 scripts/check_routing_layers --def build/grade/backend/final.def --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef"
+says = "FAIL  routing layers"
+
+[[fault]]
+name = "all_cells_slvt"
+build = '''sed -i -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L( \+ (PLACED|FIXED))/\1SL\2/' build/grade/backend/final.def'''
+command = "python3 scripts/check_slvt_share --def build/grade/backend/final.def --limit 25"
+says = "FAIL  slvt share"
+
+# GRADE_OLD keeps make from remaking the placed DEF, whose stage stamps may differ in the copy.
+[[fault]]
+name = "amam_macro_turned_upright"
+build = '''sed -i -E 's/^( *- g_phase\\\[0\\\]\.u_amam_ram\.u_sram .* \) )FN ;/\1N ;/' build/grade/layout/6_detail.def'''
+command = "make grade-check-floorplan GRADE_OLD=build/grade/layout/6_detail.def"
+needs = ["build/grade/layout/6_detail.def"]
+says = "FAIL  macro orientation"
+
+# One output register is moved onto the clock root, ahead of the whole tree.
+[[fault]]
+name = "unbalanced_clock"
+build = "make grade-unbalanced-clock && mv build/grade/backend/checks/unbalanced.odb build/grade/backend/final.odb"
+command = "make grade-check-clock-as-built"
+needs = ["build/grade/backend/final.odb"]
+says = "FAIL  port registers from mean"
+
+[[fault]]
+name = "scan_record_inversion_turned"
+build = '''awk '$1 == "chain" && $2 == 7 { $5 = ($5 == "plain" ? "inverted" : "plain") } { print }' build/grade/layout/scan_chains.txt > build/grade/layout/planted.txt && mv build/grade/layout/planted.txt build/grade/layout/scan_chains.txt'''
+command = "make grade-scan-trace-as-built"
+needs = ["build/grade/backend/final.v"]
+says = "chain 7: netlist and record disagree on the inversion"
+
+[[fault]]
+name = "scan_chain_one_flop_longer"
+build = '''make grade-scan-trace-as-built && awk -F= -v OFS== '$1 == "+chain_length_3" { $2 = $2 + 1 } { print }' build/grade/scan/expected.f > build/grade/scan/planted.f && mv build/grade/scan/planted.f build/grade/scan/expected.f'''
+command = "make grade-scan-shift-as-built"
+needs = ["build/grade/backend/final.v"]
+says = "chain 3: length 570, expected 571"
+
+[[fault]]
+name = "scan_chain_inversion_turned"
+build = '''make grade-scan-trace-as-built && awk -F= -v OFS== '$1 == "+chain_inverted_7" { $2 = 1 - $2 } { print }' build/grade/scan/expected.f > build/grade/scan/planted.f && mv build/grade/scan/planted.f build/grade/scan/expected.f'''
+command = "make grade-scan-shift-as-built"
+needs = ["build/grade/backend/final.v"]
+says = "chain 7: inverted output, expected plain"
+
+# The fault edits release 1.1's RTL patch, which the grade's copy applies first.
+[[fault]]
+patch = "tests/faults/underrun_kept_through_reset.patch"
+build = "make grade-source"
+fails = "bench:run/test=underrun"
+release = true
