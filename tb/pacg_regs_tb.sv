@@ -15,7 +15,6 @@ module pacg_regs_tb;
 
   // Core edges from an execution to the acknowledge that the APB side waits for
   localparam int ACK_REGISTER = 5;
-  localparam int ACK_TABLE_WRITE = 6;
   localparam int ACK_TABLE_READ = 8;
 
   string test;
