@@ -878,8 +878,10 @@ runs 14 and 17. The stage's estimate is at SS only.
 The SRAM clock pins are taken off the net before the tree is built, and each
 SRAM gets its own buffer on the leaf net of its nearest register, placed
 beside that register. This keeps the macros off a tree of their own and
-clocks them about 30 to 60 ps after their registers (270 to 299 ps at SS in run 14),
-which eases their hold.
+clocks them about 30 to 60 ps after their registers (270 to 299 ps at SS in run 14).
+This late clock eases hold on the read data and costs hold on the macro's
+inputs, which the layout repairs and the SRAM budget in the integration notes
+bounds.
 
 Spare cells
 -----------
@@ -956,7 +958,7 @@ its coefficient loading and valid gating.
      - 3
 
 This gives 18 islands of 12 spare cells, 216 in all, or one spare for every
-50 synthesized cells of the first five regions. At 1.62 um2 an island
+60 synthesized cells of the first five regions, which hold 15 islands. At 1.62 um2 an island
 (1.66 um2 with its tie cell) the spares take 29.1 um2, 0.77% of the cell
 area and 0.22% of the core in layout run 16, which the core's 50%
 utilization absorbs.
@@ -1143,8 +1145,7 @@ everything inside is laid out again. Its RTL is release 1.1's patched copy,
 and its limits are release 1.0's but for the period, a crossing bound of
 833 ps and 1.6 mW on each SRAM. The port delays outside the block are those of
 the 1.125 GHz grade, so each port path keeps 56 ps less. The latency stays at
-11 cycles on both outputs, since the reference model and the ``ID`` register
-fix it.
+11 cycles on both outputs, since the reference model and ``PARAM.L`` fix it.
 
 The grade shares every constraint and layout script with releases 1.0 and
 1.1. The core period is a parameter of the constraints (889 ps unless set),
@@ -1244,16 +1245,21 @@ Plan
   placement that misses by more than release 1.0's did at the same stage
   (-32.8 ps at detailed placement).
 * Timing repair may use SLVT cells up to the specification's 25%. Run 17
-  used 13.3%. We keep the grade below 20%, so that a later ECO still has room.
+  used 13.3%.
 * The floorplan, macro places and pins stay as release 1.0 has them. The
   netlist in the frozen outline must start at no more than 48% utilization,
-  against release 1.0's 46.03%.
+  the grade's bound for a wire-bound core, against release 1.0's 46.03%.
 * The clock tree keeps the six-level plan and its 250 ps bound on insertion.
-  No skew is scheduled: the stages before and after the missing classes are
-  short too (tap line +26.5 ps, branch sums -13.0 ps), so no neighbour has
-  time to lend. Port budgets count from the mean arrival at the port
-  registers, so insertion takes nothing from them, and only the spread of the
-  port registers (at most 30 ps) does.
+  No skew is scheduled beyond release 1.0's later clock at the SRAMs: the
+  stages before and after the missing classes are short too (tap line
+  +26.5 ps, branch sums -13.0 ps), so no neighbour has time to lend.
+* Port budgets count from the mean arrival at the port registers, but an
+  input is launched at the reference's late arrival and captured at the port
+  register's early one, so the 5% derate on the whole insertion is charged to
+  it, about 32 ps at SS on run 17 (and 25 ps of hold at FF). With the 56 ps
+  that the grade takes, the input class keeps +26.5 ps on run 17 with the
+  top's wires. A deeper tree would charge more, so the 250 ps bound on
+  insertion also bounds this charge at 37.5 ps.
 * No RTL change. No class misses by more than 39 ps, and the misses are
   spread over about a hundred endpoints that sizing and SLVT reach. The
   pointer loop, which pipelining cannot shorten, keeps 67 ps.
@@ -1263,16 +1269,20 @@ Plan
   of 12 (two flops each).
 
 Power at the grade's clock rises with the frequency, by 889/833, and each
-SRAM gets 1.6 mW. Run 17's own drop check at TT (1.67% at 80.8 mW) scaled so
-gives about 1.8%, inside the 2% of the specification but leaving the top
-little. The grid is kept as planned and judged on the first layout.
+SRAM gets 1.6 mW. The drops of the block and of the top's grid add, and
+release 1.1 left the top 0.33% of each rail, with the block's own check at
+1.67%. The grade must keep to that share, so that it drops into the same top.
+Run 17's drop scaled by the frequency gives about 1.78%, over the share, so
+the grid is judged on the first layout and made denser where its drop
+concentrates.
 
 SRAM budget at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~
 
-From run 17, every setup figure loses 56 ps at 833 ps and hold does not
-change. A real SS view may then ask at most 447 ps of setup on the address,
-314 ps on the write data, 452 ps on the write enable and 478 ps on the chip
-enable, and take at most 644 ps from ``clk`` to ``rd_out`` as timed. A real
-FF view may ask at most 66.5 ps of hold on the chip enable, which binds. The
+From run 17 timed at 833 ps, taking the lower of the block alone and the
+block with the top's wires, a real SS view may ask at most 444.6 ps of setup
+on the address, 310.8 ps on the write data, 448.4 ps on the write enable and
+475.0 ps on the chip enable, and take at most 642.7 ps from ``clk`` to
+``rd_out`` as timed. A real FF view may ask at most 66.4 ps of hold on the
+chip enable, which binds. The
 figures of the grade's own layout are in the integration notes.
