@@ -14,7 +14,10 @@ flag of release 1.1 and its ECO plan, given only the specification change and
 the plan. Rows T1 to T5 are weaknesses of the tests of release 1.1, found by
 further draws of mutants and by reading the tests against the interface, with
 the tests that now cover them and two limits of the handshake that the new
-register interface bench found away from the specified clocks.
+register interface bench found away from the specified clocks. Rows G1 to G8
+are the findings of a review of the 1.2 GHz grade's plan (release 2.0), given
+the requirements and the specification with the plan, with the runs of the
+grade that answer them.
 
 Case S2 was answered by a timing run with a wire on every reserved track
 (layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
@@ -365,3 +368,67 @@ and the LEF.
        limit.
      - register interface bench at ``core_clk`` 4 and 6 ns (not among its
        sign-off runs), ``runs/19_test_holes.rst``
+   * - G1
+     - The plan scaled run 17's own drop to 1.78% and called it inside the 2%,
+       but the block's share is 1.67%, since release 1.1 left the top 0.33%.
+       The grade's layout with M5 halved (run 21) read 1.757% on ``VSS``,
+       2.09% with the top's share.
+     - high
+     - The grade keeps release 1.1's split. M7 straps at half pitch as well
+       (2.688 um) bring the own check to 1.23% on ``VSS`` (run 22).
+     - ``make grade-ir-drop``, ``runs/22_grade_grid.rst``
+   * - G2
+     - The plan said that insertion takes nothing from the port budgets. An
+       input is launched at the reference's late arrival and captured at the
+       port register's early one, so the 5% derate on the whole insertion is
+       charged to it: 35.5 ps at SS on the grade (``dfe_valid`` to
+       ``u_input.taps[1]``), 25.1 ps of hold at FF. The input class keeps
+       +13.0 ps with the top's wires.
+     - medium
+     - The specification counts the charge and bounds it by the 250 ps
+       insertion limit (37.5 ps). The inputs still meet their budget.
+     - sign-off ``slack`` and ``constrained``; ``make grade-check-clock``
+   * - G3
+     - The plan's SRAM budget at 833 ps was release 1.0's minus 56 ps, which
+       was not taken from the coupling-doubled extraction. A view with the
+       plan's 314 ps of write-data setup misses by 3.2 ps with the top's
+       wires.
+     - medium
+     - The specification gives the lower of both extractions (310.8 ps on
+       the write data), and the integration notes give the grade's own
+       budget from ``make grade-sram-budget``, which takes the lower.
+     - ``make grade-sram-budget``
+   * - G4
+     - "No skew is scheduled" left out the SRAMs' own buffers, which clock
+       them 41.7 to 56.6 ps after the latest register at SS, and the clock
+       tree section said this eased their hold, which is true of the read
+       data only. The chip-enable hold keeps 16.4 ps.
+     - low
+     - The specification states the SRAMs' late clock as the one scheduled
+       skew and its cost to input hold, which the SRAM budget bounds.
+     - ``make grade-sram-budget``
+   * - G5
+     - The 48% bound on starting utilization is looser than the 46% target of
+       release 1.0's check. The grade's netlist is at 46.28%.
+     - low
+     - None. The bound is the grade's requirement for a wire-bound core, and
+       the measured figure is reported beside release 1.0's 46.03%.
+     - ``make grade-check-floorplan``, ``make grade-utilization-fails``
+   * - G6
+     - The plan named an ``ID`` register, which the design does not have. The
+       latency is ``PARAM.L``.
+     - low
+     - The specification names ``PARAM.L``.
+     - none needed
+   * - G7
+     - The plan kept SLVT below 20% so that a later ECO had room, but a
+       metal-only change cannot change a threshold.
+     - low
+     - The reason was dropped. The grade uses 10.1% (run 22).
+     - ``make grade-check-slvt``
+   * - G8
+     - The spare section gave one spare for every 50 cells of the first five
+       regions, which hold 15 islands and 180 spares, one for every 60.
+     - low
+     - The specification says 60.
+     - none needed
