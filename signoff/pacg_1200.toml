@@ -57,6 +57,13 @@ scheme = "qualified"
 from = ["u_control.response_data", "u_control.response_error"]
 reason = "held while the acknowledge is up, and loaded by the APB side only once its acknowledge synchronizer shows it"
 
+# BENCHES OF THEIR OWN
+[[extra_bench]]
+top = "pacg_regs_tb"
+files = ["tb/pacg_regs_tb.sv"]
+plusargs = ["+test=core_reset", "+test=core_reset +apb_ns=8.9", "+test=core_reset +apb_ns=20", "+test=apb_reset",
+            "+test=apb_reset +core_ns=29.3", "+test=tables +core_ns=29.3", "+test=draining +core_ns=29.3"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
@@ -143,9 +150,12 @@ command = "make grade-scan-shift-as-built"
 needs = ["build/grade/backend/final.v"]
 says = "chain 7: inverted output, expected plain"
 
-# The fault edits release 1.1's RTL patch, which the grade's copy applies first.
+# The fault edits release 1.1's RTL patch, which the grade's copy applies first. The locked bench's
+# underrun run cannot run at 833 ps, so the four-state check, which reads STATUS after each reset,
+# is the one that must catch it.
 [[fault]]
 patch = "tests/faults/underrun_kept_through_reset.patch"
 build = "make grade-source"
-fails = "bench:run/test=underrun"
+command = "make grade-sim-xcheck"
+says = "a bit that it reads is unknown at"
 release = true
