@@ -742,6 +742,127 @@ captures the flag's value in a read of ``STATUS``, so a pattern that captures
 that register with the ``STATUS`` address and ``EXECUTE`` loaded must treat
 the bit as unknown.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade: release 1.1's function with ``core_clk`` at
+833 ps, laid out again on all layers in release 1.0's outline. Its views are
+built in ``build/grade/backend/views`` by ``make grade-views``, and its LEF and
+Liberty are committed in ``views/2.0/``. The LEF equals release 1.0's apart
+from its first line, so the pins, pin order, obstructions, M9 supply pins and
+reserved M7 tracks are unchanged, and the block drops into the same place.
+
+What changes for the top between 1.1 and 2.0:
+
+* ``core_clk`` runs at 833 ps at SS. The port delays outside the block stay
+  as they are (400 ps into ``dfe_*``, 355 ps out of ``pa_*`` and 445 ps out of
+  ``pm_*``), so the block keeps 56 ps less of each period. Crossings inside the
+  block are bounded to 833 ps.
+* The timing views are release 2.0's own, written from its extraction with the
+  top's wires on the reserved tracks, one corner a session. The clock reaches
+  the port registers at 235.1 ps at SS, 175.9 ps at TT and 142.3 ps at FF on
+  average, against release 1.0's insertion of 238.0, 176.0 and 143.7 ps at the
+  latest register, so a top balanced to release 1.1 must be balanced again to
+  the new views.
+* Power on the workload is higher (below), and the drop split is unchanged:
+  the block's own check reads 1.23% on ``VSS``, inside its 1.67% share, so the
+  top keeps 0.33% of each rail.
+* The underrun flag is an ordinary register of the netlist, in scan chain 3.
+  The chains hold 4,075 flops (570 in each of chains 0 to 6, 85 in chain 7),
+  and the scan description is release 2.0's own.
+* The 216 spare cells are unused and lie at release 2.0's own places, by the
+  same rules and with the same names as release 1.0's. Release 1.1's ECO
+  script does not apply, since the flag is already built.
+* Every mask is new. Release 2.0 has M5 straps every 2.7 um and M7 straps
+  every 2.688 um in its core grid, where release 1.0 has 5.4 and 5.376 um. The
+  M8 and M9 straps and the supply pins are release 1.0's.
+
+Power at TT with the SRAM addition, from ``make power-groups`` on the
+workload's activity (whole run, as sign-off takes it), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (run 17)
+     - Release 2.0 (run 22)
+   * - Clock tree
+     - 2.00
+     - 2.32
+   * - Registers
+     - 2.97
+     - 3.16
+   * - Combinational logic
+     - 1.80
+     - 1.88
+   * - SRAMs, view
+     - 25.25
+     - 26.89
+   * - SRAMs, added (1.5 and 1.6 mW each)
+     - 12.00
+     - 12.80
+   * - Total
+     - 44.03
+     - 47.04
+
+While transmitting (the steady stream of the workload) release 2.0 takes
+61.05 mW, against 57.00 mW. Release 1.1's figures are run 17's, which its ECO
+left unchanged in sign-off's power check (43.96 mW for both).
+
+The drop split at release 2.0's power, with 1.6 mW on each SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis (run 22)
+     - Power
+     - ``VDD``
+     - ``VSS``
+     - Left to the top
+   * - ``make grade-ir-drop`` at TT, 0.70 V, the timer's default activity
+     - 88.7 mW
+     - 1.18% (8.27 mV)
+     - 1.23% (8.62 mV)
+     - 0.33% of each rail, as for release 1.1
+
+The grade's SRAM budget, from ``make grade-sram-budget`` on run 22, is below.
+Each slack is the lower of the block alone and the block with the top's wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup slack at SS
+     - Hold slack at FF
+     - Largest figure of a real view
+   * - Address
+     - 401.4 ps
+     - 28.8 ps
+     - setup 451.4 ps, hold 78.8 ps
+   * - Write data
+     - 223.9 ps
+     - 33.3 ps
+     - setup 273.9 ps, hold 83.3 ps
+   * - Write enable
+     - 428.9 ps
+     - 35.7 ps
+     - setup 478.9 ps, hold 85.7 ps
+   * - Chip enable
+     - 427.9 ps
+     - 16.2 ps
+     - setup 477.9 ps, hold 66.2 ps
+   * - Read data
+     - 394.9 ps
+     - 204.1 ps
+     - clock-to-output 634.7 ps at SS as timed, no lower bound at FF
+
+Hold on ``ce_in`` at FF binds, as in release 1.0: a real FF view may ask at
+most 66.2 ps. Under the 5% derate of the other cells a real SS view may take
+up to 604.4 ps from ``clk`` to ``rd_out``. The SRAM clock pins see the clock
+48.8 to 64.8 ps after the mean register arrival at SS and 27.6 to 39.7 ps
+after it at FF. These figures rest on the typical-only view and are
+estimates.
+
 Known limits
 ------------
 

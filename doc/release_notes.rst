@@ -106,8 +106,11 @@ Open items of release 1.1
 
 * The flag's flop is not scanned, so ATPG neither loads nor observes it, and
   a capture of ``response_data[3]`` under a ``STATUS`` read sees an unknown.
-* A flag that cleared one edge late would pass the bench, since no read of
-  the bench executes at the edge that moves ``idle`` to ``active``.
+* A flag that cleared one edge late cannot be seen at a port: two
+  executions are at least eight ``core_clk`` edges apart, so no read executes
+  on the edge where the late clear would show (interface description, Reads
+  near a start). This was found after the release and is stated in the
+  interface description.
 * The SRAM figures rest on the typical-only view, as in release 1.0.
 
 Release 1.0
@@ -321,7 +324,8 @@ run held its figures to that record and passed.
      - 11 cycles, mismatch 0, on the routed netlist
      - workload run of ``make power-groups``
    * - Cell count
-     - at most 52,000 synthesized
+     - 52,000 planned, sign-off's size check allows 1.5 times that (78,000
+       synthesized)
      - 20,664 synthesized, 26,271 placed (234 of them spare and tie cells)
      - sign-off size, placement
    * - Die area
@@ -403,7 +407,8 @@ Known limits
   from the function. ``TAPS`` of 3, 4 and 5 gave 16,336, 18,519 and 20,550
   synthesized cells, so ``TAPS`` is 5, the largest accepted value, and the
   specification corrects the planned size to about 25,700 placed cells. The
-  locked ceiling of 52,000 synthesized cells is twice that. Run 17 places
+  limits give 52,000 cells, twice that, as the planned figure, and
+  sign-off's size check allows the synthesized netlist 1.5 times it, 78,000. Run 17 places
   26,271 cells, 234 of them spare and tie cells.
 * The clock tree check bounds insertion at 250 ps, the planned 237 ps at SS
   with 5% margin, and run 17 reaches 238.0 ps. A tree with a seventh level

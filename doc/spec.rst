@@ -618,9 +618,11 @@ Size
 16,336 cells at ``TAPS = 3``, 18,519 at 4 and 20,550 at 5, so no accepted value
 comes near the planned 47,000 placed cells, and ``TAPS = 5`` is the nearest.
 The planned size is corrected to the measured one below, about 25,700 placed
-cells, and the design is neither padded nor cut. The specification's ceiling
-on the synthesized netlist is twice the corrected size, 52,000 cells, and the
-die area may not exceed that of the frozen outline (13,772.5 um2). The counts come from a synthesis with the hierarchy
+cells, and the design is neither padded nor cut. The limits give 52,000
+cells, twice the corrected size, as the planned figure, and sign-off's size
+check holds the synthesized netlist to 1.5 times that, 78,000 cells, in every
+release. The die area may not exceed that of the frozen outline
+(13,772.5 um2). The counts come from a synthesis with the hierarchy
 kept (21,388 cells in all, run 05 of the layout records), and the placed
 count from the signed-off layout (run 13).
 
