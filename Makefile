@@ -121,7 +121,8 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 CI_TARGETS := bench eco-bench sim-xcheck place equivalence-layout check-floorplan check-floorplan-fails early \
-              grade-bench grade-place grade-equivalence-layout grade-check-floorplan grade-utilization-fails grade-early
+              grade-bench grade-underrun-bench grade-place grade-equivalence-layout grade-check-floorplan \
+              grade-utilization-fails grade-early
 
 # Shell loop that makes each target of a list, counting in passed and failed, so that a failing
 # target does not stop the others.

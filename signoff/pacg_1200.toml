@@ -64,6 +64,12 @@ files = ["tb/pacg_regs_tb.sv"]
 plusargs = ["+test=core_reset", "+test=core_reset +apb_ns=8.9", "+test=core_reset +apb_ns=20", "+test=apb_reset",
             "+test=apb_reset +core_ns=29.3", "+test=tables +core_ns=29.3", "+test=draining +core_ns=29.3"]
 
+# The locked bench's underrun run cannot run at 833 ps, so this bench covers the flag there.
+[[extra_bench]]
+top = "pacg_underrun_tb"
+files = ["tb/pacg_underrun_tb.sv"]
+plusargs = ["+test=flag", "+test=core_reset", "+test=apb_reset"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
