@@ -22,19 +22,19 @@ pacg_1200,bench_latency_mismatch_cycles,0
 pacg_1200,bench_samples_per_cycle,4
 pacg_1200,bench_steady_end_ns,21251.1
 pacg_1200,bench_steady_start_ns,16253.9
-pacg_1200,cell_area_um2,3879.77
+pacg_1200,cell_area_um2,3880.25
 pacg_1200,core_area_um2,13256.5
 pacg_1200,die_area_um2,13772.4
 pacg_1200,excepted_endpoints,478
 pacg_1200,exceptions,12
-pacg_1200,hold_slack_ns,0.009256
+pacg_1200,hold_slack_ns,0.008841
 pacg_1200,max_delays_ns,0.833
 pacg_1200,period_ns,0.833
-pacg_1200,power_mw,46.9688
-pacg_1200,setup_slack_ns,0.030295
+pacg_1200,power_mw,46.9726
+pacg_1200,setup_slack_ns,0.028689
 pacg_1200,synth_cells,20925
 pacg_1200,timed_endpoints,18323
-pacg_1200,wire_length_um,149941
+pacg_1200,wire_length_um,149864
 pacg_eco,bench_latency_cycles,11
 pacg_eco,bench_latency_mismatch_cycles,0
 pacg_eco,bench_samples_per_cycle,4
