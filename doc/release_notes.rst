@@ -1,6 +1,134 @@
 Release notes, pacg
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is the block for the SoC's faster part: release 1.1's function,
+``STATUS.underrun`` included, with ``core_clk`` at 1.2 GHz (833 ps at SS). It
+is pin-compatible with releases 1.0 and 1.1 and takes their place in the top,
+so the ports, pins, pin order, outline and LEF are theirs. Inside, it is a new
+implementation on all layers. Releases 1.0 and 1.1 stay as they were, and the
+same checkout builds all three.
+
+What changed against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock: 833 ps, with the port delays outside the block unchanged, so
+  every port path keeps 56 ps less. Crossings are bounded to 833 ps, and each
+  SRAM is allowed 1.6 mW.
+* The RTL is release 1.1's patched copy, synthesized again at 833 ps. No RTL
+  change was needed for speed. The flag is an ordinary register and is
+  scanned (chain 3, 4,075 scan flops in all).
+* The layout is release 1.0's flow with three settings of the grade's own:
+  M5 and M7 straps of the core grid at half release 1.0's pitch (2.7 and
+  2.688 um), which hold the block's drop inside release 1.1's share, leaf
+  size 16 tried first by the clock tree stage, and 1.6 mW on each SRAM in the
+  drop and power analyses.
+* The constraints are shared: their core period is a parameter, 889 ps unless
+  set, and the grade's own files set 833 ps.
+* The 216 spare cells are unused, in 18 islands placed by the same rules.
+
+Views
+~~~~~
+
+``make`` builds release 2.0 beside releases 1.0 and 1.1, in
+``build/grade/backend/views`` (GDS ``build/grade/backend/final.gds``), under
+the same file names. ``make grade-release-views`` copies its LEF and Liberty
+to ``views/2.0/``, where they are committed and listed under ``[[rebuilt]]``
+in ``signoff/pacg_1200.toml``. The LEF equals release 1.0's apart from its
+first line. The Liberty views carry release 2.0's own timing, one corner a
+session, from its extraction with the top's wires on the reserved tracks.
+
+Figures
+~~~~~~~
+
+The layout of release 2.0 is layout run 22 (``runs/22_grade_grid.rst``, which
+also gives the figures of release 1.1 beside it).
+
+Sign-off's full run with ``--record`` on run 22 gives ``SIGNOFF OPEN``:
+27 checks pass, and bench, coverage, mutants and gate simulation stay open on
+the locked testbench's underrun run (``runs/22_signoff_report.txt``). The
+release run is in ``runs/22_release_report.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Release 2.0 (run 22)
+     - Source
+   * - ``core_clk`` at SS
+     - 833 ps
+     - met, setup slack +28.7 ps
+     - sign-off slack
+   * - Hold, SS / TT / FF
+     - no violation
+     - +26.3 / +15.2 / +8.8 ps
+     - sign-off slack
+   * - Shift mode at 10 ns
+     - no violation
+     - setup +545.1 ps, hold +8.8 ps
+     - sign-off slack
+   * - With the top's wires on the reserved tracks
+     - ECO margins, 0 ps setup and 6 ps hold
+     - setup +3.0 ps at SS, hold +8.7 ps at FF (flow extraction)
+     - ``make grade-reserved-tracks``
+   * - Port budgets
+     - 400, 355, 445 ps and 2.5 ns outside the block
+     - met
+     - sign-off sdc, constrained, slack
+   * - Starting utilization
+     - at most 48% in release 1.0's outline
+     - 46.28%
+     - ``make grade-check-floorplan``
+   * - SLVT share
+     - at most 25%
+     - 10.1%
+     - ``make grade-check-slvt``
+   * - Static drop, 1.6 mW per SRAM
+     - 2% per rail, 1.67% the block's share
+     - 0.58% / 0.53% at 46.97 mW (sign-off); 1.18% / 1.23% at 88.7 mW
+       (own check, default activity)
+     - sign-off ir, ``make grade-ir-drop``
+   * - Clock insertion, SS / TT / FF
+     - 250 ps, six levels
+     - 244.9 / 180.0 / 146.7 ps, every register on level 6
+     - ``make grade-check-clock``
+   * - Throughput and latency
+     - 4 samples a cycle, 11 cycles on both outputs
+     - 4.0, 11, mismatch 0
+     - sign-off bench
+   * - Cells
+     - 52,000 planned, 78,000 allowed synthesized
+     - 20,925 synthesized, 26,349 placed
+     - sign-off size, placement
+   * - Power on the workload at TT
+     - no limit
+     - 46.97 mW (release 1.1: 43.96 mW)
+     - sign-off power
+
+The equivalence checker proves the synthesized, placed and routed netlists
+equal to the grade's RTL in full (``make grade-equivalence``,
+``grade-equivalence-layout``, ``grade-equivalence-routed``). Sign-off's equiv
+proves the routed netlist equal to the synthesized one, and its rtl check
+compares the routed netlist with the RTL, partly on random runs.
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Not signed off. The locked testbench's underrun run cannot run at 833 ps:
+  its wait for an ``apb_clk`` edge needs six core periods to exceed one APB
+  period by 60 ps, and six periods of 833 ps are 4,998 ps. Bench, coverage,
+  mutants and gate simulation stand in ``tb/pending`` with that figure. The
+  testbench of its own file, ``tb/pacg_underrun_tb.sv``, covers the flag at
+  833 ps outside sign-off (``make grade-underrun-bench``).
+* Mutants and coverage of the RTL are judged at 889 ps only, in release 1.1's
+  sign-off, on the same RTL and testbench.
+* The SRAM figures rest on the typical-only view. A real FF view may ask at
+  most 66.2 ps of hold on ``ce_in``.
+* With the top's wires, setup at SS keeps 3.0 ps by the flow's extraction.
+
 Release 1.1
 -----------
 
