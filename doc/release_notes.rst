@@ -112,7 +112,8 @@ The equivalence checker proves the synthesized, placed and routed netlists
 equal to the grade's RTL in full (``make grade-equivalence``,
 ``grade-equivalence-layout``, ``grade-equivalence-routed``). Sign-off's equiv
 proves the routed netlist equal to the synthesized one, and its rtl check
-compares the routed netlist with the RTL, partly on random runs.
+compares the routed netlist with the RTL, 732 of its 13,237 points on random
+runs.
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

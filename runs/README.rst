@@ -219,6 +219,40 @@ violations and the rules of sign-off's deck that stock blocks do not break.
        (``18_underrun_eco.rst``)
      - 3,833.6 um2
      - ``18_underrun_eco.rst``
+   * - 20
+     - release 1.1's patched RTL at 833 ps (release 2.0), release 1.0's flow
+     - GDS, views, own checks, sign-off without ``--release``
+     - +29.1 ps (sign-off); +22.8 / +0.7 ps (flow, empty / wired)
+     - 0
+     - +9.5 ps (sign-off); +8.9 / +8.6 ps (flow, empty / wired)
+     - 14 tracks
+     - 0 router; 0 outside the stock rules (36 windows of the default draw)
+     - 3,880.2 um2
+     - ``20_speed_grade.rst``
+   * - 21
+     - run 20 with M5 straps at 2.7 um
+     - GDS, views, own checks, sign-off with ``--record``
+     - +30.3 ps (sign-off); +22.5 / +2.7 ps (flow, empty / wired)
+     - 0
+     - +9.3 ps (sign-off); +9.3 / +8.9 ps (flow, empty / wired)
+     - 2 tracks
+     - 0 router; 0 outside the stock rules (36 windows of the default draw)
+     - 3,879.8 um2
+     - ``21_grade_m5_grid.rst``
+   * - 22
+     - run 21 with M7 straps at 2.688 um as well (release 2.0)
+     - GDS, views, own checks, sign-off with ``--record`` and ``--release``
+     - +28.7 ps (sign-off); +21.8 / +3.0 ps (flow, empty / wired)
+     - 0
+     - +8.8 ps (sign-off); +9.2 / +8.7 ps (flow, empty / wired)
+     - 1 track
+     - 0 router; 0 outside the stock rules (``22_drc_windows.rst``)
+     - 3,880.2 um2
+     - ``22_grade_grid.rst``
+
+Runs 20 to 22 are release 2.0, the 1.2 GHz grade, built in ``build/grade`` and timed at 833 ps.
+Record ``19_test_holes.rst`` and ``underrun_bench_833.rst`` change no layout: they record the tests
+added for release 1.1's open items and the underrun bench that runs at 833 ps.
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 

@@ -12,55 +12,95 @@ each sample. Control is APB4 on its own asynchronous clock.
 
 The block is one flat partition on ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V,
 100 C), in a fixed outline of 147.852 x 93.15 um, with every third M7 track
-left to the top.
+left to the top. Release 2.0 is its 1.2 GHz grade (833 ps at SS) in the same
+outline and pins.
 
 ![Routed block](runs/pacg_routed.png)
 
+The picture is release 1.0's routed block, which release 1.1 shares. Release
+2.0's is `runs/pacg_2_0_routed.png`.
+
 ## Status
 
-Two releases are built from this checkout, and both are **signed off**.
+Three releases are built from this checkout. Releases 1.0 and 1.1 are
+**signed off**. Release 2.0 is **not signed off**: every check that it can run
+passes, but four checks stay open on one run of the locked testbench that
+cannot run at 833 ps (below).
 
-| Release | Contents | Layout | Verdict | Figures from |
-| --- | --- | --- | --- | --- |
-| 1.0 | the block as first handed off | run 17: RTL frozen at `f4b8a41`, built at `5bf6654` | `SIGNOFF PASS`, 31 checks with `--release` at `544f523` (`runs/17_signoff_report.txt`); again 31 checks beside release 1.1 on the checkout of `87b71c8`, every recorded figure within its bound (`runs/18_release_1_0_signoff.txt`) | the release run, and own checks on run 17 |
-| 1.1 | adds `STATUS.underrun`, a metal-only ECO on release 1.0's spare cells | run 18: run 17 with eleven spares rewired | `SIGNOFF PASS`, 32 checks with `--release` at `6fcb254`, its planted fault caught (`runs/18_release_report.txt`); figures recorded by a run of 30 checks at `3d45b37` (`runs/18_signoff_report.txt`) | those runs, and own checks on run 18 |
+| Release | `core_clk` | Contents | Layout | Verdict | Figures from |
+| --- | --- | --- | --- | --- | --- |
+| 1.0 | 889 ps | the block as first handed off | run 17: RTL frozen at `f4b8a41`, built at `5bf6654` | `SIGNOFF PASS`, 31 checks with `--release` at `544f523` (`runs/17_signoff_report.txt`); again 31 checks beside release 1.1 on the checkout of `87b71c8`, every recorded figure within its bound (`runs/18_release_1_0_signoff.txt`) | the release run, and own checks on run 17 |
+| 1.1 | 889 ps | adds `STATUS.underrun`, a metal-only ECO on release 1.0's spare cells | run 18: run 17 with eleven spares rewired | `SIGNOFF PASS`, 32 checks with `--release` at `6fcb254`, its planted fault caught (`runs/18_release_report.txt`); figures recorded by a run of 30 checks at `3d45b37` (`runs/18_signoff_report.txt`) | those runs, and own checks on run 18 |
+| 2.0 | 833 ps | release 1.1's function at 1.2 GHz, laid out again on all layers in release 1.0's slot | run 22: release 1.1's patched RTL synthesized at 833 ps, M5 and M7 straps at half pitch | not signed off: `SIGNOFF FAIL` with `--release` on the tree committed as `ef0a487`, 28 checks passed and the 10 planted faults caught, bench, coverage, mutants and gate simulation failed on the locked testbench's underrun run alone (`runs/22_release_report.txt`); without `--release`, `SIGNOFF OPEN` with those four in `tb/pending` (`runs/22_signoff_report.txt`) | the full run with `--record` on the tree committed as `a0f9538`, the release run, and own checks on run 22 |
 
-From a fresh clone of `f65eb62` with `build/` empty, `make signoff THREADS=8`
-rebuilt both releases, passed the 25 own checks of both and gave `SIGNOFF
-PASS` for each (30 checks each, the lock check not applicable outside the
-project's home folder), every recorded figure within its bound, in 32 min
-21 s. `.ci/run` on a clean clone of the same commit with an empty HOME passed
-8 of 8 steps in 7 min 20 s.
+Release 2.0 is open for one reason. The locked testbench's underrun run waits
+for an `apb_clk` edge whose window is six `core_clk` periods less one APB
+period and 60 ps wide: 274 ps at 889 ps, and none at 833 ps, where six periods
+are 4,998 ps. The run stops in that wait before its first check, so sign-off's
+bench, coverage, mutants and gate simulation cannot pass, and they stand in
+`tb/pending` with that figure. The testbench is locked for this release, so
+it cannot be mended here. A testbench of its own file,
+`tb/pacg_underrun_tb.sv`, covers the flag at 833 ps (`make
+grade-underrun-bench`, three runs, in CI), and catches the planted fault
+(`make grade-underrun-bench-fails`). Release 1.1's sign-off runs the same RTL
+and testbench at 889 ps with bench, coverage and mutants passing.
 
-The commits after `fe85045` rewrite the ECO stage's spare wiring, the make
-loops of `ci` and `signoff` and the ECO equivalence's failing case without
-changing a result: the ECO database rebuilt at `eb9a805` has a DEF and netlist
-equal byte for byte to the signed-off ones, and the proof and its failing case
-give the same verdicts. The picture above is run 17's routed block, which
-release 1.1 shares but for the wires of its eleven spares.
+From a fresh clone of `6f10fbd` with `build/` empty, `make signoff
+THREADS=8` rebuilt all three releases and ran each one's sign-off in 55 min
+33 s.
+Releases 1.0 and 1.1 gave `SIGNOFF PASS` with 30 checks each, and release 2.0
+`SIGNOFF OPEN` with 27 passed and the four open checks above (the lock check
+is not applicable outside the project's home folder). The 47 own checks of
+the three releases passed, and the DEF, netlist, LEF and Liberty of each
+release came out equal byte for byte to those of runs 17, 18 and 22.
+`.ci/run` on a clean clone of the same commit with an empty HOME passed 15 of
+15 steps in 11 min 26 s. The commits after `6f10fbd` change only documents and
+records.
 
-`make` builds both. Release 1.1's RTL and bench changes are patches in `eco/`
-that make applies to a copy, so the frozen sources still rebuild release 1.0
-unchanged. The first table gives the block's targets on release 1.0. Release
-1.1's sign-off gives the same figures but for setup at SS (+43.4 against
-+43.5 ps) and the synthesized cell count of its patched RTL (20,615 against
-20,664), and the second table gives the ECO's own targets
-(`runs/18_underrun_eco.rst`).
+`make` builds all three. Releases 1.1 and 2.0 take their RTL and bench
+changes as patches in `eco/`, applied to copies, so the frozen sources still
+rebuild release 1.0 unchanged. The constraints and layout scripts are shared.
+The core period, the M5 and M7 strap pitches, the clock tree's leaf order,
+the SRAM power of the drop check and the floorplan check's utilization bound
+are parameters, with release 1.0's values as defaults.
 
-Release 1.0: on the routed layout of run 17, `signoff run signoff/pacg.toml
---release` gives `SIGNOFF PASS` with 31 checks, the 18 planted faults among
-them, at `544f523` (`runs/17_signoff_report.txt`). Its figures were recorded
-in `runs/signoff.csv` just before, by a run of the checks that give them
-(sign-off refuses `--record` with `--release`). From a fresh clone of
-`89aab6c` with `build/` empty, `make signoff THREADS=8` rebuilt every result,
-passed its 16 own checks and gave `SIGNOFF PASS` with 30 checks and every
-recorded figure equal, in 28 min 37 s on this 15-core machine while two other
-DRC runs shared it (the lock check does not apply outside the project's home
-folder). Run 17 holds 216 spare cells, the planned six-level clock tree and an
-ECO that closes against the block alone and with the top's wires on the
-reserved M7 tracks (`runs/17_closure.rst`).
+### Release 2.0, the grade's targets
+
+Figures of run 22, from sign-off's full run with `--record` on the tree
+committed as `a0f9538` (`runs/22_signoff_report.txt`) and the project's own
+checks, with release 1.1's beside them in `runs/22_grade_grid.rst`.
+
+| Target | Measured | Source |
+| --- | --- | --- |
+| Setup at SS at 833 ps, hold at SS / TT / FF, shift at 10 ns | setup +28.7 ps; hold +26.3 / +15.2 / +8.8 ps; shift setup +545.1 ps, hold +8.8 ps | sign-off slack |
+| ECO margins with the top's wires on the reserved tracks (0 ps setup, 6 ps hold, flow extraction) | setup at SS +3.0 ps, hold at FF +8.7 ps; block alone +21.8 and +9.2 ps | `make grade-reserved-tracks` |
+| Same slot | frozen passes with release 1.0's ports, pins, pin order and outline; the LEF equals release 1.0's but for its first line (725 pins equal) | sign-off frozen, `views/2.0/pacg.lef` |
+| Port budgets, 56 ps less than at 889 ps | met; the input class keeps +13.0 ps with the top's wires, after the 5% derate on the insertion (design review G2) | sign-off sdc, constrained, slack |
+| Starting utilization in release 1.0's outline | 46.28% (release 1.0: 46.03%), bound 48% | `make grade-check-floorplan`, `make grade-utilization-fails` |
+| SLVT share | 10.1% (at most 25%) | `make grade-check-slvt` |
+| Static IR drop, 1.6 mW per SRAM | 0.58% on VDD and 0.53% on VSS at the workload's 46.97 mW (sign-off); 1.18% and 1.23% at TT with default activity, 88.7 mW (own check), inside the block's 1.67% share | sign-off ir, `make grade-ir-drop` |
+| M7 reservation, M8 and M9 for power | no block shape on a reserved track, nothing but supplies above M7 | `make grade-check-backend` |
+| Throughput, latency | 4.0 samples a cycle; 11 cycles on both outputs | sign-off bench (workload run) |
+| Clock tree | every register on level 6; insertion 244.9 / 180.0 / 146.7 ps at SS / TT / FF (bound 250); register skew 15.5 ps at SS; port registers within 3.7 ps of their mean (sign-off) | `make grade-check-clock`, sign-off clocks |
+| Scan | 8 chains, 570 flops in each of chains 0 to 6, 85 on `apb_clk`; every chain shifts | `make grade-scan-shift` |
+| Four-state reset check | no control output unknown; `STATUS` and `PARAM` read after each reset | `make grade-sim-xcheck` |
+| Spares | 216 in 18 islands of 12, two flops each, by release 1.0's rules | `make grade-check-floorplan` |
+| Equivalence | the equivalence checker proves the synthesized, placed and routed netlists equal to the grade's RTL in full; sign-off's equiv proves routed equal to synthesized; sign-off's rtl compares routed with the RTL, with 732 of 13,237 points (register next states) on 64 random runs | `make grade-equivalence`, `grade-equivalence-layout`, `grade-equivalence-routed`; sign-off equiv, rtl |
+| Bench, coverage, mutants, gate simulation | open: 15 of 16 bench items pass, the locked underrun run cannot run at 833 ps; the underrun bench of its own file passes its three runs | sign-off, `tb/pending`, `make grade-underrun-bench` |
+| Planted faults | 10 of 10 with `--release`: release 1.0's nine layout and scan faults planted in the grade's build, and release 1.1's underrun fault, which the four-state reset check catches | sign-off faults |
+| DRC, LVS, routing | 0 markers outside the stock rules in the windows drawn, LVS clean, 0 router violations | sign-off drc, lvs, routing |
+| DRC windows | 127 of 150 drawn by the release run and 18 further seeds, no marker outside the stock rules; 23 never drawn, 18 of them mostly over the SRAM black boxes | `runs/22_drc_windows.rst` |
+| Power on the workload at TT | 46.97 mW against release 1.1's 43.96 mW; by group in the integration notes | sign-off power, `make grade-power-groups` |
 
 ### Release 1.0, the block's targets
+
+On the routed layout of run 17, `signoff run signoff/pacg.toml --release`
+gave `SIGNOFF PASS` with 31 checks, the 18 planted faults among them, at
+`544f523` (`runs/17_signoff_report.txt`). Its figures were recorded just
+before by a run of the checks that give them, since sign-off refuses
+`--record` with `--release`. Run 17 holds 216 spare cells, the planned
+six-level clock tree and an ECO that closes against the block alone and with
+the top's wires on the reserved M7 tracks (`runs/17_closure.rst`).
 
 | Item | Target | Measured | Source |
 | --- | --- | --- | --- |
@@ -86,7 +126,7 @@ reserved M7 tracks (`runs/17_closure.rst`).
 | Throughput | 4 samples a cycle | 4.0 | bench workload |
 | Latency, amplitude and phase | equal, at most 14 cycles | 11 cycles, mismatch 0 | bench, every run |
 | Size, requirements' estimate | about 47,000 placed cells | not a target: see below | |
-| Size, corrected planned size | about 25,700 placed cells at `TAPS = 5`; ceiling 52,000 synthesized cells | 20,664 synthesized, 26,271 placed (234 spare and tie cells) | sign-off size, placement |
+| Size, corrected planned size | about 25,700 placed cells at `TAPS = 5`; 52,000 planned, and sign-off's size check allows 1.5 times that, 78,000 synthesized cells, in every release | 20,664 synthesized, 26,271 placed (234 spare and tie cells) | sign-off size, placement |
 | Spare cells | capacity for a metal-only change | 216 in 18 islands, 0.76% of the cell area | `make check-floorplan`, `runs/16_spare_cells.rst` |
 | DRC, LVS, routing | clean | 0 markers outside the stock rules, LVS clean, 0 router violations | sign-off drc, lvs, routing |
 | DRC windows drawn | every window of 10 um | 148 of 150 drawn by the release run and 37 further seeds, no marker outside the stock rules; 2 never drawn | `runs/17_drc_windows.rst` |
@@ -100,10 +140,16 @@ The block is flat, so there is no timing across a hierarchy to check. The
 requirements' estimate of about 47,000 placed cells does not follow from the
 function: `TAPS` of 3, 4 and 5 gave 16,336, 18,519 and 20,550 synthesized
 cells, so `TAPS` is 5 and the planned size is corrected to the measured one,
-about 25,700 placed cells. The specification's ceiling on the synthesized
-netlist is twice that, 52,000 cells.
+about 25,700 placed cells. The limits give twice that, 52,000 cells, as the
+planned figure, and sign-off's size check holds the synthesized netlist of
+each release to 1.5 times it, 78,000 cells.
 
 ### Release 1.1, the ECO's targets
+
+Release 1.1's sign-off gives release 1.0's figures but for setup at SS
+(+43.4 against +43.5 ps) and the synthesized cell count of its patched RTL
+(20,615 against 20,664). The table gives the ECO's own targets
+(`runs/18_underrun_eco.rst`).
 
 | Target | Measured | Source |
 | --- | --- | --- |
@@ -119,9 +165,15 @@ netlist is twice that, 52,000 cells.
 
 ## Open items
 
-Nothing is pending at sign-off of either release. These points are not
-covered by it:
+Nothing is pending at sign-off of releases 1.0 and 1.1. Release 2.0 has five
+rows in `tb/pending`, all on the locked testbench's underrun run at 833 ps
+(Status, above). These points are not covered by sign-off:
 
+- Release 2.0's planted underrun fault is caught by the four-state reset
+  check and by the underrun bench of its own file, not by sign-off's bench,
+  and mutants of the flag at 833 ps were not drawn, since sign-off's mutants
+  cannot run there. The underrun bench misses a flag that clears one edge
+  late after a start, which no port can see (below).
 - Release 1.1's flag is in no scan chain, so ATPG neither loads nor observes
   it, and a capture of `response_data[3]` under a `STATUS` read sees an
   unknown.
@@ -154,17 +206,25 @@ covered by it:
 - The SRAM has a typical-only Liberty view, so every figure on a path through
   it, and its power, is an estimate, with a 10% derate on its timing. The
   integration notes give the budget that a real view must meet (the chip
-  enable's hold at FF binds: a real view may ask at most 66.5 ps), and
-  `runs/17_power_sram.rst` the power by group.
-- The locked limits give the scan ports a budget in shift mode only. In
-  functional mode the constraints bound them by one core period, like the
-  resets, and the layout stages add a 444 ps budget of their own for repair.
-- With the top's wires on the reserved M7 tracks, hold at FF keeps 6.0 ps by
-  the flow's extraction, the ECO's margin. Sign-off times the block alone.
+  enable's hold at FF binds: a real view may ask at most 66.5 ps, and
+  66.2 ps in release 2.0), and `runs/17_power_sram.rst` the power by group.
+- The locked limits of both grades give the scan ports a budget in shift mode
+  only. In functional mode the constraints bound them by one core period,
+  like the resets, and the layout stages add half a period of their own for
+  repair (444 ps, and 416 ps in release 2.0).
+- With the top's wires on the reserved M7 tracks, hold at FF keeps 6.0 ps in
+  releases 1.0 and 1.1, and setup at SS keeps 3.0 ps in release 2.0, by the
+  flow's extraction. Sign-off times the block alone.
 - The DRC deck checked 148 of the die's 150 windows over the release run and 37 further seeds, with no marker outside the stock rules. The other 2, in the SRAM band, came up in no draw and are unchecked (`runs/17_drc_windows.rst`).
 - The clock tree's level count follows the builder's leaf clustering, which
-  flips between neighbouring sizes. The stage tries four planned sizes and
-  stops when none gives six levels.
+  flips between neighbouring sizes and also depends on the trees built before
+  it in the same session. The stage tries four planned sizes and stops when
+  none gives six levels. Release 2.0 tries size 16 first.
+- Release 2.0's DRC deck checked 127 of the die's 150 windows over the
+  release run and 18 further seeds, with no marker outside the stock rules.
+  The other 23 came up in no draw and are unchecked: 18 lie mostly over the
+  SRAMs, and 5 (columns 1 of rows 1 to 3, column 13 of row 3 and column 14 of
+  row 9) hold standard cells only (`runs/22_drc_windows.rst`).
 
 ## Documents
 
@@ -173,7 +233,7 @@ covered by it:
 | `doc/spec.rst` | specification: function, pipeline, registers, resets, floorplan, grid, clock tree, scan |
 | `doc/interface.rst` | ports, budgets, registers, APB timing, resets and request ordering, as seen from outside |
 | `doc/integration.rst` | hand-off views, pins, supply, clocks, port budgets, resets, scan and IR budget for chip integration |
-| `doc/release_notes.rst` | notes of releases 1.1 and 1.0: what changed, the views with their files and make targets, figures and known limits |
+| `doc/release_notes.rst` | notes of releases 2.0, 1.1 and 1.0: what changed, the views with their files and make targets, figures and known limits |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | table of layout runs, with a record of each run that decided something |
 | `tools/README.rst` | the synthesis, layout, simulation and equivalence tools, their versions and the steps each runs |
@@ -188,20 +248,24 @@ folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command of CI: bench, coverage and mutants, release 1.1's bench on the patched copy, the four-state reset check, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off; its last line counts the steps passed and failed |
-| `make` | every hand-off view of both releases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of both modes and the scan chain description, release 1.0's in `build/backend/views` and release 1.1's in `build/eco/backend/views` |
+| `make ci` | the test command of CI: bench, coverage and mutants, release 1.1's bench on the patched copy, the four-state reset check, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off; then release 2.0's lock, design and bench, its underrun bench, its flow through detailed placement, the proof of its placed netlist, its floorplan checks and early sign-off; its last line counts the steps passed and failed |
+| `make` | every hand-off view of the three releases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of both modes and the scan chain description, in `build/backend/views` (1.0), `build/eco/backend/views` (1.1) and `build/grade/backend/views` (2.0) |
+| `make grade-TARGET` | any target below for release 2.0, made in `build/grade` with the 833 ps constraints and the grade's settings (`make grade-views`, `make grade-ir-drop` ...) |
+| `make grade-release-views`, `make grade-underrun-bench` | copies release 2.0's LEF and Liberty into `views/2.0/`; runs the underrun bench at 833 ps |
 | `make eco-layout`, `make eco-views` | release 1.1: the ECO stage on release 1.0's routed database, and its views |
 | `make eco-bench`, `make eco-equivalence` | release 1.1: sign-off's lock, design and bench on the patched copy, and the proof of the routed netlist against the patched RTL |
 | `make eco-release-views` | copies release 1.1's LEF and Liberty into `views/1.1/` |
 | `make release-views` | copies the LEF and Liberty views into `views/`, where they are committed and sign-off holds them to the built ones |
 | `make signoff-build` | every result from the RTL to the routed GDS and the hand-off views, with the layout checks |
-| `make signoff` | for each release in turn, the views, the project's own checks, then the whole sign-off run, which plants the project's faults (`[[fault]]` in `signoff/pacg.toml`, patches in `tests/faults/`) and sees each caught (the RTL and model faults only with `--release`) |
+| `make signoff` | for each of the three releases in turn, the views, the project's own checks, then the whole sign-off run, which plants the project's faults (`[[fault]]` in each configuration, patches in `tests/faults/`) and sees each caught (the RTL and model faults only with `--release`) |
 | `make scan-shift` | shift simulation through all eight scan chains of the routed netlist |
 | `make ir-drop`, `make reserved-tracks` | static drop at TT, and timing with the top's wires on the reserved M7 tracks |
 | `make sram-budget` | slack of each SRAM pin class at SS and FF, and the setup, hold and clock-to-output that a real memory view may have |
 | `make power-groups` | power at TT and SS on the workload's activity, by clock tree, registers, combinational logic and SRAMs |
 
 Only `SIGNOFF PASS` from `signoff run signoff/pacg.toml` signs release 1.0
-off, and from `signoff run signoff/pacg_eco.toml` release 1.1. An item that
-does not pass stands in `signoff/pending` with its figure; the list is empty
-at runs 17 and 18, so the file is absent.
+off, from `signoff run signoff/pacg_eco.toml` release 1.1, and from
+`signoff run signoff/pacg_1200.toml` release 2.0. An item that does not pass
+stands in `signoff/pending` or, for the locked testbench, `tb/pending`, with
+its figure. `signoff/pending` is empty and absent. `tb/pending` holds release
+2.0's five rows.
