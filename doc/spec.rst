@@ -1288,3 +1288,23 @@ on the address, 310.8 ps on the write data, 448.4 ps on the write enable and
 ``rd_out`` as timed. A real FF view may ask at most 66.4 ps of hold on the
 chip enable, which binds. The
 figures of the grade's own layout are in the integration notes.
+
+As built
+~~~~~~~~
+
+The plan held for timing. Release 1.0's flow closed the grade at 833 ps
+without an RTL change or a higher synthesis effort (layout runs 20 to 22),
+with setup +28.7 ps at SS by sign-off, and +3.0 ps of setup and +8.7 ps of
+hold with the top's wires by the flow's extraction. Two settings of the grade
+differ from release 1.0's:
+
+* The clock tree stage tries leaf size 16 first. The builder's tree depends on
+  the trees built before it in the same session, and on the grade's placement
+  a first tree of size 16 puts every register on level 6.
+* The core grid has M5 straps every 2.7 um and M7 straps every 2.688 um (42
+  tracks), half release 1.0's pitches. With release 1.0's grid the project's
+  own drop check read 2.27% on ``VSS``, concentrated on the rails between M5
+  straps in the north-west and above the SRAM band. With both halved it reads
+  1.23%, inside the block's 1.67% share. The M7 straps then take 7.2% of the
+  M7 tracks. M8, M9 and the supply pins are unchanged, so the LEF is release
+  1.0's.
