@@ -17,7 +17,9 @@ the tests that now cover them and two limits of the handshake that the new
 register interface bench found away from the specified clocks. Rows G1 to G8
 are the findings of a review of the 1.2 GHz grade's plan (release 2.0), given
 the requirements and the specification with the plan, with the runs of the
-grade that answer them.
+grade that answer them. The plan was written from run 17 timed at 833 ps
+while the grade's first layouts (runs 20 and 21) were built, so the review
+came back after them, and run 22 answers it.
 
 Case S2 was answered by a timing run with a wire on every reserved track
 (layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
