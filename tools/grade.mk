@@ -38,8 +38,9 @@ GRADE_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(GRADE_OLD)) GRADE=12
     BENCH_FILES='$(GRADE_BENCH_FILES)' SIM_PERIOD=+period_ns=$(GRADE_PERIOD_NS) \
     FUNC_SDC=constraints/$(TOP)_1200_func.sdc SHIFT_SDC=constraints/$(TOP)_1200_shift.sdc \
     LAYOUT_SDC=constraints/$(TOP)_1200_layout.sdc SDC_FILES='$(GRADE_SDC_FILES)' \
-    GRID_M5_PITCH=$(GRADE_GRID_M5_PITCH) GRID_M7_PITCH=$(GRADE_GRID_M7_PITCH) SRAM_ADDED_MW=1.6 CTS_LEAF_SIZES='$(GRADE_CTS_LEAF_SIZES)' \
-    SIGNOFF_CONFIG=signoff/$(TOP)_1200.toml SIGNOFF_RUN_NAME=grade_early UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX) VIEW_HEADER='$(GRADE_VIEW_HEADER)'
+    GRID_M5_PITCH=$(GRADE_GRID_M5_PITCH) GRID_M7_PITCH=$(GRADE_GRID_M7_PITCH) SRAM_ADDED_MW=1.6 \
+    CTS_LEAF_SIZES='$(GRADE_CTS_LEAF_SIZES)' UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX) \
+    SIGNOFF_CONFIG=signoff/$(TOP)_1200.toml SIGNOFF_RUN_NAME=grade_early VIEW_HEADER='$(GRADE_VIEW_HEADER)'
 
 .PHONY: grade-source grade-bench
 grade-source: $(GRADE_DESIGN)
@@ -65,11 +66,16 @@ GRADE_UNDERRUN_DIR := $(GRADE_DIR)/sim/underrun
 GRADE_UNDERRUN_BENCH := $(GRADE_UNDERRUN_DIR)/obj/Vpacg_underrun_tb
 GRADE_UNDERRUN_RUNS := flag core_reset apb_reset
 
-$(GRADE_UNDERRUN_BENCH): $(GRADE_DESIGN) tb/pacg_underrun_tb.sv $(SIM_MODELS)
-	@mkdir -p $(GRADE_UNDERRUN_DIR)
+# The bench built in folder $(1) on the RTL files $(2).
+define underrun_bench_build
+	@mkdir -p $(1)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --build-jobs $(THREADS) --top-module pacg_underrun_tb \
-	    -Mdir $(GRADE_UNDERRUN_DIR)/obj $(SIM_MODELS) $(GRADE_RTL_FILES) tb/pacg_underrun_tb.sv \
-	    > $(GRADE_UNDERRUN_DIR)/build.log 2>&1 || { tail -20 $(GRADE_UNDERRUN_DIR)/build.log; exit 1; }
+	    -Mdir $(1)/obj $(SIM_MODELS) $(2) tb/pacg_underrun_tb.sv > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+$(GRADE_UNDERRUN_BENCH): $(GRADE_DESIGN) tb/pacg_underrun_tb.sv $(SIM_MODELS)
+	$(call underrun_bench_build,$(GRADE_UNDERRUN_DIR),$(GRADE_RTL_FILES))
 
 .PHONY: grade-underrun-bench
 grade-underrun-bench: $(GRADE_UNDERRUN_BENCH)
@@ -90,9 +96,7 @@ grade-underrun-bench-fails: $(GRADE_DESIGN)
 	cp eco/underrun_rtl.patch $(GRADE_FAULT_DIR)/eco/
 	patch -d $(GRADE_FAULT_DIR) -p1 --quiet < tests/faults/underrun_kept_through_reset.patch
 	$(call patched_copy,$(GRADE_FAULT_DIR)/src,$(GRADE_FAULT_DIR)/eco/underrun_rtl.patch,)
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --build-jobs $(THREADS) --top-module pacg_underrun_tb \
-	    -Mdir $(GRADE_FAULT_DIR)/obj $(SIM_MODELS) $(addprefix $(GRADE_FAULT_DIR)/src/,$(RTL_FILES)) \
-	    tb/pacg_underrun_tb.sv > $(GRADE_FAULT_DIR)/build.log 2>&1 || { tail -20 $(GRADE_FAULT_DIR)/build.log; exit 1; }
+	$(call underrun_bench_build,$(GRADE_FAULT_DIR),$(addprefix $(GRADE_FAULT_DIR)/src/,$(RTL_FILES)))
 	timeout 120 $(GRADE_FAULT_DIR)/obj/Vpacg_underrun_tb +test=core_reset +period_ns=$(GRADE_PERIOD_NS) \
 	    > $(GRADE_FAULT_DIR)/core_reset.log 2>&1; test $$? -ne 124
 	test "$$(grep -E '^BENCH (PASS|FAIL)' $(GRADE_FAULT_DIR)/core_reset.log | tail -1)" = "BENCH FAIL"
