@@ -57,7 +57,8 @@ release came out equal byte for byte to those of runs 17, 18 and 22.
 15 steps in 11 min 26 s. The commits after `6f10fbd` change only documents and
 records, except `c25e111`, which writes the underrun bench's build rule once
 for the bench and its failing case; both were run again and gave the same
-verdicts, and CI_HEAD_RESULT
+verdicts, and `.ci/run` on a clean clone of `7ae03c7` passed 15 of 15 steps
+in 10 min 59 s.
 
 `make` builds all three. Releases 1.1 and 2.0 take their RTL and bench
 changes as patches in `eco/`, applied to copies, so the frozen sources still
