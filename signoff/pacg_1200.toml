@@ -64,7 +64,7 @@ files = ["tb/pacg_regs_tb.sv"]
 plusargs = ["+test=core_reset", "+test=core_reset +apb_ns=8.9", "+test=core_reset +apb_ns=20", "+test=apb_reset",
             "+test=apb_reset +core_ns=29.3", "+test=tables +core_ns=29.3", "+test=draining +core_ns=29.3"]
 
-# The locked bench's underrun run cannot run at 833 ps, so this bench covers the flag there.
+# A second bench of the flag at 833 ps, written apart from the main one's underrun run.
 [[extra_bench]]
 top = "pacg_underrun_tb"
 files = ["tb/pacg_underrun_tb.sv"]
@@ -156,10 +156,16 @@ command = "make grade-scan-shift-as-built"
 needs = ["build/grade/backend/final.v"]
 says = "chain 7: inverted output, expected plain"
 
-# The fault edits release 1.1's RTL patch, which the grade's copy applies first. The locked bench's
-# underrun run cannot run at 833 ps, so the four-state check, which reads STATUS after each reset,
-# is the one that must catch it.
+# The fault edits release 1.1's RTL patch, which the grade's copy applies first. The bench's
+# underrun run must catch it, and so must the four-state check, which reads STATUS after each reset.
 [[fault]]
+patch = "tests/faults/underrun_kept_through_reset.patch"
+build = "make grade-source"
+fails = "bench:run/test=underrun"
+release = true
+
+[[fault]]
+name = "underrun_kept_through_reset_xcheck"
 patch = "tests/faults/underrun_kept_through_reset.patch"
 build = "make grade-source"
 command = "make grade-sim-xcheck"
