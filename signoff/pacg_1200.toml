@@ -58,10 +58,12 @@ from = ["u_control.response_data", "u_control.response_error"]
 reason = "held while the acknowledge is up, and loaded by the APB side only once its acknowledge synchronizer shows it"
 
 # BENCHES OF THEIR OWN
+# The core reset run at apb_clk 8.34 ns keeps the ratio of ten core periods that 8.9 ns has at 889 ps.
+# There a reset guard shorter than three APB periods lets a request that the APB side drops execute.
 [[extra_bench]]
 top = "pacg_regs_tb"
 files = ["tb/pacg_regs_tb.sv"]
-plusargs = ["+test=core_reset", "+test=core_reset +apb_ns=8.9", "+test=core_reset +apb_ns=20", "+test=apb_reset",
+plusargs = ["+test=core_reset", "+test=core_reset +apb_ns=8.9", "+test=core_reset +apb_ns=8.34", "+test=core_reset +apb_ns=20", "+test=apb_reset",
             "+test=apb_reset +core_ns=29.3", "+test=tables +core_ns=29.3", "+test=draining +core_ns=29.3"]
 
 # A second bench of the flag at 833 ps, written apart from the main one's underrun run.
