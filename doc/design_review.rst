@@ -19,7 +19,9 @@ are the findings of a review of the 1.2 GHz grade's plan (release 2.0), given
 the requirements and the specification with the plan, with the runs of the
 grade that answer them. The plan was written from run 17 timed at 833 ps
 while the grade's first layouts (runs 20 and 21) were built, so the review
-came back after them, and run 22 answers it.
+came back after them, and run 22 answers it. Row G9 is a fault of the bench
+that the grade's first sign-off found, and row G10 a mutant that only the
+grade's clocks let survive.
 
 Case S2 was answered by a timing run with a wire on every reserved track
 (layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
@@ -434,3 +436,32 @@ and the LEF.
      - low
      - The specification says 60.
      - none needed
+   * - G9
+     - The bench's underrun run waits for an APB edge that gives a read
+       exactly one execution edge. That needs six ``core_clk`` periods to
+       exceed one APB period by 60 ps, which holds from 843.3 ps up. At
+       833 ps the wait finds no edge and the run stops before its first
+       check, so the grade's bench, coverage, mutants and gate simulation
+       failed whatever the design did.
+     - high
+     - The grade's bench patch (``eco/grade_bench.patch``, applied after
+       release 1.1's). Where no exact edge exists, the run places the setting
+       edge before, between and on a read's two candidate edges until each of
+       eight phase bins holds all three, and judges each read by the rule of
+       the interface description. At 889 ps the run is unchanged.
+     - bench ``+test=underrun`` at 833 ps (2 exact reads, 30 with two
+       candidates), on RTL and in gate simulation, and its planted faults
+       (``runs/22_grade_signoff.rst``)
+   * - G10
+     - Mutant 104 of the draw with ``--seed 3`` shortens the reset guard to
+       16 core edges. At 889 ps the register interface bench's core reset run
+       at ``apb_clk`` 8.9 ns catches it, but at 833 ps the run at 8.9 ns does
+       not, and it survived in the grade.
+     - low
+     - The grade's register interface bench also runs the core reset test at
+       ``apb_clk`` 8.34 ns, ten core periods as 8.9 ns is at 889 ps. The
+       bench file is unchanged.
+     - ``signoff run signoff/pacg_1200.toml --only mutants --seed 3``, which
+       now leaves survivors 102 and 109, the two that release 1.0's draw
+       left (row T1), and ``--seed 2``, which leaves none
+       (``runs/22_grade_signoff.rst``)

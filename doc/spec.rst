@@ -1308,3 +1308,14 @@ differ from release 1.0's:
   1.23%, inside the block's 1.67% share. The M7 straps then take 7.2% of the
   M7 tracks. M8, M9 and the supply pins are unchanged, so the LEF is release
   1.0's.
+
+The bench's underrun run waits for an APB edge that gives a ``STATUS`` read
+exactly one possible execution edge, which needs six ``core_clk`` periods to
+exceed one APB period by 60 ps. That holds only from 843.3 ps up, so the
+grade's copy of the bench takes a patch of its own (``eco/grade_bench.patch``).
+Where no such edge exists, the run judges each read against both candidate
+edges, as Where requests meet in the interface description allows, and places
+the setting edge before, between and on them in each of eight phase bins. The
+grade's register interface bench also runs its core reset test at ``apb_clk``
+8.34 ns, ten core periods, the ratio at which 8.9 ns tests the reset guard at
+889 ps.
