@@ -212,11 +212,11 @@ window that no run drew. Row 0 is the south edge and column 0 the west edge.
    row 1  N  .  I  J  A  D  A  C  G  A  C  B  C  B  H
    row 0  B  A  C  D  B  A  B  C  D  A  C  A  D  A  B
 
-Windows not drawn
------------------
+Windows not drawn by these seeds
+--------------------------------
 
-23 windows came up in no run and in none of the 77 draws seen, so they are
-unchecked:
+23 windows came up in no run and in none of the 77 draws seen. The seeds past
+84 below checked all of them:
 
 * 18 lie mostly over the SRAMs, which are black boxes in the GDS (71% to 85%
   of the window): columns 0, 3, 7 and 11 of rows 3 to 6 where a macro covers
@@ -228,3 +228,179 @@ unchecked:
 * 1.1, 1.2 and 1.3, in the south-west between x = 9.9 and 19.7 um and
   y = 9.3 and 37.3 um, 13.3 in the channel of the east SRAM pair, and 14.9 at
   the north-east corner. These hold standard cells and no SRAM.
+
+Seeds past 84
+-------------
+
+The five windows of standard cells left undrawn (1.1, 1.2, 1.3, 13.3 and
+14.9) and the 18 mostly over SRAMs were sought among 200 more seeds, 85 to
+284, each started and stopped once its window files were written, as above.
+A window's place was read from its file: the grid cell that holds the shapes
+smaller than 2 um, within 0.7 um of its edges. Read so from seed 28's files,
+the draw held all 27 windows that map B credits to it. The 200 draws reached
+all 23 windows. A search over every combination of the draws that reach them
+found none of fewer than 16 seeds that covers all 23, and these 16 were run
+in full, each with its own folder
+(``build/signoff/grade_drc_SEED``), the five standard-cell windows first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - Run
+     - Windows drawn
+     - New windows
+     - Drawn so far
+     - Markers outside the stock rules
+     - Stock markers
+     - Time
+   * - a
+     - seed 121
+     - 36
+     - 1.1, 3.4
+     - 129
+     - 0
+     - 30,379
+     - 654 s
+   * - b
+     - seed 89
+     - 36
+     - 1.2
+     - 130
+     - 0
+     - 30,641
+     - 682 s
+   * - c
+     - seed 143
+     - 36
+     - 0.2, 1.3
+     - 132
+     - 0
+     - 30,488
+     - 645 s
+   * - d
+     - seed 97
+     - 36
+     - 13.3
+     - 133
+     - 0
+     - 31,057
+     - 663 s
+   * - e
+     - seed 245
+     - 36
+     - 14.9
+     - 134
+     - 0
+     - 30,356
+     - 662 s
+   * - f
+     - seed 91
+     - 36
+     - 3.3, 7.3
+     - 136
+     - 0
+     - 29,867
+     - 566 s
+   * - g
+     - seed 203
+     - 36
+     - 4.6, 14.6
+     - 138
+     - 0
+     - 28,697
+     - 549 s
+   * - h
+     - seed 255
+     - 36
+     - 14.4, 14.7
+     - 140
+     - 0
+     - 30,676
+     - 612 s
+   * - i
+     - seed 177
+     - 36
+     - 3.5, 11.4
+     - 142
+     - 0
+     - 29,033
+     - 606 s
+   * - j
+     - seed 102
+     - 36
+     - 11.3
+     - 143
+     - 0
+     - 30,462
+     - 561 s
+   * - k
+     - seed 128
+     - 36
+     - 7.5
+     - 144
+     - 0
+     - 29,881
+     - 554 s
+   * - l
+     - seed 110
+     - 36
+     - 0.4, 0.6
+     - 146
+     - 0
+     - 30,147
+     - 548 s
+   * - m
+     - seed 135
+     - 36
+     - 11.5
+     - 147
+     - 0
+     - 30,014
+     - 569 s
+   * - n
+     - seed 265
+     - 36
+     - 7.4
+     - 148
+     - 0
+     - 29,596
+     - 465 s
+   * - o
+     - seed 156
+     - 36
+     - 11.6
+     - 149
+     - 0
+     - 28,943
+     - 463 s
+   * - p
+     - seed 207
+     - 36
+     - 0.5
+     - 150
+     - 0
+     - 29,672
+     - 592 s
+
+Each counted run's windows were read from its own window files, and equalled
+the sampled draw of its seed. Every run passed, and the deck found no marker
+outside the rules that stock blocks break.
+
+With these runs all 150 windows of run 22's GDS have been checked. Over the
+23 windows above, map letters in lower case give the seed that drew each
+first:
+
+.. code-block:: text
+
+            0  1  2  3  4  5  6  7  8  9 10 11 12 13 14
+   row 9  B  C  C  A  B  B  B  G  C  A  A  A  E  A  e
+   row 8  E  F  A  A  A  C  A  B  A  B  A  A  C  E  O
+   row 7  I  C  A  A  C  A  B  G  C  B  A  A  E  D  h
+   row 6  l  C  C  B  g  A  B  E  C  A  H  o  G  B  g
+   row 5  p  Q  D  i  A  B  D  k  D  B  E  m  D  S  C
+   row 4  l  L  F  a  D  B  F  n  B  G  F  i  E  M  h
+   row 3  K  c  B  f  C  A  B  f  A  E  C  j  B  d  P
+   row 2  c  b  I  A  D  A  B  A  A  E  A  A  B  B  R
+   row 1  N  a  I  J  A  D  A  C  G  A  C  B  C  B  H
+   row 0  B  A  C  D  B  A  B  C  D  A  C  A  D  A  B

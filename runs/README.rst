@@ -252,7 +252,9 @@ violations and the rules of sign-off's deck that stock blocks do not break.
 
 Runs 20 to 22 are release 2.0, the 1.2 GHz grade, built in ``build/grade`` and timed at 833 ps.
 Record ``19_test_holes.rst`` and ``underrun_bench_833.rst`` change no layout: they record the tests
-added for release 1.1's open items and the underrun bench that runs at 833 ps.
+added for release 1.1's open items and the underrun bench that runs at 833 ps. Record
+``22_grade_signoff.rst`` changes no layout either: it records the grade's bench patch, with which
+run 22 gives ``SIGNOFF PASS`` with ``--release``.
 
 Run 10's static drop at TT is 1.41% on VDD and 1.49% on VSS by the flow's own analysis.
 
