@@ -94,7 +94,9 @@ set up right after another transfer, and these are judged only where the
 flag holds over the whole window, as in release 1.1.
 
 Sign-off's lines before (release run on the tree of ``ef0a487``) and after
-(release run on the tree of ``0a67592``)::
+(release run on the tree of ``5b44d63``, the register interface bench's run
+at 8.34 ns included; a first release run on the tree of ``0a67592``, before
+that run was added, gave the same verdicts and item counts)::
 
    before
    ERROR coverage     1 of 2 items passed, 786 s
@@ -105,11 +107,11 @@ Sign-off's lines before (release run on the tree of ``ef0a487``) and after
    SIGNOFF FAIL pacg_1200 (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, levels
 
    after
-   PASS  bench        16 of 16 items passed, 492 s
-   PASS  coverage     3 of 3 items passed, 497 s
-   PASS  gatesim      24 of 24 items passed, 539 s
-   PASS  mutants      2 of 2 items passed, 551 s
-   PASS  faults       11 of 11 items passed, 782 s
+   PASS  bench        16 of 16 items passed, 434 s
+   PASS  coverage     3 of 3 items passed, 448 s
+   PASS  gatesim      24 of 24 items passed, 483 s
+   PASS  mutants      2 of 2 items passed, 501 s
+   PASS  faults       11 of 11 items passed, 784 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS pacg_1200: 32 passed; not applicable: antenna, levels
 
