@@ -53,7 +53,10 @@ home folder), and the 47 own checks of the three releases passed. The DEF,
 synthesized and routed netlists, LEF, Liberty, SPEF and SDC of each release
 came out equal byte for byte to those of runs 17, 18 and 22, and each GDS
 differs from theirs only in the dates of its library and cell records. The
-commits after `652749f` change only documents and records.
+commits after `652749f` change only documents and records. `.ci/run` on a
+clean clone of `3ba033d` with an empty HOME passed 15 of 15 steps in 10 min
+52 s, the grade's bench with its patched underrun run among them (2 reads of
+one candidate edge, 30 of two, `BENCH PASS`).
 
 `make` builds all three. Releases 1.1 and 2.0 take their RTL and bench
 changes as patches in `eco/`, applied to copies, so the frozen sources still
