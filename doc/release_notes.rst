@@ -47,7 +47,7 @@ The layout of release 2.0 is layout run 22 (``runs/22_grade_grid.rst``, which
 also gives the figures of release 1.1 beside it).
 
 Release 2.0 is signed off. ``signoff run signoff/pacg_1200.toml --release``
-on the tree committed as ``5b44d63`` gives ``SIGNOFF PASS`` with 32 checks and
+on the tree committed as ``8cb9344`` gives ``SIGNOFF PASS`` with 32 checks and
 11 planted faults caught (``runs/22_grade_release_report.txt``). The
 figures below were recorded by the full run with ``--record`` on run 22
 (``runs/22_signoff_report.txt``), which the release run held within their

@@ -94,9 +94,10 @@ set up right after another transfer, and these are judged only where the
 flag holds over the whole window, as in release 1.1.
 
 Sign-off's lines before (release run on the tree of ``ef0a487``) and after
-(release run on the tree of ``5b44d63``, the register interface bench's run
-at 8.34 ns included; a first release run on the tree of ``0a67592``, before
-that run was added, gave the same verdicts and item counts)::
+(release run on the tree of ``8cb9344``, the register interface bench's run
+at 8.34 ns included; release runs on the trees of ``0a67592``, before that
+run was added, and ``5b44d63``, before the patch's loop bound was tightened,
+gave the same verdicts and item counts)::
 
    before
    ERROR coverage     1 of 2 items passed, 786 s
@@ -107,11 +108,11 @@ that run was added, gave the same verdicts and item counts)::
    SIGNOFF FAIL pacg_1200 (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, levels
 
    after
-   PASS  bench        16 of 16 items passed, 434 s
-   PASS  coverage     3 of 3 items passed, 448 s
-   PASS  gatesim      24 of 24 items passed, 483 s
-   PASS  mutants      2 of 2 items passed, 501 s
-   PASS  faults       11 of 11 items passed, 784 s
+   PASS  bench        16 of 16 items passed, 493 s
+   PASS  coverage     3 of 3 items passed, 445 s
+   PASS  gatesim      24 of 24 items passed, 536 s
+   PASS  mutants      2 of 2 items passed, 538 s
+   PASS  faults       11 of 11 items passed, 851 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS pacg_1200: 32 passed; not applicable: antenna, levels
 
@@ -156,6 +157,9 @@ bench:
        the later value
      - FAIL on the 8 such reads
      - STATUS read executed at core edge 2575 .. 2576: underrun 0, expected 1
+   * - bench with one round fewer around the setting edge
+     - FAIL
+     - phase bin 0 lacks a read with the setting edge between them
 
 The late clear cannot be seen at a port, because no read executes in the one
 cycle where the flag differs (interface description, Reads near a start). The

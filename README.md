@@ -29,7 +29,7 @@ off**.
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 889 ps | the block as first handed off | run 17: RTL frozen at `f4b8a41`, built at `5bf6654` | `SIGNOFF PASS`, 31 checks with `--release` at `544f523` (`runs/17_signoff_report.txt`); again 31 checks beside release 1.1 on the checkout of `87b71c8`, every recorded figure within its bound (`runs/18_release_1_0_signoff.txt`) | the release run, and own checks on run 17 |
 | 1.1 | 889 ps | adds `STATUS.underrun`, a metal-only ECO on release 1.0's spare cells | run 18: run 17 with eleven spares rewired | `SIGNOFF PASS`, 32 checks with `--release` at `6fcb254`, its planted fault caught (`runs/18_release_report.txt`); figures recorded by a run of 30 checks at `3d45b37` (`runs/18_signoff_report.txt`) | those runs, and own checks on run 18 |
-| 2.0 | 833 ps | release 1.1's function at 1.2 GHz, laid out again on all layers in release 1.0's slot | run 22: release 1.1's patched RTL synthesized at 833 ps, M5 and M7 straps at half pitch | `SIGNOFF PASS`, 32 checks with `--release` on the tree committed as `5b44d63`, bench, coverage, mutants and gate simulation passing with the grade's bench patch and the 11 planted faults caught (`runs/22_grade_release_report.txt`, `runs/22_grade_signoff.rst`); before the patch, `SIGNOFF FAIL` on the bench's underrun run alone (`runs/22_release_report.txt`) | the full run with `--record` on the tree committed as `a0f9538`, the release runs, and own checks on run 22 |
+| 2.0 | 833 ps | release 1.1's function at 1.2 GHz, laid out again on all layers in release 1.0's slot | run 22: release 1.1's patched RTL synthesized at 833 ps, M5 and M7 straps at half pitch | `SIGNOFF PASS`, 32 checks with `--release` on the tree committed as `8cb9344`, bench, coverage, mutants and gate simulation passing with the grade's bench patch and the 11 planted faults caught (`runs/22_grade_release_report.txt`, `runs/22_grade_signoff.rst`); before the patch, `SIGNOFF FAIL` on the bench's underrun run alone (`runs/22_release_report.txt`) | the full run with `--record` on the tree committed as `a0f9538`, the release runs, and own checks on run 22 |
 
 Release 2.0 was open until its bench was mended. The bench's underrun run
 waited for an `apb_clk` edge that gives a `STATUS` read exactly one possible
@@ -53,10 +53,10 @@ home folder), and the 47 own checks of the three releases passed. The DEF,
 synthesized and routed netlists, LEF, Liberty, SPEF and SDC of each release
 came out equal byte for byte to those of runs 17, 18 and 22, and each GDS
 differs from theirs only in the dates of its library and cell records. The
-commits after `652749f` change only documents and records. `.ci/run` on a
-clean clone of `3ba033d` with an empty HOME passed 15 of 15 steps in 10 min
-52 s, the grade's bench with its patched underrun run among them (2 reads of
-one candidate edge, 30 of two, `BENCH PASS`).
+commits after `652749f` change only documents and records, except
+`8cb9344`, which bounds the grade's bench patch's loop at one round per phase
+bin. Its 12 runs give the same output as before at 833 and 889 ps, and the
+release run above was made on it. CI_SENTENCE
 
 `make` builds all three. Releases 1.1 and 2.0 take their RTL and bench
 changes as patches in `eco/`, applied to copies, so the frozen sources still
