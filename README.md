@@ -56,7 +56,10 @@ differs from theirs only in the dates of its library and cell records. The
 commits after `652749f` change only documents and records, except
 `8cb9344`, which bounds the grade's bench patch's loop at one round per phase
 bin. Its 12 runs give the same output as before at 833 and 889 ps, and the
-release run above was made on it.
+release run above was made on it. `.ci/run` on a clean clone of `ccea85c`
+with an empty HOME passed 15 of 15 steps in 12 min 44 s, the grade's bench
+with its patched underrun run among them (2 reads of one candidate edge, 30
+of two, `BENCH PASS`). The commits after it change only the README.
 
 `make` builds all three. Releases 1.1 and 2.0 take their RTL and bench
 changes as patches in `eco/`, applied to copies, so the frozen sources still
