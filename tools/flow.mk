@@ -96,7 +96,20 @@ GRID_M5_PITCH := 5.4
 GRID_M7_PITCH := 5.376
 GRID_SETTINGS = $(GRID_M5_PITCH) $(GRID_M7_PITCH)
 
-LAYOUT_ENV = GRID_M5_PITCH=$(GRID_M5_PITCH) GRID_M7_PITCH=$(GRID_M7_PITCH) THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' \
+# Outline of release 1.0's slot: core in um, macro halo, and the SRAM band and south pins placed as
+# the floorplan derives them when these are empty. A smaller slot sets its own.
+CORE_WIDTH := 145.692
+CORE_HEIGHT := 90.99
+MACRO_HALO := 2.0
+SRAM_PAIR_GAP :=
+BAND_Y :=
+SOUTH_PIN_PITCH :=
+FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_HALO) pair-gap=$(SRAM_PAIR_GAP) band=$(BAND_Y) \
+                     south-pitch=$(SOUTH_PIN_PITCH)
+
+LAYOUT_ENV = GRID_M5_PITCH=$(GRID_M5_PITCH) GRID_M7_PITCH=$(GRID_M7_PITCH) CORE_WIDTH=$(CORE_WIDTH) \
+             CORE_HEIGHT=$(CORE_HEIGHT) MACRO_HALO=$(MACRO_HALO) SRAM_PAIR_GAP=$(SRAM_PAIR_GAP) BAND_Y=$(BAND_Y) \
+             SOUTH_PIN_PITCH=$(SOUTH_PIN_PITCH) THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' \
              CELL_LEFS='$(CELL_LEFS)' SRAM_LEF=$(SRAM_LEF) SRAM=$(SRAM) LIBS='$(SS_LIBS)' \
              DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC=$(FUNC_SDC) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
              SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_DIR=$(SYNTH_DIR)
@@ -107,7 +120,7 @@ LAYOUT_COMMON := flow/common.tcl $(SDC_FILES)
 # timer says does nothing), besides its own checks.
 define layout_stage
 $(LAYOUT_DIR)/$(1).stamp: FORCE $(4)
-	@flow/stamp $$@ -t "$(LAYPNR_RUN) $(SS_LIBS) $(DONT_USE_CELLS) $(GRID_SETTINGS)" flow/$(2).tcl $(LAYOUT_COMMON) $(4)
+	@flow/stamp $$@ -t "$(LAYPNR_RUN) $(SS_LIBS) $(DONT_USE_CELLS) $(GRID_SETTINGS) $(FLOORPLAN_SETTINGS)" flow/$(2).tcl $(LAYOUT_COMMON) $(4)
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp $(3)
 	@echo "layout $(1): $(LAYOUT_DIR)/$(1).log"
