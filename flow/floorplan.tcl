@@ -27,11 +27,11 @@ foreach inst [[block] getInsts] {
 }
 # The outline was frozen with the RTL: 46% of the frozen netlist's 6,102 um2 at 1.6 to 1, on whole
 # sites and rows, is a core of 145.692 x 90.99 um. Later netlists keep it, and the utilization that
-# they give is printed and held near 46% by the floorplan check.
+# they give is printed and held near 46% by the floorplan check. A smaller slot sets its own core.
 set site_width 0.054
 set row_height 0.27
-set core_width 145.692
-set core_height 90.99
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 puts [format "outline: cells %.1f um2 with %d scan flops, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $flops $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -67,24 +67,41 @@ make_tracks M7 -x_offset [expr {$m7_first + 2 * $m7_pitch}] -x_pitch [expr {3 * 
 # SRAM BAND
 # Each phase's pair has its AM-AM macro mirrored and its AM-PM macro upright, so both pin edges
 # face the channel between them. Pairs meet on their pinless edges, and the outer macros are
-# flush with the core. The channel is 261 sites plus the two 2 um halos (18.09 um), so that the rows
-# inside it keep at least 260 sites (14.04 um) whatever the macros' offset from the site grid.
-set halo 2.0
+# flush with the core. The channel is 261 sites plus the two halos (18.09 um at 2 um), so that the
+# rows inside it keep at least 260 sites (14.04 um) whatever the macros' offset from the site grid.
+# A narrow core gives the pairs a fixed gap instead, and the channels take the rest of the width.
+set halo $::env(MACRO_HALO)
 set macro_width 8.36
 set macro_height 42.0
-set channel [expr {261 * $site_width + 2 * $halo}]
 set inner_halo $halo
-if {4 * (2 * $macro_width + $channel) > $core_width} {
-    # A narrow outline takes the fallback channel of 14 um with no halo inside it.
-    set channel [expr {261 * $site_width}]
-    set inner_halo 0.0
+if {$::env(SRAM_PAIR_GAP) ne ""} {
+    set pair_gap $::env(SRAM_PAIR_GAP)
+    set channel [expr {($core_width - 3 * $pair_gap) / 4.0 - 2 * $macro_width}]
+    set pair_width [expr {2 * $macro_width + $channel}]
+} else {
+    set channel [expr {261 * $site_width + 2 * $halo}]
+    if {4 * (2 * $macro_width + $channel) > $core_width} {
+        # A narrow outline takes the fallback channel of 14 um with no halo inside it.
+        set channel [expr {261 * $site_width}]
+        set inner_halo 0.0
+    }
+    set pair_width [expr {2 * $macro_width + $channel}]
+    set pair_gap [expr {($core_width - 4 * $pair_width) / 3.0}]
 }
-set pair_width [expr {2 * $macro_width + $channel}]
-set pair_gap [expr {($core_width - 4 * $pair_width) / 3.0}]
+if {$channel - 2 * $inner_halo < 14.04} {
+    error [format "SRAM channels of %.3f um leave rows under 14.04 um inside %.2f um halos" $channel $inner_halo]
+}
 
-# The band sits in the middle of the core, on a multiple of 2.16 um so that the SRAM pins meet
-# M4 tracks and the macro edges meet row boundaries.
-set band_y [expr {2.16 * round(($margin + ($core_height - $macro_height) / 2.0) / 2.16)}]
+# The band sits in the middle of the core unless the outline gives its height, always on a multiple
+# of 2.16 um so that the SRAM pins meet M4 tracks and the macro edges meet row boundaries.
+if {$::env(BAND_Y) ne ""} {
+    set band_y $::env(BAND_Y)
+} else {
+    set band_y [expr {2.16 * round(($margin + ($core_height - $macro_height) / 2.0) / 2.16)}]
+}
+if {abs($band_y / 2.16 - round($band_y / 2.16)) > 1e-6} {
+    error "SRAM band at $band_y um is not on the 2.16 um grid"
+}
 
 set placed 0
 foreach inst [[block] getInsts] {
@@ -176,7 +193,21 @@ for {set slot 0} {$slot < 528} {incr slot} {
     lappend south "pa_word\[[expr {132 * $phase + $cell}]\]"
 }
 lappend south pa_valid
-place_edge_pins $south M5 south $core_left $core_right
+if {$::env(SOUTH_PIN_PITCH) eq ""} {
+    place_edge_pins $south M5 south $core_left $core_right
+} else {
+    # A driver drawn to one pitch needs every step equal, so the pins sit on M5 tracks at exactly
+    # that pitch, centred on the edge, with the middle pin on the track nearest the centre.
+    set pitch $::env(SOUTH_PIN_PITCH)
+    set middle [expr {([llength $south] - 1) / 2}]
+    set centre [expr {0.012 + 0.048 * round(($die_width / 2 - 0.012) / 0.048)}]
+    set index 0
+    foreach name $south {
+        set x [expr {$centre + ($index - $middle) * $pitch}]
+        place_pin -pin_name $name -layer M5 -location [list [format %.3f $x] 0] -force_to_die_boundary
+        incr index
+    }
+}
 
 # North: the amplitude feeds every multiplier, the phase goes to the interpolator in the north-east.
 place_edge_pins [concat dfe_valid [bus dfe_amp 12]] M5 north \

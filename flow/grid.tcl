@@ -34,8 +34,11 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078} -max_rows 20
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
-# M5 straps over each SRAM reach its M4 supply pins and meet the core M6 straps.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM) -halo {2 1.5 2 1.5}
+# M5 straps over each SRAM reach its M4 supply pins and meet the core M6 straps. The core grid stops
+# inside the placement halo, so that the followpins still reach every row beside the macro.
+set halo $::env(MACRO_HALO)
+set halo_y [expr {min($halo, 1.5)}]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM) -halo [list $halo $halo_y $halo $halo_y]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
