@@ -1319,3 +1319,182 @@ the setting edge before, between and on them in each of eight phase bins. The
 grade's register interface bench also runs its core reset test at ``apb_clk``
 8.34 ns, ten core periods, the ratio at which 8.9 ns tests the reset guard at
 889 ps.
+
+Smaller slot (release 3.0)
+--------------------------
+
+Release 3.0 is release 1.1's function at 889 ps for a second SoC that places
+its transmit chains closer together. Its slot is at most 11,018.0 um2, four
+fifths of release 1.0's die, at about 1.6:1, with the pins on the same edges
+in the same order. Its RTL and bench are release 1.1's patched copies, and
+its limits are release 1.0's with that die area. Everything inside the
+outline is laid out again. The other releases keep their outline, and the
+floorplan and grid scripts take this release's outline, halo, SRAM gap, band
+position and pin pitch as parameters whose defaults rebuild them unchanged.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is 2,418 sites by 299 rows, 130.572 x 80.73 um, and the die adds
+release 1.0's 1.08 um ring, for 132.732 x 82.89 um (11,002.2 um2, 1.601:1).
+Counted as release 1.0 counts it, release 1.1's synthesized netlist has
+3,289.1 um2 of cells with 4,085 scan flops and 2,809.0 um2 of SRAMs, which
+gives a starting utilization of 57.85%, against 46.03% in release 1.0's
+outline. Release 1.0's wire-bound core used 16% of the routing resources at
+its first route, so the smaller core gives up area it did not need.
+
+The floorplan check holds this release to at most 59% starting utilization.
+That is the measured 57.85% and about one point more, room for a patch of a
+few pipeline registers. A larger netlist would put the bands' densities and
+the tightest spot of the global route (below) to the test again, so it
+fails the check.
+
+SRAM arrangement
+~~~~~~~~~~~~~~~~
+
+The four pairs keep release 1.0's order and orientations, in one row across
+the core, with the outer macros flush with the core edges. Release 1.0's 2 um
+halos and 2.16 um gaps between pairs would leave channels whose rows are
+about 10.3 um long, under the 14 um that a row beside a macro needs for a tap
+cell (design review 10). Channels without halos inside them are no fix: tap
+insertion then keeps short row pieces in the gaps between pairs, the SRAM
+grid's 2 um halo stops the followpins short of the pin edges where the
+channel's registers sit, and endcaps land closer to a macro's M1 obstruction
+than M1 spacing allows.
+
+We narrow the halo to 0.7 um on every side of every macro and the gap
+between pairs to 0.54 um (ten sites). Each channel is then
+
+    (130.572 - 3 x 0.54) / 4 - 2 x 8.36 = 15.518 um
+
+wide, its rows between the halos are 261 sites (14.094 um), and the 0.54 um
+gaps lie inside the two halos, so no row is made there. The macro halo is one
+setting, read by the floorplan, tap insertion, the SRAM grid (whose halo is
+0.7 um across and at most 1.5 um along the macro) and the floorplan check,
+which also holds every placed cell under a followpin of each rail.
+
+Data still crosses the band north to south through the channels and over
+the macros. On release 1.1's routed layout 410 wires cross the middle of the
+band (189 on M3, 142 on M5, 79 on M7). Over 130.6 um, with a third of the M7
+tracks taken by the top and one in 42 of the rest by straps, M7 keeps about
+1,330 tracks and M5 about 2,500, so the crossing is no tighter than before.
+
+North and south bands
+~~~~~~~~~~~~~~~~~~~~~
+
+The macros leave 38.73 um of the core's height to the bands, against 48.99 um
+in release 1.0, and 37.33 um of rows after the halos. The band must sit on a
+multiple of 2.16 um, so that the SRAM pins meet M4 tracks and the macro edges
+meet row boundaries, and the floorplan script now takes its position as a
+setting.
+
+On release 1.1's routed layout the north band holds 1,502.5 um2 of cells,
+the multipliers among them (9,926 of the 20,623 synthesized cells are the
+branches), the south band 1,505.1 um2 and the channels 796.1 um2. Each
+output quarter drives a contiguous run of 132 pins, so no phase spreads
+across the width, and the south band's east-west wires are the window
+copies, codes and phase offsets. The two bands' densities at the two
+positions nearest the centre are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band at
+     - North rows
+     - South rows
+     - North density
+     - South density
+   * - 19.44 um
+     - 19.67 um
+     - 17.66 um
+     - 58.5%
+     - 65.3%
+   * - 21.60 um
+     - 17.51 um
+     - 19.82 um
+     - 65.7%
+     - 58.2%
+
+Horizontal wires bound a band's height. On release 1.1's routed layout the
+worst vertical cut of the north band crosses 389 wires (115 on M2, 183 on M4,
+91 on M6) and of the south band 388 (120, 180 and 88). We hold each band to
+at most half of its M4 tracks at that cut: at 19.44 um the north band has 410
+M4 tracks (44.7% used) and the south band 368 (48.9%), and at 21.60 um the
+north band's 365 would be 50.1% used. The denser band should be the one with
+fewer long wires, the south, since the multipliers' operands and partial
+sums cross the north band. We place the band at 19.44 um and confirmed it by
+the trials below.
+
+Power grid
+~~~~~~~~~~
+
+The drop follows the current density, because each rail is fed along its
+whole M9 pin, so the shorter straps of a smaller core do not lower it. The
+same cells in a core 1.26 times smaller (about 1.35 times in the north band)
+take the block's own drop check from release 1.0's 1.67% to about 2.1% at
+release 1.0's pitches, over the block's 1.67% share. Release 2.0 showed that
+M5 and M7 straps at half pitch cut the same check by a factor of 0.54 (2.27%
+to 1.23%), so we start from release 2.0's grid, M5 straps every 2.7 um and M7
+straps every 2.688 um, and expect about 1.15%, or 1.25% in the north band.
+M8, M9 and the supply pins keep release 1.0's pitches and offsets. The
+block's share of the 2% is restated in the integration notes from the
+measured drop.
+
+Clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree keeps the six-level plan, its 250 ps bound on insertion at SS
+and the skew bounds. The root comes from the west edge just above the band as
+before, and the die is 10% narrower and 11% lower, so the tree can only be
+shorter. The scan chains are stitched by place as before, eight chains with
+chains 0 to 6 within one flop of each other and chain 7 on ``apb_clk``. The
+18 spare islands of 12 cells are placed by release 1.0's rules, at the
+register centres of their units, at least 3 um from the band.
+
+Port budgets do not change. The ``pa_*`` pins sit at an exact pitch of five
+M5 tracks (0.240 um) centred on the south edge, slot ``4*m + k`` for
+``pa_word[132*k + m]`` west to east and ``pa_valid`` last, from x = 2.988 um
+to 129.708 um, so that the compact part's PA array driver can be drawn to one
+pitch. The integration notes list every position, and the floorplan check
+holds the layout and the LEF to that list. The other edges keep release 1.0's
+spread, scaled to the new edges.
+
+Floorplan trials
+~~~~~~~~~~~~~~~~
+
+Release 1.1's netlist went through global placement, the clock tree and
+global route in the new outline with the band at three positions (layout run
+23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band at
+     - Setup at SS, placed
+     - Setup at SS, global route
+     - Overflow
+     - Tightest spot
+     - Wire length
+   * - 17.28 um
+     - +8.1 ps
+     - +23.7 ps
+     - 0
+     - 95% (south band)
+     - 191.3 mm
+   * - 19.44 um
+     - +14.6 ps
+     - +43.0 ps
+     - 0
+     - 91%
+     - 191.5 mm
+   * - 21.60 um
+     - -21.8 ps
+     - +20.9 ps
+     - 1 (M2)
+     - 96% (north band)
+     - 196.0 mm
+
+Release 1.0 reached +33.1 ps and 91% at the same stage, with 197.2 mm of
+wire. The band at 19.44 um gives the most slack and the loosest spot, and
+its clock tree puts every register on level 6 with 224.4 to 236.9 ps of
+insertion.
