@@ -1389,8 +1389,9 @@ meet row boundaries, and the floorplan script now takes its position as a
 setting.
 
 On release 1.1's routed layout the north band holds 1,502.5 um2 of cells,
-the multipliers among them (9,926 of the 20,623 synthesized cells are the
-branches), the south band 1,505.1 um2 and the channels 796.1 um2. Each
+the multipliers among them (the four branches hold 10,007 of 21,511 cells in
+a synthesis that keeps the hierarchy), the south band 1,505.1 um2 and the
+channels 796.1 um2. Each
 output quarter drives a contiguous run of 132 pins, so no phase spreads
 across the width, and the south band's east-west wires are the window
 copies, codes and phase offsets. The two bands' densities at the two
