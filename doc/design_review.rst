@@ -23,6 +23,13 @@ came back after them, and run 22 answers it. Row G9 is a fault of the bench
 that the grade's first sign-off found, and row G10 a mutant that only the
 grade's clocks let survive.
 
+Rows M1 to M5 are the findings of a review of the first plan for release
+3.0, the smaller slot, by two reviewers given the requirements and that plan,
+which were folded into the specification's plan. Rows R1 to R7 are the
+findings of a review of the specification's plan (Smaller slot), given the
+requirements and the specification, with layout runs 23 (the floorplan
+trials) and 24 (the routed layout) answering them.
+
 Case S2 was answered by a timing run with a wire on every reserved track
 (layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
 +7.5 to +6.5 ps, so the block still closes, and the SPEF and Liberty views
@@ -465,3 +472,113 @@ and the LEF.
        now leaves survivors 102 and 109, the two that release 1.0's draw
        left (row T1), and ``--seed 2``, which leaves none
        (``runs/22_grade_signoff.rst``)
+   * - M1
+     - Channels without halos inside them, the floorplan's fallback for a
+       narrow core, break tap insertion (short row pieces in the gaps
+       between pairs), the SRAM grid's followpins (its 2 um halo stops them
+       short of the pin edges, so the channel's registers and hold buffers
+       sit on no rail) and M1 spacing at the outer channel ends.
+     - high
+     - One macro halo setting (0.7 um), read by the floorplan, tap insertion,
+       the SRAM grid and the floorplan check, with pairs 0.54 um apart, so
+       every channel keeps 261-site rows and no row is made between pairs.
+       The floorplan check holds every placed cell under a followpin of each
+       rail.
+     - early sign-off's tap check, sign-off's placement and grid checks, ``make
+       compact-check-floorplan`` (runs 23 and 24); its followpin case fails
+       on a row with its ``VSS`` followpin cut (``make
+       compact-floorplan-fails``)
+   * - M2
+     - At release 1.0's strap pitches the block's own drop check reaches about
+       2.1% in the denser core, over the block's share.
+     - medium
+     - Release 2.0's grid, M5 and M7 straps at half pitch.
+     - ``make compact-ir-drop`` and sign-off's drop on run 24
+   * - M3
+     - Sizing the south band from a spread of each phase across the width,
+       which this RTL does not have, would overfill its rows.
+     - medium
+     - The bands are sized from release 1.1's routed cell area at each band
+       position and the worst vertical cut's wire count.
+     - the placement trials' densities and overflow and the first global
+       route (run 23)
+   * - M4
+     - The south pins at a spread-and-snap pitch give uneven steps of 0.240
+       and 0.288 um, which no driver can be drawn to.
+     - low
+     - The ``pa_*`` pins sit at exactly 0.240 um on M5 tracks, centred on the
+       south edge. The integration notes list every position.
+     - ``make compact-check-floorplan`` and ``make compact-check-pins``, which
+       hold the placed DEF and the LEF to the table; one pin a track off fails
+       it (``make compact-floorplan-fails``)
+   * - M5
+     - A shared script that may change only by outline, pitch or bound
+       parameters rules out the band's position, the SRAM grid's halo and
+       another macro arrangement.
+     - medium
+     - The band position, macro halo, pair gap and south pin pitch are
+       settings too, each with a default that rebuilds the earlier releases
+       unchanged.
+     - releases 1.0, 1.1 and 2.0 rebuilt with the new scripts: DEF,
+       synthesized and routed netlists, LEF and Liberty byte-equal to runs
+       17, 18 and 22 (run 24 record)
+   * - R1
+     - If the SRAM grid kept a 1.5 um halo along the macro while placement
+       uses 0.7 um, the rows from 0.81 um south and 0.93 um north of each
+       macro would lose their rails (about 120 um2 of legal rows), and a
+       1.5 um halo across it would leave 0.79 um at each end of every
+       channel row without rails.
+     - high
+     - None needed in the scripts: the SRAM grid's halo is the setting on
+       every side, capped at 1.5 um, so 0.7 um all round here. The plan's
+       wording was corrected.
+     - ``make compact-check-floorplan``: every placed cell under a ``VDD`` and
+       a ``VSS`` followpin (runs 23 and 24)
+   * - R2
+     - The plan counted the bands' rows as lengths, though neither the halos
+       nor the macros are whole rows, which leaves 137 rows, and it did not
+       say in which frame the band's position is a multiple of 2.16 um.
+     - low
+     - Densities recounted on whole rows (59.2% and 65.7% at 19.44 um), and
+       the position stated from the die's origin. The choice stands.
+     - run 23
+   * - R3
+     - The plan's M7 track count took one track in 42 for the straps, but each
+       strap covers three tracks, one of them reserved, so two are lost: 1,263
+       tracks remain, not 1,330, and the crossing is tighter than in release
+       1.0 (6.3% of the tracks against 5.4%).
+     - low
+     - The specification gives the corrected count.
+     - run 24's routing, 0 router violations
+   * - R4
+     - Side pins scaled to the new edge heights could land beside an outer
+       macro, which stands 1.08 um from the die edge.
+     - medium
+     - None needed in the scripts: the side pins are placed relative to the
+       band, below it or from 1 um above it. The specification says so, and
+       the floorplan check now fails any west or east pin beside the band.
+     - ``make compact-check-floorplan`` (run 24); the core clock pin moved
+       10 um south fails it (``make compact-floorplan-fails``)
+   * - R5
+     - The plan rounded release 1.0's die up to 13,772.5 um2 (it is
+       13,772.4), and 11,018.0 um2 lies 0.07 um2 above four fifths of it.
+     - low
+     - The specification quotes the slot as given.
+     - sign-off's die-area goal (11,002.2 um2)
+   * - R6
+     - Two reasons did not hold: the ``pa_*`` slots interleave the phases, so
+       each phase's pins do span the width, and the two bands' worst cuts
+       carry nearly the same wires, so they do not say which band should be
+       the denser.
+     - low
+     - Reworded. The output quarters, not the phases, drive contiguous pins,
+       and the band position rests on the trials.
+     - run 23
+   * - R7
+     - The 59% bound's reason, room for a patch of a few pipeline registers,
+       conflicts with the fixed latency, which forbids a new stage.
+     - low
+     - The reason is now room for a patch that moves or duplicates registers
+       (121 um2, 3.7% of the cells), and a larger netlist calls for the
+       trials again.
+     - ``make compact-check-floorplan``, ``make compact-floorplan-fails``

@@ -1324,9 +1324,9 @@ Smaller slot (release 3.0)
 --------------------------
 
 Release 3.0 is release 1.1's function at 889 ps for a second SoC that places
-its transmit chains closer together. Its slot is at most 11,018.0 um2, four
-fifths of release 1.0's die, at about 1.6:1, with the pins on the same edges
-in the same order. Its RTL and bench are release 1.1's patched copies, and
+its transmit chains closer together. Its slot is at most 11,018.0 um2, about
+four fifths of release 1.0's 13,772.4 um2 die, at about 1.6:1, with the pins
+on the same edges in the same order. Its RTL and bench are release 1.1's patched copies, and
 its limits are release 1.0's with that die area. Everything inside the
 outline is laid out again. The other releases keep their outline, and the
 floorplan and grid scripts take this release's outline, halo, SRAM gap, band
@@ -1344,9 +1344,10 @@ outline. Release 1.0's wire-bound core used 16% of the routing resources at
 its first route, so the smaller core gives up area it did not need.
 
 The floorplan check holds this release to at most 59% starting utilization.
-That is the measured 57.85% and about one point more, room for a patch of a
-few pipeline registers. A larger netlist would put the bands' densities and
-the tightest spot of the global route (below) to the test again, so it
+That is the measured 57.85% and about one point more, 121 um2 or 3.7% of the
+cells, room for a patch that duplicates or moves registers without adding a
+pipeline stage, which the fixed latency forbids. A larger netlist would need
+the bands' densities and the floorplan trials (below) judged again, so it
 fails the check.
 
 SRAM arrangement
@@ -1369,33 +1370,43 @@ between pairs to 0.54 um (ten sites). Each channel is then
 
 wide, its rows between the halos are 261 sites (14.094 um), and the 0.54 um
 gaps lie inside the two halos, so no row is made there. The macro halo is one
-setting, read by the floorplan, tap insertion, the SRAM grid (whose halo is
-0.7 um across and at most 1.5 um along the macro) and the floorplan check,
-which also holds every placed cell under a followpin of each rail.
+setting, read by the floorplan, tap insertion, the SRAM grid and the
+floorplan check. The SRAM grid's halo, inside which the core grid's
+followpins stop, is that setting on every side, capped at release 1.0's
+1.5 um along the macro. At 0.7 um the followpins reach the first row beside
+each pin edge (0.712 um from the macro) and the first rows north and south of
+the band (0.81 and 0.93 um from the macro's edges), and the floorplan check
+holds every placed cell under a followpin of each rail.
 
 Data still crosses the band north to south through the channels and over
 the macros. On release 1.1's routed layout 410 wires cross the middle of the
-band (189 on M3, 142 on M5, 79 on M7). Over 130.6 um, with a third of the M7
-tracks taken by the top and one in 42 of the rest by straps, M7 keeps about
-1,330 tracks and M5 about 2,500, so the crossing is no tighter than before.
+band (189 on M3, 142 on M5, 79 on M7). Over 130.6 um M7 has 2,040 tracks, of
+which the top takes 680. Each M7 strap covers three tracks, one of them
+reserved, so the straps every 2.688 um take two more tracks each, and M7
+keeps 1,263 tracks for signals, against 1,463 in release 1.0's grid. The 79
+M7 crossings then take 6.3% of them instead of 5.4%, M5 keeps about 2,500
+tracks and the channels' M3 about 1,720. The crossing is tighter than in
+release 1.0 but far from full.
 
 North and south bands
 ~~~~~~~~~~~~~~~~~~~~~
 
 The macros leave 38.73 um of the core's height to the bands, against 48.99 um
-in release 1.0, and 37.33 um of rows after the halos. The band must sit on a
-multiple of 2.16 um, so that the SRAM pins meet M4 tracks and the macro edges
-meet row boundaries, and the floorplan script now takes its position as a
+in release 1.0. Neither the 0.7 um halos nor the 42 um macros are whole rows,
+so the rows that the halos touch are lost, and 137 whole rows (36.99 um) are
+left. The band's lower edge must sit on a multiple of 2.16 um from the die's
+origin, so that the SRAM pins meet M4 tracks and the band's lower edge meets
+a row boundary, and the floorplan script now takes that position as a
 setting.
 
 On release 1.1's routed layout the north band holds 1,502.5 um2 of cells,
 the multipliers among them (the four branches hold 10,007 of 21,511 cells in
 a synthesis that keeps the hierarchy), the south band 1,505.1 um2 and the
-channels 796.1 um2. Each
-output quarter drives a contiguous run of 132 pins, so no phase spreads
-across the width, and the south band's east-west wires are the window
-copies, codes and phase offsets. The two bands' densities at the two
-positions nearest the centre are:
+channels 796.1 um2. Each output quarter drives a contiguous run of 132 pins,
+33 cells of all four phases, so its window compare stays local, and the
+south band's east-west wires are the copies of each phase's window, codes
+and offsets. The two bands' densities at the two positions nearest the
+centre, counted on whole rows, are:
 
 .. list-table::
    :header-rows: 1
@@ -1406,25 +1417,25 @@ positions nearest the centre are:
      - North density
      - South density
    * - 19.44 um
-     - 19.67 um
-     - 17.66 um
-     - 58.5%
-     - 65.3%
-   * - 21.60 um
-     - 17.51 um
-     - 19.82 um
+     - 19.44 um (72 rows)
+     - 17.55 um (65 rows)
+     - 59.2%
      - 65.7%
-     - 58.2%
+   * - 21.60 um
+     - 17.28 um (64 rows)
+     - 19.71 um (73 rows)
+     - 66.6%
+     - 58.5%
 
 Horizontal wires bound a band's height. On release 1.1's routed layout the
 worst vertical cut of the north band crosses 389 wires (115 on M2, 183 on M4,
 91 on M6) and of the south band 388 (120, 180 and 88). We hold each band to
-at most half of its M4 tracks at that cut: at 19.44 um the north band has 410
-M4 tracks (44.7% used) and the south band 368 (48.9%), and at 21.60 um the
-north band's 365 would be 50.1% used. The denser band should be the one with
-fewer long wires, the south, since the multipliers' operands and partial
-sums cross the north band. We place the band at 19.44 um and confirmed it by
-the trials below.
+at most half of its M4 tracks at that cut, counted from halo to core edge,
+since wires pass over the halos: at 19.44 um the north band has 410 M4 tracks
+(44.6% used) and the south band 368 (48.9%), and at 21.60 um the north band's
+365 would be 50.1% used. The cut counts give the two bands nearly equal
+demand, so they do not decide between the positions. The trials below do,
+and put the band at 19.44 um.
 
 Power grid
 ~~~~~~~~~~
@@ -1446,8 +1457,8 @@ Clock tree, scan and spares
 
 The clock tree keeps the six-level plan, its 250 ps bound on insertion at SS
 and the skew bounds. The root comes from the west edge just above the band as
-before, and the die is 10% narrower and 11% lower, so the tree can only be
-shorter. The scan chains are stitched by place as before, eight chains with
+before, and the die is 10% narrower and 11% lower, so the tree's wires can
+only be shorter. The scan chains are stitched by place as before, eight chains with
 chains 0 to 6 within one flop of each other and chain 7 on ``apb_clk``. The
 18 spare islands of 12 cells are placed by release 1.0's rules, at the
 register centres of their units, at least 3 um from the band.
@@ -1457,8 +1468,13 @@ M5 tracks (0.240 um) centred on the south edge, slot ``4*m + k`` for
 ``pa_word[132*k + m]`` west to east and ``pa_valid`` last, from x = 2.988 um
 to 129.708 um, so that the compact part's PA array driver can be drawn to one
 pitch. The integration notes list every position, and the floorplan check
-holds the layout and the LEF to that list. The other edges keep release 1.0's
-spread, scaled to the new edges.
+holds the layout and the LEF to that list. The other edges keep release
+1.0's rules, which place their pins relative to the band: the DFE inputs at
+the same fractions of the north edge, the phase words on the east edge and
+the scan pins on the west edge below the band, the clocks and resets 1 to
+5 um above it and the APB port above them. No west or east pin may lie beside
+the band, where the outer macros sit 1.08 um from the die edge, and the
+floorplan check holds that too.
 
 Floorplan trials
 ~~~~~~~~~~~~~~~~
