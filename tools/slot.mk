@@ -73,7 +73,8 @@ compact-check-pins: $(COMPACT_DESIGN)
 	@$(COMPACT_MAKE) check-floorplan FLOORPLAN_ARGS='$(COMPACT_FLOORPLAN_ARGS) --lef $(COMPACT_VIEWS_DIR)/$(TOP).lef'
 
 # The floorplan check must fail on the placed design held to release 2.0's 48% bound, with one
-# pa_* pin a track off its place, with one row's VSS followpin cut short, and held to a narrower aspect.
+# pa_* pin a track off its place, with one row's VSS followpin cut short, held to a narrower aspect, and
+# with the core clock pin moved 10 um south, beside the outer macro.
 COMPACT_FAULTS := $(COMPACT_DIR)/floorplan_fails
 
 .PHONY: compact-floorplan-fails
@@ -90,6 +91,9 @@ compact-floorplan-fails: $(COMPACT_DESIGN)
 	grep '^FAIL  followpins: ' $(COMPACT_FAULTS)/followpin.log
 	! $(COMPACT_MAKE) check-floorplan FLOORPLAN_ARGS='$(COMPACT_FLOORPLAN_ARGS) --aspect 1.62 1.65' > $(COMPACT_FAULTS)/aspect.log 2>&1
 	grep '^FAIL  aspect ratio: ' $(COMPACT_FAULTS)/aspect.log
+	python3 tests/cases/shift_pin.py $(COMPACT_DIR)/layout/6_detail.def core_clk -10000 $(COMPACT_FAULTS)/clock_pin.def y
+	! $(COMPACT_MAKE) check-floorplan PLACED_DEF=$(COMPACT_FAULTS)/clock_pin.def > $(COMPACT_FAULTS)/clock_pin.log 2>&1
+	grep '^FAIL  side pins clear of the band: 1 west or east pins .*core_clk' $(COMPACT_FAULTS)/clock_pin.log
 
 # The placed and routed pictures go beside release 1.0's.
 .PHONY: compact-placed-picture compact-picture
