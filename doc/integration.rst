@@ -863,6 +863,177 @@ up to 604.4 ps from ``clk`` to ``rd_out``. The SRAM clock pins see the clock
 after it at FF. These figures rest on the typical-only view and are
 estimates.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 1.1's function at 889 ps in a smaller slot: a die of
+132.732 x 82.89 um (11,002.2 um2), against 147.852 x 93.15 um. The ports and
+the order of the pins along each edge are release 1.0's, but every pin
+position, the outline and every mask are new, so the top places it as a new
+block. Its views are built in ``build/compact/backend/views`` by ``make
+compact-views``, and its LEF and Liberty are committed in ``views/3.0/``.
+
+Pins
+~~~~
+
+The pins have release 1.0's shapes and layers. The ``pa_*`` pins sit at an
+exact pitch of 0.240 um (five M5 tracks), centred on the south edge, so that
+the PA array driver of the compact part can be drawn to one pitch. The other
+edges place their pins relative to the SRAM band as in release 1.0. Positions
+are pin centres in um from the die's lower-left corner, from the LEF of
+layout run 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 36 24 24
+
+   * - Edge
+     - Layer
+     - Pins and order
+     - First pin
+     - Last pin
+   * - South
+     - M5
+     - ``pa_word`` in slot order from west to east, then ``pa_valid``, at
+       exactly 0.240 um (table below)
+     - ``pa_word[0]``, x 2.988
+     - ``pa_valid``, x 129.708
+   * - North
+     - M5
+     - ``dfe_valid``, then ``dfe_amp[0]`` to ``dfe_amp[11]`` from west to east
+     - ``dfe_valid``, x 47.772
+     - ``dfe_amp[11]``, x 71.868
+   * - North
+     - M5
+     - ``dfe_phase[0]`` to ``dfe_phase[13]`` from west to east
+     - ``dfe_phase[0]``, x 99.948
+     - ``dfe_phase[13]``, x 124.188
+   * - East
+     - M4
+     - ``pm_phase[0]`` to ``pm_phase[55]`` from south to north, then
+       ``pm_valid``
+     - ``pm_phase[0]``, y 3.180
+     - ``pm_valid``, y 15.324
+   * - West
+     - M4
+     - ``scan_en``, ``test_mode``, then ``scan_in[i]`` and ``scan_out[i]``
+       for chains 0 to 6 in turn from south to north
+     - ``scan_en``, y 5.388
+     - ``scan_out[6]``, y 15.132
+   * - West
+     - M6
+     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n`` from south to
+       north, just north of the SRAM band
+     - ``core_clk``, y 62.928
+     - ``apb_rst_n``, y 65.936
+   * - West
+     - M4
+     - ``scan_in[7]``, ``scan_out[7]``, then the APB pins in release 1.0's
+       order, each bus from bit 0
+     - ``scan_in[7]``, y 67.500
+     - ``apb_pslverr``, y 79.740
+
+Slot ``4*m + k`` carries ``pa_word[132*k + m]`` as in release 1.0, and
+``pa_valid`` follows slot 527. The table below gives every ``pa_*`` pin's x.
+It is written by ``make compact-pin-table`` (``scripts/pa_pin_table``) from
+the die width and the pitch, with the middle pin (slot 264) on the M5 track
+nearest the edge's centre, and the floorplan check holds the placed DEF and
+the built LEF to it (``make compact-check-floorplan``, ``make
+compact-check-pins``).
+
+.. csv-table:: Positions of the ``pa_*`` pins of release 3.0 (y = 0.042 um)
+   :file: pa_pins_3_0.csv
+   :header-rows: 1
+
+The supply pins are M9 straps 1.6 um wide on release 1.0's 10.8 um pitch and
+offsets, 13 for each net, ``VSS`` from x 2.28 um and ``VDD`` from x 5.88 um
+(left edges), from y 1.071 um to about 82.4 um. The top owns 692 M7 tracks,
+every third from x = 0.016 um at a pitch of 0.192 um, all free of the block.
+
+What changes for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A new outline and new pin positions on every edge, with the same ports, the
+  same edges and layers and the same order along each edge.
+* The timing views are release 3.0's own, one corner a session, from its
+  extraction with the top's wires on the reserved tracks. The clock reaches
+  the port registers at 232.6 ps at SS, 175.4 ps at TT and 143.4 ps at FF on
+  average (latest register 241.4, 179.9 and 147.6 ps).
+* The grid has release 2.0's M5 and M7 pitches (2.7 and 2.688 um). The
+  block's own drop check, at TT with the timer's default activity and 1.5 mW
+  on each SRAM (73.66 mW), reads 0.78% on ``VDD`` and 0.84% on ``VSS``. We
+  restate the block's share of the 2% as 0.85% of each rail, which leaves
+  the top 1.15%, more than the 0.33% of releases 1.0 to 2.0. The block's M9
+  straps are shorter but carry the same current in a smaller area, so the
+  top's drop to them must be judged for the new place.
+* The underrun flag is an ordinary register, in scan chain 5. The chains hold
+  4,075 flops (570 in each of chains 0 to 6, 85 in chain 7, which is
+  inverted), and the scan description is release 3.0's own.
+* The 216 spare cells are unused, in 18 islands with release 1.0's names,
+  placed by the same rules. Release 1.1's ECO script does not apply.
+
+Power at TT on the workload's activity with 1.5 mW added to each SRAM, from
+``make compact-power-groups`` on run 24, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (run 17)
+     - Release 3.0 (run 24)
+   * - Clock tree
+     - 2.00
+     - 1.97
+   * - Registers
+     - 2.97
+     - 2.98
+   * - Combinational logic
+     - 1.80
+     - 1.78
+   * - SRAMs, view
+     - 25.25
+     - 25.25
+   * - SRAMs, added
+     - 12.00
+     - 12.00
+   * - Total
+     - 44.03
+     - 43.97
+
+The SRAM budget of run 24, from ``make compact-sram-budget``, each slack the
+lower of the block alone and the block with the top's wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup slack at SS
+     - Hold slack at FF
+     - Largest figure of a real view
+   * - Address
+     - 449.2 ps
+     - 32.5 ps
+     - setup 499.2 ps, hold 82.5 ps
+   * - Write data
+     - 445.6 ps
+     - 28.7 ps
+     - setup 495.6 ps, hold 78.7 ps
+   * - Write enable
+     - 477.3 ps
+     - 27.5 ps
+     - setup 527.3 ps, hold 77.5 ps
+   * - Chip enable
+     - 479.7 ps
+     - 17.6 ps
+     - setup 529.7 ps, hold 67.6 ps
+   * - Read data
+     - 467.3 ps
+     - 193.1 ps
+     - clock-to-output 673.5 ps at SS under the 5% derate
+
+Hold on ``ce_in`` at FF binds: a real FF view may ask at most 67.6 ps. These
+figures rest on the typical-only view and are estimates.
+
 Known limits
 ------------
 

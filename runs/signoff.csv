@@ -35,6 +35,24 @@ pacg_1200,setup_slack_ns,0.028689
 pacg_1200,synth_cells,20925
 pacg_1200,timed_endpoints,18323
 pacg_1200,wire_length_um,149864
+pacg_compact,bench_latency_cycles,11
+pacg_compact,bench_latency_mismatch_cycles,0
+pacg_compact,bench_samples_per_cycle,4
+pacg_compact,bench_steady_end_ns,22627.3
+pacg_compact,bench_steady_start_ns,17294.2
+pacg_compact,cell_area_um2,3812.66
+pacg_compact,core_area_um2,10541.1
+pacg_compact,die_area_um2,11002.2
+pacg_compact,excepted_endpoints,478
+pacg_compact,exceptions,12
+pacg_compact,hold_slack_ns,0.006445
+pacg_compact,max_delays_ns,0.889
+pacg_compact,period_ns,0.889
+pacg_compact,power_mw,43.9037
+pacg_compact,setup_slack_ns,0.059082
+pacg_compact,synth_cells,20615
+pacg_compact,timed_endpoints,18323
+pacg_compact,wire_length_um,142827
 pacg_eco,bench_latency_cycles,11
 pacg_eco,bench_latency_mismatch_cycles,0
 pacg_eco,bench_samples_per_cycle,4
