@@ -1515,3 +1515,23 @@ Release 1.0 reached +33.1 ps and 91% at the same stage, with 197.2 mm of
 wire. The band at 19.44 um gives the most slack and the loosest spot, and
 its clock tree puts every register on level 6 with 224.4 to 236.9 ps of
 insertion.
+
+As built
+~~~~~~~~
+
+The plan held. Release 1.0's flow, with this release's outline and release
+2.0's grid, routed the band at 19.44 um with no overflow and 0 router
+violations, and closed timing in its first run without an RTL change (layout
+run 24): setup +59.1 ps at SS by sign-off, and +33.0 ps of setup and +6.1 ps
+of hold with the top's wires by the flow's extraction. The figures that the
+plan estimated came out as follows:
+
+* The bands and channels held release 1.1's netlist at 63.3% final
+  utilization, with 91% in the tightest spot of the global route.
+* The block's own drop check reads 0.78% on ``VDD`` and 0.84% on ``VSS``,
+  below the estimate of about 1.15%, and sign-off's drop on the workload
+  0.54% and 0.56%. The integration notes restate the block's share as 0.85%.
+* The clock tree put every register on level 6, with 241.4 ps of insertion
+  at SS, inside the 250 ps bound.
+* The spare islands, the scan chains (570 flops in each of chains 0 to 6, 85
+  in chain 7) and the south pins' table held in the floorplan check.

@@ -249,8 +249,31 @@ violations and the rules of sign-off's deck that stock blocks do not break.
      - 0 router; 0 outside the stock rules (``22_drc_windows.rst``)
      - 3,880.2 um2
      - ``22_grade_grid.rst``
+   * - 23
+     - release 1.1's netlist in the smaller slot, band at 17.28, 19.44 and 21.60 um
+     - global route
+     - +23.7 / +43.0 / +20.9 ps (flow, global route)
+     - 0
+     - +5.4 / +7.5 / +7.1 ps (flow, global route)
+     - 0 / 0 / 1 track
+     - not routed
+     - 3,777.0 / 3,772.8 / 3,775.2 um2
+     - ``23_compact_floorplan.rst``
+   * - 24
+     - run 23 with the band at 19.44 um (release 3.0)
+     - GDS, views, own checks, sign-off with ``--record`` and ``--release``
+     - +59.1 ps (sign-off); +47.9 / +33.0 ps (flow, empty / wired)
+     - 0
+     - +6.4 ps (sign-off); +6.3 / +6.1 ps (flow, empty / wired)
+     - 0
+     - 0 router; 0 outside the stock rules (``24_drc_windows.rst``)
+     - 3,812.7 um2
+     - ``24_compact_layout.rst``
 
 Runs 20 to 22 are release 2.0, the 1.2 GHz grade, built in ``build/grade`` and timed at 833 ps.
+Runs 23 and 24 are release 3.0, release 1.1's function in the smaller slot (die 132.732 x 82.89 um),
+built in ``build/compact`` at 889 ps. The picture ``pacg_3_0_placed.png`` is run 23's placement with
+the band at 19.44 um, and ``pacg_3_0_routed.png`` run 24's routed block.
 Record ``19_test_holes.rst`` and ``underrun_bench_833.rst`` change no layout: they record the tests
 added for release 1.1's open items and the underrun bench that runs at 833 ps. Record
 ``22_grade_signoff.rst`` changes no layout either: it records the grade's bench patch, with which
