@@ -1,6 +1,149 @@
 Release notes, pacg
 ===================
 
+Release 3.0
+-----------
+
+Release 3.0 is the block for a second SoC that places its transmit chains
+closer together: release 1.1's function, ``STATUS.underrun`` included, at
+1.125 GHz (889 ps at SS), in a die of 132.732 x 82.89 um (11,002.2 um2), four
+fifths of release 1.0's area at the same 1.6:1. The ports, the edges and
+layers of their pins and the order along each edge are release 1.0's. The
+outline, every pin position and every mask are new. Releases 1.0, 1.1 and 2.0
+stay as they were, and the same checkout builds all four.
+
+What changed against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline: a core of 130.572 x 80.73 um with release 1.0's 1.08 um ring.
+  Release 1.1's netlist starts at 57.85% utilization in it, against 46.03%,
+  and the floorplan check holds it to 59%.
+* The SRAM band: the four pairs in release 1.0's order and orientations, 0.54
+  um apart with 0.7 um halos, so each channel keeps rows of 261 sites for its
+  taps. The band's lower edge is at 19.44 um, chosen by three floorplan
+  trials (layout run 23).
+* The south pins: the ``pa_*`` pins sit at exactly 0.240 um, centred on the
+  edge, from x 2.988 to 129.708 um. The integration notes list every
+  position.
+* The grid: release 2.0's M5 and M7 straps at half release 1.0's pitch (2.7
+  and 2.688 um), against the higher current density.
+* The RTL is release 1.1's patched copy, synthesized as release 1.1's was. No
+  RTL change was needed. The flag is an ordinary register and is scanned
+  (chain 5).
+* The floorplan, grid and floorplan check take the outline, macro halo, pair
+  gap, band position and pin pitch as settings whose defaults rebuild
+  releases 1.0, 1.1 and 2.0 unchanged. The floorplan check now also holds
+  the aspect ratio, every placed cell under a followpin of each rail, the
+  ``pa_*`` pins to their table, and the side pins clear of the band.
+* The 216 spare cells are unused, in 18 islands placed by the same rules.
+
+What changes for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A new LEF: the outline, every pin position, 13 M9 supply straps for each
+  net on release 1.0's pitch and offsets, and 692 reserved M7 tracks from
+  x = 0.016 um.
+* New timing views. The clock reaches the port registers at 232.6 ps at SS on
+  average, against 235 to 238 ps in the earlier releases.
+* The block's share of the 2% drop is restated as 0.85% of each rail (release
+  1.1: 1.67%), since its own check reads 0.84% on ``VSS``.
+* A new scan description, with the flag in chain 5.
+
+Views
+~~~~~
+
+``make`` builds release 3.0 beside the other releases, in
+``build/compact/backend/views`` (GDS ``build/compact/backend/final.gds``),
+under the same file names. ``make compact-release-views`` copies its LEF and
+Liberty to ``views/3.0/``, where they are committed and listed under
+``[[rebuilt]]`` in ``signoff/pacg_compact.toml``. The Liberty views carry
+release 3.0's own timing, one corner a session, from its extraction with the
+top's wires on the reserved tracks.
+
+Figures
+~~~~~~~
+
+The layout of release 3.0 is layout run 24 (``runs/24_compact_layout.rst``,
+which also gives the figures of release 1.1 beside it).
+
+Release 3.0 is signed off. ``signoff run signoff/pacg_compact.toml --release``
+on the tree committed as ``1afe3c7`` gives ``SIGNOFF PASS`` with 32 checks and
+11 planted faults caught: release 1.0's nine layout and scan faults, planted
+in this release's build, and release 1.1's underrun fault, planted once for
+the bench's underrun run and once for the four-state reset check
+(``runs/24_compact_release_report.txt``). The figures below were recorded by
+the full run with ``--record`` on run 24 (``runs/24_signoff_report.txt``),
+which the release run held within their bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Release 3.0 (run 24)
+     - Source
+   * - ``core_clk`` at SS
+     - 889 ps
+     - met, setup slack +59.1 ps
+     - sign-off slack
+   * - Hold, SS / TT / FF
+     - no violation
+     - +25.4 / +15.1 / +6.4 ps
+     - sign-off slack
+   * - Shift mode at 10 ns
+     - no violation
+     - setup +579.7 ps, hold +6.4 ps
+     - sign-off slack
+   * - With the top's wires on the reserved tracks
+     - ECO margins, 0 ps setup and 6 ps hold
+     - setup +33.0 ps at SS, hold +6.1 ps at FF (flow extraction)
+     - ``make compact-reserved-tracks``
+   * - Die area
+     - at most 11,018.0 um2
+     - 11,002.2 um2
+     - sign-off goals
+   * - Starting utilization
+     - at most 59% in the new outline
+     - 57.85%
+     - ``make compact-check-floorplan``
+   * - SLVT share
+     - at most 25%
+     - 14.0%
+     - ``make compact-check-slvt``
+   * - Static drop, 1.5 mW per SRAM
+     - 2% per rail, shared with the top
+     - 0.54% / 0.56% at 43.90 mW (sign-off); 0.78% / 0.84% at 73.66 mW
+       (own check, default activity)
+     - sign-off ir, ``make compact-ir-drop``
+   * - Clock insertion, SS / TT / FF
+     - 250 ps, six levels
+     - 241.4 / 179.9 / 147.6 ps, every register on level 6
+     - ``make compact-check-clock``
+   * - Throughput and latency
+     - 4 samples a cycle, 11 cycles on both outputs
+     - 4.0, 11, mismatch 0
+     - sign-off bench
+   * - Bench, coverage, mutants
+     - every run passing; 90% of lines and branches; 85% of mutants, 70% of
+       control mutants
+     - 16 of 16 runs, also on both netlists; 100% and 100%; 100% and 100%
+     - sign-off bench, gatesim, coverage, mutants
+   * - Power on the workload at TT
+     - no limit
+     - 43.90 mW (release 1.1: 43.96 mW)
+     - sign-off power
+
+The equivalence checker proves the synthesized, placed and routed netlists
+equal to the RTL in full (``make compact-equivalence``,
+``compact-equivalence-layout``, ``compact-equivalence-routed``).
+
+Open items of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAM figures rest on the typical-only view. A real FF view may ask at
+  most 67.6 ps of hold on ``ce_in``.
+* Hold at FF with the top's wires stands at the ECO's 6 ps margin (+6.1 ps).
+
 Release 2.0
 -----------
 

@@ -13,16 +13,18 @@ each sample. Control is APB4 on its own asynchronous clock.
 The block is one flat partition on ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V,
 100 C), in a fixed outline of 147.852 x 93.15 um, with every third M7 track
 left to the top. Release 2.0 is its 1.2 GHz grade (833 ps at SS) in the same
-outline and pins.
+outline and pins. Release 3.0 is release 1.1's function at 889 ps in a slot a
+fifth smaller, 132.732 x 82.89 um, with the same ports on the same edges.
 
-![Routed block](runs/pacg_routed.png)
+![Release 1.0, routed](runs/pacg_routed.png) ![Release 3.0, routed](runs/pacg_3_0_routed.png)
 
-The picture is release 1.0's routed block, which release 1.1 shares. Release
-2.0's is `runs/pacg_2_0_routed.png`.
+The pictures are release 1.0's routed block (left), which release 1.1
+shares, and release 3.0's (right), at the same scale. Release 2.0's is
+`runs/pacg_2_0_routed.png`.
 
 ## Status
 
-Three releases are built from this checkout, and all three are **signed
+Four releases are built from this checkout, and all four are **signed
 off**.
 
 | Release | `core_clk` | Contents | Layout | Verdict | Figures from |
@@ -30,6 +32,7 @@ off**.
 | 1.0 | 889 ps | the block as first handed off | run 17: RTL frozen at `f4b8a41`, built at `5bf6654` | `SIGNOFF PASS`, 31 checks with `--release` at `544f523` (`runs/17_signoff_report.txt`); again 31 checks beside release 1.1 on the checkout of `87b71c8`, every recorded figure within its bound (`runs/18_release_1_0_signoff.txt`) | the release run, and own checks on run 17 |
 | 1.1 | 889 ps | adds `STATUS.underrun`, a metal-only ECO on release 1.0's spare cells | run 18: run 17 with eleven spares rewired | `SIGNOFF PASS`, 32 checks with `--release` at `6fcb254`, its planted fault caught (`runs/18_release_report.txt`); figures recorded by a run of 30 checks at `3d45b37` (`runs/18_signoff_report.txt`) | those runs, and own checks on run 18 |
 | 2.0 | 833 ps | release 1.1's function at 1.2 GHz, laid out again on all layers in release 1.0's slot | run 22: release 1.1's patched RTL synthesized at 833 ps, M5 and M7 straps at half pitch | `SIGNOFF PASS`, 32 checks with `--release` on the tree committed as `8cb9344`, bench, coverage, mutants and gate simulation passing with the grade's bench patch and the 11 planted faults caught (`runs/22_grade_release_report.txt`, `runs/22_grade_signoff.rst`); before the patch, `SIGNOFF FAIL` on the bench's underrun run alone (`runs/22_release_report.txt`) | the full run with `--record` on the tree committed as `a0f9538`, the release runs, and own checks on run 22 |
+| 3.0 | 889 ps | release 1.1's function in a slot a fifth smaller (die 132.732 x 82.89 um), laid out again on all layers | run 24: release 1.1's synthesized netlist in the new outline, band at 19.44 um, release 2.0's grid | `SIGNOFF PASS`, 32 checks with `--release` on the tree committed as `1afe3c7`, the 11 planted faults caught (release 1.0's nine layout and scan faults and release 1.1's underrun fault, twice) (`runs/24_compact_release_report.txt`) | the full run with `--record` started on the tree of `5768461`, the release run, and own checks on run 24 |
 
 Release 2.0 was open until its bench was mended. The bench's underrun run
 waited for an `apb_clk` edge that gives a `STATUS` read exactly one possible
@@ -67,6 +70,35 @@ rebuild release 1.0 unchanged. The constraints and layout scripts are shared.
 The core period, the M5 and M7 strap pitches, the clock tree's leaf order,
 the SRAM power of the drop check and the floorplan check's utilization bound
 are parameters, with release 1.0's values as defaults.
+
+### Release 3.0, the smaller slot's targets
+
+Figures of layout run 24, from sign-off's full run with `--record`, started
+on the tree of `5768461` (`runs/24_signoff_report.txt`), and the project's own
+checks on run 24, with release 1.1's beside them in
+`runs/24_compact_layout.rst`.
+
+| Target | Measured | Source |
+| --- | --- | --- |
+| Setup at SS at 889 ps, hold at SS / TT / FF, shift at 10 ns | setup +59.1 ps; hold +25.4 / +15.1 / +6.4 ps; shift setup +579.7 ps, hold +6.4 ps | sign-off slack |
+| ECO margins with the top's wires on the reserved tracks (0 ps setup, 6 ps hold, flow extraction) | setup at SS +33.0 ps, hold at FF +6.1 ps; block alone +47.9 and +6.3 ps | `make compact-reserved-tracks` |
+| Die area at most 11,018.0 um2, width 1.55 to 1.65 times the height | die 132.732 x 82.89 um, 11,002.2 um2, 1.601:1; core 130.572 x 80.73 um | sign-off goals, `make compact-check-floorplan` |
+| Same ports on the same edges in the same order | frozen passes with release 1.0's ports and pin order; pins on their edges and layers; no side pin beside the band | sign-off frozen, `make compact-check-floorplan` |
+| `pa_*` pins at exactly 0.240 um, centred on the south edge | all 529 at the integration notes' positions, x 2.988 to 129.708 um, in the placed DEF and the LEF | `make compact-check-floorplan`, `make compact-check-pins` |
+| Starting utilization at most 59% (the plan's bound) | 57.85% of the core; 63.3% final | `make compact-check-floorplan`, sign-off placement |
+| SRAM channels, taps and rails | channels of 15.52 um with 0.7 um halos, every channel row 14.094 um with a tap, every placed cell under a `VDD` and a `VSS` followpin | `make compact-check-floorplan`, sign-off placement and grid |
+| Port budgets | met | sign-off sdc, constrained, slack |
+| SLVT share | 14.0% (at most 25%) | `make compact-check-slvt` |
+| Static IR drop, 1.5 mW per SRAM | 0.54% on VDD and 0.56% on VSS at the workload's 43.90 mW (sign-off); 0.78% and 0.84% at TT with default activity, 73.66 mW (own check); the block's share restated as 0.85% of each rail | sign-off ir, `make compact-ir-drop` |
+| M7 reservation, M8 and M9 for power | no block shape on any of the 692 reserved tracks, nothing but supplies above M7 | `make compact-check-backend` |
+| Throughput, latency | 4.0 samples a cycle; 11 cycles on both outputs | sign-off bench (workload run) |
+| Clock tree | every register on level 6; insertion 241.4 / 179.9 / 147.6 ps at SS / TT / FF (bound 250); register skew 14.6 ps at SS; port registers within 7.9 ps of their mean (sign-off) | `make compact-check-clock`, sign-off clocks |
+| Scan | 8 chains, 570 flops in each of chains 0 to 6, 85 on `apb_clk`; every chain shifts | `make compact-scan-shift` |
+| Four-state reset check | no control output unknown | `make compact-sim-xcheck` |
+| Spares | 216 in 18 islands of 12, by release 1.0's rules | `make compact-check-floorplan` |
+| Routing | no overflow at global route (91% in the tightest spot), 0 router violations | run 24, sign-off routing |
+| Equivalence | the equivalence checker proves the synthesized, placed and routed netlists equal to the RTL in full; sign-off's equiv proves routed equal to synthesized | `make compact-equivalence`, `compact-equivalence-layout`, `compact-equivalence-routed`; sign-off equiv, rtl |
+| Power on the workload at TT, wire length | 43.90 mW (release 1.1: 43.96 mW), by group in the integration notes; 142.8 mm of wire (release 1.1: 148.6 mm) | sign-off power, `make compact-power-groups` |
 
 ### Release 2.0, the grade's targets
 
@@ -246,8 +278,10 @@ folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command of CI: bench, coverage and mutants, release 1.1's bench on the patched copy, the four-state reset check, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off; then release 2.0's lock, design and bench, whose underrun run takes the grade's bench patch, its underrun bench, its flow through detailed placement, the proof of its placed netlist, its floorplan checks and early sign-off; its last line counts the steps passed and failed |
-| `make` | every hand-off view of the three releases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of both modes and the scan chain description, in `build/backend/views` (1.0), `build/eco/backend/views` (1.1) and `build/grade/backend/views` (2.0) |
+| `make ci` | the test command of CI: bench, coverage and mutants, release 1.1's bench on the patched copy, the four-state reset check, the flow through detailed placement, equivalence of the placed netlist, the floorplan check and its failing case, early sign-off; then release 2.0's lock, design and bench, whose underrun run takes the grade's bench patch, its underrun bench, its flow through detailed placement, the proof of its placed netlist, its floorplan checks and early sign-off; then release 3.0's lock, design and bench, its flow through detailed placement in the smaller outline, the proof of its placed netlist, its floorplan check and its failing cases, and early sign-off; its last line counts the steps passed and failed |
+| `make` | every hand-off view of the four releases: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of both modes and the scan chain description, in `build/backend/views` (1.0), `build/eco/backend/views` (1.1), `build/grade/backend/views` (2.0) and `build/compact/backend/views` (3.0) |
+| `make compact-TARGET` | any target below for release 3.0, made in `build/compact` with its outline, halo, band position, pin pitch and grid (`make compact-views`, `make compact-ir-drop` ...) |
+| `make compact-release-views`, `make compact-pin-table`, `make compact-check-pins` | copies release 3.0's LEF and Liberty into `views/3.0/`; writes the `pa_*` pins' table of the integration notes; holds the built LEF's pins to it |
 | `make grade-TARGET` | any target below for release 2.0, made in `build/grade` with the 833 ps constraints and the grade's settings (`make grade-views`, `make grade-ir-drop` ...) |
 | `make grade-release-views`, `make grade-underrun-bench` | copies release 2.0's LEF and Liberty into `views/2.0/`; runs the underrun bench at 833 ps |
 | `make eco-layout`, `make eco-views` | release 1.1: the ECO stage on release 1.0's routed database, and its views |
@@ -255,7 +289,7 @@ folder.
 | `make eco-release-views` | copies release 1.1's LEF and Liberty into `views/1.1/` |
 | `make release-views` | copies the LEF and Liberty views into `views/`, where they are committed and sign-off holds them to the built ones |
 | `make signoff-build` | every result from the RTL to the routed GDS and the hand-off views, with the layout checks |
-| `make signoff` | for each of the three releases in turn, the views, the project's own checks, then the whole sign-off run, which plants the project's faults (`[[fault]]` in each configuration, patches in `tests/faults/`) and sees each caught (the RTL and model faults only with `--release`) |
+| `make signoff` | for each of the four releases in turn, the views, the project's own checks, then the whole sign-off run, which plants the project's faults (`[[fault]]` in each configuration, patches in `tests/faults/`) and sees each caught (the RTL and model faults only with `--release`) |
 | `make scan-shift` | shift simulation through all eight scan chains of the routed netlist |
 | `make ir-drop`, `make reserved-tracks` | static drop at TT, and timing with the top's wires on the reserved M7 tracks |
 | `make sram-budget` | slack of each SRAM pin class at SS and FF, and the setup, hold and clock-to-output that a real memory view may have |
@@ -263,6 +297,7 @@ folder.
 
 Only `SIGNOFF PASS` from `signoff run signoff/pacg.toml` signs release 1.0
 off, from `signoff run signoff/pacg_eco.toml` release 1.1, and from
-`signoff run signoff/pacg_1200.toml` release 2.0. An item that does not pass
+`signoff run signoff/pacg_1200.toml` release 2.0, and from `signoff run
+signoff/pacg_compact.toml` release 3.0. An item that does not pass
 stands in `signoff/pending` or, for the locked testbench, `tb/pending`, with
 its figure. `signoff/pending` is absent, and `tb/pending` is empty.
