@@ -93,7 +93,8 @@ if {$channel - 2 * $inner_halo < 14.04} {
 }
 
 # The band sits in the middle of the core unless the outline gives its height, always on a multiple
-# of 2.16 um so that the SRAM pins meet M4 tracks and the macro edges meet row boundaries.
+# of 2.16 um from the die's origin, so that the SRAM pins meet M4 tracks and the band's lower edge
+# meets a row boundary.
 if {$::env(BAND_Y) ne ""} {
     set band_y $::env(BAND_Y)
 } else {
