@@ -941,9 +941,7 @@ nearest the edge's centre, and the floorplan check holds the placed DEF and
 the built LEF to it (``make compact-check-floorplan``, ``make
 compact-check-pins``).
 
-.. csv-table:: Positions of the ``pa_*`` pins of release 3.0 (y = 0.042 um)
-   :file: pa_pins_3_0.csv
-   :header-rows: 1
+.. include:: pa_pins_3_0.rst
 
 The supply pins are M9 straps 1.6 um wide on release 1.0's 10.8 um pitch and
 offsets, 13 for each net, ``VSS`` from x 2.28 um and ``VDD`` from x 5.88 um
