@@ -30,8 +30,8 @@ COMPACT_GRID_M7_PITCH := 2.688
 # The starting utilization of release 1.1's netlist in this outline, with its bound.
 COMPACT_UTILIZATION_MAX := 0.59
 
-COMPACT_PIN_TABLE := doc/pa_pins_3_0.csv
-COMPACT_FLOORPLAN_ARGS := --macro-halo $(COMPACT_MACRO_HALO) --pin-table $(COMPACT_PIN_TABLE)
+COMPACT_PIN_TABLE := doc/pa_pins_3_0.rst
+COMPACT_FLOORPLAN_ARGS := --pin-table $(COMPACT_PIN_TABLE)
 
 $(COMPACT_DESIGN): $(COMPACT_PATCHES) $(ECO_COPIED) design.json scripts/relocate_design
 	$(call patched_copy,$(COMPACT_SRC),$(COMPACT_PATCHES),$(addprefix --bench-run ,$(ECO_BENCH_RUNS)))
