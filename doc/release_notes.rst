@@ -143,6 +143,11 @@ Open items of release 3.0
 * The SRAM figures rest on the typical-only view. A real FF view may ask at
   most 67.6 ps of hold on ``ce_in``.
 * Hold at FF with the top's wires stands at the ECO's 6 ps margin (+6.1 ps).
+* The DRC deck checked 125 of the 126 windows of run 24's GDS over the
+  release run and 24 further seeds, with no marker outside the stock rules.
+  The north-east corner's window, which holds filler and tap cells, two
+  logic cells and the ``dfe_phase[13]`` pin, came up in no draw
+  (``runs/24_drc_windows.rst``).
 
 Release 2.0
 -----------

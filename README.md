@@ -48,28 +48,26 @@ register interface bench also runs its core reset test at `apb_clk` 8.34 ns,
 which catches a mutant of the reset guard that survived at 833 ps (design
 review G10).
 
-From a fresh clone of `652749f` with `build/` empty, `make signoff
-THREADS=8` rebuilt all three releases and ran each one's sign-off in 49 min
-26 s, with exit status 0. Releases 1.0, 1.1 and 2.0 gave `SIGNOFF PASS` with
-30, 30 and 31 checks (the lock check is not applicable outside the project's
-home folder), and the 47 own checks of the three releases passed. The DEF,
-synthesized and routed netlists, LEF, Liberty, SPEF and SDC of each release
-came out equal byte for byte to those of runs 17, 18 and 22, and each GDS
-differs from theirs only in the dates of its library and cell records. The
-commits after `652749f` change only documents and records, except
-`8cb9344`, which bounds the grade's bench patch's loop at one round per phase
-bin. Its 12 runs give the same output as before at 833 and 889 ps, and the
-release run above was made on it. `.ci/run` on a clean clone of `ccea85c`
-with an empty HOME passed 15 of 15 steps in 12 min 44 s, the grade's bench
-with its patched underrun run among them (2 reads of one candidate edge, 30
-of two, `BENCH PASS`). The commits after it change only the README.
+From a fresh clone of `b0b6fdf` with `build/` empty, `make signoff
+THREADS=8` rebuilt all four releases and ran each one's sign-off in 75 min
+54 s, with exit status 0, while DRC runs of further seeds shared the machine.
+Releases 1.0, 1.1, 2.0 and 3.0 gave `SIGNOFF PASS` with 31, 31, 32 and 32
+checks, and the 68 own checks of the four releases passed. The synthesized
+netlists, DEF, routed netlists, LEF, Liberty, SPEF, SDC and scan description
+of each release came out equal byte for byte to those of runs 17, 18, 22 and
+24 in the working build, and each GDS differs from theirs only in the dates
+of its library and cell records. The commits after `b0b6fdf` change only
+documents and records. `.ci/run` on a clean clone of `b0b6fdf` with an empty
+HOME passed 21 of 21 steps in 16 min 38 s, release 3.0's six among them,
+while a DRC run and the seed sampling shared the machine.
 
-`make` builds all three. Releases 1.1 and 2.0 take their RTL and bench
+`make` builds all four. Releases 1.1, 2.0 and 3.0 take their RTL and bench
 changes as patches in `eco/`, applied to copies, so the frozen sources still
 rebuild release 1.0 unchanged. The constraints and layout scripts are shared.
-The core period, the M5 and M7 strap pitches, the clock tree's leaf order,
-the SRAM power of the drop check and the floorplan check's utilization bound
-are parameters, with release 1.0's values as defaults.
+The core period, the outline, the macro halo, the SRAM pair gap, the band's
+position, the south pin pitch, the M5 and M7 strap pitches, the clock tree's
+leaf order, the SRAM power of the drop check and the floorplan check's
+utilization bound are parameters, with release 1.0's values as defaults.
 
 ### Release 3.0, the smaller slot's targets
 
@@ -97,6 +95,10 @@ checks on run 24, with release 1.1's beside them in
 | Four-state reset check | no control output unknown | `make compact-sim-xcheck` |
 | Spares | 216 in 18 islands of 12, by release 1.0's rules | `make compact-check-floorplan` |
 | Routing | no overflow at global route (91% in the tightest spot), 0 router violations | run 24, sign-off routing |
+| DRC, LVS | 0 markers outside the stock rules, LVS clean | sign-off drc, lvs |
+| DRC windows | 125 of 126 drawn by the release run and 24 further seeds, no marker outside the stock rules; the north-east corner (fill, taps, 2 logic cells) came up in none of 230 draws | `runs/24_drc_windows.rst` |
+| Planted faults | 11 of 11 with `--release`: release 1.0's nine layout and scan faults planted in this release's build, and release 1.1's underrun fault, planted once for the bench's underrun run and once for the four-state reset check | sign-off faults |
+| Bench, coverage, mutants, gate simulation | 16 of 16 bench runs; coverage 100% of lines and branches; mutants 100% and 100%; gate simulation 24 of 24 | sign-off bench, coverage, mutants, gatesim |
 | Equivalence | the equivalence checker proves the synthesized, placed and routed netlists equal to the RTL in full; sign-off's equiv proves routed equal to synthesized | `make compact-equivalence`, `compact-equivalence-layout`, `compact-equivalence-routed`; sign-off equiv, rtl |
 | Power on the workload at TT, wire length | 43.90 mW (release 1.1: 43.96 mW), by group in the integration notes; 142.8 mm of wire (release 1.1: 148.6 mm) | sign-off power, `make compact-power-groups` |
 
@@ -203,13 +205,13 @@ Release 1.1's sign-off gives release 1.0's figures but for setup at SS
 
 ## Open items
 
-Nothing is pending at sign-off of any of the three releases, and
+Nothing is pending at sign-off of any of the four releases, and
 `tb/pending` is empty. These points are not covered by sign-off:
 
-- The grade's bench patch joins the locked bench files only at their next
-  review. In zero-delay simulation the design executes every read at its
-  first candidate edge, so the reads with the setting edge between their
-  two candidates all returned 0, and the allowance for 1 is never used.
+- The grade's bench patch is now one of the locked files. In zero-delay
+  simulation the design executes every read at its first candidate edge,
+  so the reads with the setting edge between their two candidates all
+  returned 0, and the allowance for 1 is never used.
   Reads with three or more candidate edges are judged only where the flag
   holds over all of them, as in release 1.1.
 - Release 1.1's flag is in no scan chain, so ATPG neither loads nor observes
@@ -217,7 +219,7 @@ Nothing is pending at sign-off of any of the three releases, and
   unknown.
 - Mutant draws with `--seed 2` and `--seed 3` left 4 and 6 survivors in the
   register interface of release 1.0. A register interface bench
-  (`tb/pacg_regs_tb.sv`, an extra bench of all three sign-off configurations)
+  (`tb/pacg_regs_tb.sv`, an extra bench of all four sign-off configurations)
   resets each domain alone in mid-transfer at eight phases, reads from the
   first APB edge that can take a transfer after each reset, checks the edge
   of `apb_pready`, and runs the handshake with `apb_clk` at 8.9 and 20 ns
@@ -245,12 +247,24 @@ Nothing is pending at sign-off of any of the three releases, and
 - The SRAM has a typical-only Liberty view, so every figure on a path through
   it, and its power, is an estimate, with a 10% derate on its timing. The
   integration notes give the budget that a real view must meet (the chip
-  enable's hold at FF binds: a real view may ask at most 66.5 ps, and
-  66.2 ps in release 2.0), and `runs/17_power_sram.rst` the power by group.
+  enable's hold at FF binds: a real view may ask at most 66.5 ps, 66.2 ps in
+  release 2.0 and 67.6 ps in release 3.0), and `runs/17_power_sram.rst` the
+  power by group.
 - With the top's wires on the reserved M7 tracks, hold at FF keeps 6.0 ps in
   releases 1.0 and 1.1, and setup at SS keeps 3.0 ps in release 2.0, by the
   flow's extraction. Sign-off times the block alone.
-- The DRC deck checked 148 of the die's 150 windows over the release run and 37 further seeds, with no marker outside the stock rules. The other 2, in the SRAM band, came up in no draw and are unchecked (`runs/17_drc_windows.rst`).
+- In release 1.0 the DRC deck checked 148 of the die's 150 windows over the
+  release run and 37 further seeds, with no marker outside the stock rules.
+  The other 2, in the SRAM band, came up in no draw and are unchecked
+  (`runs/17_drc_windows.rst`). In release 3.0 it checked 125 of 126 windows
+  over the release run and 24 further seeds. The north-east corner, which
+  holds filler and tap cells, 2 logic cells and one pin, came up in none of
+  230 draws and is unchecked (`runs/24_drc_windows.rst`).
+- Release 3.0 keeps hold at FF with the top's wires on the reserved tracks
+  at the ECO's 6 ps margin (+6.1 ps by the flow's extraction), and its
+  restated share of the drop (0.85% of each rail) leaves the top 1.15%. The
+  top's drop down to the block's M9 pins in the new place is the top's to
+  judge.
 - The clock tree's level count follows the builder's leaf clustering, which
   flips between neighbouring sizes and also depends on the trees built before
   it in the same session. The stage tries four planned sizes and stops when
