@@ -1326,9 +1326,9 @@ Smaller slot (release 3.0)
 Release 3.0 is release 1.1's function at 889 ps for a second SoC that places
 its transmit chains closer together. Its slot is at most 11,018.0 um2, about
 four fifths of release 1.0's 13,772.4 um2 die, at about 1.6:1, with the pins
-on the same edges in the same order. Its RTL and bench are release 1.1's patched copies, and
-its limits are release 1.0's with that die area. Everything inside the
-outline is laid out again. The other releases keep their outline, and the
+on the same edges in the same order. Its RTL and bench are release 1.1's
+patched copies, and its limits are release 1.0's with that die area.
+Everything inside the outline is laid out again. The other releases keep their outline, and the
 floorplan and grid scripts take this release's outline, halo, SRAM gap, band
 position and pin pitch as parameters whose defaults rebuild them unchanged.
 
@@ -1458,8 +1458,9 @@ Clock tree, scan and spares
 The clock tree keeps the six-level plan, its 250 ps bound on insertion at SS
 and the skew bounds. The root comes from the west edge just above the band as
 before, and the die is 10% narrower and 11% lower, so the tree's wires can
-only be shorter. The scan chains are stitched by place as before, eight chains with
-chains 0 to 6 within one flop of each other and chain 7 on ``apb_clk``. The
+only be shorter. The scan chains are stitched by place as before, eight
+chains with chains 0 to 6 within one flop of each other and chain 7 on
+``apb_clk``. The
 18 spare islands of 12 cells are placed by release 1.0's rules, at the
 register centres of their units, at least 3 um from the band.
 

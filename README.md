@@ -276,8 +276,8 @@ Nothing is pending at sign-off of any of the four releases, and
 | --- | --- |
 | `doc/spec.rst` | specification: function, pipeline, registers, resets, floorplan, grid, clock tree, scan |
 | `doc/interface.rst` | ports, budgets, registers, APB timing, resets and request ordering, as seen from outside |
-| `doc/integration.rst` | hand-off views, pins, supply, clocks, port budgets, resets, scan and IR budget for chip integration |
-| `doc/release_notes.rst` | notes of releases 2.0, 1.1 and 1.0: what changed, the views with their files and make targets, figures and known limits |
+| `doc/integration.rst` | hand-off views, pins, supply, clocks, port budgets, resets, scan and IR budget for chip integration, with release 3.0's `pa_*` pin positions (`doc/pa_pins_3_0.rst`, written by `make compact-pin-table`) |
+| `doc/release_notes.rst` | notes of releases 3.0, 2.0, 1.1 and 1.0: what changed, the views with their files and make targets, figures and known limits |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
 | `runs/README.rst` | table of layout runs, with a record of each run that decided something |
 | `tools/README.rst` | the synthesis, layout, simulation and equivalence tools, their versions and the steps each runs |
