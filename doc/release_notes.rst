@@ -132,6 +132,11 @@ which the release run held within their bounds.
      - no limit
      - 43.90 mW (release 1.1: 43.96 mW)
      - sign-off power
+   * - DRC windows
+     - every window of 10 um
+     - all 126 drawn by the release run and 25 further seeds, no marker
+       outside the stock rules
+     - ``runs/24_drc_windows.rst``
 
 The equivalence checker proves the synthesized, placed and routed netlists
 equal to the RTL in full (``make compact-equivalence``,
@@ -143,11 +148,6 @@ Open items of release 3.0
 * The SRAM figures rest on the typical-only view. A real FF view may ask at
   most 67.6 ps of hold on ``ce_in``.
 * Hold at FF with the top's wires stands at the ECO's 6 ps margin (+6.1 ps).
-* The DRC deck checked 125 of the 126 windows of run 24's GDS over the
-  release run and 24 further seeds, with no marker outside the stock rules.
-  The north-east corner's window, which holds filler and tap cells, two
-  logic cells and the ``dfe_phase[13]`` pin, came up in no draw
-  (``runs/24_drc_windows.rst``).
 
 Release 2.0
 -----------

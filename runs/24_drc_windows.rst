@@ -4,17 +4,18 @@ Run 24: DRC windows drawn by further seeds
 Sign-off's drc cuts release 3.0's die (132.732 x 82.89 um) into 126 windows
 of 9.481 x 9.21 um, 14 columns by 9 rows, and runs the deck on 36 of them,
 drawn anew for each ``--seed``. The release run drew 36, the same as the
-run with ``--record``. To check more of run 24's GDS, the drc ran again with
-24 further seeds, each in a run of its own with its own folder:
+run with ``--record``. To check the rest of run 24's GDS, the drc ran again
+with 25 further seeds, each in a run of its own with its own folder:
 
 .. code-block:: text
 
    signoff run signoff/pacg_compact.toml --only drc --seed SEED -j 3 --out build/signoff/compact_drc_SEED
 
 The draw favours windows with more shapes, so the windows over the SRAM black
-boxes and the empty corners come up rarely. To pick seeds, runs with 230
-seeds from 101 to 330 were started and stopped as soon as their window files
-were written, which shows a seed's draw. Those stopped runs checked nothing
+boxes and the empty corners come up rarely. To pick seeds, runs with 289
+seeds (101 to 356, 371 to 381, 411 to 421 and 451 to 461) were started and
+stopped as soon as their window files were written, which shows a seed's
+draw. Those stopped runs checked nothing
 and are not counted. The seeds below were chosen from those draws to reach
 every window that they reach, the first four by the most new windows and the
 rest by an exact search for the fewest runs. A window's place is read from
@@ -25,8 +26,8 @@ files.
 Results
 -------
 
-The release run and 24 seeds drew 125 of the 126 windows, and the deck found
-no marker outside the rules that stock blocks break (0 in every run). Every
+The release run and 25 seeds drew all 126 windows, and the deck found no
+marker outside the rules that stock blocks break (0 in every run). Every
 run passed. The stock markers are the lines of each run's
 ``violations.txt``, or the release run's note.
 
@@ -215,18 +216,20 @@ run passed. The stock markers are the lines of each run's
      - 0
      - 29,218
      - 510 s
+   * - seed 458
+     - 36
+     - 1
+     - 126
+     - 0
+     - 29,341
+     - 525 s
 
 The runs of the first four seeds shared the machine with the release run's
-last checks and with the sampling, the rest with the fresh clone's ``make
-signoff``, so their times are not those of a quiet machine.
+last checks and with the sampling, most of the rest with the fresh clone's
+``make signoff``, so their times are not those of a quiet machine.
 
-Window not drawn
-----------------
-
-One window came up in none of the 230 draws and is unchecked: column 13, row
-8, the north-east corner of the die (x 123.25 to 132.73 um, y 73.68 to
-82.89 um). By run 24's DEF it holds 2,272 filler cells, 45 tap cells and 2
-logic cells of the north band, the ``dfe_phase[13]`` pin, and the grid's
-followpins and straps. Its neighbours to the west (column 12, row 8, drawn by
-seed 301) and to the south (column 13, row 7) hold the same kinds of cell
-and passed.
+The last window drawn, by seed 458, is the north-east corner of the die
+(column 13, row 8, x 123.25 to 132.73 um, y 73.68 to 82.89 um), which holds
+2,272 filler cells, 45 tap cells, 2 logic cells and the ``dfe_phase[13]`` pin
+by run 24's DEF. It came up in one of the 289 sampled draws. Seed 322 drew
+the other rarest one, the south end of the west SRAM (column 0, row 2).
