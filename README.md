@@ -57,7 +57,10 @@ netlists, DEF, routed netlists, LEF, Liberty, SPEF, SDC and scan description
 of each release came out equal byte for byte to those of runs 17, 18, 22 and
 24 in the working build, and each GDS differs from theirs only in the dates
 of its library and cell records. The commits after `b0b6fdf` change only
-documents and records. `.ci/run` on a clean clone of `b0b6fdf` with an empty
+documents and records, except `f9ec265`, which makes the copy of a release's
+LEF and Liberty into `views/` one make procedure; its recipes expand to the
+same commands, and the copies it made left the committed views unchanged.
+`.ci/run` on a clean clone of `b0b6fdf` with an empty
 HOME passed 21 of 21 steps in 16 min 38 s, release 3.0's six among them,
 while a DRC run and the seed sampling shared the machine.
 
