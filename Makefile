@@ -13,8 +13,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# Threshold flavors of the standard cells that the flow reads. Release 3.1 adds R.
+VT_FLAVORS := L SL
+CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM := fakeram7_256x32
 SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
@@ -28,8 +29,8 @@ corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
               $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 
 # LVT first, since the first library sets the units. The SRAM comes last.
-SS_LIBS := $(call corner_libs,LVT,SS) $(call corner_libs,SLVT,SS) $(SRAM_LIB)
-FF_LIBS := $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF) $(SRAM_LIB)
+SS_LIBS := $(foreach vt,$(VT_FLAVORS),$(call corner_libs,$(vt)VT,SS)) $(SRAM_LIB)
+FF_LIBS := $(foreach vt,$(VT_FLAVORS),$(call corner_libs,$(vt)VT,FF)) $(SRAM_LIB)
 
 # Barred cells: the thin xp cells crowd pin access, scan flops come in after the floorplan,
 # clock gates are instantiated, and every flop must have an SDFH twin with the same output.

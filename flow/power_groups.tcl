@@ -109,6 +109,15 @@ foreach {window begin end} $windows {
     }
     set power [groups]
     set total [lindex [dict get $power total] 3]
+    if {$window eq "whole run"} {
+        set table [open $::env(INSTANCES) w]
+        puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+        foreach cell [get_cells *] {
+            puts $table [join [list [get_full_name $cell] [get_property $cell ref_name] \
+                {*}[sta::instance_power $cell [sta::cmd_scene]]] \t]
+        }
+        close $table
+    }
 
     lappend lines "" [format "%s: %.1f to %.1f ns, %d pins annotated, %d without activity" $window \
         [expr {double($begin) / $steps_per_ns}] [expr {double($end) / $steps_per_ns}] $annotated $unannotated]
