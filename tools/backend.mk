@@ -6,8 +6,8 @@ CHECKS_DIR := $(BACKEND_DIR)/checks
 BACKEND_THREADS = $(THREADS)
 BACKEND_LAYPNR := laypnr -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 
-TT_LIBS := $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT) $(SRAM_LIB)
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+TT_LIBS := $(foreach vt,$(VT_FLAVORS),$(call corner_libs,$(vt)VT,TT)) $(SRAM_LIB)
+CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Tree settings of the clock plan. The bound on skew is laypnr's own, which includes its reserve
@@ -84,8 +84,8 @@ $(BACKEND_DIR)/$(3).odb: $(BACKEND_DIR)/$(1).stamp $(BACKEND_DIR)/$(2).odb \
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BACKEND_DIR)/$(1).log
 	grep -E '^(input|ECO:)' $(BACKEND_DIR)/$(1).log
 endef
-# Release 1.1 makes its final database by its own ECO stage (eco.mk).
-ifndef SPARE_ECO
+# Releases 1.1 and 3.1 make their final databases by their own ECO stages (eco.mk, threshold.mk).
+ifeq ($(SPARE_ECO)$(LEAKAGE),)
 $(eval $(call eco_round,11_eco,10_finish,11_eco))
 $(eval $(call eco_round,12_eco,11_eco,final))
 endif
@@ -391,20 +391,21 @@ sram-budget-fails: $(SRAM_DIR)/timing_ss.rpt $(SRAM_DIR)/timing_ff.rpt scripts/s
 # POWER BY GROUP
 # Power of the routed block alone on the activity of the bench's workload run on the routed
 # netlist, at TT and SS, split into clock tree, registers, combinational logic and SRAMs. The
-# SRAMs also get the power each that the drop analysis adds to their view.
+# SRAMs also get the power each that the drop analysis adds to their view. Each report has a table
+# of every instance's power over the whole run beside it.
 POWER_DIR := $(BACKEND_DIR)/power
 WORKLOAD_VCD := $(POWER_DIR)/workload.vcd
 WORKLOAD_LOG := $(POWER_DIR)/workload.log
 WORKLOAD_SCOPE := pacg_tb/dut
 
 power_session = $(BACKEND_ENV) CORNER=$(1) LIBS='$(2)' SPEF=$(FINAL_RESERVED)/empty.spef ACTIVITY=$(WORKLOAD_VCD) \
-    ACTIVITY_SCOPE=$(3) WORKLOAD_LOG=$(WORKLOAD_LOG) SRAM_POWER_MW=$(SRAM_ADDED_MW) REPORT=$(4) \
+    ACTIVITY_SCOPE=$(3) WORKLOAD_LOG=$(WORKLOAD_LOG) SRAM_POWER_MW=$(SRAM_ADDED_MW) REPORT=$(4) INSTANCES=$(4:.rpt=.tsv) \
     $(BACKEND_LAYPNR) -log $(5) flow/power_groups.tcl > /dev/null 2>&1
 
 define power_groups
 $(POWER_DIR)/power_$(1).rpt: $(BACKEND_DIR)/final.odb $(FINAL_RESERVED)/empty.spef $(WORKLOAD_VCD) \
         flow/power_groups.tcl flow/common.tcl $(SDC_FILES)
-	@$(call power_session,$(1),$(2),$(WORKLOAD_SCOPE),$$@,$(POWER_DIR)/power_$(1).log) \
+	@$(call power_session,$(1),$(2),$(WORKLOAD_SCOPE),$(POWER_DIR)/power_$(1).rpt,$(POWER_DIR)/power_$(1).log) \
 	    || { tail -20 $(POWER_DIR)/power_$(1).log; exit 1; }
 	test -s $$@
 endef
