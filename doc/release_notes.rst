@@ -60,6 +60,12 @@ Liberty to ``views/3.0/``, where they are committed and listed under
 release 3.0's own timing, one corner a session, from its extraction with the
 top's wires on the reserved tracks.
 
+``make compact-pin-table`` writes the ``pa_*`` pins' table of the integration
+notes, and ``make compact-check-pins`` holds the built LEF's pins to it. Any
+other target is made for release 3.0 as ``make compact-TARGET``, in
+``build/compact`` with its outline, halo, band position, pin pitch and grid
+(``make compact-views``, ``make compact-ir-drop`` and so on).
+
 Figures
 ~~~~~~~
 
@@ -72,75 +78,136 @@ on the tree committed as ``1afe3c7`` gives ``SIGNOFF PASS`` with 32 checks and
 in this release's build, and release 1.1's underrun fault, planted once for
 the bench's underrun run and once for the four-state reset check
 (``runs/24_compact_release_report.txt``). The figures below were recorded by
-the full run with ``--record`` on run 24 (``runs/24_signoff_report.txt``),
-which the release run held within their bounds.
+sign-off's full run with ``--record`` on run 24, started on the tree of
+``5768461`` (``runs/24_signoff_report.txt``), which the release run held within
+their bounds, and by the project's own checks on run 24.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Target
+   * - Target
      - Release 3.0 (run 24)
      - Source
-   * - ``core_clk`` at SS
-     - 889 ps
-     - met, setup slack +59.1 ps
+   * - Setup at SS at 889 ps, hold at SS / TT / FF, shift at 10 ns
+     - setup +59.1 ps; hold +25.4 / +15.1 / +6.4 ps; shift setup +579.7 ps,
+       hold +6.4 ps
      - sign-off slack
-   * - Hold, SS / TT / FF
-     - no violation
-     - +25.4 / +15.1 / +6.4 ps
-     - sign-off slack
-   * - Shift mode at 10 ns
-     - no violation
-     - setup +579.7 ps, hold +6.4 ps
-     - sign-off slack
-   * - With the top's wires on the reserved tracks
-     - ECO margins, 0 ps setup and 6 ps hold
-     - setup +33.0 ps at SS, hold +6.1 ps at FF (flow extraction)
+   * - ECO margins with the top's wires on the reserved tracks (0 ps setup,
+       6 ps hold, flow extraction)
+     - setup at SS +33.0 ps, hold at FF +6.1 ps; block alone +47.9 and
+       +6.3 ps
      - ``make compact-reserved-tracks``
-   * - Die area
-     - at most 11,018.0 um2
-     - 11,002.2 um2
-     - sign-off goals
-   * - Starting utilization
-     - at most 59% in the new outline
-     - 57.85%
-     - ``make compact-check-floorplan``
-   * - SLVT share
-     - at most 25%
+   * - Die area at most 11,018.0 um2, width 1.55 to 1.65 times the height
+     - die 132.732 x 82.89 um, 11,002.2 um2, 1.601:1; core 130.572 x
+       80.73 um
+     - sign-off goals, ``make compact-check-floorplan``
+   * - Same ports on the same edges in the same order
+     - frozen passes with release 1.0's ports and pin order; pins on their
+       edges and layers; no side pin beside the band
+     - sign-off frozen, ``make compact-check-floorplan``
+   * - ``pa_*`` pins at exactly 0.240 um, centred on the south edge
+     - all 529 at the integration notes' positions, x 2.988 to 129.708 um, in
+       the placed DEF and the LEF
+     - ``make compact-check-floorplan``, ``make compact-check-pins``
+   * - Starting utilization at most 59% (the plan's bound)
+     - 57.85% of the core; 63.3% final
+     - ``make compact-check-floorplan``, sign-off placement
+   * - SRAM channels, taps and rails
+     - channels of 15.52 um with 0.7 um halos, every channel row 14.094 um
+       with a tap, every placed cell under a ``VDD`` and a ``VSS`` followpin
+     - ``make compact-check-floorplan``, sign-off placement and grid
+   * - Port budgets
+     - met
+     - sign-off sdc, constrained, slack
+   * - SLVT share, at most 25%
      - 14.0%
      - ``make compact-check-slvt``
-   * - Static drop, 1.5 mW per SRAM
-     - 2% per rail, shared with the top
-     - 0.54% / 0.56% at 43.90 mW (sign-off); 0.78% / 0.84% at 73.66 mW
-       (own check, default activity)
+   * - Static IR drop, 2% per rail shared with the top, 1.5 mW per SRAM
+     - 0.54% on ``VDD`` and 0.56% on ``VSS`` at the workload's 43.90 mW
+       (sign-off); 0.78% and 0.84% at TT with default activity, 73.66 mW
+       (own check); the block's share restated as 0.85% of each rail
      - sign-off ir, ``make compact-ir-drop``
-   * - Clock insertion, SS / TT / FF
-     - 250 ps, six levels
-     - 241.4 / 179.9 / 147.6 ps, every register on level 6
-     - ``make compact-check-clock``
-   * - Throughput and latency
-     - 4 samples a cycle, 11 cycles on both outputs
-     - 4.0, 11, mismatch 0
-     - sign-off bench
-   * - Bench, coverage, mutants
-     - every run passing; 90% of lines and branches; 85% of mutants, 70% of
-       control mutants
-     - 16 of 16 runs, also on both netlists; 100% and 100%; 100% and 100%
-     - sign-off bench, gatesim, coverage, mutants
-   * - Power on the workload at TT
-     - no limit
-     - 43.90 mW (release 1.1: 43.96 mW)
-     - sign-off power
-   * - DRC windows
-     - every window of 10 um
+   * - M7 reservation, M8 and M9 for power
+     - no block shape on any of the 692 reserved tracks, nothing but supplies
+       above M7
+     - ``make compact-check-backend``
+   * - Throughput, latency
+     - 4.0 samples a cycle; 11 cycles on both outputs, mismatch 0
+     - sign-off bench (workload run)
+   * - Clock tree, insertion at most 250 ps with six levels
+     - every register on level 6; insertion 241.4 / 179.9 / 147.6 ps at SS /
+       TT / FF; register skew 14.6 ps at SS; port registers within 7.9 ps of
+       their mean (sign-off)
+     - ``make compact-check-clock``, sign-off clocks
+   * - Scan
+     - 8 chains, 570 flops in each of chains 0 to 6, 85 on ``apb_clk``; every
+       chain shifts
+     - ``make compact-scan-shift``
+   * - Four-state reset check
+     - no control output unknown
+     - ``make compact-sim-xcheck``
+   * - Spares
+     - 216 in 18 islands of 12, by release 1.0's rules
+     - ``make compact-check-floorplan``
+   * - Routing
+     - no overflow at global route (91% in the tightest spot), 0 router
+       violations
+     - run 24, sign-off routing
+   * - DRC, LVS
+     - 0 markers outside the stock rules, LVS clean
+     - sign-off drc, lvs
+   * - DRC windows, every window of 10 um
      - all 126 drawn by the release run and 25 further seeds, no marker
-       outside the stock rules
+       outside the stock rules; the seeds were picked from 289 sampled draws
      - ``runs/24_drc_windows.rst``
+   * - Planted faults
+     - 11 of 11 with ``--release``: release 1.0's nine layout and scan faults
+       planted in this release's build, and release 1.1's underrun fault,
+       planted once for the bench's underrun run and once for the four-state
+       reset check
+     - sign-off faults
+   * - Bench, coverage (90% of lines and branches), mutants (85%, and 70% of
+       control mutants), gate simulation
+     - 16 of 16 bench runs; coverage 100% of lines and branches; mutants 100%
+       and 100%; gate simulation 24 of 24, on both netlists
+     - sign-off bench, coverage, mutants, gatesim
+   * - Equivalence
+     - the equivalence checker proves the synthesized, placed and routed
+       netlists equal to the RTL in full; sign-off's equiv proves routed
+       equal to synthesized
+     - ``make compact-equivalence``, ``compact-equivalence-layout``,
+       ``compact-equivalence-routed``; sign-off equiv, rtl
+   * - Power on the workload at TT (no limit), wire length
+     - 43.90 mW (release 1.1: 43.96 mW), by group in the integration notes;
+       142.8 mm of wire (release 1.1: 148.6 mm)
+     - sign-off power, ``make compact-power-groups``
 
-The equivalence checker proves the synthesized, placed and routed netlists
-equal to the RTL in full (``make compact-equivalence``,
-``compact-equivalence-layout``, ``compact-equivalence-routed``).
+Rebuild of the four releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make`` builds all four releases. The constraints and layout scripts are
+shared. The core period, the outline, the macro halo, the SRAM pair gap, the
+band's position, the south pin pitch, the M5 and M7 strap pitches, the clock
+tree's leaf order, the SRAM power of the drop check and the floorplan check's
+utilization bound are parameters, with release 1.0's values as defaults.
+
+From a fresh clone of ``b0b6fdf`` with ``build/`` empty, ``make signoff
+THREADS=8`` rebuilt all four releases and ran each one's sign-off in 75 min
+54 s, with exit status 0, while DRC runs of further seeds shared the machine.
+Releases 1.0, 1.1, 2.0 and 3.0 gave ``SIGNOFF PASS`` with 31, 31, 32 and 32
+checks, and the 68 own checks of the four releases passed. The synthesized
+netlists, DEF, routed netlists, LEF, Liberty, SPEF, SDC and scan description
+of each release came out equal byte for byte to those of runs 17, 18, 22 and
+24 in the working build, and each GDS differs from theirs only in the dates
+of its library and cell records. The commits after ``b0b6fdf`` change only
+documents and records, except ``f9ec265``, which makes the copy of a
+release's LEF and Liberty into ``views/`` one make procedure. Its recipes
+expand to the same commands, and the copies it made left the committed views
+unchanged.
+
+``.ci/run`` on a clean clone of ``b0b6fdf`` with an empty HOME passed 21 of
+21 steps in 16 min 38 s, release 3.0's six among them, while a DRC run and
+the seed sampling shared the machine.
 
 Open items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,6 +215,9 @@ Open items of release 3.0
 * The SRAM figures rest on the typical-only view. A real FF view may ask at
   most 67.6 ps of hold on ``ce_in``.
 * Hold at FF with the top's wires stands at the ECO's 6 ps margin (+6.1 ps).
+* The block's restated share of the drop, 0.85% of each rail, leaves the top
+  1.15%. The top's drop down to the block's M9 pins in the new place is the
+  top's to judge.
 
 Release 2.0
 -----------
@@ -188,6 +258,11 @@ in ``signoff/pacg_1200.toml``. The LEF equals release 1.0's apart from its
 first line. The Liberty views carry release 2.0's own timing, one corner a
 session, from its extraction with the top's wires on the reserved tracks.
 
+Any other target is made for release 2.0 as ``make grade-TARGET``, in
+``build/grade`` with the 833 ps constraints and the grade's settings (``make
+grade-views``, ``make grade-ir-drop`` and so on). ``make grade-underrun-bench``
+runs the underrun bench at 833 ps.
+
 Figures
 ~~~~~~~
 
@@ -195,97 +270,139 @@ The layout of release 2.0 is layout run 22 (``runs/22_grade_grid.rst``, which
 also gives the figures of release 1.1 beside it).
 
 Release 2.0 is signed off. ``signoff run signoff/pacg_1200.toml --release``
-on the tree committed as ``8cb9344`` gives ``SIGNOFF PASS`` with 32 checks and
-11 planted faults caught (``runs/22_grade_release_report.txt``). The
-figures below were recorded by the full run with ``--record`` on run 22
-(``runs/22_signoff_report.txt``), which the release run held within their
-bounds.
+on the tree committed as ``8cb9344`` gives ``SIGNOFF PASS`` with 32 checks,
+bench, coverage, mutants and gate simulation passing with the grade's bench
+patch, and 11 planted faults caught (``runs/22_grade_release_report.txt``).
+The figures below were recorded by sign-off's full run with ``--record`` on
+run 22, on the tree committed as ``a0f9538`` (``runs/22_signoff_report.txt``),
+and by the project's own checks, with release 1.1's beside them in
+``runs/22_grade_grid.rst``. The release run with the grade's bench patch left
+every recorded figure as it was, and its bench, coverage, mutant and fault
+figures are in the table.
 
-The bench's underrun run needs the grade's own bench patch,
-``eco/grade_bench.patch``, applied to the grade's copy after release 1.1's.
-At 833 ps no APB edge gives a ``STATUS`` read exactly one execution edge, so
-the patched run judges each read against both candidate edges, as the
-interface description allows, and places the setting edge before, between
-and on them in each of eight phase bins. At 889 ps it runs as before. The
+Release 2.0 was open until its bench was mended. Before the patch, the release
+run gave ``SIGNOFF FAIL`` on the bench's underrun run alone
+(``runs/22_release_report.txt``). That run waited for an ``apb_clk`` edge that
+gives a ``STATUS`` read exactly one possible execution edge, and at 833 ps
+there is none, since six ``core_clk`` periods (4,998 ps) fall short of one APB
+period and 60 ps. The grade's own bench patch, ``eco/grade_bench.patch``, is
+applied to the grade's copy after release 1.1's. The patched run judges each
+read against both candidate edges, as the interface description allows, until
+each of eight phase bins holds reads with the setting edge before, between and
+on the candidates. At 889 ps it runs as before. The locked files stay as they
+were, so releases 1.0 and 1.1 keep their benches (design review G9). The
 record of the patch and the sign-off is ``runs/22_grade_signoff.rst``.
+
+The grade's register interface bench also runs its core reset test at
+``apb_clk`` 8.34 ns, which catches a mutant of the reset guard that survived
+at 833 ps (design review G10).
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Target
+   * - Target
      - Release 2.0 (run 22)
      - Source
-   * - ``core_clk`` at SS
-     - 833 ps
-     - met, setup slack +28.7 ps
+   * - Setup at SS at 833 ps, hold at SS / TT / FF, shift at 10 ns
+     - setup +28.7 ps; hold +26.3 / +15.2 / +8.8 ps; shift setup +545.1 ps,
+       hold +8.8 ps
      - sign-off slack
-   * - Hold, SS / TT / FF
-     - no violation
-     - +26.3 / +15.2 / +8.8 ps
-     - sign-off slack
-   * - Shift mode at 10 ns
-     - no violation
-     - setup +545.1 ps, hold +8.8 ps
-     - sign-off slack
-   * - With the top's wires on the reserved tracks
-     - ECO margins, 0 ps setup and 6 ps hold
-     - setup +3.0 ps at SS, hold +8.7 ps at FF (flow extraction)
+   * - ECO margins with the top's wires on the reserved tracks (0 ps setup,
+       6 ps hold, flow extraction)
+     - setup at SS +3.0 ps, hold at FF +8.7 ps; block alone +21.8 and +9.2 ps
      - ``make grade-reserved-tracks``
-   * - Port budgets
-     - 400, 355, 445 ps and 2.5 ns outside the block
-     - met
+   * - Same slot
+     - frozen passes with release 1.0's ports, pins, pin order and outline;
+       the LEF equals release 1.0's but for its first line (725 pins equal)
+     - sign-off frozen, ``views/2.0/pacg.lef``
+   * - Port budgets of 400, 355, 445 ps and 2.5 ns outside the block, 56 ps
+       less than at 889 ps
+     - met; the input class keeps +13.0 ps with the top's wires, after the 5%
+       derate on the insertion (design review G2)
      - sign-off sdc, constrained, slack
-   * - Starting utilization
-     - at most 48% in release 1.0's outline
-     - 46.28%
-     - ``make grade-check-floorplan``
-   * - SLVT share
-     - at most 25%
+   * - Starting utilization in release 1.0's outline, at most 48%
+     - 46.28% (release 1.0: 46.03%)
+     - ``make grade-check-floorplan``, ``make grade-utilization-fails``
+   * - SLVT share, at most 25%
      - 10.1%
      - ``make grade-check-slvt``
-   * - Static drop, 1.6 mW per SRAM
-     - 2% per rail, 1.67% the block's share
-     - 0.58% / 0.53% at 46.97 mW (sign-off); 1.18% / 1.23% at 88.7 mW
-       (own check, default activity)
+   * - Static IR drop, 2% per rail, 1.6 mW per SRAM
+     - 0.58% on ``VDD`` and 0.53% on ``VSS`` at the workload's 46.97 mW
+       (sign-off); 1.18% and 1.23% at TT with default activity, 88.7 mW (own
+       check), inside the block's 1.67% share
      - sign-off ir, ``make grade-ir-drop``
-   * - Clock insertion, SS / TT / FF
-     - 250 ps, six levels
-     - 244.9 / 180.0 / 146.7 ps, every register on level 6
-     - ``make grade-check-clock``
-   * - Throughput and latency
-     - 4 samples a cycle, 11 cycles on both outputs
-     - 4.0, 11, mismatch 0
-     - sign-off bench
-   * - Bench, coverage, mutants
-     - every run passing; 90% of lines and branches; 85% of mutants, 70% of
-       control mutants
-     - 16 of 16 runs, also on both netlists; 100% and 100%; 30 of 30 and
-       20 of 20
-     - sign-off bench, gatesim, coverage, mutants
-   * - Cells
-     - 52,000 planned, 78,000 allowed synthesized
+   * - M7 reservation, M8 and M9 for power
+     - no block shape on a reserved track, nothing but supplies above M7
+     - ``make grade-check-backend``
+   * - Throughput, latency
+     - 4.0 samples a cycle; 11 cycles on both outputs, mismatch 0
+     - sign-off bench (workload run)
+   * - Clock tree, insertion at most 250 ps with six levels
+     - every register on level 6; insertion 244.9 / 180.0 / 146.7 ps at SS /
+       TT / FF; register skew 15.5 ps at SS; port registers within 3.7 ps of
+       their mean (sign-off)
+     - ``make grade-check-clock``, sign-off clocks
+   * - Scan
+     - 8 chains, 570 flops in each of chains 0 to 6, 85 on ``apb_clk``; every
+       chain shifts
+     - ``make grade-scan-shift``
+   * - Four-state reset check
+     - no control output unknown; ``STATUS`` and ``PARAM`` read after each
+       reset
+     - ``make grade-sim-xcheck``
+   * - Spares
+     - 216 in 18 islands of 12, two flops each, by release 1.0's rules
+     - ``make grade-check-floorplan``
+   * - Cells, 52,000 planned, 78,000 allowed synthesized
      - 20,925 synthesized, 26,349 placed
      - sign-off size, placement
-   * - Power on the workload at TT
-     - no limit
-     - 46.97 mW (release 1.1: 43.96 mW)
-     - sign-off power
-
-The equivalence checker proves the synthesized, placed and routed netlists
-equal to the grade's RTL in full (``make grade-equivalence``,
-``grade-equivalence-layout``, ``grade-equivalence-routed``). Sign-off's equiv
-proves the routed netlist equal to the synthesized one, and its rtl check
-compares the routed netlist with the RTL, 732 of its 13,237 points on random
-runs.
+   * - Equivalence
+     - the equivalence checker proves the synthesized, placed and routed
+       netlists equal to the grade's RTL in full; sign-off's equiv proves
+       routed equal to synthesized; sign-off's rtl compares routed with the
+       RTL, with 732 of 13,237 points (register next states) on 64 random
+       runs
+     - ``make grade-equivalence``, ``grade-equivalence-layout``,
+       ``grade-equivalence-routed``; sign-off equiv, rtl
+   * - Bench, coverage (90% of lines and branches), mutants (85%, and 70% of
+       control mutants), gate simulation
+     - 16 of 16 bench runs pass with the grade's bench patch, the underrun
+       run with 2 reads of one candidate edge and 30 of two; coverage 100% of
+       lines and branches; mutants 30 of 30 and 20 of 20; gate simulation 24
+       of 24, on both netlists; draws with ``--seed 2`` and ``--seed 3``
+       leave none and the two of release 1.0's draw
+     - sign-off bench, coverage, mutants, gatesim;
+       ``runs/22_grade_signoff.rst``
+   * - Planted faults
+     - 11 of 11 with ``--release``: release 1.0's nine layout and scan faults
+       planted in the grade's build, and release 1.1's underrun fault,
+       planted once for the bench's underrun run and once for the four-state
+       reset check
+     - sign-off faults
+   * - DRC, LVS, routing
+     - 0 markers outside the stock rules in the windows drawn, LVS clean, 0
+       router violations
+     - sign-off drc, lvs, routing
+   * - DRC windows, every window of 10 um
+     - all 150 drawn by the release run and 34 further seeds, no marker
+       outside the stock rules; the last 23, 5 of standard cells and 18
+       mostly over the SRAM black boxes, by 16 seeds picked from the draws of
+       200 more
+     - ``runs/22_drc_windows.rst``
+   * - Power on the workload at TT (no limit)
+     - 46.97 mW against release 1.1's 43.96 mW; by group in the integration
+       notes
+     - sign-off power, ``make grade-power-groups``
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The grade's bench patch is the grade's own until the locked bench files
-  are next reviewed. The reads whose setting edge falls between their two
-  candidate edges all returned 0 in simulation, so the allowance for 1 is
-  not exercised.
+* The grade's bench patch is now one of the locked files. In zero-delay
+  simulation the design executes every read at its first candidate edge, so
+  the reads with the setting edge between their two candidates all returned
+  0, and the allowance for 1 is never used. Reads with three or more
+  candidate edges are judged only where the flag holds over all of them, as
+  in release 1.1.
 * The SRAM figures rest on the typical-only view. A real FF view may ask at
   most 66.2 ps of hold on ``ce_in``.
 * With the top's wires, setup at SS keeps 3.0 ps by the flow's extraction.
@@ -334,6 +451,11 @@ in ``views/1.1/`` (``make eco-release-views``) and listed under
 ``[[rebuilt]]`` in the ECO configuration. The LEF equals release 1.0's apart
 from its first line.
 
+``make eco-layout`` runs the ECO stage on release 1.0's routed database, and
+``make eco-views`` builds its views. ``make eco-bench`` runs sign-off's lock,
+design and bench on the patched copy, and ``make eco-equivalence`` proves the
+routed netlist against the patched RTL.
+
 Figures
 ~~~~~~~
 
@@ -344,42 +466,61 @@ fault caught (``runs/18_release_report.txt``). Its figures were recorded just
 before by a run of 30 checks at ``3d45b37`` (``runs/18_signoff_report.txt``),
 since sign-off refuses ``--record`` with ``--release``.
 
+Release 1.1's sign-off gives release 1.0's figures but for setup at SS (+43.4
+against +43.5 ps) and the synthesized cell count of its patched RTL (20,615
+against 20,664). The table gives the ECO's own targets
+(``runs/18_underrun_eco.rst``).
+
 .. list-table::
    :header-rows: 1
 
    * - Target of the ECO
      - Result
      - Source
-   * - Metal only
-     - no cell added, removed, resized or moved; base layers, ports, pins,
-       pin order, outline and clock tree equal to release 1.0's but for the
-       flag's flop on its leaf
+   * - Metal only: no cell added, removed, resized or moved
+     - 0, 0, 0, 0; base layers, ports, pins, pin order and outline equal to
+       release 1.0's; the clock tree equal but for the flag's flop on its leaf
      - sign-off frozen and goals
-   * - Fewest masks
-     - M2 to M5 and V1 to V4 changed; nothing on V5 and above
+   * - Fewest masks: nothing on M6 and above or V5 and above
+     - V5 to M9 unchanged; M2 to M5 and V1 to V4 changed (8 masks), M1
+       unchanged
      - sign-off frozen (V5 to M9 held), ``scripts/compare_gds_layers``
    * - Sign-off in both modes
      - ``SIGNOFF PASS``, 32 checks with ``--release``; setup at SS +43.4 ps,
        hold at SS, TT and FF +22.2, +13.2 and +8.7 ps
-     - ``signoff run signoff/pacg_eco.toml``
-   * - Equivalence
+     - ``signoff run signoff/pacg_eco.toml --release`` at ``6fcb254``
+   * - Equivalence with the patched RTL
      - The equivalence checker proves the routed netlist equal to the
        patched RTL in full. Sign-off's equiv proves it equal to the patched
        RTL synthesized, and its rtl compares it with the patched RTL, with
        735 of 13,237 points on random runs.
      - ``make eco-equivalence``, sign-off equiv and rtl
-   * - The top's wires on the reserved tracks
-     - setup at SS +17.1 ps, hold at FF +6.0 ps (block alone +37.0 and
-       +6.1 ps), the ECO margins of 0 and 6 ps kept
+   * - ECO margins with the top's wires on the reserved tracks (0 ps setup,
+       6 ps hold)
+     - setup at SS +17.1 ps, hold at FF +6.0 ps; block alone +37.0 and
+       +6.1 ps (flow extraction)
      - ``make eco-reserved-tracks``
    * - Tests of the flag
-     - the underrun run and every ``STATUS`` read checked against the model;
-       mutants 100% and 100%; coverage 100%
-     - sign-off bench, mutants, coverage
+     - a new bench run, the underrun run, and every ``STATUS`` read checked
+       against the model; mutants 100% and 100%; coverage 100%; the planted
+       fault caught at a release
+     - sign-off bench, mutants, coverage, faults
+   * - Spares
+     - 11 of 216 used (5 in ``table_2``, 5 in ``branch_west``, 1 in
+       ``branch_centre``), 205 left
+     - integration notes
    * - DRC where the change lies
      - the 27 windows that changed nets cross drawn by ten seeds, no marker
        outside the stock rules
      - ``runs/18_underrun_eco.rst``
+   * - LEF pins
+     - unchanged: the LEF equals release 1.0's but for its first line
+     - ``views/1.1/pacg.lef``
+
+The four-state reset check reads ``STATUS`` and ``PARAM`` from the first APB
+edge that can take a transfer after each reset and fails on any unknown bit.
+It catches release 1.1's planted underrun fault on the patched copy and a
+``STATUS`` bit without its reset.
 
 From a fresh clone of ``f65eb62`` with ``build/`` empty, ``make signoff
 THREADS=8`` rebuilt both releases, passed the own checks of both (25 of 25)
@@ -387,18 +528,19 @@ and gave ``SIGNOFF PASS`` for each, with every recorded figure within its
 bound, in 32 min 21 s.
 
 Power on the workload is 43.96 mW and the worst static drop 0.96%, as in
-release 1.0. Eleven spares are used and 205 are left, listed by island in the
-integration notes.
+release 1.0. The integration notes list the spares by island.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The flag's flop is not scanned, so ATPG neither loads nor observes it, and
   a capture of ``response_data[3]`` under a ``STATUS`` read sees an unknown.
-* A flag that cleared one edge late cannot be seen at a port: two
-  executions are at least eight ``core_clk`` edges apart, so no read executes
-  on the edge where the late clear would show (interface description, Reads
-  near a start). This was found after the release and is stated in the
+* A flag that cleared one edge after the move from ``idle`` to ``active``
+  cannot be seen at a port. Two executions are at least eight ``core_clk``
+  edges apart, so the first read after a start executes eight edges after it,
+  or 16 edges after the stop when the start is written in ``draining``, and
+  never on the edge where the late clear would show (interface description,
+  Reads near a start). This was found after the release and is stated in the
   interface description.
 * The SRAM figures rest on the typical-only view, as in release 1.0.
 
@@ -414,10 +556,13 @@ M7 track left to the top. The RTL is frozen at ``f4b8a41`` with
 These notes are written against layout run 17, the final layout. It was built
 at ``5bf6654`` with 216 spare cells in 18 islands, the planned six-level clock
 tree and an ECO that repairs against the block alone and with a wire on every
-reserved M7 track. Every view, size and figure below is run 17's. The release
-run, ``signoff run signoff/pacg.toml --release`` at ``544f523``, gives
-``SIGNOFF PASS`` with 31 checks (frozen, antenna and levels do not apply), and
-its report is kept in ``runs/17_signoff_report.txt``.
+reserved M7 track (``runs/17_closure.rst``). Every view, size and figure
+below is run 17's. The release run, ``signoff run signoff/pacg.toml
+--release`` at ``544f523``, gives ``SIGNOFF PASS`` with 31 checks (frozen,
+antenna and levels do not apply), and its report is kept in
+``runs/17_signoff_report.txt``. Beside release 1.1, on the checkout of
+``87b71c8``, release 1.0 gave ``SIGNOFF PASS`` again with 31 checks, every
+recorded figure within its bound (``runs/18_release_1_0_signoff.txt``).
 
 Contents
 ~~~~~~~~
@@ -498,7 +643,10 @@ Rebuilding the views
 The views follow from the committed files and the routed database
 ``build/backend/final.odb``. From a clean checkout, ``make signoff-build``
 runs synthesis, the layout, every view and the layout checks, and
-``make signoff`` adds the own checks and the whole sign-off run. From a fresh
+``make signoff`` adds the own checks and the whole sign-off run. That run
+plants the project's faults (``[[fault]]`` in each configuration, patches in
+``tests/faults/``) and sees each caught, the RTL and model faults only with
+``--release``. From a fresh
 clone of ``89aab6c`` with ``build/`` empty, ``make signoff THREADS=8`` gave
 ``SIGNOFF PASS`` with every recorded figure equal in 28 min 37 s on 15 cores. On an existing
 routed database:
@@ -515,6 +663,25 @@ routed database:
 The SPEF and Liberty views come from a copy of the layout with a wire on
 every reserved M7 track (``make reserved-tracks`` builds it), so a change to
 the routed database rebuilds that copy as well.
+
+These targets run the project's own checks on the routed block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make scan-shift``
+     - shift simulation through all eight scan chains of the routed netlist
+   * - ``make ir-drop``, ``make reserved-tracks``
+     - static drop at TT, and timing with the top's wires on the reserved M7
+       tracks
+   * - ``make sram-budget``
+     - slack of each SRAM pin class at SS and FF, and the setup, hold and
+       clock-to-output that a real memory view may have
+   * - ``make power-groups``
+     - power at TT and SS on the workload's activity, by clock tree,
+       registers, combinational logic and SRAMs
 
 Figures of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,7 +702,8 @@ run held its figures to that record and passed.
      - Source
    * - Sign-off verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF PASS``, 31 checks, 18 of 18 planted faults caught
+     - ``SIGNOFF PASS``, 31 checks, 18 of 18 planted faults caught (10
+       layout, scan and four-state faults, 8 RTL and model faults)
      - sign-off, ``--release``
    * - ``core_clk`` setup at SS
      - 889 ps
@@ -574,13 +742,17 @@ run held its figures to that record and passed.
      - 20.8 ps
      - sign-off clocks
    * - Latest insertion of ``core_clk`` at SS, TT and FF
-     - 250 ps
+     - 250 ps, from the planned tree
      - 238.0, 176.0 and 143.7 ps, every register on level 6
      - ``make check-clock``
    * - Starting utilization
      - 46%
-     - 46.0% (netlist of the RTL freeze)
-     - floorplan stage
+     - 46.03% of the frozen core; 46.0% with the netlist of the RTL freeze
+     - ``make check-floorplan``, floorplan stage
+   * - Final utilization (cells, taps and macros)
+     -
+     - 50.6%
+     - sign-off placement
    * - SLVT share of cells
      - at most 25%
      - 13.3%
@@ -593,36 +765,44 @@ run held its figures to that record and passed.
      - sign-off ir, ``make ir-drop``
    * - Power on the sustained workload at TT
      - no limit
-     - 43.96 mW (estimate, SRAM view typical only)
-     - sign-off power
+     - 43.96 mW (estimate, SRAM view typical only); logic 6.7 mW over the
+       whole run, split by group in ``runs/17_power_sram.rst``
+     - sign-off power, ``make power-groups``
    * - M7 reservation
      - every third track untouched
      - no block shape within the keep-out of a reserved track, no signal
        above M7
      - ``make check-m7``, ``make check-layers``, sign-off routing
    * - Timing with the top's wires on the reserved tracks
-     - no violation
-     - setup at SS +17.2 ps, hold at FF +6.0 ps (flow extraction)
+     - no violation, the ECO's margins kept
+     - setup at SS +17.2 ps, hold at FF +6.0 ps (block alone +37.1 and
+       +6.1 ps; flow extraction)
      - ``make reserved-tracks``
    * - Throughput
      - 4 samples a cycle
      - 4.0 on the routed netlist
-     - workload run of ``make power-groups``
+     - bench workload, workload run of ``make power-groups``
    * - Latency, amplitude and phase
      - equal, at most 14 cycles
      - 11 cycles, mismatch 0, on the routed netlist
-     - workload run of ``make power-groups``
+     - bench, every run; workload run of ``make power-groups``
    * - Cell count
-     - 52,000 planned, sign-off's size check allows 1.5 times that (78,000
-       synthesized)
+     - about 25,700 placed cells at ``TAPS = 5`` (the requirements' estimate
+       of about 47,000 is not a target, see known limits); 52,000 planned,
+       and sign-off's size check allows 1.5 times that (78,000 synthesized)
+       in every release
      - 20,664 synthesized, 26,271 placed (234 of them spare and tie cells)
      - sign-off size, placement
-   * - Die area
-     - at most 13,772.5 um2
-     - 13,772.4 um2 (147.852 x 93.15 um)
-     - sign-off placement
+   * - Spare cells
+     - capacity for a metal-only change
+     - 216 in 18 islands, 0.76% of the cell area
+     - ``make check-floorplan``, ``runs/16_spare_cells.rst``
+   * - Outline and die area
+     - about 1.6:1, fixed; die at most 13,772.5 um2
+     - die 147.852 x 93.15 um (13,772.4 um2), core 145.692 x 90.99 um
+     - sign-off placement, goals
    * - DRC
-     - no class of error beyond a stock block's
+     - no class of error beyond a stock block's, in every window of 10 um
      - 0 markers outside the stock rules (18,562 in 14 stock rules) in the 36
        windows of the release run, and none in the 37 further seeds'
        windows, 148 of 150 drawn in all (``runs/17_drc_windows.rst``)
@@ -666,6 +846,22 @@ Open items
   release run and 37 further seeds drew 148 of them on run 17, with no
   marker outside the stock rules. The other 2, in the SRAM band, came up in
   no draw and are unchecked (``runs/17_drc_windows.rst``).
+* Mutant draws with ``--seed 2`` and ``--seed 3`` left 4 and 6 survivors in
+  the register interface of release 1.0. A register interface bench
+  (``tb/pacg_regs_tb.sv``, an extra bench of all four sign-off
+  configurations) resets each domain alone in mid-transfer at eight phases,
+  reads from the first APB edge that can take a transfer after each reset,
+  checks the edge of ``apb_pready``, and runs the handshake with ``apb_clk``
+  at 8.9 and 20 ns (and 8.34 ns in release 2.0) and ``core_clk`` at 29.3 ns.
+  Sign-off's draws now catch 8 of the 10 in each release, the request
+  synchronizer's reset value and the early acknowledge among them. The other
+  two change no port in a cycle that the interface defines. A ``finish``
+  that ignores the core-in-reset flag changes only ``apb_prdata`` after a
+  read ended by ``apb_pslverr``, and phase 3's AM-PM SRAM enabled without the
+  valid is read only where no group or table read takes the data
+  (``runs/19_test_holes.rst``). The bench also showed two limits of the
+  handshake far from the specified clock ratio, which the interface
+  description now states.
 
 Known limits
 ~~~~~~~~~~~~
@@ -674,7 +870,8 @@ Known limits
   through it is an estimate with a 10% derate, and its power (the view's
   figure plus 1.5 mW for each macro) is an assumption, so the drop figures
   rest on it too. The integration notes give the timing that a real view must
-  meet, and ``runs/17_power_sram.rst`` the power by group.
+  meet, and ``runs/17_power_sram.rst`` the power by group. The chip enable's
+  hold at FF binds, and a real view may ask at most 66.5 ps of it.
 * The kit has no SRAM layout. The GDS holds empty cells for the macros, and
   LVS and DRC take them as their LEF pins.
 * ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to the
@@ -697,10 +894,16 @@ Known limits
   synthesized cells, so ``TAPS`` is 5, the largest accepted value, and the
   specification corrects the planned size to about 25,700 placed cells. The
   limits give 52,000 cells, twice that, as the planned figure, and
-  sign-off's size check allows the synthesized netlist 1.5 times it, 78,000. Run 17 places
-  26,271 cells, 234 of them spare and tie cells.
+  sign-off's size check allows the synthesized netlist of each release 1.5
+  times it, 78,000. Run 17 places 26,271 cells, 234 of them spare and tie
+  cells.
+* The block is flat, so there is no timing across a hierarchy to check.
 * The clock tree check bounds insertion at 250 ps, the planned 237 ps at SS
   with 5% margin, and run 17 reaches 238.0 ps. A tree with a seventh level
   adds 30 to 38 ps and fails the check.
+* The clock tree's level count follows the builder's leaf clustering, which
+  flips between neighbouring sizes and also depends on the trees built before
+  it in the same session. The stage tries four planned sizes and stops when
+  none gives six levels. Release 2.0 tries size 16 first.
 * Chain 7 shifts on ``apb_clk``. A top that joins it to a ``core_clk`` chain
   must add its own lock-up latch.

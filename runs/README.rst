@@ -273,7 +273,9 @@ violations and the rules of sign-off's deck that stock blocks do not break.
 Runs 20 to 22 are release 2.0, the 1.2 GHz grade, built in ``build/grade`` and timed at 833 ps.
 Runs 23 and 24 are release 3.0, release 1.1's function in the smaller slot (die 132.732 x 82.89 um),
 built in ``build/compact`` at 889 ps. The picture ``pacg_3_0_placed.png`` is run 23's placement with
-the band at 19.44 um, and ``pacg_3_0_routed.png`` run 24's routed block.
+the band at 19.44 um, and ``pacg_3_0_routed.png`` run 24's routed block. ``pacg_routed.png``, at
+the same scale, is run 17's routed block, which release 1.1 shares, and ``pacg_2_0_routed.png`` is
+run 22's.
 Record ``19_test_holes.rst`` and ``underrun_bench_833.rst`` change no layout: they record the tests
 added for release 1.1's open items and the underrun bench that runs at 833 ps. Record
 ``22_grade_signoff.rst`` changes no layout either: it records the grade's bench patch, with which
