@@ -1536,3 +1536,210 @@ plan estimated came out as follows:
   at SS, inside the 250 ps bound.
 * The spare islands, the scan chains (570 flops in each of chains 0 to 6, 85
   in chain 7) and the south pins' table held in the floorplan check.
+
+Leakage recovery (release 3.1)
+------------------------------
+
+Release 3.1 is release 3.0 with lower leakage. Release 3.0 closed with slack
+on most paths, yet all its standard cells are LVT or SLVT. In the kit the
+three threshold flavors of a cell have the same footprint, pins and metal,
+and differ only in the implant layers (LVT 98/0, SLVT 97/0, none for RVT). An
+SLVT cell leaks about ten times its LVT twin at TT, and an LVT cell about ten
+times its RVT twin, for about 20% and 29% more delay at SS. So we move data
+path cells to the highest flavor that their slack allows, by a scripted ECO
+stage on release 3.0's routed database. Places, sizes, wires and vias stay,
+the top keeps release 3.0's LEF and takes new Liberty views, and only the
+implant layers of the GDS change. Releases 1.0 to 3.0 keep their flavors.
+
+Power of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+Power of run 24 on the workload (whole run, 22.7 us) by group and kind, from
+``make compact-power-groups``, in mW. The SRAMs' own figures come from their
+typical-only view, the same at both corners, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - TT internal
+     - TT switching
+     - TT leakage
+     - SS internal
+     - SS switching
+     - SS leakage
+   * - Clock tree
+     - 0.988
+     - 0.975
+     - 0.002
+     - 0.811
+     - 0.761
+     - 0.022
+   * - Registers
+     - 2.657
+     - 0.309
+     - 0.011
+     - 2.186
+     - 0.239
+     - 0.105
+   * - Combinational logic
+     - 0.777
+     - 0.940
+     - 0.058
+     - 0.746
+     - 0.724
+     - 0.424
+   * - SRAMs, view
+     - 24.214
+     - 0.007
+     - 1.031
+     - 24.214
+     - 0.007
+     - 1.031
+   * - Total
+     - 28.636
+     - 2.231
+     - 1.102
+     - 27.958
+     - 1.731
+     - 1.582
+
+Leakage is 3.4% of the block's power at TT and 5.1% at SS, and the SRAMs'
+view holds 94% of it at TT. The standard cells leak 71.2 uW at TT and 551.0
+uW at SS, 7.7 times as much. Sign-off reads 71.4 uW at TT (its leakage of
+1.1026 mW less the SRAMs' 8 x 0.1289 mW), so the 50% target is 35.7 uW.
+
+By flavor and unit, from ``make leakage-split`` on the same tables
+(combinational cells go to the unit of the first register that they feed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - LVT cells
+     - SLVT cells
+     - TT uW, LVT / SLVT
+     - SS uW, LVT / SLVT
+   * - ``g_phase[*].u_branch``
+     - 7,888
+     - 3,045
+     - 11.54 / 34.03
+     - 110.67 / 208.28
+   * - ``g_quarter[*].u_output``
+     - 3,562
+     - 82
+     - 4.81 / 0.65
+     - 45.13 / 4.33
+   * - ``g_phase[*].u_pair``
+     - 2,388
+     - 81
+     - 3.54 / 0.42
+     - 33.99 / 2.61
+   * - ``g_phase[*].u_predistort``
+     - 1,668
+     - 130
+     - 1.98 / 1.13
+     - 19.32 / 7.11
+   * - ``u_phase_delay``
+     - 1,691
+     - 34
+     - 2.49 / 0.15
+     - 24.46 / 0.75
+   * - Other units and ports
+     - 4,635
+     - 265
+     - 5.36 / 2.95
+     - 52.98 / 18.02
+   * - Clock tree
+     - 368
+     - 0
+     - 1.93 / 0
+     - 21.50 / 0
+   * - Spare cells
+     - 234
+     - 0
+     - 0.23 / 0
+     - 1.86 / 0
+   * - Standard cells
+     - 22,434
+     - 3,637
+     - 31.88 / 39.33
+     - 309.91 / 241.10
+
+SLVT is 14% of the cells and 55% of the leakage at TT, and 84% of the SLVT
+cells sit in the four branch units, whose multipliers hold the longest
+paths.
+
+Slack
+~~~~~
+
+The swap's candidates are the 25,422 cells outside the clock tree, the spare
+cells and the synchronizers. By the worst setup slack through each cell at
+SS, with and without the top's wires (the wired figure binds), at the start
+of the swap (run 25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavor
+     - Within 20 ps
+     - 20 to 50 ps
+     - 50 to 100 ps
+     - 100 ps or more
+   * - SLVT cells
+     - 0
+     - 193
+     - 2,668
+     - 775
+   * - LVT cells
+     - 0
+     - 113
+     - 2,639
+     - 19,034
+
+No cell is within 20 ps, since the worst path keeps 33.0 ps. A move to RVT
+costs a cell about 29% of its delay, and a path of 20 cells at 889 ps needs
+about 200 ps of slack to take it on every cell, so slack alone bounds the
+saving loosely. If every cell with 50 ps moved to RVT and every SLVT cell
+with 20 ps to LVT, the candidates would leak 4.6 uW in place of 83.0 uW by
+the library tables, 95% less. Cells on one path share its slack, so we
+expected well under that but more than the 50% target, because the SLVT
+cells alone hold 55% and most of them have 50 ps or more.
+
+Order and rules
+~~~~~~~~~~~~~~~
+
+* SLVT cells move to LVT first, then LVT cells to RVT. A move from SLVT to
+  LVT saves about ten times the leakage of a move from LVT to RVT for a
+  smaller part of the slack, so it gets the slack first.
+* Each pass runs in batches by the worst setup slack through a cell: 200,
+  100, 70, 50, 35, 25, 18, 12 and 8 ps. A batch moves every remaining
+  candidate at or above its threshold at once.
+* After each batch the timer reads setup at SS and hold at FF on both of
+  release 3.0's extractions: the block alone, and the block with the top's
+  wires (coupling twice for setup, none for hold). It times the design in
+  full each round, because its incremental update after a master swap kept
+  stale arrivals on some paths.
+* A failing setup path gives back moves of the batch on it, least leakage
+  saved per ps first, until their nominal delay covers the miss and 1 ps.
+  Where no move lies on the path, the moves beside it and in its endpoint's
+  fan-in are undone, since the timer carries the worst input slew to each
+  output. A hold miss or a new slew, load or fan-out violation undoes the
+  moves beside its path and in its fan-in. Rounds repeat until nothing
+  fails, and an undone move is never tried again.
+* The swap keeps 5 ps of setup over the 0 ps margin and the 6 ps hold
+  margin, against the spread between the flow's extraction and a top's
+  flat timing.
+
+Left alone, with the reason:
+
+* The clock tree and its 27 clock gates (368 cells), so that insertion and
+  skew stay release 3.0's. Registers do move, and an RVT flop loads its
+  leaf with about 3% less clock pin capacitance, which the timer sees.
+* The 234 spare cells, which keep the speed that a later metal-only fix at
+  889 ps counts on. They leak 0.23 uW at TT.
+* The 47 cells of the five synchronizers, whose flops keep their resolution
+  time, which a higher threshold lengthens.
+
+Scan path cells move like any data cell. In shift mode the chains have over
+500 ps of setup at 10 ns, and slower cells only add hold.
