@@ -17,7 +17,7 @@ VT_SETUP_MARGIN := 5
 VT_BATCHES := 200 100 70 50 35 25 18 12 8
 
 LEAKAGE_MAKE = $(COMPACT_MAKE) -o $(COMPACT_DIR)/layout/scan_chains.txt LEAKAGE=1 VT_FLAVORS='$(LEAKAGE_FLAVORS)' \
-    BACKEND_DIR=$(LEAKAGE_BACKEND) SCAN_DIR=$(LEAKAGE_DIR)/scan SIGNOFF_CONFIG=signoff/$(TOP)_leakage.toml \
+    BACKEND_DIR=$(LEAKAGE_BACKEND) SCAN_DIR=$(LEAKAGE_DIR)/scan SIM_DIR=$(LEAKAGE_DIR)/sim SIGNOFF_CONFIG=signoff/$(TOP)_leakage.toml \
     SIGNOFF_RUN_NAME=leakage_early VIEW_HEADER='$(LEAKAGE_VIEW_HEADER)'
 
 # CELL TABLE
@@ -57,20 +57,35 @@ leakage-start: $(COMPACT_DESIGN)
 leakage-layout: leakage-start $(LEAKAGE_CELLS)
 	@$(LEAKAGE_MAKE) $(LEAKAGE_BACKEND)/final.odb
 
-# Release 3.1's LEF and Liberty, committed beside those of the other releases. The LEF must equal
-# release 3.0's but for its first line.
+# Release 3.1's LEF and Liberty, committed beside those of the other releases.
 LEAKAGE_RELEASE_DIR := views/3.1
 LEAKAGE_VIEWS_DIR := $(LEAKAGE_BACKEND)/views
 
-.PHONY: leakage-release-views leakage-lef-unchanged
+.PHONY: leakage-release-views leakage-lef-compare
 leakage-release-views: leakage-views
 	$(call copy_release_views,$(LEAKAGE_VIEWS_DIR),$(LEAKAGE_RELEASE_DIR),leakage-release-views)
 
-leakage-lef-unchanged: leakage-views compact-views
+# Past its first line the LEF must equal release 3.0's, but for the die-sized obstructions on the
+# RVT layers, which the abstract gives every device layer that its cells use.
+LEAKAGE_LEF = $(LEAKAGE_VIEWS_DIR)/$(TOP).lef
+LEAKAGE_LEF_ADDED := LAYER RVTN ; RECT 0 0 132.732 82.89 ; LAYER RVTP ; RECT 0 0 132.732 82.89 ;
+
+leakage-lef-compare: leakage-views compact-views
 	tail -n +2 $(COMPACT_VIEWS_DIR)/$(TOP).lef > $(LEAKAGE_DIR)/lef_3_0.txt
-	tail -n +2 $(LEAKAGE_VIEWS_DIR)/$(TOP).lef > $(LEAKAGE_DIR)/lef_3_1.txt
-	test -s $(LEAKAGE_DIR)/lef_3_1.txt && cmp $(LEAKAGE_DIR)/lef_3_0.txt $(LEAKAGE_DIR)/lef_3_1.txt
-	@echo "LEF of release 3.1 equals release 3.0's but for line 1"
+	tail -n +2 $(LEAKAGE_LEF) > $(LEAKAGE_DIR)/lef_3_1.txt
+	test -s $(LEAKAGE_DIR)/lef_3_1.txt
+	diff $(LEAKAGE_DIR)/lef_3_0.txt $(LEAKAGE_DIR)/lef_3_1.txt > $(LEAKAGE_DIR)/lef.diff; test $$? -eq 1
+	test "$$(grep -c '^<' $(LEAKAGE_DIR)/lef.diff)" = 0
+	test "$$(sed -n 's/^> *//p' $(LEAKAGE_DIR)/lef.diff | tr -s ' ' | tr '\n' ' ')" = "$(LEAKAGE_LEF_ADDED) "
+	@echo "LEF of release 3.1: release 3.0's with the RVT layers' obstructions added"
+
+# The comparison must fail on a copy with one pin shape more.
+.PHONY: leakage-lef-compare-fails
+leakage-lef-compare-fails: leakage-views
+	awk '/^ *PIN pa_word\[0\]/ {pin = 1} pin && /^ *RECT / && !done {print; done = 1} {print}' \
+	    $(LEAKAGE_VIEWS_DIR)/$(TOP).lef > $(LEAKAGE_DIR)/extra_shape.lef
+	test "$$(diff $(LEAKAGE_VIEWS_DIR)/$(TOP).lef $(LEAKAGE_DIR)/extra_shape.lef | grep -c '^>')" = 1
+	! $(MAKE) --no-print-directory leakage-lef-compare LEAKAGE_LEF=$(LEAKAGE_DIR)/extra_shape.lef
 
 # EQUIVALENCE
 # The routed netlist against release 3.0's, register by register, with every port compared and
@@ -99,9 +114,13 @@ define netlist_equivalence
 	    status=$$?; tail -2 eqcheck.log; exit $$status
 endef
 
-.PHONY: leakage-equivalence leakage-equivalence-fails
+.PHONY: leakage-equivalence leakage-equivalence-fails leakage-equivalence-job
 leakage-equivalence: leakage-layout
-	$(call netlist_equivalence,$(LEAKAGE_EQ_DIR),$(LEAKAGE_BACKEND)/final.v)
+	@$(MAKE) --no-print-directory leakage-equivalence-job
+
+LEAKAGE_EQ_NETLIST = $(LEAKAGE_BACKEND)/final.v
+leakage-equivalence-job:
+	$(call netlist_equivalence,$(LEAKAGE_EQ_DIR),$(LEAKAGE_EQ_NETLIST))
 
 # The proof must fail on a copy of the netlist with one swapped AND gate turned into an OR gate.
 LEAKAGE_EQ_FAULT_DIR := $(LEAKAGE_DIR)/eq_and_to_or
@@ -109,14 +128,58 @@ LEAKAGE_EQ_FAULT_DIR := $(LEAKAGE_DIR)/eq_and_to_or
 leakage-equivalence-fails: leakage-layout
 	sed '0,/^ AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(LEAKAGE_BACKEND)/final.v > $(LEAKAGE_DIR)/and_to_or.v
 	test "$$(diff $(LEAKAGE_BACKEND)/final.v $(LEAKAGE_DIR)/and_to_or.v | grep -c '^>')" = 1
-	! $(call netlist_equivalence,$(LEAKAGE_EQ_FAULT_DIR),$(LEAKAGE_DIR)/and_to_or.v)
+	! $(MAKE) --no-print-directory leakage-equivalence-job LEAKAGE_EQ_DIR=$(LEAKAGE_EQ_FAULT_DIR) \
+	    LEAKAGE_EQ_NETLIST=$(LEAKAGE_DIR)/and_to_or.v
 	grep -q 'Verdict: NOT-EQUIVALENT' $(LEAKAGE_EQ_FAULT_DIR)/eqcheck.log
+
+# GDS LAYERS
+# Every layer of release 3.1's GDS but the LVT and SLVT implants equals release 3.0's, shape for
+# shape and label for label. The comparison must fail on a copy with one M2 shape more.
+COMPARE_GDS = python3 scripts/compare_gds_layers --before $(COMPACT_BACKEND)/final.gds --top $(TOP) \
+              --allow 97/0 --allow 98/0 --names $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+.PHONY: leakage-gds-layers leakage-gds-layers-fails
+leakage-gds-layers: leakage-views compact-views
+	$(COMPARE_GDS) --after $(LEAKAGE_BACKEND)/final.gds --report $(LEAKAGE_DIR)/gds_layers.rpt > /dev/null
+	tail -1 $(LEAKAGE_DIR)/gds_layers.rpt
+
+leakage-gds-layers-fails: leakage-views compact-views
+	python3 tests/cases/plant_m2_shape.py $(LEAKAGE_BACKEND)/final.gds $(LEAKAGE_DIR)/m2_shape.gds
+	! $(COMPARE_GDS) --after $(LEAKAGE_DIR)/m2_shape.gds > $(LEAKAGE_DIR)/m2_shape.log 2>&1
+	grep '^FAIL  gds layers: layers differ: 20/0$$' $(LEAKAGE_DIR)/m2_shape.log
+
+# LEAKAGE BY FLAVOR
+# Standard-cell leakage of releases 3.0 and 3.1 at TT and SS, by group, unit and flavor, from the
+# per-instance tables of the power reports.
+LEAKAGE_SPLIT = python3 scripts/leakage_split --libs $(call flavor_libs,SS) $(SRAM_LIB)
+
+.PHONY: leakage-split
+leakage-split: leakage-power-groups compact-power-groups
+	$(LEAKAGE_SPLIT) --netlist $(COMPACT_BACKEND)/final.v --corner TT=$(COMPACT_BACKEND)/power/power_tt.tsv \
+	    --corner SS=$(COMPACT_BACKEND)/power/power_ss.tsv --out $(LEAKAGE_DIR)/leakage_3_0.rpt > /dev/null
+	$(LEAKAGE_SPLIT) --netlist $(LEAKAGE_BACKEND)/final.v --corner TT=$(LEAKAGE_BACKEND)/power/power_tt.tsv \
+	    --corner SS=$(LEAKAGE_BACKEND)/power/power_ss.tsv --out $(LEAKAGE_DIR)/leakage_3_1.rpt > /dev/null
+	grep -h -E '^(TT|SS):' $(LEAKAGE_DIR)/leakage_3_0.rpt $(LEAKAGE_DIR)/leakage_3_1.rpt
+
+# The split must refuse release 3.1's TT table with one leakage value garbled, and with one row
+# dropped.
+.PHONY: leakage-split-fails
+leakage-split-fails: leakage-power-groups
+	python3 tests/cases/spoil_power_table.py $(LEAKAGE_BACKEND)/power/power_tt.tsv garble $(LEAKAGE_DIR)/garbled.tsv
+	! $(LEAKAGE_SPLIT) --netlist $(LEAKAGE_BACKEND)/final.v --corner TT=$(LEAKAGE_DIR)/garbled.tsv \
+	    > /dev/null 2> $(LEAKAGE_DIR)/garbled.log
+	grep '^FAIL  leakage split: .*non-numeric value' $(LEAKAGE_DIR)/garbled.log
+	python3 tests/cases/spoil_power_table.py $(LEAKAGE_BACKEND)/power/power_tt.tsv drop $(LEAKAGE_DIR)/dropped.tsv
+	! $(LEAKAGE_SPLIT) --netlist $(LEAKAGE_BACKEND)/final.v --corner TT=$(LEAKAGE_DIR)/dropped.tsv \
+	    > /dev/null 2> $(LEAKAGE_DIR)/dropped.log
+	grep '^FAIL  leakage split: .*: 1 netlist instances not in the table' $(LEAKAGE_DIR)/dropped.log
 
 # The checks of this release that make signoff runs besides its sign-off. Release 1.0's checks of
 # the routed layout serve, made by the second make.
-LEAKAGE_OWN_CHECKS = leakage-views leakage-lef-unchanged leakage-equivalence leakage-equivalence-fails \
+LEAKAGE_OWN_CHECKS = leakage-views leakage-lef-compare leakage-lef-compare-fails leakage-equivalence leakage-equivalence-fails \
+                     leakage-gds-layers leakage-gds-layers-fails \
                      $(addprefix leakage-,check-backend reserved-tracks reserved-tracks-fails ir-drop equivalence-routed \
-                     scan-shift scan-description-fails sram-budget power-groups)
+                     scan-shift scan-description-fails sram-budget power-groups) leakage-split leakage-split-fails
 
 # The targets with which sign-off plants its faults run on the build as it stands, since a copy of
 # the build with new file dates must rerun no stage of release 3.0 or of the swap.
