@@ -18,6 +18,10 @@ foreach corner {ss ff} {
 }
 set setup_margin $::env(VT_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# The scan enable and test mode trees are timed too, as in the repair stages, or their cells would
+# read no slack and move unchecked.
+free_test_ports
 report_corner_slack "input"
 
 # CELL TABLE
@@ -326,9 +330,17 @@ proc run_batch {threshold from to} {
         lassign [dict get $::candidates $name] inst function flavor failed
         dict set ::candidates $name [list $inst $function $to $failed]
     }
+    sta::delays_invalid
     puts [format "%-2s to %-2s at %5.1f ps: %5d moves tried, %5d undone in %2d rounds, setup %.1f ps, hold %.1f ps" \
         $from $to $threshold $tried $::undone $round [worst max {ss ss_wired}] [worst min {ff ff_wired}]]
 }
+
+# Setup endpoints within 10 ps of the swap's margin.
+proc near_endpoints {} {
+    return [llength [find_timing_paths -path_delay max -slack_max [expr {$::setup_margin + 10.0}] \
+        -group_path_count 100000 -endpoint_path_count 1]]
+}
+puts "endpoints within 10 ps of the setup margin at the start: [near_endpoints]"
 
 # SLACK AT THE START
 # Candidates by flavor and by worst setup slack through them, with their leakage at TT from the
@@ -420,6 +432,7 @@ puts [format "standard cell leakage at TT from the tables: %.2f uW before, %.2f 
     [expr {$leakage_start * 1e-6}] [expr {$leakage_end * 1e-6}] [expr {100.0 * (1.0 - $leakage_end / $leakage_start)}]]
 sta::delays_invalid
 report_corner_slack "output"
+puts "endpoints within 10 ps of the setup margin at the end: [near_endpoints]"
 if {[worst max {ss ss_wired ff ff_wired}] < $setup_margin - 0.001 || [worst min {ss ss_wired ff ff_wired}] < $hold_margin - 0.001} {
     error "the swap left a margin broken"
 }
@@ -427,6 +440,8 @@ if {[electrical_violations] > $electrical_start} {
     error "the swap added electrical violations"
 }
 
+# The functional constraints hold the test ports again for the constraint check.
+read_backend_constraints
 connect_supplies
 check_backend_constraints
 save_backend_stage final
