@@ -37,6 +37,7 @@ $(BACKEND_DIR)/vt_swap.stamp: FORCE
 	    flow/vt_swap.tcl flow/backend.tcl flow/common.tcl $(SDC_FILES)
 
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/vt_swap.stamp $(COMPACT_BACKEND)/final.odb $(LEAKAGE_CELLS) \
+        $(COMPACT_DIR)/synth/synchronizers.txt \
         $(foreach spef,empty wired_setup wired_hold,$(COMPACT_PARASITICS)/$(spef).spef)
 	@echo "threshold swap: $(BACKEND_DIR)/vt_swap.log"
 	@$(BACKEND_ENV) SS_WIRED_LIBS='$(SS_LIBS)' FF_WIRED_LIBS='$(FF_LIBS)' VT_START=$(COMPACT_BACKEND)/final.odb \
@@ -45,7 +46,7 @@ $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/vt_swap.stamp $(COMPACT_BACKEND)/final.
 	    $(BACKEND_LAYPNR) -log $(BACKEND_DIR)/vt_swap.log flow/vt_swap.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(BACKEND_DIR)/vt_swap.log; exit 1; }
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BACKEND_DIR)/vt_swap.log
-	grep -E '^(input|kept|candidates|slack|SL |L  |cells|standard|output)' $(BACKEND_DIR)/vt_swap.log
+	grep -E '^(input|kept|candidates|endpoints|slack|SL |L  |cells|standard|output)' $(BACKEND_DIR)/vt_swap.log
 endif
 
 # Release 3.0's routed database and its extractions, which the swap starts from.
@@ -148,6 +149,13 @@ leakage-gds-layers-fails: leakage-views compact-views
 	! $(COMPARE_GDS) --after $(LEAKAGE_DIR)/m2_shape.gds > $(LEAKAGE_DIR)/m2_shape.log 2>&1
 	grep '^FAIL  gds layers: layers differ: 20/0$$' $(LEAKAGE_DIR)/m2_shape.log
 
+# PICTURE
+# The placed cells of release 3.1 in the colour of their flavor, beside release 3.0's routed picture.
+.PHONY: leakage-picture
+leakage-picture: leakage-layout
+	python3 flow/flavor_map.py --def $(LEAKAGE_BACKEND)/final.def --lef $(CELL_LEFS) \
+	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(SRAM_LEF) --out runs/pacg_3_1_flavors.png
+
 # LEAKAGE BY FLAVOR
 # Standard-cell leakage of releases 3.0 and 3.1 at TT and SS, by group, unit and flavor, from the
 # per-instance tables of the power reports.
@@ -179,7 +187,7 @@ leakage-split-fails: leakage-power-groups
 LEAKAGE_OWN_CHECKS = leakage-views leakage-lef-compare leakage-lef-compare-fails leakage-equivalence leakage-equivalence-fails \
                      leakage-gds-layers leakage-gds-layers-fails \
                      $(addprefix leakage-,check-backend reserved-tracks reserved-tracks-fails ir-drop equivalence-routed \
-                     scan-shift scan-description-fails sram-budget power-groups) leakage-split leakage-split-fails
+                     scan-shift scan-description-fails sram-budget power-groups) leakage-split leakage-split-fails leakage-picture
 
 # The targets with which sign-off plants its faults run on the build as it stands, since a copy of
 # the build with new file dates must rerun no stage of release 3.0 or of the swap.
