@@ -30,6 +30,11 @@ findings of a review of the specification's plan (Smaller slot), given the
 requirements and the specification, with layout runs 23 (the floorplan
 trials) and 24 (the routed layout) answering them.
 
+Rows L1 and L2 are the findings of a review of release 3.0 as signed off.
+Rows V1 to V14 are the findings of a review of the plan of release 3.1
+(Leakage recovery), given the requirements, the specification and the swap
+script with its first run, which layout run 25 and the records answer.
+
 Case S2 was answered by a timing run with a wire on every reserved track
 (layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
 +7.5 to +6.5 ps, so the block still closes, and the SPEF and Liberty views
@@ -582,3 +587,110 @@ and the LEF.
        (121 um2, 3.7% of the cells), and a larger netlist calls for the
        trials again.
      - ``make compact-check-floorplan``, ``make compact-floorplan-fails``
+   * - L1
+     - The README had grown to 30.5 kB, with two pictures and a full table
+       of targets for each of four releases.
+     - medium
+     - The README keeps the opening, one picture of the latest release, the
+       status table and one table of targets with a column per release; each
+       release's full table moved to the release notes.
+     - README, about 9 kB
+   * - L2
+     - No fault found in release 3.0's layout, constraints or records. Hold
+       at FF with the top's wires stands at +6.1 ps against the 6 ps margin.
+     - low
+     - None needed. The higher threshold cells of release 3.1 widen it.
+     - run 25: +9.5 ps with the top's wires, +9.6 ps by sign-off
+   * - V1
+     - The swap timed with ``scan_en`` and ``test_mode`` held at 0, so the
+       cells of their trees read no slack and moved unchecked.
+     - medium
+     - The swap frees both ports, as the repair stages do.
+     - run 25 swapped again: database, netlist and views byte-equal, the
+       trees having over 200 ps to spare
+   * - V2
+     - The SRAM budget that the top receives changed and was not restated.
+     - medium
+     - Restated for release 3.1 in the integration notes.
+     - ``make leakage-sram-budget`` (run 25)
+   * - V3
+     - The plan recorded no result and no figure at SS.
+     - medium
+     - The specification's As built gives both, and a run record holds the
+       table of release 3.0 against 3.1.
+     - ``runs/25_leakage_swap.rst``, ``make leakage-split``
+   * - V4
+     - DRC on every window was not planned, while cells of different
+       flavors now abut in every row.
+     - medium
+     - The plan says why every window is drawn. The deck's only implant rule
+       is the LVT and SLVT overlap.
+     - ``runs/25_drc_windows.rst``
+   * - V5
+     - The spare cells keep their flavor for a later fix, yet the paths such
+       a fix would join are now at 5 ps.
+     - low
+     - Stated in the specification: a metal-only fix on release 3.1 starts
+       from about 5 ps where release 3.0 left 33 ps.
+     - none
+   * - V6
+     - The 5 ps setup guard had no reason, and the swap builds a wall of
+       paths at it.
+     - low
+     - The reason is the 4 to 6 ps by which flat timing at a top reads a
+       block's paths worse, as for the hold margin. The log counts the
+       endpoints near the margin.
+     - run 25: 0 setup endpoints within 15 ps before, 115 after
+   * - V7
+     - The reason given for shift mode was wrong: an RVT scan flop asks more
+       hold on its scan input.
+     - low
+     - Rewritten: the scan inputs' checks hold in the functional constraints
+       too, so the swap judges them, and sign-off times shift mode.
+     - sign-off shift hold +9.6 ps at FF (run 25)
+   * - V8
+     - The timing summary with the top's wires was older than the database.
+     - low
+     - Made again on the final database before its figures were quoted.
+     - ``make leakage-reserved-tracks`` (run 25)
+   * - V9
+     - The stage's gate lets the warnings STA-1122 (an arc of the RVT XOR
+       and XNOR cells passed by at FF) and ORD-2056 (RVT cells marked
+       dont-use) through.
+     - low
+     - Both are listed in the run record with why they change no figure of
+       the swap.
+     - none
+   * - V10
+     - The synchronizer list was not a prerequisite of the swap, and its
+       cells are kept by name.
+     - low
+     - The list is a prerequisite. The cells that the synchronizers' flops
+       drive carry their module's name and are kept with them.
+     - ``make leakage-layout``
+   * - V11
+     - The plan and the script disagreed on the corners judged, on what an
+       electrical violation undoes, and the nominal delay was undefined.
+     - low
+     - The plan now says what the script does.
+     - none
+   * - V12
+     - After a batch undone whole, the log line read the timer without a
+       full update.
+     - low
+     - The line follows a full update.
+     - run 25 (the case never arose)
+   * - V13
+     - The plan said the top keeps release 3.0's LEF and only the implant
+       layers change.
+     - low
+     - Corrected: the LEF gains the RVT obstructions, the GDS renames cells
+       and the port budgets' reference register moves.
+     - ``make leakage-lef-compare``, ``make leakage-gds-layers``
+   * - V14
+     - The target was given twice, and the library tables' leakage was
+       mixed with sign-off's.
+     - low
+     - The target is the goal's 35.6 uW, and the tables' figures are marked
+       as reading about 20% above the timer's.
+     - none

@@ -1032,6 +1032,138 @@ lower of the block alone and the block with the top's wires:
 Hold on ``ce_in`` at FF binds: a real FF view may ask at most 67.6 ps. These
 figures rest on the typical-only view and are estimates.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with lower leakage. Data path cells of release
+3.0's routed layout moved to higher threshold flavors (SLVT to LVT, LVT to
+RVT), and nothing else changed: every cell keeps its place and size, and
+every wire, via, pin and supply strap stays. The top places release 3.1
+exactly where it places release 3.0. Its views are built in
+``build/leakage/backend/views`` by ``make leakage-views``, and its LEF and
+Liberty are committed in ``views/3.1/``.
+
+What changes for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The LEF is release 3.0's but for its first line and two obstructions that
+  cover the die on the RVTN and RVTP layers. The abstract obstructs every
+  device layer that the block's cells use, and the block now has RVT cells.
+  Pins, the outline, the M7 reservation and the M9 straps are unchanged.
+* The GDS differs from release 3.0's only on the SLVT and LVT implant layers
+  (97/0 and 98/0) and in the names of the cells it references. RVT cells
+  carry no implant layer.
+* The scan description, the spares, the drop budget and the pin table are
+  release 3.0's. The block's own drop check reads 0.74% on ``VDD`` and 0.80%
+  on ``VSS`` (release 3.0: 0.78% and 0.84%), inside the 0.85% share.
+* The Liberty views carry timing only, as before. The block's leakage is
+  given below for the top's power budget.
+* The constraints as the top receives them (``pacg_func.sdc``) name another
+  register as the reference of the ``core_clk`` port budgets, the one whose
+  clock arrival is nearest the mean
+  (``g_phase[0].u_branch.product_high[3][1]``), since the flops' lighter clock
+  pins move their arrivals by a few tenths of a ps.
+
+The timing views are new. The clock tree keeps its flavor, so the clock
+reaches the port registers at 232.5 ps at SS, 175.3 ps at TT and 143.3 ps at
+FF on average, within 0.1 ps of release 3.0. The data paths behind the ports
+are slower, so the latest output leaves later and inputs must arrive
+earlier, each still within the port budgets. Hold at the inputs asks less
+than before. Delays below are at the tables' smallest load and slew, and
+constraints are the tables' largest entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty figure, latest bit of the bus, ps
+     - SS, 3.0 / 3.1
+     - FF, 3.0 / 3.1
+   * - ``pa_word`` clock to output
+     - 324.7 / 372.0
+     - 193.5 / 208.5
+   * - ``pm_phase`` clock to output
+     - 305.9 / 345.0
+     - 183.7 / 196.2
+   * - ``apb_prdata`` clock to output
+     - 319.1 / 401.9
+     - 156.0 / 177.5
+   * - ``dfe_amp`` setup
+     - 36.9 / 104.2
+     - 11.4 / 34.4
+   * - ``dfe_amp`` hold
+     - 153.1 / 120.8
+     - 102.7 / 93.0
+
+Power on the workload's activity, from ``make leakage-power-groups`` and
+``make compact-power-groups`` (runs 25 and 24), in mW. The SRAM figures are
+estimates from the typical-only view, with 1.5 mW added to each SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - TT, 3.0 / 3.1
+     - SS, 3.0 / 3.1
+   * - Clock tree
+     - 1.965 / 1.956
+     - 1.594 / 1.586
+   * - Registers
+     - 2.977 / 2.890
+     - 2.530 / 2.335
+   * - Combinational logic
+     - 1.775 / 1.622
+     - 1.894 / 1.446
+   * - SRAMs, view and added
+     - 37.253 / 37.253
+     - 37.253 / 37.252
+   * - Total
+     - 43.970 / 43.720
+     - 43.271 / 42.620
+   * - Standard cells' leakage
+     - 0.0712 / 0.0240
+     - 0.5510 / 0.2104
+
+The standard cells leak 66% less at TT and 62% less at SS. The higher
+threshold cells also draw 0.2 mW less internal and switching power at TT,
+from their smaller input capacitance and internal power tables.
+
+The SRAM budget changes, since the paths into the macros are slower. From
+``make leakage-sram-budget`` on run 25, each slack the lower of the block
+alone and the block with the top's wires, with release 3.0's figures of a
+real view in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup slack at SS
+     - Hold slack at FF
+     - Largest figure of a real view
+   * - Address
+     - 314.3 ps
+     - 61.4 ps
+     - setup 364.3 ps (499.2), hold 111.4 ps (82.5)
+   * - Write data
+     - 308.5 ps
+     - 55.9 ps
+     - setup 358.5 ps (495.6), hold 105.9 ps (78.7)
+   * - Write enable
+     - 355.5 ps
+     - 48.4 ps
+     - setup 405.5 ps (527.3), hold 98.4 ps (77.5)
+   * - Chip enable
+     - 360.1 ps
+     - 35.5 ps
+     - setup 410.1 ps (529.7), hold 85.5 ps (67.6)
+   * - Read data
+     - 451.6 ps
+     - 195.3 ps
+     - clock-to-output 658.4 ps at SS under the 5% derate (673.5)
+
+A real SS view may ask at most 358.5 ps of setup on write data, about 137 ps
+less than for release 3.0, and a real FF view up to 85.5 ps of hold on
+``ce_in``. These figures rest on the typical-only view and are estimates.
+
 Known limits
 ------------
 

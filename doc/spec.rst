@@ -1547,9 +1547,10 @@ and differ only in the implant layers (LVT 98/0, SLVT 97/0, none for RVT). An
 SLVT cell leaks about ten times its LVT twin at TT, and an LVT cell about ten
 times its RVT twin, for about 20% and 29% more delay at SS. So we move data
 path cells to the highest flavor that their slack allows, by a scripted ECO
-stage on release 3.0's routed database. Places, sizes, wires and vias stay,
-the top keeps release 3.0's LEF and takes new Liberty views, and only the
-implant layers of the GDS change. Releases 1.0 to 3.0 keep their flavors.
+stage on release 3.0's routed database. Places, sizes, wires, vias and pins
+stay. The GDS changes only on the implant layers and in the names of the
+cells it references, the LEF gains die-sized obstructions on the RVT layers,
+and the top takes new Liberty views. Releases 1.0 to 3.0 keep their flavors.
 
 Power of release 3.0
 ~~~~~~~~~~~~~~~~~~~~
@@ -1607,7 +1608,8 @@ typical-only view, the same at both corners, and are estimates.
 Leakage is 3.4% of the block's power at TT and 5.1% at SS, and the SRAMs'
 view holds 94% of it at TT. The standard cells leak 71.2 uW at TT and 551.0
 uW at SS, 7.7 times as much. Sign-off reads 71.4 uW at TT (its leakage of
-1.1026 mW less the SRAMs' 8 x 0.1289 mW), so the 50% target is 35.7 uW.
+1.1026 mW less the SRAMs' 8 x 0.1289 mW from its per-instance report), and
+the configuration's goal holds release 3.1 to 35.6 uW, just under half.
 
 By flavor and unit, from ``make leakage-split`` on the same tables
 (combinational cells go to the unit of the first register that they feed):
@@ -1697,14 +1699,16 @@ of the swap (run 25):
      - 2,639
      - 19,034
 
-No cell is within 20 ps, since the worst path keeps 33.0 ps. A move to RVT
-costs a cell about 29% of its delay, and a path of 20 cells at 889 ps needs
-about 200 ps of slack to take it on every cell, so slack alone bounds the
-saving loosely. If every cell with 50 ps moved to RVT and every SLVT cell
-with 20 ps to LVT, the candidates would leak 4.6 uW in place of 83.0 uW by
-the library tables, 95% less. Cells on one path share its slack, so we
-expected well under that but more than the 50% target, because the SLVT
-cells alone hold 55% and most of them have 50 ps or more.
+No cell is within 20 ps, since the worst path keeps 33.0 ps, and no setup
+endpoint is within 15 ps. A move to RVT costs a cell about 29% of its delay,
+and a path of 20 cells at 889 ps needs about 200 ps of slack to take it on
+every cell, so slack alone bounds the saving loosely. If every cell with 50
+ps moved to RVT and every SLVT cell with 20 ps to LVT, the candidates would
+leak 4.6 uW in place of 83.0 uW, 95% less. These two figures come from the
+libraries' state-independent leakage, which reads about 20% above the
+timer's state-weighted figure that sign-off uses. Cells on one path share
+its slack, so we expected well under 95% but more than the 50% target,
+because the SLVT cells alone hold 55% and most of them have 50 ps or more.
 
 Order and rules
 ~~~~~~~~~~~~~~~
@@ -1715,21 +1719,28 @@ Order and rules
 * Each pass runs in batches by the worst setup slack through a cell: 200,
   100, 70, 50, 35, 25, 18, 12 and 8 ps. A batch moves every remaining
   candidate at or above its threshold at once.
-* After each batch the timer reads setup at SS and hold at FF on both of
+* After each batch the timer reads setup and hold at SS and FF on both of
   release 3.0's extractions: the block alone, and the block with the top's
-  wires (coupling twice for setup, none for hold). It times the design in
+  wires (coupling twice for setup, none for hold). Setup at SS and hold at
+  FF bind. The scan enable and test mode ports are free, as in the repair
+  stages, so that their trees are timed too. The timer times the design in
   full each round, because its incremental update after a master swap kept
   stale arrivals on some paths.
 * A failing setup path gives back moves of the batch on it, least leakage
   saved per ps first, until their nominal delay covers the miss and 1 ps.
   Where no move lies on the path, the moves beside it and in its endpoint's
   fan-in are undone, since the timer carries the worst input slew to each
-  output. A hold miss or a new slew, load or fan-out violation undoes the
-  moves beside its path and in its fan-in. Rounds repeat until nothing
-  fails, and an undone move is never tried again.
-* The swap keeps 5 ps of setup over the 0 ps margin and the 6 ps hold
-  margin, against the spread between the flow's extraction and a top's
-  flat timing.
+  output. A hold miss undoes the moves beside its path and in its fan-in,
+  and a slew, load or fan-out violation (there are none at the start) the
+  moves on its net. Rounds repeat until nothing fails, and an undone move is
+  never tried again.
+* The nominal delay of a cell is the mean of its arcs' delays at the third
+  slew and load of each table, at SS.
+* The swap keeps 5 ps of setup over the 0 ps margin, and the 6 ps hold
+  margin. Flat timing at a top has read paths inside a block 4 to 6 ps worse
+  than the block alone, which is also the reason for the hold margin, and
+  the swap brings many paths to its margin, where release 3.0 had none
+  within 15 ps.
 
 Left alone, with the reason:
 
@@ -1741,5 +1752,44 @@ Left alone, with the reason:
 * The 47 cells of the five synchronizers, whose flops keep their resolution
   time, which a higher threshold lengthens.
 
-Scan path cells move like any data cell. In shift mode the chains have over
-500 ps of setup at 10 ns, and slower cells only add hold.
+Scan path cells move like any data cell. The scan inputs' setup and hold
+checks hold in the functional constraints too, so the swap judges them, and
+sign-off times shift mode, where the chains have over 500 ps of setup at 10
+ns. An RVT scan flop asks more hold on its scan input (24.3 ps at FF against
+11.7 ps for LVT), which the slower cells ahead of it more than cover.
+
+The kit's DRC deck has one rule on the implant layers, that LVT and SLVT
+never overlap, and no width or space rule for them, so an LVT or SLVT cell
+alone between RVT cells is legal. The swap makes such islands in every row,
+so sign-off's DRC is run on every window of the die, not only the 36 that a
+run draws. LVS is unchanged in kind, since the flavors have the same metal
+and pins.
+
+As built
+~~~~~~~~
+
+The swap ran once on run 24's database (layout run 25) and met every target
+on its first attempt, so no second attempt was made. Of the 25,422
+candidates, 17,452 cells are now RVT, 7,878 LVT and 741 SLVT, against 0,
+22,434 and 3,637 in release 3.0 (clock tree, spares and synchronizers
+included). SLVT falls from 14.0% to 2.8% of the cells.
+
+* Sign-off reads the standard cells' leakage at TT as 24.1 uW (1.0553 mW
+  less the SRAMs' 1.0312 mW), 66.3% below release 3.0's 71.4 uW. By the
+  flow's own analysis it is 24.0 uW at TT and 210.4 uW at SS, 66% and 62%
+  below release 3.0. The 741 SLVT cells left, 94% of them in the branch
+  units, hold 39% of the leakage at TT.
+* Setup at SS with the top's wires came down from 33.0 to 5.0 ps, the
+  swap's own margin, and 115 setup endpoints are now within 15 ps of 0.
+  Sign-off reads +14.2 ps for the block alone (release 3.0: +59.1 ps).
+* Hold at FF with the top's wires rose from 6.1 to 9.5 ps, since the slower
+  cells delay the short paths too. Sign-off reads +9.6 ps at FF.
+* The clock tree is release 3.0's. Insertion at SS, TT and FF and register
+  skew moved by 0.1 ps at most, and the flops' lighter clock pins moved the
+  reference register of the port budgets.
+* The SRAM inputs lost 120 to 137 ps of setup at SS and gained 18 to 29 ps
+  of hold at FF, which changes the budget of a real memory view
+  (integration notes, Release 3.1).
+* A metal-only fix on release 3.1 starts from about 5 ps of setup on the
+  paths that the swap brought to its margin, where release 3.0 left 33 ps.
+  The spare cells keep their LVT flavor.
