@@ -71,3 +71,22 @@ pacg_eco,setup_slack_ns,0.043401
 pacg_eco,synth_cells,20615
 pacg_eco,timed_endpoints,18321
 pacg_eco,wire_length_um,148643
+pacg_leakage,bench_latency_cycles,11
+pacg_leakage,bench_latency_mismatch_cycles,0
+pacg_leakage,bench_samples_per_cycle,4
+pacg_leakage,bench_steady_end_ns,22627.3
+pacg_leakage,bench_steady_start_ns,17294.2
+pacg_leakage,cell_area_um2,3812.66
+pacg_leakage,cell_leakage_mw,0.02409
+pacg_leakage,core_area_um2,10541.1
+pacg_leakage,die_area_um2,11002.2
+pacg_leakage,excepted_endpoints,478
+pacg_leakage,exceptions,12
+pacg_leakage,hold_slack_ns,0.009634
+pacg_leakage,max_delays_ns,0.889
+pacg_leakage,period_ns,0.889
+pacg_leakage,power_mw,43.6587
+pacg_leakage,setup_slack_ns,0.014165
+pacg_leakage,synth_cells,21190
+pacg_leakage,timed_endpoints,18323
+pacg_leakage,wire_length_um,142827
