@@ -1,6 +1,149 @@
 Release notes, pacg
 ===================
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with 66% less standard-cell leakage at TT. Data
+path cells of release 3.0's routed layout moved to higher threshold flavors
+(SLVT to LVT, LVT to RVT) by a scripted ECO stage, and nothing else changed:
+every cell keeps its place and size, and every wire, via and pin stays.
+Releases 1.0 to 3.0 stay as they were, and the same checkout builds all
+five.
+
+What changed against release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* 20,019 cells changed flavor. The standard cells are now 17,452 RVT, 7,878
+  LVT and 741 SLVT (release 3.0: 0, 22,434 and 3,637).
+* The clock tree and its clock gates, the 234 spare cells and the five
+  synchronizers keep their LVT flavor.
+* The flow reads the RVT libraries, LEF and cell layouts beside LVT and SLVT
+  for this release only. The RTL, the netlist's function, the floorplan, the
+  grid, the scan chains and the routing are release 3.0's.
+* The swap is ``flow/vt_swap.tcl``, run by ``make leakage-layout`` on
+  release 3.0's routed database. The specification's section Leakage
+  recovery (release 3.1) gives its order and rules.
+
+What changes for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The LEF is release 3.0's but for its first line and two die-sized
+  obstructions on the RVTN and RVTP layers. Pins, outline, M7 reservation
+  and M9 straps are unchanged, so the top places release 3.1 where it places
+  release 3.0.
+* New Liberty views: later outputs and earlier inputs behind the ports, each
+  within the port budgets, and the same clock arrivals within 0.1 ps.
+* The GDS differs only on the LVT and SLVT implant layers (98/0 and 97/0) and
+  in the names of the cells it references.
+* A smaller setup budget for a real SRAM view (358.5 ps on write data at SS,
+  against 495.6 ps) and a larger hold budget (85.5 ps on ``ce_in`` at FF).
+* The integration notes, section Release 3.1, give the figures.
+
+Views
+~~~~~
+
+``make`` builds release 3.1 beside the other releases, in
+``build/leakage/backend/views`` (GDS ``build/leakage/backend/final.gds``),
+under the same file names. ``make leakage-release-views`` copies its LEF and
+Liberty to ``views/3.1/``, where they are committed and listed under
+``[[rebuilt]]`` in ``signoff/pacg_leakage.toml``. Any other target is made
+for release 3.1 as ``make leakage-TARGET`` in ``build/leakage``, for example
+``make leakage-views``, ``make leakage-split`` (leakage of releases 3.0 and
+3.1 by group, unit and flavor) and ``make leakage-gds-layers``.
+
+Figures
+~~~~~~~
+
+The layout of release 3.1 is layout run 25 (``runs/25_leakage_swap.rst``,
+which gives release 3.0's figures beside it).
+
+Release 3.1 is signed off. ``signoff run signoff/pacg_leakage.toml --release``
+on the tree committed as ``b04015b`` gives ``SIGNOFF PASS`` with 32
+checks and 12 planted faults caught: release 3.0's faults planted in this
+release's build, the SRAM turned upright in the routed layout in place of
+the placed one, and a swapped cell moved by one site, both caught by the
+frozen check (``runs/25_release_report.txt``). The figures below were
+recorded by sign-off's run with ``--record`` on run 25, started on the tree
+of ``aafcecb`` (``runs/25_signoff_report.txt``), and by the project's own
+checks on run 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 3.1 (run 25)
+     - Source
+   * - Sign-off in both modes at every bar of release 3.0's limits
+     - setup at SS +14.2 ps; hold +29.8 / +17.2 / +9.6 ps at SS / TT / FF;
+       shift setup +496.8 ps, hold +9.6 ps
+     - sign-off slack
+   * - Frozen from release 3.0's routed layout: logic, placement, clock tree,
+       ports, pins, pin order, outline, every metal and via layer
+     - 0 changes in each; 0 cells added, removed or moved, 20,019 resized
+       (changed flavor), 0 nets rerouted
+     - sign-off frozen
+   * - Standard-cell leakage at TT at least 50% below release 3.0's 71.4 uW
+     - 24.1 uW, 66.3% less; 210.4 uW at SS against 551.0 uW, 62% less
+     - sign-off goal ``cell_leakage_mw``; ``make leakage-split``
+   * - Margins with the top's wires, setup at SS 0 ps, hold at FF 6 ps
+     - +5.0 and +9.5 ps; block alone +5.7 and +9.5 ps
+     - ``make leakage-reserved-tracks``
+   * - Clock tree cells keep their flavor; insertion and skew within release
+       3.0's bounds (250 and 25 ps)
+     - 368 clock tree cells LVT as before; insertion 241.3 / 179.8 / 147.5 ps
+       at SS / TT / FF (3.0: 241.4 / 179.9 / 147.6); register skew at SS
+       18.2 ps (18.3), sign-off 14.5 ps (14.6)
+     - ``make leakage-check-backend``, sign-off clocks
+   * - Port budgets
+     - met in both modes
+     - sign-off slack
+   * - SLVT at most 25% of the cells
+     - 2.8% (741), LVT 30.2% (7,878), RVT 66.9% (17,452)
+     - ``make leakage-check-backend``, ``make leakage-split``
+   * - Static drop at most 2% per rail with 1.5 mW per SRAM
+     - sign-off 0.54% / 0.56%; own check 0.74% / 0.80%
+     - sign-off ir, ``make leakage-ir-drop``
+   * - M7 reservation
+     - no block shape on a reserved track; M7 unchanged
+     - ``make leakage-check-backend``, sign-off frozen
+   * - Throughput 4, latency 11
+     - 4.0 samples a cycle, 11 cycles
+     - sign-off bench
+   * - Eight scan chains that shift
+     - 570 flops in each of chains 0 to 6, 85 in chain 7, all shifted
+     - ``make leakage-scan-shift``
+   * - Four-state reset check
+     - passes on release 3.0's RTL, which release 3.1 keeps
+     - ``make compact-sim-xcheck``, sign-off fault
+       ``underrun_kept_through_reset_xcheck``
+   * - 216 spare cells
+     - 216 in 18 islands, unchanged and LVT
+     - sign-off frozen
+   * - Equivalence with release 3.0's routed netlist and with the RTL
+     - both proved
+     - ``make leakage-equivalence``, ``make leakage-equivalence-routed``,
+       sign-off equiv and rtl
+   * - GDS differs only on the implant layers; DRC; LVS
+     - 42 layers equal, 97/0 and 98/0 differ; DRC 0 markers outside the
+       stock rules in all 126 windows; LVS clean
+     - ``make leakage-gds-layers``, ``runs/25_drc_windows.rst``, sign-off lvs
+   * - Power on the workload at TT against release 3.0's 43.90 mW
+     - 43.66 mW; leakage at SS 210.4 uW against 551.0 uW
+     - sign-off power; ``make leakage-power-groups``
+
+Open items of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The swap leaves 115 setup endpoints within 15 ps with the top's wires, at
+  its own 5 ps guard over the 0 ps margin. A metal-only fix on release 3.1
+  starts from there, not from release 3.0's 33 ps.
+* A real SRAM view may ask at most 358.5 ps of setup on write data at SS,
+  137 ps less than in release 3.0, and 85.5 ps of hold on ``ce_in`` at FF.
+  Every SRAM figure is an estimate from the typical-only view.
+* The Liberty views carry timing only. The block's leakage is in the
+  integration notes.
+
 Release 3.0
 -----------
 

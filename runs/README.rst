@@ -269,8 +269,21 @@ violations and the rules of sign-off's deck that stock blocks do not break.
      - 0 router; 0 outside the stock rules (``24_drc_windows.rst``)
      - 3,812.7 um2
      - ``24_compact_layout.rst``
+   * - 25
+     - run 24 with data path cells moved to higher threshold flavors (release 3.1)
+     - threshold swap, GDS, views, own checks, sign-off with ``--release`` and ``--record``
+     - +14.2 ps (sign-off); +5.7 / +5.0 ps (flow, empty / wired)
+     - 0
+     - +9.6 ps (sign-off); +9.5 / +9.5 ps (flow, empty / wired)
+     - 0
+     - 0 router; 0 outside the stock rules (``25_drc_windows.rst``)
+     - 3,812.7 um2
+     - ``25_leakage_swap.rst``
 
 Runs 20 to 22 are release 2.0, the 1.2 GHz grade, built in ``build/grade`` and timed at 833 ps.
+Run 25 is release 3.1, run 24's layout with data path cells moved to higher threshold flavors,
+built in ``build/leakage``. Its picture ``pacg_3_1_flavors.png`` shows the placed cells in the
+colour of their flavor: RVT green, LVT orange, SLVT red, the SRAMs grey.
 Runs 23 and 24 are release 3.0, release 1.1's function in the smaller slot (die 132.732 x 82.89 um),
 built in ``build/compact`` at 889 ps. The picture ``pacg_3_0_placed.png`` is run 23's placement with
 the band at 19.44 um, and ``pacg_3_0_routed.png`` run 24's routed block. ``pacg_routed.png``, at
