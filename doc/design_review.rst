@@ -637,9 +637,9 @@ and the LEF.
      - The 5 ps setup guard had no reason, and the swap builds a wall of
        paths at it.
      - low
-     - The reason is the 4 to 6 ps by which flat timing at a top reads a
-       block's paths worse, as for the hold margin. The log counts the
-       endpoints near the margin.
+     - The guard matches the 4 to 6 ps by which flat timing at a top has
+       read hold inside a block worse, the reason for the hold margin. The
+       log counts the endpoints near the margin.
      - run 25: 0 setup endpoints within 15 ps before, 115 after
    * - V7
      - The reason given for shift mode was wrong: an RVT scan flop asks more

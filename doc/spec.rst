@@ -1737,10 +1737,10 @@ Order and rules
 * The nominal delay of a cell is the mean of its arcs' delays at the third
   slew and load of each table, at SS.
 * The swap keeps 5 ps of setup over the 0 ps margin, and the 6 ps hold
-  margin. Flat timing at a top has read paths inside a block 4 to 6 ps worse
-  than the block alone, which is also the reason for the hold margin, and
-  the swap brings many paths to its margin, where release 3.0 had none
-  within 15 ps.
+  margin. Flat timing at a top has read hold inside a block 4 to 6 ps worse
+  than the block alone, which is the reason for the hold margin. We keep a
+  like guard on setup, because the swap brings many paths to its margin,
+  where release 3.0 had none within 15 ps.
 
 Left alone, with the reason:
 
