@@ -132,6 +132,27 @@ checks on run 25.
      - 43.66 mW; leakage at SS 210.4 uW against 551.0 uW
      - sign-off power; ``make leakage-power-groups``
 
+Rebuild of the five releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make`` builds all five releases, and the flavors that the flow reads are a
+setting, L and SL by default and L, SL and R for release 3.1. From a fresh
+clone of ``9719139`` with ``build/`` empty, ``make signoff THREADS=8``
+rebuilt all five and ran each one's sign-off in 7,910 s (2 h 12 min), alone
+on the machine, with exit status 0. Releases 1.0, 1.1, 2.0, 3.0 and 3.1 gave
+``SIGNOFF PASS`` with 31, 31, 32, 32 and 32 checks, and the 87 own checks of
+the five releases passed. The synthesized netlists, DEF, routed netlists,
+LEF, Liberty, SPEF, SDC and scan descriptions of every release came out
+equal byte for byte to those of the working build (69 files), release 3.1's
+GDS equals the working build's on all 44 layers, and the committed views and
+pictures were remade unchanged.
+
+``.ci/run`` on a clean clone of ``e5997a4`` with an empty HOME passed 21 of
+21 steps in 843 s, alone on the machine. Release 3.1 adds no step: it has no
+RTL, bench or placement of its own, the flavor setting that it shares is read
+by every flow step that CI runs, and its swap needs a routed database, which
+CI does not build.
+
 Open items of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -153,8 +153,8 @@ What failed or went unchecked
   above.
 * A first run of ``make signoff`` from a fresh clone was stopped when it
   reached release 1.0's sign-off while the release run was still going, to
-  keep to one whole sign-off at a time. The release notes give the full
-  rebuild that followed.
+  keep to one whole sign-off at a time. The full rebuild from a fresh clone
+  of ``9719139`` that followed passed (release notes, section Release 3.1).
 * The flow reads the RVT FF library whose file of 2021 links to a revision of
   2025. For the XOR and XNOR cells its extra non-unate arcs are passed by
   (STA-1122), and the arcs that are read carry the same values. The RVT
