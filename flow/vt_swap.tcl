@@ -89,6 +89,7 @@ foreach inst [[block] getInsts] {
         foreach prefix $synchronizers {
             if {[string match $prefix.* $name]} {
                 set group "synchronizers"
+                break
             }
         }
     }
@@ -240,10 +241,11 @@ proc by_value {names} {
     return [lsort -real -index 0 $ranked]
 }
 
-# One batch: every candidate of flavor $from whose worst setup slack reaches the threshold moves to $to.
-# flavor. Setup at SS and hold at FF are then timed on both extractions, and moves are undone on
-# each failing path, the least leakage saved for each ps first, until the delay given back covers
-# the miss. A hold miss or an electrical violation undoes every move beside its path.
+# One batch: every candidate of flavor $from whose worst setup slack reaches the threshold moves to
+# $to. Setup and hold are then timed on both extractions, and moves are undone on each failing setup
+# path, the least leakage saved for each ps first, until the delay given back covers the miss. A
+# setup miss with no move on its path, and a hold miss, undo every move beside the path and in its
+# endpoint's fan-in. An electrical violation undoes the moves on its net.
 proc run_batch {threshold from to} {
     sta::delays_invalid
     set ::batch {}
