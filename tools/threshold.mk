@@ -150,11 +150,17 @@ leakage-gds-layers-fails: leakage-views compact-views
 	grep '^FAIL  gds layers: layers differ: 20/0$$' $(LEAKAGE_DIR)/m2_shape.log
 
 # PICTURE
-# The placed cells of release 3.1 in the colour of their flavor, beside release 3.0's routed picture.
+# The placed cells of release 3.1 in the colour of their flavor, made by the second make, whose
+# cell LEFs include RVT, and copied beside release 3.0's routed picture.
+ifdef LEAKAGE
+$(BACKEND_DIR)/pacg_flavors.png: $(BACKEND_DIR)/final.def flow/flavor_map.py
+	python3 flow/flavor_map.py --def $< --lef $(CELL_LEFS) $(SRAM_LEF) --out $@
+endif
+
 .PHONY: leakage-picture
 leakage-picture: leakage-layout
-	python3 flow/flavor_map.py --def $(LEAKAGE_BACKEND)/final.def --lef $(CELL_LEFS) \
-	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(SRAM_LEF) --out runs/pacg_3_1_flavors.png
+	@$(LEAKAGE_MAKE) $(LEAKAGE_BACKEND)/pacg_flavors.png
+	cp $(LEAKAGE_BACKEND)/pacg_flavors.png runs/pacg_3_1_flavors.png
 
 # LEAKAGE BY FLAVOR
 # Standard-cell leakage of releases 3.0 and 3.1 at TT and SS, by group, unit and flavor, from the
