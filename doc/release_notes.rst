@@ -145,7 +145,10 @@ the five releases passed. The synthesized netlists, DEF, routed netlists,
 LEF, Liberty, SPEF, SDC and scan descriptions of every release came out
 equal byte for byte to those of the working build (69 files), release 3.1's
 GDS equals the working build's on all 44 layers, and the committed views and
-pictures were remade unchanged.
+pictures were remade unchanged. The commits after ``9719139`` change documents,
+a comment of the swap script and the make rule of release 3.1's picture. The
+swap run again on them gave the same database, netlist and views, and the
+same picture.
 
 ``.ci/run`` on a clean clone of ``e5997a4`` with an empty HOME passed 21 of
 21 steps in 843 s, alone on the machine. Release 3.1 adds no step: it has no

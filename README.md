@@ -27,8 +27,8 @@ orange, SLVT red, SRAMs grey. Its wires are release 3.0's.
 
 Five releases are built from this checkout, and all five are **signed
 off**. From a fresh clone of `9719139`, `make signoff` rebuilt all five and
-gave `SIGNOFF PASS` for each, with every output equal to the working build's
-(release notes, section Release 3.1). The release notes give each one's sign-off record in its own section.
+gave `SIGNOFF PASS` for each, with every output equal to the working build's.
+Later commits left every output unchanged (release notes, section Release 3.1). The release notes give each one's sign-off record in its own section.
 
 | Release | `core_clk` | Contents | Layout | Verdict |
 | --- | --- | --- | --- | --- |
