@@ -425,7 +425,9 @@ and 5 the reset words of ``CONFIG`` are 0x0000_0502 and 0x0000_0902, and of
 ``PARAM`` 0x0000_0B03 and 0x0000_0B05.
 
 A table write stores the word in all four copies and needs all four strobes.
-A table read returns the copy that ``read_copy`` selects. The SRAMs are not
+In release 4.0 each copy holds an AM-AM entry and the AM-PM entry of the same
+index in one word, and a table write replaces its half of that word and
+keeps the other. A table read returns the copy that ``read_copy`` selects. The SRAMs are not
 reset and keep their contents through a core reset. Their contents at power-up
 are undefined and differ between copies, so every entry of both tables must be
 written before ``dpd_enable`` is set. Coefficients and ``CONFIG`` return to
@@ -532,7 +534,10 @@ setup phase ends. With N up to 2, back-to-back transfers complete every six
 
 N counts ``core_clk`` edges from the one at which the request synchronizer
 shows the request to the one that raises the acknowledge. It is 3 for a
-register or coefficient access, 4 for a table write and 6 for a table read.
+register or coefficient access, 4 for a table write and 6 for a table read. In
+release 4.0 a table write reads the word that holds the entry and writes it
+back with the new half, so its N is 6 and it takes 4 wait states at the
+nominal clocks, as a table read does.
 The core drops the acknowledge on the edge after it sees the request low, and
 ``apb_pready`` is a register loaded on the edge after the acknowledge
 synchronizer shows high.
@@ -683,7 +688,9 @@ state changes only through ``TX_CTRL``, the end of draining and a core reset.
    * - table write met by a core reset
      - All four copies are written or none, because every region sees the
        reset on the same edge. The response is ``apb_pslverr`` unless the
-       acknowledge was seen first.
+       acknowledge was seen first. In release 4.0 a reset seen on any of the
+       three edges after the execution leaves every copy as it was, and one
+       seen on the fourth, the write edge, or later leaves all four written.
    * - register write met by a core reset
      - The register ends at its reset value whatever the response.
    * - read met by a core reset

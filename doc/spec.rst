@@ -1793,3 +1793,217 @@ included). SLVT falls from 14.0% to 2.8% of the cells.
 * A metal-only fix on release 3.1 starts from about 5 ps of setup on the
   paths that the swap brought to its margin, where release 3.0 left 33 ps.
   The spare cells keep their LVT flavor.
+
+Four wide table SRAMs (release 4.0)
+-----------------------------------
+
+Each phase reads its AM-AM and AM-PM entries at the same address in the same
+cycle, so one 64-bit word per entry can hold both. Release 4.0 is release
+1.1's function at 889 ps in release 3.0's slot and pins, with one
+``fakeram_256x64`` per phase in place of two ``fakeram7_256x32``: four macros
+in place of eight, laid out again on all layers and ending with release 3.1's
+threshold swap. It takes release 3.0's place in the top. Its RTL change is
+the patch ``eco/wide_rtl.patch``, applied after release 1.1's patch to a copy
+of the sources in ``build/wide/src``; releases 1.0 to 3.1 are built from the
+sources as they were. Every target of release 3.0 stands, and release 3.1's
+leakage target is added (Leakage below).
+
+The kit's ``fakeram_256x64`` is 16.72 x 42 um (702.24 um2), exactly two
+``fakeram7_256x32``, so the macros still take 2,809.0 um2. Its Liberty view
+has the same access, setup and hold arcs as the 256x32's and the same energy
+per clock, and is typical only, so its timing is derated as before and every
+SRAM figure is an estimate. It has no write mask, and its 139 signal pins
+(``rd_out`` 0 to 63 from the bottom, ``wd_in`` 0 to 63, ``addr_in``,
+``we_in``, ``ce_in``, ``clk``) lie on M4 along its west edge, in R0, from
+0.05 to 41.7 um at a 0.288 um pitch. The project's model
+``models/fakeram_256x64.sv`` stores the written word, as the 256x32 model
+does, where the kit's model ORs it into the old one.
+
+Table word and read path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Phase ``k``'s macro is ``g_phase[k].u_table_ram.u_sram``. Its word at address
+``i`` holds ``AMAM[i]`` in bits 31:0 and ``AMPM[i]`` in bits 63:32, with the
+entry layout of Predistortion tables. The address and data registers of
+``pacg_table_pair`` are release 1.1's: in a sample the address register loads
+``y_k[11:4]`` at edge 4, the macro reads the word at edge 5, and the AM-AM and
+AM-PM data registers load its two halves at edge 6, so the pipeline and its
+latency of 11 are unchanged. One chip enable now serves both tables; it is
+set for a sample with ``dpd_enable`` set and for every table access.
+
+A table read executes as in release 1.1: the macro reads the whole word, both
+data registers load it, and the read returns the half that the address
+selects (bit 10) from the copy that ``read_copy`` selects. Its N stays 6.
+
+Table write as a read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An APB write carries one 32-bit entry of one table, and the macro has no
+write mask, so a table write reads each copy's word, replaces the addressed
+half and writes the word back. Counted from the ``core_clk`` edge ``E`` at
+which the core executes the transfer (two edges after the request
+synchronizer shows it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - What happens in each of the four phases
+   * - E
+     - The access is checked against the state and the strobes; a good one
+       raises the table access for one cycle.
+   * - E + 1
+     - The pair's address register loads the entry's index and its write
+       register the new entry; the macro's enable is set, for a read.
+   * - E + 2
+     - The macro reads the word.
+   * - E + 3
+     - The data registers load the word read; the enable and the write
+       enable are set.
+   * - E + 4
+     - The macro writes the word back, the addressed half replaced by the new
+       entry and the other half as read. The acknowledge rises on the same
+       edge.
+
+N of a table write is therefore 6, as for a table read, where release 1.1's
+was 4, and a table write takes 4 wait states at the nominal clocks (3 or 4
+before). The interface description gives the wait states.
+
+A core reset is seen by every region on the same edge, since each region's
+reset register is loaded from the same synchronizer. Seen on edge E + 1,
+E + 2 or E + 3, it clears the table access, the read pipeline and every
+pair's enables before the write enable reaches a macro, and no copy is
+written. Seen on E + 4 or later, the write enables were set at E + 3 and the
+macros, which have no reset, write at E + 4: all four copies are written.
+Either way the four copies agree, and the response is ``apb_pslverr`` unless
+the acknowledge was seen first, as for any transfer met by a core reset. An
+APB reset does not reach the core: an execution that has begun runs to E + 4
+and writes all four copies, and the transfer has no response on the bus.
+
+A start request (``TX_CTRL``) or a ``read_copy`` change (``CONFIG``) cannot
+land inside the read-modify-write, because the block carries one transfer at
+a time: the next transfer executes only after the acknowledge at E + 4 has
+been seen and dropped, at E + 11 at the earliest (Reads near a start in the
+interface description counts the same seven edges from an acknowledge). The
+state is therefore ``idle`` through every cycle of it, the DFE samples
+offered then are ignored, and the datapath never reads a macro while a write
+is in flight. The data registers keep the word read until the next sample
+or table access, which no output shows.
+
+The first write of an entry after power-up writes the other half's
+undefined bits back unchanged, so the rule that every entry of both tables
+is written before ``dpd_enable`` is set still covers every word.
+
+Floorplan
+~~~~~~~~~
+
+Release 3.0's outline, rows, halos (0.7 um), grid and band stay: a core of
+130.572 x 80.73 um in a die of 132.732 x 82.89 um, with the SRAM band from
+19.44 to 61.44 um. The four macros take 66.88 um of the core's width, as the
+eight did, and leave 63.69 um for channels.
+
+Each macro stands upright (R0) at the east end of a quarter of the core
+(32.643 um), so that its pin edge faces a channel of its own to its west,
+15.923 um wide, and its pinless east edge meets the next phase's channel. The
+macros' lower left corners are at x = 17.003, 49.646, 82.289 and 114.932 um,
+and the last is flush with the core's east edge. Inside the 0.7 um halos the
+channel rows are 14.52 um, above the 14.04 um that a tap needs. The channel
+holds the phase's table registers (address, write and data registers) and
+the hold buffers in front of the macro's inputs, as release 3.0's channels
+did. Predistortion and segmentation stay south of the band and the branch
+multipliers north of it.
+
+The macro's pin edge carries 139 pins in 41.6 um on M4, one every sixth M4
+track (0.288 um over a 0.048 um pitch), where a 256x32 had 75 pins every
+eleventh. The read data leaves the lower 18.2 um of the edge and the write
+data the next 18.2 um, and the address and controls sit in the top 3.5 um.
+Each pin escapes on its own M4 track, so the edge needs 139 of the 868 M4
+tracks beside it, and the channel's cells reach the pins from M2 to M5 over
+a 15.2 um wide column.
+
+The buses that cross the band run through the channels' mouths. They are
+the interpolated samples into the address registers (12 bits a phase, from
+the multipliers in the north), the table words out of the data registers
+into predistortion (64 bits a phase, to the south) and the table entries
+written and read over the register interface, and the phase words from
+predistortion east to the phase path, which stay south of the band. Counted
+on the placed trial (below), up to 333 nets leave one channel to the north
+and 266 to the south, against 371 and 218 in release 3.0's busiest channel.
+The mouth of a 15.9 um channel offers about 440 M3, 330 M5 and 165 M7
+vertical tracks (two thirds of M7 are the block's), so its demand is at most
+about a third of its tracks, as in release 3.0.
+
+The side pins are release 3.0's and are placed where release 3.0's LEF has
+them, on their layers and at their centres, not derived from the band: the
+APB port and the clocks above 62.9 um, the scan and phase outputs below
+15.4 um. The floorplan check holds every signal pin to release 3.0's LEF, as
+it holds the ``pa_*`` pins to the pin table. A band at 17.28 um would leave
+``pm_valid`` (15.324 um) below it, but a band at 21.60 um would put
+``core_clk`` (62.928 um) beside it, so the band stays at 19.44 um.
+
+Power grid
+~~~~~~~~~~
+
+The core grid is release 3.0's. The macro grid adds M5 straps at a 2.16 um
+pitch over each macro, joined to its M4 supply pins and to the core's M6
+straps, which now cover 16.72 um macros: twice the straps of a 256x32 over
+the same area.
+
+The drop analysis gives each macro its view's power on the workload plus
+6.16 mW, so that each draws 9.32 mW, twice a 256x32's 4.66 mW (3.16 mW from
+its view and 1.5 mW added). The four macros then draw 37.28 mW, the eight
+macros' 37.28 mW of release 3.0, at the same current per unit of macro area
+and from four places twice as wide. We therefore expect release 3.0's drop,
+0.54% and 0.56% by sign-off and 0.78% and 0.84% by the block's own check,
+within a few hundredths of a percent, since the macro grid joins each macro
+to twice as many straps and the current at each strap is release 3.0's. The
+block's share of the 2% stays at 0.85% of each rail, leaving the top 1.15%.
+Every SRAM power figure is an estimate from the typical-only view, whose
+energy per clock does not grow with the width, so the lower view power of
+four macros is not a saving.
+
+Floorplan trials
+~~~~~~~~~~~~~~~~
+
+Two arrangements were taken through placement, the clock tree and global
+route on release 4.0's synthesized netlist (20,866 cells, 58.1% starting
+utilization), with ``make wide-trial WIDE_ARRANGEMENT=own`` and ``shared``:
+the one above, and one with the macros of phases 0 and 1, and of 2 and 3,
+facing each other across a shared channel of 31.58 um, the pairs meeting on
+their pinless edges 0.54 um apart. Run 26 records both. Both routed globally
+with no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Setup at SS after global route and repair
+     - Hold at FF
+     - Wire length
+     - Cell area
+     - Tightest spot
+   * - own channel
+     - +19.3 ps
+     - +7.4 ps
+     - 203.0 mm
+     - 3,851.9 um2
+     - 94% at (62.7, 18.2) um
+   * - shared channel
+     - +16.1 ps
+     - +5.3 ps
+     - 202.1 mm
+     - 3,871.2 um2
+     - 94% at (76.4, 17.1) um
+   * - release 3.0 (run 24)
+     - +43.0 ps
+     - +7.5 ps
+     - 191.5 mm
+     - 3,772.8 um2
+     - 91% at (73.0, 17.1) um
+
+The own channel keeps more setup and hold and fewer cells, and its
+worst paths are the branch multipliers' partial products and the
+interpolation multipliers of predistortion, as in release 3.0, so it was
+taken. The shared channel put every control and APB register north of the
+band, which the spare cells' southern control island had to follow.
