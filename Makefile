@@ -17,6 +17,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VT_FLAVORS := L SL
 CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM := fakeram7_256x32
+SRAM_COUNT := 8
 SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 SRAM_LIB := $(LIB_DIR)/$(SRAM).lib
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L

@@ -13,5 +13,5 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM has a typical view only, so it gets twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]

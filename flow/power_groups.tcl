@@ -45,8 +45,8 @@ set windows [list \
 
 # SRAMS
 set srams [get_cells -hierarchical -filter "ref_name == $::env(SRAM)"]
-if {[llength $srams] != 8} {
-    error "found [llength $srams] instances of $::env(SRAM), expected 8"
+if {[llength $srams] != $::env(SRAM_COUNT)} {
+    error "found [llength $srams] instances of $::env(SRAM), expected $::env(SRAM_COUNT)"
 }
 
 # POWER BY GROUP

@@ -14,18 +14,50 @@ proc plain {name} {
 set band_bottom ""
 set band_top ""
 set channels {}
+set wide {}
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM)} continue
     set box [$inst getBBox]
     if {$band_bottom eq "" || [$box yMin] < $band_bottom} { set band_bottom [$box yMin] }
     if {$band_top eq "" || [$box yMax] > $band_top} { set band_top [$box yMax] }
+    if {[regexp {^g_phase\[(\d)\]\.u_table_ram} [plain [$inst getName]] -> phase]} {
+        dict set wide $phase $inst
+        continue
+    }
     if {![regexp {^g_phase\[(\d)\]\.u_(amam|ampm)_ram} [plain [$inst getName]] -> phase table]} {
         error "SRAM [$inst getName] is not one of the phase pairs"
     }
     dict set channels $phase $table [expr {$table eq "amam" ? [$box xMax] : [$box xMin]}]
 }
-if {[dict size $channels] != 4} {
-    error "expected four SRAM pairs, found [dict size $channels]"
+
+# A pair's channel mouth is midway between its two pin edges. A wide macro's pin edge faces a
+# channel that it may share with the macro across it, and its mouth is midway along its share.
+set mouths {}
+dict for {phase ends} $channels {
+    dict set mouths $phase [expr {([dict get $ends amam] + [dict get $ends ampm]) / 2}]
+}
+set core [[block] getCoreArea]
+dict for {phase inst} $wide {
+    set box [$inst getBBox]
+    set east [expr {[$inst getOrient] eq "MY"}]
+    set edge [expr {$east ? [$box xMax] : [$box xMin]}]
+    set far [expr {$east ? [$core xMax] : [$core xMin]}]
+    set facing 1
+    dict for {other other_inst} $wide {
+        if {$other == $phase} continue
+        set other_box [$other_inst getBBox]
+        if {$east && [$other_box xMin] >= $edge && [$other_box xMin] < $far} {
+            set far [$other_box xMin]
+            set facing [expr {[$other_inst getOrient] eq "R0" ? 2 : 1}]
+        } elseif {!$east && [$other_box xMax] <= $edge && [$other_box xMax] > $far} {
+            set far [$other_box xMax]
+            set facing [expr {[$other_inst getOrient] eq "MY" ? 2 : 1}]
+        }
+    }
+    dict set mouths $phase [expr {$edge + ($far - $edge) / (2 * $facing)}]
+}
+if {[dict size $mouths] != 4} {
+    error "expected four SRAM pairs or wide macros, found [dict size $mouths]"
 }
 
 # REGISTER POSITIONS
@@ -83,7 +115,12 @@ proc port_centre {pattern} {
 set islands {}
 dict set islands apb [unit_centre u_apb_bridge north]
 dict set islands control [unit_centre u_control north]
-dict set islands control_south [unit_centre {u_apb_bridge u_control} south]
+# With the units all north of the band, the southern island faces their middle from the band's edge.
+if {[catch {unit_centre {u_apb_bridge u_control} south} centre]} {
+    lassign [unit_centre {u_apb_bridge u_control} any] x y
+    set centre [list $x $band_bottom]
+}
+dict set islands control_south $centre
 for {set quarter 0} {$quarter < 4} {incr quarter} {
     dict set islands output_$quarter [unit_centre "g_quarter\[$quarter\].u_output" any]
 }
@@ -114,8 +151,7 @@ foreach part {west centre east} first [list 0 $third [expr {2 * $third}]] {
 # Table access islands face the mouth of each pair's channel, on the side of the band where most of
 # the pair's registers sit. Nothing spare goes inside a channel, whose rows hold the hold buffers.
 set band_centre [expr {($band_bottom + $band_top) / 2}]
-dict for {phase ends} $channels {
-    set x [expr {([dict get $ends amam] + [dict get $ends ampm]) / 2}]
+dict for {phase x} $mouths {
     lassign [unit_centre "g_phase\[$phase\].u_pair" any] pair_x pair_y
     dict set islands table_$phase [list $x [expr {$pair_y < $band_centre ? $band_bottom : $band_top}]]
 }

@@ -15,8 +15,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name == $::env(SRAM)"] {
     lappend srams [get_full_name $cell]
 }
 set srams [lsort $srams]
-if {[llength $srams] != 8} {
-    error "found [llength $srams] instances of $::env(SRAM), expected 8"
+if {[llength $srams] != $::env(SRAM_COUNT)} {
+    error "found [llength $srams] instances of $::env(SRAM), expected $::env(SRAM_COUNT)"
 }
 
 # PIN CLASSES
