@@ -10,10 +10,11 @@ ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH_RUNS := +test=underrun
 
-# A patched copy: $(1) its folder, $(2) the patches in order, $(3) more arguments for its design.json.
+# A patched copy: $(1) its folder, $(2) the patches in order, $(3) more arguments for its design.json,
+# $(4) more files to copy.
 define patched_copy
 	rm -rf $(1) && mkdir -p $(1)
-	cp --parents $(ECO_COPIED) $(1)/
+	cp --parents $(ECO_COPIED) $(4) $(1)/
 	for patch in $(2); do \
 	    patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done

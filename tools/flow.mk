@@ -104,12 +104,16 @@ MACRO_HALO := 2.0
 SRAM_PAIR_GAP :=
 BAND_Y :=
 SOUTH_PIN_PITCH :=
+# The SRAMs stand in mirrored pairs unless a release with one macro a phase sets its arrangement,
+# and the pins are placed as the floorplan derives them unless a released LEF is named.
+SRAM_ARRANGEMENT := pairs
+PIN_LEF :=
 FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_HALO) pair-gap=$(SRAM_PAIR_GAP) band=$(BAND_Y) \
-                     south-pitch=$(SOUTH_PIN_PITCH)
+                     south-pitch=$(SOUTH_PIN_PITCH) $(SRAM_ARRANGEMENT) $(PIN_LEF)
 
 LAYOUT_ENV = GRID_M5_PITCH=$(GRID_M5_PITCH) GRID_M7_PITCH=$(GRID_M7_PITCH) CORE_WIDTH=$(CORE_WIDTH) \
              CORE_HEIGHT=$(CORE_HEIGHT) MACRO_HALO=$(MACRO_HALO) SRAM_PAIR_GAP=$(SRAM_PAIR_GAP) BAND_Y=$(BAND_Y) \
-             SOUTH_PIN_PITCH=$(SOUTH_PIN_PITCH) THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' \
+             SOUTH_PIN_PITCH=$(SOUTH_PIN_PITCH) SRAM_ARRANGEMENT=$(SRAM_ARRANGEMENT) PIN_LEF=$(PIN_LEF) THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' \
              CELL_LEFS='$(CELL_LEFS)' SRAM_LEF=$(SRAM_LEF) SRAM=$(SRAM) LIBS='$(SS_LIBS)' \
              DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC=$(FUNC_SDC) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
              SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_DIR=$(SYNTH_DIR)
@@ -129,7 +133,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp $(3)
 	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LAYOUT_DIR)/$(1).log
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST),))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST),$(PIN_LEF)))
 $(eval $(call layout_stage,2_grid,grid,$(LAYOUT_DIR)/1_floorplan.odb,))
 $(eval $(call layout_stage,3_scan,scan_swap,$(LAYOUT_DIR)/2_grid.odb,$(SYNTH_DIR)/synchronizers.txt))
 $(eval $(call layout_stage,4_place,place_global,$(LAYOUT_DIR)/3_scan.odb,))
