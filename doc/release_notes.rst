@@ -16,8 +16,9 @@ What changed against release 3.0
 
 * 20,019 cells changed flavor. The standard cells are now 17,452 RVT, 7,878
   LVT and 741 SLVT (release 3.0: 0, 22,434 and 3,637).
-* The clock tree and its clock gates, the 234 spare cells and the five
-  synchronizers keep their LVT flavor.
+* The clock tree and its clock gates, the 216 spare cells with the 18 tie
+  cells of their islands (234 cells) and the five synchronizers keep their
+  LVT flavor.
 * The flow reads the RVT libraries, LEF and cell layouts beside LVT and SLVT
   for this release only. The RTL, the netlist's function, the floorplan, the
   grid, the scan chains and the routing are release 3.0's.

@@ -1657,7 +1657,7 @@ By flavor and unit, from ``make leakage-split`` on the same tables
      - 0
      - 1.93 / 0
      - 21.50 / 0
-   * - Spare cells
+   * - Spare cells and their tie cells
      - 234
      - 0
      - 0.23 / 0
@@ -1747,8 +1747,9 @@ Left alone, with the reason:
 * The clock tree and its 27 clock gates (368 cells), so that insertion and
   skew stay release 3.0's. Registers do move, and an RVT flop loads its
   leaf with about 3% less clock pin capacitance, which the timer sees.
-* The 234 spare cells, which keep the speed that a later metal-only fix at
-  889 ps counts on. They leak 0.23 uW at TT.
+* The 216 spare cells and the 18 tie cells of their islands (234 cells),
+  which keep the speed that a later metal-only fix at 889 ps counts on. They
+  leak 0.23 uW at TT.
 * The 47 cells of the five synchronizers, whose flops keep their resolution
   time, which a higher threshold lengthens.
 
