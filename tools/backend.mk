@@ -149,15 +149,17 @@ VIEWS_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_FUNC_SDC)
 # Each corner's SPEF and Liberty view come from the copy with the top's M7 wires in place: SS
 # counts their coupling twice, TT once and FF not at all. The session's copy of the SPEF keeps the
 # source's time in whole seconds, which can read older than the source, so it is touched.
+# A release with VIEW_LEAKAGE set adds the block's leakage at the corner, from the power report.
 define corner_view
 $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1).spef &: $(BACKEND_DIR)/final.odb $(RESERVED_DIR)/final/wired_$(3).spef \
-        $(VIEWS_FUNC_SDC) flow/views.tcl flow/common.tcl
+        $(VIEWS_FUNC_SDC) flow/views.tcl flow/common.tcl $(if $(VIEW_LEAKAGE),$(BACKEND_DIR)/power/power_$(1).rpt scripts/liberty_leakage)
 	@$(VIEWS_ENV) CORNER=$(1) LIBS='$(2)' PARASITICS=$(RESERVED_DIR)/final/wired_$(3).spef \
 	    $(BACKEND_LAYPNR) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/$(1).log; exit 1; }
 	test -s $(VIEWS_DIR)/$(TOP)_$(1).lib && test -s $(VIEWS_DIR)/$(TOP)_$(1).spef
 	touch $(VIEWS_DIR)/$(TOP)_$(1).spef
 	$$(call view_header,/*,*/,$(VIEWS_DIR)/$(TOP)_$(1).lib)
+	$(if $(VIEW_LEAKAGE),python3 scripts/liberty_leakage --lib $(VIEWS_DIR)/$(TOP)_$(1).lib --power $(BACKEND_DIR)/power/power_$(1).rpt)
 endef
 $(eval $(call corner_view,ss,$(SS_LIBS),setup))
 $(eval $(call corner_view,tt,$(TT_LIBS),typical))
@@ -365,6 +367,11 @@ endef
 $(eval $(call sram_timing,ss,$(SS_LIBS),setup))
 $(eval $(call sram_timing,ff,$(FF_LIBS),hold))
 
+# Macros whose rows the budget's failing cases edit.
+SRAM_DROPPED := g_phase\[2\]\.u_ampm_ram\.u_sram
+SRAM_GARBLED := g_phase\[1\]\.u_amam_ram\.u_sram
+SRAM_NEGATIVE := g_phase\[0\]\.u_ampm_ram\.u_sram
+
 .PHONY: sram-budget sram-budget-fails
 sram-budget: $(SRAM_DIR)/timing_ss.rpt $(SRAM_DIR)/timing_ff.rpt scripts/sram_budget
 	@$(SRAM_BUDGET) --hold $(SRAM_DIR)/timing_ff.rpt > $(SRAM_DIR)/budget.rpt; status=$$?; \
@@ -373,20 +380,20 @@ sram-budget: $(SRAM_DIR)/timing_ss.rpt $(SRAM_DIR)/timing_ff.rpt scripts/sram_bu
 # The budget must refuse a hold report with one class of one macro dropped, one with a garbled
 # slack, and one with a negative slack.
 sram-budget-fails: $(SRAM_DIR)/timing_ss.rpt $(SRAM_DIR)/timing_ff.rpt scripts/sram_budget
-	grep -v '^g_phase\[2\]\.u_ampm_ram\.u_sram *chip_enable ' $(SRAM_DIR)/timing_ff.rpt > $(SRAM_DIR)/dropped_class.rpt
+	grep -v '^$(SRAM_DROPPED) *chip_enable ' $(SRAM_DIR)/timing_ff.rpt > $(SRAM_DIR)/dropped_class.rpt
 	test "$$(diff $(SRAM_DIR)/timing_ff.rpt $(SRAM_DIR)/dropped_class.rpt | grep -c '^<')" = 1
 	! $(SRAM_BUDGET) --hold $(SRAM_DIR)/dropped_class.rpt 2> $(SRAM_DIR)/dropped_class.log
-	grep '^FAIL  sram budget: .*no chip_enable row for g_phase\[2\]\.u_ampm_ram\.u_sram' $(SRAM_DIR)/dropped_class.log
-	sed -E '0,/^(g_phase\[1\]\.u_amam_ram\.u_sram +address +[^ ]+ +)[0-9]/s//\1x/' $(SRAM_DIR)/timing_ff.rpt \
+	grep '^FAIL  sram budget: .*no chip_enable row for $(SRAM_DROPPED)' $(SRAM_DIR)/dropped_class.log
+	sed -E '0,/^($(SRAM_GARBLED) +address +[^ ]+ +)[0-9]/s//\1x/' $(SRAM_DIR)/timing_ff.rpt \
 	    > $(SRAM_DIR)/garbled_line.rpt
 	test "$$(diff $(SRAM_DIR)/timing_ff.rpt $(SRAM_DIR)/garbled_line.rpt | grep -c '^>')" = 1
 	! $(SRAM_BUDGET) --hold $(SRAM_DIR)/garbled_line.rpt 2> $(SRAM_DIR)/garbled_line.log
 	grep '^FAIL  sram budget: .*unparsed line' $(SRAM_DIR)/garbled_line.log
-	sed -E '0,/^(g_phase\[0\]\.u_ampm_ram\.u_sram +write_data +[^ ]+ +)[0-9.]+/s//\1-1.00/' $(SRAM_DIR)/timing_ff.rpt \
+	sed -E '0,/^($(SRAM_NEGATIVE) +write_data +[^ ]+ +)[0-9.]+/s//\1-1.00/' $(SRAM_DIR)/timing_ff.rpt \
 	    > $(SRAM_DIR)/negative_slack.rpt
 	test "$$(diff $(SRAM_DIR)/timing_ff.rpt $(SRAM_DIR)/negative_slack.rpt | grep -c '^>')" = 1
 	! $(SRAM_BUDGET) --hold $(SRAM_DIR)/negative_slack.rpt > /dev/null 2> $(SRAM_DIR)/negative_slack.log
-	grep '^FAIL  sram budget: negative slack on write_data of g_phase\[0\]\.u_ampm_ram\.u_sram' $(SRAM_DIR)/negative_slack.log
+	grep '^FAIL  sram budget: negative slack on write_data of $(SRAM_NEGATIVE)' $(SRAM_DIR)/negative_slack.log
 
 # POWER BY GROUP
 # Power of the routed block alone on the activity of the bench's workload run on the routed
@@ -411,6 +418,7 @@ $(POWER_DIR)/power_$(1).rpt: $(BACKEND_DIR)/final.odb $(FINAL_RESERVED)/empty.sp
 endef
 $(eval $(call power_groups,tt,$(TT_LIBS)))
 $(eval $(call power_groups,ss,$(SS_LIBS)))
+$(eval $(call power_groups,ff,$(FF_LIBS)))
 
 .PHONY: power-groups power-groups-fails
 power-groups: $(POWER_DIR)/power_tt.rpt $(POWER_DIR)/power_ss.rpt

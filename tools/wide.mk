@@ -51,6 +51,55 @@ wide-source: $(WIDE_DESIGN)
 wide-bench: $(WIDE_DESIGN)
 	signoff run signoff/$(TOP)_wide.toml --only lock,design,bench --out build/signoff/wide_function
 
+# REGISTER INTERFACE BENCH
+# Release 3.0's runs and the table write's own, in Verilator, on this release's RTL. The runs that
+# place accesses on known core edges need core_clk slowed to 29.3 ns.
+WIDE_REGS_RUNS := +test=core_reset +test=core_reset,+apb_ns=8.9 +test=core_reset,+apb_ns=20 +test=apb_reset \
+                  +test=apb_reset,+core_ns=29.3 +test=tables,+core_ns=29.3 +test=draining,+core_ns=29.3 \
+                  +test=table_core_reset,+core_ns=29.3 +test=table_apb_reset,+core_ns=29.3 \
+                  +test=table_samples,+core_ns=29.3 +test=table_order,+core_ns=29.3 \
+                  +test=table_read_back,+core_ns=29.3 +test=table_after_reset
+WIDE_REGS_DIR := $(WIDE_DIR)/regs
+WIDE_REGS_BENCH := $(WIDE_REGS_DIR)/obj/Vpacg_regs_tb
+
+$(WIDE_REGS_BENCH): $(WIDE_DESIGN) $(WIDE_SIM_MODELS)
+	@mkdir -p $(WIDE_REGS_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --build-jobs $(THREADS) --top-module pacg_regs_tb \
+	    -Mdir $(WIDE_REGS_DIR)/obj $(WIDE_SIM_MODELS) $(WIDE_RTL_FILES) $(WIDE_SRC)/tb/pacg_regs_tb.sv \
+	    > $(WIDE_REGS_DIR)/build.log 2>&1 || { tail -20 $(WIDE_REGS_DIR)/build.log; exit 1; }
+
+.PHONY: wide-regs-bench
+wide-regs-bench: $(WIDE_REGS_BENCH)
+	@passed=0; failed=0; \
+	for run in $(WIDE_REGS_RUNS); do \
+	    name=$$(echo $$run | tr -d + | tr , _); log=$(WIDE_REGS_DIR)/$$name.log; \
+	    if timeout 120 $(WIDE_REGS_BENCH) +verilator+error+limit+1000 $$(echo $$run | tr , ' ') > $$log 2>&1 \
+	        && test "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS"; then \
+	        passed=$$((passed + 1)); echo "pass  $$name"; \
+	    else failed=$$((failed + 1)); echo "FAIL  $$name  $$log"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The table write's runs must fail on a copy whose table write writes back the word it read
+# without the new half (the planted fault of sign-off).
+WIDE_FAULT_DIR := $(WIDE_DIR)/write_drops_half
+
+.PHONY: wide-regs-bench-fails
+wide-regs-bench-fails: $(WIDE_DESIGN)
+	rm -rf $(WIDE_FAULT_DIR) && mkdir -p $(WIDE_FAULT_DIR) && cp -r eco $(WIDE_FAULT_DIR)/
+	patch -d $(WIDE_FAULT_DIR) -p1 --quiet < tests/faults/wide_write_drops_half.patch
+	$(call patched_copy,$(WIDE_FAULT_DIR)/src,$(ECO_PATCHES) $(WIDE_FAULT_DIR)/eco/wide_rtl.patch eco/wide_bench.patch,,tb/pacg_regs_tb.sv)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --build-jobs $(THREADS) --top-module pacg_regs_tb \
+	    -Mdir $(WIDE_FAULT_DIR)/obj $(WIDE_SIM_MODELS) $(addprefix $(WIDE_FAULT_DIR)/src/,$(RTL_FILES)) \
+	    $(WIDE_FAULT_DIR)/src/tb/pacg_regs_tb.sv > $(WIDE_FAULT_DIR)/build.log 2>&1 || { tail -20 $(WIDE_FAULT_DIR)/build.log; exit 1; }
+	@caught=0; for test in table_core_reset table_apb_reset table_samples table_order table_read_back; do \
+	    if $(WIDE_FAULT_DIR)/obj/Vpacg_regs_tb +test=$$test +core_ns=29.3 > $(WIDE_FAULT_DIR)/$$test.log 2>&1; then \
+	        echo "MISSED  $$test"; else caught=$$((caught + 1)); echo "caught  $$test  $$(grep -m1 -o 'fail: .*' $(WIDE_FAULT_DIR)/$$test.log)"; fi; \
+	done; \
+	if $(WIDE_FAULT_DIR)/obj/Vpacg_regs_tb +test=table_after_reset > $(WIDE_FAULT_DIR)/table_after_reset.log 2>&1; then \
+	    echo "MISSED  table_after_reset"; else caught=$$((caught + 1)); echo "caught  table_after_reset"; fi; \
+	echo "$$caught of 6 runs caught the fault"; test $$caught -eq 6
+
 # FLOORPLAN TRIALS
 # An arrangement taken through placement, the clock tree and global route in a folder of its own.
 .PHONY: wide-trial
@@ -82,8 +131,12 @@ wide-floorplan-fails: $(WIDE_DESIGN)
 WIDE_SWAP := $(WIDE_DIR)/swap
 WIDE_SWAP_BACKEND := $(WIDE_SWAP)/backend
 WIDE_SWAP_MAKE = $(WIDE_MAKE) -o $(WIDE_LAYOUT)/scan_chains.txt -o $(WIDE_DIR)/synth/$(TOP).v LEAKAGE=1 VT_FLAVORS='$(LEAKAGE_FLAVORS)' \
-    BACKEND_DIR=$(WIDE_SWAP_BACKEND) SCAN_DIR=$(WIDE_SWAP)/scan SIM_DIR=$(WIDE_SWAP)/sim \
-    VT_START_BACKEND=$(WIDE_BACKEND) VT_START_SYNTH=$(WIDE_DIR)/synth
+    BACKEND_DIR=$(WIDE_SWAP_BACKEND) SCAN_DIR=$(WIDE_SWAP)/scan SIM_DIR=$(WIDE_SWAP)/sim VIEW_LEAKAGE=1 \
+    VT_START_BACKEND=$(WIDE_BACKEND) VT_START_SYNTH=$(WIDE_DIR)/synth SRAM_DROPPED='$(WIDE_SRAM_DROPPED)' \
+    SRAM_GARBLED='$(WIDE_SRAM_GARBLED)' SRAM_NEGATIVE='$(WIDE_SRAM_NEGATIVE)'
+WIDE_SRAM_DROPPED := g_phase\[2\]\.u_table_ram\.u_sram
+WIDE_SRAM_GARBLED := g_phase\[1\]\.u_table_ram\.u_sram
+WIDE_SRAM_NEGATIVE := g_phase\[0\]\.u_table_ram\.u_sram
 
 .PHONY: wide-start wide-layout
 wide-start: $(WIDE_DESIGN)
@@ -118,6 +171,56 @@ wide-release-views: wide-swap-views
 wide-picture: wide-layout
 	@$(WIDE_SWAP_MAKE) $(WIDE_SWAP_BACKEND)/pacg_routed.png
 	cp $(WIDE_SWAP_BACKEND)/pacg_routed.png runs/pacg_4_0_routed.png
+
+# SLOT
+# The released LEF's outline and pins must equal release 3.0's, shape for shape. The comparison
+# must fail on a copy with one pin shape more.
+WIDE_LEF = $(WIDE_VIEWS_DIR)/$(TOP).lef
+lef_slot = awk '/^ *SIZE /; /^ *PIN /,/^ *END /' $(1)
+
+.PHONY: wide-lef-slot wide-lef-slot-fails
+wide-lef-slot: wide-swap-views
+	$(call lef_slot,$(WIDE_PIN_LEF)) > $(WIDE_DIR)/slot_3_0.txt
+	$(call lef_slot,$(WIDE_LEF)) > $(WIDE_DIR)/slot_4_0.txt
+	test "$$(grep -c '^ *PIN ' $(WIDE_DIR)/slot_3_0.txt)" = 725
+	diff $(WIDE_DIR)/slot_3_0.txt $(WIDE_DIR)/slot_4_0.txt
+	@echo "LEF of release 4.0: release 3.0's outline and 725 pins"
+
+wide-lef-slot-fails: wide-swap-views
+	awk '/^ *PIN apb_psel/ {pin = 1} pin && /^ *RECT / && !done {print; done = 1} {print}' $(WIDE_LEF) \
+	    > $(WIDE_DIR)/extra_shape.lef
+	test "$$(diff $(WIDE_LEF) $(WIDE_DIR)/extra_shape.lef | grep -c '^>')" = 1
+	! $(MAKE) --no-print-directory wide-lef-slot WIDE_LEF=$(WIDE_DIR)/extra_shape.lef
+
+# The Liberty views' leakage must not be added from a report without its total, nor twice.
+.PHONY: wide-liberty-leakage-fails
+wide-liberty-leakage-fails: wide-swap-views
+	grep -v '^total ' $(WIDE_SWAP_BACKEND)/power/power_tt.rpt > $(WIDE_DIR)/no_total.rpt
+	cp $(WIDE_VIEWS_DIR)/$(TOP)_tt.lib $(WIDE_DIR)/twice.lib
+	! python3 scripts/liberty_leakage --lib $(WIDE_DIR)/twice.lib --power $(WIDE_SWAP_BACKEND)/power/power_tt.rpt \
+	    2> $(WIDE_DIR)/twice.log
+	grep '^FAIL  liberty leakage: .* already gives a leakage' $(WIDE_DIR)/twice.log
+	sed '/cell_leakage_power/d' $(WIDE_VIEWS_DIR)/$(TOP)_tt.lib > $(WIDE_DIR)/plain.lib
+	! python3 scripts/liberty_leakage --lib $(WIDE_DIR)/plain.lib --power $(WIDE_DIR)/no_total.rpt 2> $(WIDE_DIR)/no_total.log
+	grep '^FAIL  liberty leakage: no total line' $(WIDE_DIR)/no_total.log
+
+# The checks of this release that make signoff runs besides its sign-off. Release 1.0's checks
+# serve, made by the second make, on the placed and the swapped layouts.
+WIDE_OWN_CHECKS = wide-swap-views wide-regs-bench wide-regs-bench-fails wide-check-floorplan wide-floorplan-fails wide-equivalence wide-equivalence-layout \
+                  wide-sim-xcheck wide-sim-fails wide-preswap-power \
+                  $(addprefix wide-swap-,check-backend check-backend-fails reserved-tracks reserved-tracks-fails ir-drop \
+                  equivalence-routed scan-shift scan-description-fails sram-budget sram-budget-fails power-groups \
+                  power-groups-fails) wide-lef-slot wide-lef-slot-fails wide-liberty-leakage-fails wide-picture
+
+# The trial's congestion map, from its routing guides and its router's totals by layer.
+WIDE_TRIAL_BACKEND = $(WIDE_DIR)/trial_$(WIDE_ARRANGEMENT)/backend
+
+.PHONY: wide-trial-map
+wide-trial-map: wide-trial
+	DATABASE=$(WIDE_TRIAL_BACKEND)/8_route_global.odb GUIDES=$(WIDE_TRIAL_BACKEND)/8_guides.txt \
+	    $(LAYPNR) -log $(WIDE_TRIAL_BACKEND)/8_guides.log flow/write_guides.tcl > /dev/null 2>&1
+	python3 flow/congestion_map.py --def $(WIDE_TRIAL_BACKEND)/8_route_global.def --guides $(WIDE_TRIAL_BACKEND)/8_guides.txt \
+	    --macro-size 16.72 42 --log $(WIDE_TRIAL_BACKEND)/8_route_global.log --out runs/pacg_4_0_congestion_$(WIDE_ARRANGEMENT).png
 
 # The targets with which sign-off plants its faults run on the build as it stands.
 ifndef WIDE
