@@ -35,6 +35,11 @@ Rows V1 to V14 are the findings of a review of the plan of release 3.1
 (Leakage recovery), given the requirements, the specification and the swap
 script with its first run, which layout run 25 and the records answer.
 
+Rows W1 to W5 are the findings of a review of the plan of release 4.0 (four
+wide table SRAMs), given the requirements and the plan, which the
+specification's section on release 4.0 takes in. Rows P1 to P3 are the
+findings of a review of release 3.1 as signed off, read at ``1fdcdfa``.
+
 Case S2 was answered by a timing run with a wire on every reserved track
 (layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
 +7.5 to +6.5 ps, so the block still closes, and the SPEF and Liberty views
@@ -693,4 +698,79 @@ and the LEF.
      - low
      - The target is the goal's 35.6 uW, and the tables' figures are marked
        as reading about 20% above the timer's.
+     - none
+   * - W1
+     - The plan let the band move and kept release 3.0's pins, but the
+       floorplan script spread the side pins between limits taken from the
+       band, so a band at 17.28 um would have moved ``pm_phase[55]`` and
+       ``core_clk`` by about 2 um. Kept at release 3.0's places, the side
+       pins stand beside a band at 15.12 or 21.60 um. The plan also named
+       buses across the band that this design does not have.
+     - high
+     - The band stays at 19.44 um. Release 4.0 places every signal pin where
+       release 3.0's LEF has it, and the floorplan check holds every pin to
+       that LEF. The track demand is counted at the buses that do cross the
+       band (specification, Floorplan).
+     - ``[frozen]`` pins, ``make wide-check-floorplan`` (pins as released,
+       723 pins), ``make wide-floorplan-fails`` (a side pin one track off),
+       ``make wide-lef-slot``
+   * - W2
+     - The swap fails on any endpoint below its 5 ps guard, so a routed
+       database that meets the 0 ps target at +3 ps would stop make with no
+       GDS or views.
+     - medium
+     - The ECO rounds of release 4.0 keep 5 ps of setup on both extractions
+       (``WIDE_ECO_SETUP_MARGIN``), so the routed database reaches the
+       guard before the swap.
+     - the swap's log in run 27: +19.4 ps alone and +9.7 ps with the top's
+       wires at its start
+   * - W3
+     - Adding 3.0 mW to each wide macro's 3.16 mW would judge the drop at a
+       third less SRAM current than twice the columns implies.
+     - medium
+     - The locked limits add 6.16 mW to each ``fakeram_256x64``, so each
+       draws 9.32 mW, twice a 256x32's 4.66 mW, and the block's own drop
+       check adds the same.
+     - sign-off's ir check and ``make wide-swap-ir-drop`` (run 27)
+   * - W4
+     - The leakage goal's baseline, the same layout before the swap, is not
+       measured by sign-off, and release 3.1's goal subtracts eight SRAMs'
+       leakage, which with four macros passes any bound.
+     - low
+     - The database before the swap is kept (``build/wide/backend``) and
+       measured by sign-off's power check (``make wide-preswap-power``:
+       0.58047 mW, 0.06487 mW without the four SRAMs' 0.5156 mW). The goal
+       subtracts four SRAMs and holds the rest to 0.0324 mW.
+     - the pre-swap power run and the goal in release 4.0's sign-off
+   * - W5
+     - A start request in each cycle of the read-modify-write cannot happen,
+       since one transfer is in flight at a time.
+     - low
+     - The specification says that a start or a ``read_copy`` change cannot
+       land inside it. The register interface bench offers a DFE sample on
+       each of its edges, puts ``TX_CTRL`` and ``CONFIG`` writes behind a
+       table write, reads the same entry first after it, and resets the core
+       and the APB side on each of its edges.
+     - ``make wide-regs-bench`` (runs ``table_*``)
+   * - P1
+     - No fault found in release 3.1's swap, layout or records. Setup with
+       the top's wires stands at the swap's 5 ps guard on 115 endpoints.
+     - low
+     - Listed as open at release 3.1. Release 4.0 keeps the same guard.
+     - none
+   * - P2
+     - The Liberty views carry no leakage, so a top that reads them for
+       power sees none.
+     - medium
+     - Release 4.0's views give the block's leakage at each corner,
+       added by ``scripts/liberty_leakage`` from the flow's power report of
+       that corner, with a comment that says so. Releases 1.0 to 3.1 keep
+       their views.
+     - ``make wide-liberty-leakage-fails``, the committed ``views/4.0``
+   * - P3
+     - Two counts of spare cells: 216 in 18 islands in one place and 234 in
+       the sections on release 3.1.
+     - low
+     - The 234 are the 216 spare cells and the 18 tie cells of their
+       islands. Release 3.1's sections now say so.
      - none
