@@ -123,7 +123,7 @@ index 2444d2d..dffb971 100644
    assign table_ampm = command_address[10];
    assign table_index = command_address[9:2];
 diff --git a/rtl/pacg_table_pair.sv b/rtl/pacg_table_pair.sv
-index 7738816..353bd0f 100644
+index 7738816..56591c6 100644
 --- a/rtl/pacg_table_pair.sv
 +++ b/rtl/pacg_table_pair.sv
 @@ -1,4 +1,7 @@
@@ -135,7 +135,7 @@ index 7738816..353bd0f 100644
  module pacg_table_pair (
    input  logic        clock,
    input  logic        address_clock,                 // gated by valid or table access
-@@ -13,19 +16,20 @@ module pacg_table_pair (
+@@ -13,19 +16,21 @@ module pacg_table_pair (
    input  logic        table_ampm,
    input  logic [7:0]  table_index,
    input  logic [31:0] table_data,
@@ -157,12 +157,21 @@ index 7738816..353bd0f 100644
  );
  
 +  logic [31:0] write_data;
++  logic        write_ampm;                           // the half that the write replaces
 +  logic [31:0] amam_read;
 +  logic [31:0] ampm_read;
    logic [3:0]  amplitude_low;
    logic [11:0] amplitude_delayed;                    // f and the bypass code at edge 5
  
-@@ -44,16 +48,20 @@ module pacg_table_pair (
+@@ -35,6 +40,7 @@ module pacg_table_pair (
+       address <= table_index;
+       if (table_write) begin
+         write_data <= table_data;
++        write_ampm <= table_ampm;
+       end
+     end else begin
+       address <= amplitude[11:4];
+@@ -44,16 +50,22 @@ module pacg_table_pair (
  
    always_ff @(posedge clock) begin
      if (!reset_n) begin
@@ -180,10 +189,12 @@ index 7738816..353bd0f 100644
    end
  
 +  // WORD READ AND WRITTEN BACK
-+  // The data registers hold the word read for the write when it is written back.
++  // The data registers hold the word read for the write when it is written back. The half is
++  // selected by a register of each pair, so that the select does not fan out from the control
++  // unit to all 256 write data pins.
 +  assign amam_read = read_word[31:0];
 +  assign ampm_read = read_word[63:32];
-+  assign write_word = table_ampm ? {write_data, amam_entry} : {ampm_entry, write_data};
++  assign write_word = write_ampm ? {write_data, amam_entry} : {ampm_entry, write_data};
 +
    // FRACTION AND BYPASS CODE
    always_ff @(posedge fraction_clock) begin
