@@ -479,7 +479,8 @@ handshake.
 * The core side synchronizes the request with two flops, executes the access
   and raises the acknowledge. Counted from the synchronized request, a
   register access raises the acknowledge after three ``core_clk`` cycles, a
-  table write after four and a table read after six. The access is checked
+  table write after four (six in release 4.0, whose table write reads the
+  word first) and a table read after six. The access is checked
   against the transmit state two edges after the request is seen. A table write is complete in all four SRAMs when the
   acknowledge rises. Read data and the error bit are held in core registers
   that have no reset and do not change while the acknowledge is up.
@@ -1855,8 +1856,9 @@ synchronizer shows it):
      - The access is checked against the state and the strobes; a good one
        raises the table access for one cycle.
    * - E + 1
-     - The pair's address register loads the entry's index and its write
-       register the new entry; the macro's enable is set, for a read.
+     - The pair's address register loads the entry's index, and its write
+       registers the new entry and which half it replaces. The macro's
+       enable is set, for a read.
    * - E + 2
      - The macro reads the word.
    * - E + 3
@@ -1872,10 +1874,10 @@ was 4, and a table write takes 4 wait states at the nominal clocks (3 or 4
 before). The interface description gives the wait states.
 
 A core reset is seen by every region on the same edge, since each region's
-reset register is loaded from the same synchronizer. Seen on edge E + 1,
-E + 2 or E + 3, it clears the table access, the read pipeline and every
-pair's enables before the write enable reaches a macro, and no copy is
-written. Seen on E + 4 or later, the write enables were set at E + 3 and the
+reset register is loaded from the same synchronizer. Seen on edge E, the
+transfer is not executed. Seen on edge E + 1, E + 2 or E + 3, it clears the
+table access, the read pipeline and every pair's enables before the write
+enable reaches a macro, and no copy is written. Seen on E + 4 or later, the write enables were set at E + 3 and the
 macros, which have no reset, write at E + 4: all four copies are written.
 Either way the four copies agree, and the response is ``apb_pslverr`` unless
 the acknowledge was seen first, as for any transfer met by a core reset. An
@@ -1929,8 +1931,8 @@ the multipliers in the north), the table words out of the data registers
 into predistortion (64 bits a phase, to the south) and the table entries
 written and read over the register interface, and the phase words from
 predistortion east to the phase path, which stay south of the band. Counted
-on the placed trial (below), up to 333 nets leave one channel to the north
-and 266 to the south, against 371 and 218 in release 3.0's busiest channel.
+on the placed layout, up to 284 nets leave one channel to the north and 257
+to the south, against 371 and 218 in release 3.0's busiest channel.
 The mouth of a 15.9 um channel offers about 440 M3, 330 M5 and 165 M7
 vertical tracks (two thirds of M7 are the block's), so its demand is at most
 about a third of its tracks, as in release 3.0.
@@ -1968,7 +1970,7 @@ Floorplan trials
 ~~~~~~~~~~~~~~~~
 
 Two arrangements were taken through placement, the clock tree and global
-route on release 4.0's synthesized netlist (20,866 cells, 58.1% starting
+route on release 4.0's synthesized netlist (21,086 cells, 58.3% starting
 utilization), with ``make wide-trial WIDE_ARRANGEMENT=own`` and ``shared``:
 the one above, and one with the macros of phases 0 and 1, and of 2 and 3,
 facing each other across a shared channel of 31.58 um, the pairs meeting on
@@ -1985,17 +1987,17 @@ with no overflow.
      - Cell area
      - Tightest spot
    * - own channel
-     - +19.3 ps
-     - +7.4 ps
-     - 203.0 mm
-     - 3,851.9 um2
-     - 94% at (62.7, 18.2) um
+     - +20.4 ps
+     - +6.7 ps
+     - 209.3 mm
+     - 3,891.8 um2
+     - 100% at (47.9, 17.1) um
    * - shared channel
-     - +16.1 ps
-     - +5.3 ps
-     - 202.1 mm
-     - 3,871.2 um2
-     - 94% at (76.4, 17.1) um
+     - +20.1 ps
+     - +7.3 ps
+     - 197.1 mm
+     - 3,879.5 um2
+     - 93% at (50.2, 18.2) um
    * - release 3.0 (run 24)
      - +43.0 ps
      - +7.5 ps
@@ -2003,8 +2005,14 @@ with no overflow.
      - 3,772.8 um2
      - 91% at (73.0, 17.1) um
 
-The own channel keeps more setup and hold and fewer cells, and its
-worst paths are the branch multipliers' partial products and the
-interpolation multipliers of predistortion, as in release 3.0, so it was
-taken. The shared channel put every control and APB register north of the
-band, which the spare cells' southern control island had to follow.
+Both reach the same setup, bound by the branch multipliers, the
+interpolation multipliers of predistortion and the phase interpolator, as in
+release 3.0. The shared channel uses 6% less wire and its tightest spot is
+less full, but both route with no overflow. Taken on through detailed route
+and the ECO rounds, the own channel kept +14.9 ps of setup and +6.8 ps of
+hold at FF with the top's wires, the shared one +19.1 ps and +6.1 ps, and
+after the swap +5.0 and +6.6 ps against +5.1 and +6.1 ps. Hold with the
+top's wires is the margin that a top has found short, so we took the own
+channel, which also needs no fallback for the spare cells: the shared
+channel put every control and APB register north of the band, and the
+southern control island had to follow them.
