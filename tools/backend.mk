@@ -353,7 +353,7 @@ backend-slack: $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.gds
 # Slack at each SRAM pin class, setup at SS and hold at FF, on the block alone and with the top's
 # wires on the reserved tracks, and the budget that a real memory view of each corner must meet.
 SRAM_DIR := $(BACKEND_DIR)/sram
-SRAM_BUDGET = python3 scripts/sram_budget --setup $(SRAM_DIR)/timing_ss.rpt
+SRAM_BUDGET = python3 scripts/sram_budget --macros $(SRAM_COUNT) --setup $(SRAM_DIR)/timing_ss.rpt
 
 define sram_timing
 $(SRAM_DIR)/timing_$(1).rpt: $(BACKEND_DIR)/final.odb $(FINAL_RESERVED)/empty.spef $(VIEWS_DIR)/$(TOP)_$(1).spef \

@@ -157,8 +157,17 @@ wide-preswap-power: wide-start
 	sed -e 's|^def = .*|def = "$(WIDE_BACKEND)/final.def"|' -e 's|^gds = .*|gds = "$(WIDE_BACKEND)/final.gds"|' \
 	    -e '1i name = "$(TOP)_wide_preswap"' signoff/$(TOP)_wide.toml > $(WIDE_PRESWAP_CONFIG)
 	signoff run $(WIDE_PRESWAP_CONFIG) --only power --out build/signoff/wide_preswap
-	python3 -c 'import json; f = json.load(open("build/signoff/wide_preswap/report.json"))["figures"]; \
-	    print("leakage before the swap: %.5f mW, standard cells %.5f mW" % (f["leakage_power_mw"], f["leakage_power_mw"] - 0.5156))'
+	python3 scripts/preswap_leakage --report build/signoff/wide_preswap/report.json --config signoff/$(TOP)_wide.toml \
+	    --srams-mw 0.5156
+
+# The comparison must fail on a copy of the configuration whose bound is release 3.1's.
+.PHONY: wide-preswap-fails
+wide-preswap-fails:
+	sed 's/^max = .*/max = 0.0356/' signoff/$(TOP)_wide.toml > $(WIDE_DIR)/loose_goal.toml
+	test "$$(diff signoff/$(TOP)_wide.toml $(WIDE_DIR)/loose_goal.toml | grep -c '^>')" = 1
+	! python3 scripts/preswap_leakage --report build/signoff/wide_preswap/report.json --config $(WIDE_DIR)/loose_goal.toml \
+	    --srams-mw 0.5156 2> $(WIDE_DIR)/loose_goal.log
+	grep '^FAIL  preswap leakage: the goal.s bound 0.0356 mW is above half' $(WIDE_DIR)/loose_goal.log
 
 # Release 4.0's LEF and Liberty, committed beside those of the other releases.
 WIDE_RELEASE_DIR := views/4.0
@@ -207,7 +216,7 @@ wide-liberty-leakage-fails: wide-swap-views
 # The checks of this release that make signoff runs besides its sign-off. Release 1.0's checks
 # serve, made by the second make, on the placed and the swapped layouts.
 WIDE_OWN_CHECKS = wide-swap-views wide-regs-bench wide-regs-bench-fails wide-check-floorplan wide-floorplan-fails wide-equivalence wide-equivalence-layout \
-                  wide-sim-xcheck wide-sim-fails wide-preswap-power \
+                  wide-sim-xcheck wide-sim-fails wide-preswap-power wide-preswap-fails \
                   $(addprefix wide-swap-,check-backend check-backend-fails reserved-tracks reserved-tracks-fails ir-drop \
                   equivalence-routed scan-shift scan-description-fails sram-budget sram-budget-fails power-groups \
                   power-groups-fails) wide-lef-slot wide-lef-slot-fails wide-liberty-leakage-fails wide-picture
