@@ -739,8 +739,8 @@ and the LEF.
      - low
      - The database before the swap is kept (``build/wide/backend``) and
        measured by sign-off's power check (``make wide-preswap-power``:
-       0.58047 mW, 0.06487 mW without the four SRAMs' 0.5156 mW). The goal
-       subtracts four SRAMs and holds the rest to 0.0324 mW.
+       0.57529 mW, 0.05969 mW without the four SRAMs' 0.5156 mW). The goal
+       subtracts four SRAMs and holds the rest to 0.0298 mW.
      - the pre-swap power run and the goal in release 4.0's sign-off
    * - W5
      - A start request in each cycle of the read-modify-write cannot happen,

@@ -88,11 +88,11 @@ reason = "release 4.0 takes release 3.0's place in the top, with one 64-bit tabl
 
 # LEAKAGE
 # Sign-off's leakage less the four SRAMs' own, 4 x 0.1289 mW in its per-instance report, held to
-# half of the same layout's before the swap: 0.58047 - 0.5156 = 0.06487 mW by make wide-preswap-power.
+# half of the same layout's before the swap: 0.57529 - 0.5156 = 0.05969 mW by make wide-preswap-power.
 [[goal]]
 figure = "cell_leakage_mw"
 value = "leakage_power_mw - 0.5156"
-max = 0.0324
+max = 0.0298
 
 # HAND-OFF VIEWS
 [[rebuilt]]
@@ -157,7 +157,7 @@ name = "scan_chain_one_flop_longer"
 build = '''make wide-swap-scan-trace-as-built && awk -F= -v OFS== '$1 == "+chain_length_3" { $2 = $2 + 1 } { print }' build/wide/swap/scan/expected.f > build/wide/swap/scan/planted.f && mv build/wide/swap/scan/planted.f build/wide/swap/scan/expected.f'''
 command = "make wide-swap-scan-shift-as-built"
 needs = ["build/wide/swap/backend/final.v"]
-says = "chain 3: length 569, expected 570"
+says = "chain 3: length 570, expected 571"
 
 [[fault]]
 name = "scan_chain_inversion_turned"
