@@ -169,6 +169,19 @@ wide-preswap-fails:
 	    --srams-mw 0.5156 2> $(WIDE_DIR)/loose_goal.log
 	grep '^FAIL  preswap leakage: the goal.s bound 0.0356 mW is above half' $(WIDE_DIR)/loose_goal.log
 
+# SLOT OF RELEASE 3.0
+# Sign-off reads the frozen start with this release's LEFs, which have no 256x32 macro, so the
+# start is release 3.0's routed DEF cut to what the check keeps: outline, rows and pins.
+WIDE_SLOT_START := $(WIDE_DIR)/slot_3_0.def
+
+$(WIDE_SLOT_START): $(COMPACT_DIR)/backend/final.def scripts/slot_def
+	@mkdir -p $(@D)
+	python3 scripts/slot_def --def $< --drop-master fakeram7_256x32 --out $@
+
+.PHONY: wide-slot-start
+wide-slot-start: compact-views
+	@$(MAKE) --no-print-directory $(WIDE_SLOT_START)
+
 # Release 4.0's LEF and Liberty, committed beside those of the other releases.
 WIDE_RELEASE_DIR := views/4.0
 WIDE_VIEWS_DIR := $(WIDE_SWAP_BACKEND)/views
@@ -215,7 +228,7 @@ wide-liberty-leakage-fails: wide-swap-views
 
 # The checks of this release that make signoff runs besides its sign-off. Release 1.0's checks
 # serve, made by the second make, on the placed and the swapped layouts.
-WIDE_OWN_CHECKS = wide-swap-views wide-regs-bench wide-regs-bench-fails wide-check-floorplan wide-floorplan-fails wide-equivalence wide-equivalence-layout \
+WIDE_OWN_CHECKS = wide-slot-start wide-swap-views wide-regs-bench wide-regs-bench-fails wide-check-floorplan wide-floorplan-fails wide-equivalence wide-equivalence-layout \
                   wide-sim-xcheck wide-sim-fails wide-preswap-power wide-preswap-fails \
                   $(addprefix wide-swap-,check-backend check-backend-fails reserved-tracks reserved-tracks-fails ir-drop \
                   equivalence-routed scan-shift scan-description-fails sram-budget sram-budget-fails power-groups \
