@@ -129,7 +129,7 @@ CI_TARGETS := bench eco-bench sim-xcheck place equivalence-layout check-floorpla
               grade-bench grade-underrun-bench grade-place grade-equivalence-layout grade-check-floorplan \
               grade-utilization-fails grade-early compact-bench compact-place compact-equivalence-layout \
               compact-check-floorplan compact-floorplan-fails compact-early wide-bench wide-place wide-check-floorplan \
-              wide-floorplan-fails wide-equivalence-layout wide-early
+              wide-floorplan-fails wide-equivalence-layout wide-early wide-regs-bench
 
 # Shell loop that makes each target of a list, counting in passed and failed, so that a failing
 # target does not stop the others.

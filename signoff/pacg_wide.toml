@@ -80,9 +80,10 @@ reason = "the protection type of APB4 is accepted and not used, since every regi
 
 # SLOT
 # Release 3.0's routed layout fixes the ports, pins, their order and the outline. Everything inside
-# is laid out again around four wider macros.
+# is laid out again around four wider macros. The start is its routed DEF cut to the outline, rows
+# and pins (make wide-slot-start), since its 256x32 macros have no LEF in this configuration.
 [frozen]
-start = "build/compact/backend/final.def"
+start = "build/wide/slot_3_0.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 4.0 takes release 3.0's place in the top, with one 64-bit table SRAM a phase in place of two"
 
