@@ -90,3 +90,22 @@ pacg_leakage,setup_slack_ns,0.014165
 pacg_leakage,synth_cells,21190
 pacg_leakage,timed_endpoints,18323
 pacg_leakage,wire_length_um,142827
+pacg_wide,bench_latency_cycles,11
+pacg_wide,bench_latency_mismatch_cycles,0
+pacg_wide,bench_samples_per_cycle,4
+pacg_wide,bench_steady_end_ns,24147.5
+pacg_wide,bench_steady_start_ns,18814.4
+pacg_wide,cell_area_um2,3932.87
+pacg_wide,cell_leakage_mw,0.0251179
+pacg_wide,core_area_um2,10541.1
+pacg_wide,die_area_um2,11002.2
+pacg_wide,excepted_endpoints,478
+pacg_wide,exceptions,12
+pacg_wide,hold_slack_ns,0.008054
+pacg_wide,max_delays_ns,0.889
+pacg_wide,period_ns,0.889
+pacg_wide,power_mw,43.4867
+pacg_wide,setup_slack_ns,0.013143
+pacg_wide,synth_cells,21082
+pacg_wide,timed_endpoints,18243
+pacg_wide,wire_length_um,157534
