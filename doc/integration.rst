@@ -1164,6 +1164,169 @@ A real SS view may ask at most 358.5 ps of setup on write data, about 137 ps
 less than for release 3.0, and a real FF view up to 85.5 ps of hold on
 ``ce_in``. These figures rest on the typical-only view and are estimates.
 
+Release 4.0
+-----------
+
+Release 4.0 is release 1.1's function at 889 ps in release 3.0's slot, with
+one ``fakeram_256x64`` a phase in place of two ``fakeram7_256x32``, laid out
+again on all layers and ending with release 3.1's threshold swap. The top
+places it exactly where it places release 3.0. Its views are built in
+``build/wide/swap/backend/views`` by ``make wide-swap-views``, and its LEF and
+Liberty are committed in ``views/4.0/``.
+
+What changes for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Nothing in the pins or the outline. Every signal pin is placed where
+  release 3.0's LEF has it, on the same layer, and ``make wide-lef-slot``
+  finds the LEF's outline and 725 pins equal to release 3.0's, shape for
+  shape. The M7 reservation and the M9 straps are release 3.0's.
+* The LEF equals release 3.1's but for its first line. The abstract
+  obstructs M1 to M8 and every device layer over the whole die, apart from
+  the pins, so the macros' new places (four 16.72 x 42 um macros at x =
+  17.003, 49.646, 82.289 and 114.932 um, y = 19.44 um, all upright) do not
+  show in it, and the top routes over the block only on the M7 tracks left
+  to it, as before.
+* A table write takes 4 wait states at the nominal clocks in place of 3 or 4,
+  because the core reads the word that holds the entry, replaces its half
+  and writes it back (N = 6 ``core_clk`` edges). Register accesses and table
+  reads are unchanged. The interface description gives the wait states.
+* The drop share is restated below, since the macros now draw their current
+  at four places.
+* The Liberty views give the block's leakage at each corner (below), and new
+  timing.
+* The constraints as the top receives them (``pacg_func.sdc``) name
+  ``g_phase[2].u_branch.product[2][18]`` as the reference of the
+  ``core_clk`` port budgets and ``u_apb_bridge.request_data[23]`` for
+  ``apb_clk``.
+
+The timing views are new. The clock reaches the port registers at 233.7 ps
+at SS, 175.7 ps at TT and 143.3 ps at FF on average (release 3.1: 232.5,
+175.3 and 143.3 ps). Delays below are at the tables' smallest load and slew,
+and constraints are the tables' largest entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty figure, latest bit of the bus, ps
+     - SS, 3.0 / 3.1 / 4.0
+     - FF, 3.0 / 3.1 / 4.0
+   * - ``pa_word`` clock to output
+     - 324.7 / 372.0 / 380.2
+     - 193.5 / 208.5 / 213.0
+   * - ``pm_phase`` clock to output
+     - 305.9 / 345.0 / 345.3
+     - 183.7 / 196.2 / 192.4
+   * - ``apb_prdata`` clock to output
+     - 319.1 / 401.9 / 369.7
+     - 156.0 / 177.5 / 176.2
+   * - ``dfe_amp`` setup
+     - 36.9 / 104.2 / 117.3
+     - 11.4 / 34.4 / 40.0
+   * - ``dfe_amp`` hold
+     - 153.1 / 120.8 / 125.2
+     - 102.7 / 93.0 / 94.7
+
+Each Liberty view gives the block's leakage at its corner as
+``cell_leakage_power``, with a comment that ``scripts/liberty_leakage``
+added it from the flow's power report of that corner: 0.738 mW at SS, 0.541
+mW at TT and 0.530 mW at FF. Each includes the four SRAMs' 0.516 mW from
+their typical-only view, which is an estimate and the same at every corner.
+The standard cells alone leak 222, 25 and 14 uW. The FF library is at a
+lower temperature than TT, so its cells leak less.
+
+Power on the workload's activity at TT, from ``make compact-power-groups``,
+``make leakage-power-groups`` and ``make wide-swap-power-groups`` (runs 24,
+25 and 27), in mW. Every SRAM figure is an estimate from the typical-only
+view with the limit's power added to each macro: 1.5 mW to each of eight
+256x32 macros, 6.16 mW to each of four 256x64 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 3.0
+     - 3.1
+     - 4.0
+   * - Clock tree
+     - 1.965
+     - 1.956
+     - 1.810
+   * - Registers
+     - 2.977
+     - 2.890
+     - 2.819
+   * - Combinational logic
+     - 1.775
+     - 1.622
+     - 1.645
+   * - SRAMs, view
+     - 25.253
+     - 25.253
+     - 12.635
+   * - SRAMs, added
+     - 12.000
+     - 12.000
+     - 24.640
+   * - Total
+     - 43.970
+     - 43.720
+     - 43.549
+
+The SRAMs' view gives half the power for four macros, because its energy per
+clock does not grow with the width, which no real memory does. That is not
+a saving: a macro that reads twice the columns draws about twice the power,
+and the drop analysis takes each 256x64 at 9.32 mW, twice a 256x32's 4.66 mW.
+The standard cells draw 6.27 mW, 0.19 mW less than in release 3.1's layout.
+
+The drop split is restated. With each macro's view power and 6.16 mW, the
+block's own check reads 0.88% on ``VDD`` and 0.96% on ``VSS`` at TT with the
+timer's default activity (81.1 mW), and sign-off 0.77% and 0.78% on the
+workload, worst inside ``g_phase[3].u_table_ram.u_sram``. We restate the
+block's share of the 2% as 1.0% of each rail, which leaves the top 1.0%,
+less than the 1.15% of release 3.0. The macros' current now enters the grid
+at four places of 16.72 um rather than eight of 8.36 um.
+
+The SRAM budget from ``make wide-swap-sram-budget`` on run 27, each slack the
+lower of the block alone and the block with the top's wires, with release
+3.1's largest figure of a real view in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup slack at SS
+     - Hold slack at FF
+     - Largest figure of a real view
+   * - Address
+     - 304.6 ps
+     - 59.7 ps
+     - setup 354.6 ps (364.3), hold 109.7 ps (111.4)
+   * - Write data
+     - 9.5 ps
+     - 36.3 ps
+     - setup 59.5 ps (358.5), hold 86.3 ps (105.9)
+   * - Write enable
+     - 371.5 ps
+     - 61.2 ps
+     - setup 421.5 ps (405.5), hold 111.2 ps (98.4)
+   * - Chip enable
+     - 363.4 ps
+     - 59.4 ps
+     - setup 413.4 ps (410.1), hold 109.4 ps (85.5)
+   * - Read data
+     - 440.9 ps
+     - 211.2 ps
+     - clock-to-output 648.3 ps at SS under the 5% derate (658.4)
+
+A real SS view may ask at most 59.5 ps of setup on ``wd_in``, against the
+typical view's 50 ps. The table write's data comes from the data registers
+through the half select and a chain of hold buffers in one cycle, and the
+threshold swap slowed those buffers: the same paths kept 98.6 ps before the
+swap. A real view with a larger setup time needs these paths kept out of the
+swap or given a budget of their own. These figures rest on the typical-only
+view and are estimates.
+
 Known limits
 ------------
 

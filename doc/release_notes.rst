@@ -1,6 +1,185 @@
 Release notes, pacg
 ===================
 
+Release 4.0
+-----------
+
+Release 4.0 is release 1.1's function at 889 ps in release 3.0's slot and
+pins, with one ``fakeram_256x64`` a phase holding both tables of that phase
+in one 64-bit word, in place of two ``fakeram7_256x32``. It is laid out again
+on all layers and ends with release 3.1's threshold swap, so it takes
+release 3.0's place in the top with release 3.1's leakage. Releases 1.0 to
+3.1 stay as they were, and the same checkout builds all six.
+
+What changed against release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* RTL (``eco/wide_rtl.patch``, applied after release 1.1's patch to a copy
+  in ``build/wide/src``): each phase's tables sit in one macro,
+  ``g_phase[k].u_table_ram.u_sram``, with ``AMAM[i]`` in bits 31:0 and
+  ``AMPM[i]`` in bits 63:32 of word ``i``. A table write reads the word,
+  replaces its half and writes it back, so it is acknowledged four edges
+  after it executes (N = 6), as a table read is. Each pair keeps a register
+  of the half that the write replaces.
+* The register interface bench gains six runs for the table write
+  (``eco/wide_bench.patch``): a core reset and an APB reset on each edge of
+  the read-modify-write, a DFE sample on each edge, ``TX_CTRL`` and
+  ``CONFIG`` writes behind a table write, the same entry read first after
+  it, and a table write read back first after each reset. The locked bench
+  and release 1.1's bench patch are unchanged.
+* Floorplan: four macros upright, each at the east end of a quarter of the
+  core, facing a channel of its own (15.92 um), chosen over a shared channel
+  for two by run 26. Every signal pin is placed where release 3.0's LEF has
+  it. The grid, halos, band and outline are release 3.0's.
+* The ECO rounds keep 5 ps of setup on both extractions, so that the swap
+  can start, and the swap runs as the last layout stage. The database before
+  it is kept in ``build/wide/backend``, and sign-off's power check on it
+  sets the leakage goal's bound (``make wide-preswap-power``).
+* The Liberty views give the block's leakage at each corner.
+* A fault of release 3.1's make is mended: the swap's make, which reads the
+  RVT libraries, synthesized release 3.0 again on its way to the
+  synchronizer list, and release 3.1's sign-off read that netlist (21,190
+  cells against 20,615) as its ``synth`` file. The swap's makes now take the
+  start's netlist as it stands. Release 3.1's layout and views never used
+  that netlist.
+
+What changes for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Nothing in the pins or the outline: the LEF equals release 3.1's but for
+  its first line, and its outline and 725 pins equal release 3.0's.
+* A table write takes 4 wait states at the nominal clocks (N = 6).
+* The block's share of the drop is restated as 1.0% of each rail.
+* New timing views, each with the block's leakage at its corner (SS 0.738,
+  TT 0.541, FF 0.530 mW, the SRAMs' 0.516 mW included).
+* A real SS view of the SRAM may ask at most 59.5 ps of setup on write data.
+* The integration notes, section Release 4.0, give the figures.
+
+Views
+~~~~~
+
+``make`` builds release 4.0 beside the other releases, in
+``build/wide/swap/backend/views`` (GDS ``build/wide/swap/backend/final.gds``),
+under the same file names. ``make wide-release-views`` copies its LEF and
+Liberty to ``views/4.0/``, where they are committed and listed under
+``[[rebuilt]]`` in ``signoff/pacg_wide.toml``. ``make wide-TARGET`` makes a
+target of the flow before the swap in ``build/wide`` and ``make
+wide-swap-TARGET`` one on the swapped block, for example ``make
+wide-regs-bench``, ``make wide-check-floorplan``, ``make wide-swap-ir-drop``
+and ``make wide-swap-power-groups``.
+
+Figures
+~~~~~~~
+
+The layout of release 4.0 is layout run 27 (``runs/27_wide_layout.rst``,
+which gives releases 3.0 and 3.1 beside it), and its floorplan was chosen by
+run 26 (``runs/26_wide_floorplan.rst``).
+
+Release 4.0 is signed off. ``signoff run signoff/pacg_wide.toml --release``
+on the tree of ``dc9cead`` gives ``SIGNOFF PASS`` with 32 checks, the record
+held (21 of 21) and 12 planted faults caught: release 3.0's faults planted
+in this release's build, with the turned macro now a wide one whose pin edge
+faces away from its channel, caught by the floorplan check, and a table
+write that writes back the word it read without the new half, caught by the
+bench's APB run (``runs/27_release_report.txt``). The figures below were
+recorded by sign-off's run with ``--record`` on run 27, on the tree of
+``f25defd`` (``runs/27_signoff_report.txt``), and by the project's own
+checks on run 27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 4.0 (run 27)
+     - Source
+   * - Sign-off in both modes at every bar of the locked limits
+     - setup at SS +13.1 ps; hold +24.9 / +15.4 / +8.1 ps at SS / TT / FF;
+       shift setup +565.9 ps, hold +8.1 ps
+     - sign-off slack
+   * - Same slot: ports, pins, pin order and outline frozen from release
+       3.0's routed layout; LEF pins and outline equal to release 3.0's
+     - 0 changes in each; 723 signal pins where release 3.0's LEF has them;
+       the LEF's outline and 725 pins equal
+     - sign-off frozen, ``make wide-check-floorplan``, ``make wide-lef-slot``
+   * - Function: locked bench with release 1.1's patch, coverage and
+       mutants from release 4.0's RTL; register bench runs; four-state check;
+       scan shift; equivalence
+     - 16 of 16, lines and branches 100%, mutants 100% and 100%; 13 of 13
+       register bench runs, the six new ones failing on the planted write;
+       four-state check passes; 8 chains shift; synthesized, placed and
+       routed netlists proved equal to the RTL
+     - sign-off bench, coverage, mutants; ``make wide-regs-bench``,
+       ``make wide-regs-bench-fails``, ``make wide-sim-xcheck``,
+       ``make wide-swap-scan-shift``, ``make wide-equivalence``,
+       ``make wide-equivalence-layout``, ``make wide-swap-equivalence-routed``
+   * - Margins with the top's wires after the swap, setup 0 ps and hold 6 ps
+     - +5.0 and +6.6 ps; block alone +5.7 and +7.7 ps
+     - ``make wide-swap-reserved-tracks``
+   * - Port budgets
+     - met in both modes
+     - sign-off slack
+   * - Die at most 11,018.0 um2 in release 3.0's outline
+     - 11,002.2 um2, 132.732 x 82.89 um
+     - sign-off goal
+   * - Starting utilization at most 59%
+     - 58.27%
+     - ``make wide-check-floorplan``
+   * - SLVT at most 25% of the cells
+     - 2.6% (720), LVT 30.8% (8,394), RVT 66.5% (18,102)
+     - ``make wide-swap-check-backend``
+   * - Static drop at most 2% per rail, 6.16 mW added to each SRAM
+     - sign-off 0.77% / 0.78%; own check 0.88% / 0.96%
+     - sign-off ir, ``make wide-swap-ir-drop``
+   * - M7 reservation
+     - no block shape on a reserved track
+     - ``make wide-swap-check-backend``, ``make wide-check-floorplan``
+   * - Throughput 4, latency 11
+     - 4.0 samples a cycle, 11 cycles
+     - sign-off bench
+   * - Eight scan chains, 216 spare cells
+     - 570 flops in each of chains 0 to 6, 85 in chain 7; 216 spares and
+       18 tie cells in 18 islands
+     - ``make wide-swap-scan-shift``, ``make wide-check-floorplan``
+   * - Clock insertion at most 250 ps at SS, register skew at most 25 ps
+     - 241.7 / 180.7 / 147.2 ps at SS / TT / FF; 12.3 ps
+     - ``make wide-swap-check-backend``
+   * - No overflow at global route, 0 router violations
+     - 0 and 0
+     - run 27's logs
+   * - Standard-cell leakage at TT at least 50% below the same layout before
+       the swap
+     - 25.1 uW against 59.7 uW, 57.9% less (release 3.1: 24.1 uW); 222 uW
+       at SS by the flow
+     - sign-off goal ``cell_leakage_mw``; ``make wide-preswap-power``
+   * - DRC and LVS
+     - 0 markers outside the stock rules in the release run's 36 windows;
+       LVS clean
+     - sign-off drc and lvs
+   * - Power on the workload at TT
+     - 43.49 mW (3.1: 43.66, 3.0: 43.90); SRAM figures are estimates
+     - sign-off power; ``make wide-swap-power-groups``
+
+Open items
+~~~~~~~~~~
+
+* A real SS view of the SRAM may ask at most 59.5 ps of setup on write data
+  (release 3.1: 358.5 ps). The write data comes from the data registers
+  through the half select and hold buffers in one cycle, and the swap slowed
+  those buffers (98.6 ps before it). A real view with a larger setup time
+  needs these paths kept out of the swap or given a budget of their own.
+* The drop is higher than release 3.0's, worst inside a wide macro, and the
+  block's share of the 2% is restated as 1.0%, leaving the top 1.0%.
+* In Poppy's four-state simulation every run of the register interface
+  bench, release 3.0's runs too, reports 4 errors at power-up ("an output is
+  not zero with no sample offered" on core edges 1 to 4), because
+  ``core_rst_n`` starts low with no falling edge. Sign-off and ``make
+  wide-regs-bench`` run the bench in Verilator, where it passes.
+* With the top's wires the swap leaves 5.0 ps of setup and hold keeps 6.6 ps,
+  as the guard allows. A metal-only fix starts from there.
+* As before: the SRAM view is typical only, and every SRAM figure is an
+  estimate; the view's power for four macros is half of eight's, which is no
+  saving.
+
 Release 3.1
 -----------
 

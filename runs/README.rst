@@ -279,7 +279,31 @@ violations and the rules of sign-off's deck that stock blocks do not break.
      - 0 router; 0 outside the stock rules (``25_drc_windows.rst``)
      - 3,812.7 um2
      - ``25_leakage_swap.rst``
+   * - 26
+     - release 4.0's netlist, a channel a macro and a channel for two
+     - global route (and, for comparison, detailed route, ECO and swap)
+     - +20.4 / +20.1 ps (flow, global route)
+     - 0
+     - +6.7 / +7.3 ps (flow, global route)
+     - 0 / 0
+     - not checked
+     - 3,891.8 / 3,879.5 um2
+     - ``26_wide_floorplan.rst``
+   * - 27
+     - release 4.0, a channel a macro, ECO at 5 ps, threshold swap
+     - swap, GDS, views, own checks, sign-off with ``--record`` and ``--release``
+     - +13.1 ps (sign-off); +5.7 / +5.0 ps (flow, empty / wired)
+     - 0
+     - +8.1 ps (sign-off); +7.7 / +6.6 ps (flow, empty / wired)
+     - 0
+     - 0 router; 0 outside the stock rules (``27_drc_windows.rst``)
+     - 3,932.9 um2
+     - ``27_wide_layout.rst``
 
+Runs 26 and 27 are release 4.0, release 1.1's function with one 64-bit table SRAM a phase in
+release 3.0's slot, built in ``build/wide``. ``pacg_4_0_congestion_own.png`` and
+``pacg_4_0_congestion_shared.png`` are run 26's congestion maps, and ``pacg_4_0_routed.png`` run
+27's routed block.
 Runs 20 to 22 are release 2.0, the 1.2 GHz grade, built in ``build/grade`` and timed at 833 ps.
 Run 25 is release 3.1, run 24's layout with data path cells moved to higher threshold flavors,
 built in ``build/leakage``. Its picture ``pacg_3_1_flavors.png`` shows the placed cells in the

@@ -4,31 +4,35 @@
 codes of a switched-capacitor PA array. Each `core_clk` cycle it takes one
 sample (12-bit amplitude, 14-bit phase), interpolates it four times through a
 polyphase filter, predistorts each output through AM-AM and AM-PM tables held
-in eight SRAMs, splits the amplitude into 127 thermometer and 5 binary cells,
+in SRAMs, splits the amplitude into 127 thermometer and 5 binary cells,
 rotates the thermometer cells by data-weighted averaging and remaps them to
 the array's physical order. It drives a 528-bit unit-cell word to the PA array
 driver and four 14-bit phase words to the phase modulator, 11 cycles after
 each sample. Control is APB4 on its own asynchronous clock.
 
-The block is one flat partition on ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V,
-100 C), in a fixed outline of 147.852 x 93.15 um, with every third M7 track
+The block is one flat partition on ASAP7 at 1.125 GHz (889 ps at SS), in a
+fixed outline of 147.852 x 93.15 um, with every third M7 track
 left to the top. Release 2.0 is its 1.2 GHz grade (833 ps at SS) in the same
 outline and pins. Release 3.0 is release 1.1's function at 889 ps in a slot a
 fifth smaller, 132.732 x 82.89 um, with the same ports on the same edges.
 Release 3.1 is release 3.0's layout with data path cells moved to higher
-threshold flavors, for 66% less standard-cell leakage.
+threshold flavors, for 66% less standard-cell leakage. Release 4.0 holds
+both tables of a phase in one 256x64 SRAM, four macros in place of eight, in
+release 3.0's slot and pins, laid out again and ending with release 3.1's
+threshold swap.
 
-![Release 3.1, cells by threshold flavor](runs/pacg_3_1_flavors.png)
+![Release 4.0, routed](runs/pacg_4_0_routed.png)
 
-Release 3.1's placed cells by threshold flavor (run 25): RVT green, LVT
-orange, SLVT red, SRAMs grey. Its wires are release 3.0's.
+Release 4.0 routed (run 27), each SRAM facing the channel to its west.
 
 ## Status
 
-Five releases are built from this checkout, and all five are **signed
-off**. From a fresh clone of `9719139`, `make signoff` rebuilt all five and
-gave `SIGNOFF PASS` for each, with every output equal to the working build's.
-Later commits left every output unchanged (release notes, section Release 3.1). The release notes give each one's sign-off record in its own section.
+Six releases are built from this checkout, and all six are **signed
+off**. Release 4.0 gave `SIGNOFF PASS` with `--release` on `dc9cead`.
+Releases 1.0 to 3.1 were last rebuilt and signed off together from a fresh
+clone of `9719139`; release 4.0 changed scripts that they share, and their
+own stages give the same DEFs (run 26). The release notes give each one's sign-off record in
+its own section.
 
 | Release | `core_clk` | Contents | Layout | Verdict |
 | --- | --- | --- | --- | --- |
@@ -37,6 +41,7 @@ Later commits left every output unchanged (release notes, section Release 3.1). 
 | 2.0 | 833 ps | release 1.1's function at 1.2 GHz, laid out again in release 1.0's slot | run 22 | `SIGNOFF PASS`, 32 checks with `--release` on `8cb9344`, with the grade's bench patch |
 | 3.0 | 889 ps | release 1.1's function in a slot a fifth smaller, laid out again | run 24 | `SIGNOFF PASS`, 32 checks with `--release` on `1afe3c7` |
 | 3.1 | 889 ps | release 3.0 with data path cells at higher threshold flavors, an ECO on its routed database | run 25 | `SIGNOFF PASS`, 32 checks with `--release` on `b04015b` |
+| 4.0 | 889 ps | release 1.1's function with one 256x64 table SRAM a phase in release 3.0's slot, laid out again, then swapped | run 27 | `SIGNOFF PASS`, 32 checks with `--release` on `dc9cead` |
 
 ## Targets and results
 
@@ -48,53 +53,48 @@ sign-off gives release 1.0's figures but for setup at SS and the synthesized
 cell count. The release notes give each release's full table and the source
 of every figure.
 
-| Target | 1.0, run 17, `544f523` | 1.1, run 18, `3d45b37` | 2.0, run 22, `a0f9538` | 3.0, run 24, `5768461` | 3.1, run 25, `aafcecb` |
+| Target | 1.0 (1.1), runs 17 (18), `544f523` (`3d45b37`) | 2.0, run 22, `a0f9538` | 3.0, run 24, `5768461` | 3.1, run 25, `aafcecb` | 4.0, run 27, `f25defd` |
 | --- | --- | --- | --- | --- | --- |
-| `core_clk` setup at SS, 889 ps (2.0: 833 ps) | +43.5 ps | +43.4 ps | +28.7 ps | +59.1 ps | +14.2 ps |
-| Hold at SS / TT / FF | +22.2 / +13.2 / +8.7 ps | +22.2 / +13.2 / +8.7 ps | +26.3 / +15.2 / +8.8 ps | +25.4 / +15.1 / +6.4 ps | +29.8 / +17.2 / +9.6 ps |
-| Shift mode at 10 ns, setup and hold | +568.0, +8.7 ps | as 1.0 | +545.1, +8.8 ps | +579.7, +6.4 ps | +496.8, +9.6 ps |
-| Port budgets 400 / 355 / 445 ps, APB 2.5 ns | met | as 1.0 | met | met | met |
-| Setup and hold with the top's wires, 0 / 6 ps margins | +17.2, +6.0 ps | +17.1, +6.0 ps | +3.0, +8.7 ps | +33.0, +6.1 ps | +5.0, +9.5 ps |
-| Clock insertion at SS / TT / FF, 250 ps | 238.0 / 176.0 / 143.7 ps | as 1.0 | 244.9 / 180.0 / 146.7 ps | 241.4 / 179.9 / 147.6 ps | 241.3 / 179.8 / 147.5 ps |
-| Register skew at SS, 25 ps | 11.0 ps | as 1.0 | 15.5 ps | 14.6 ps | 14.5 ps |
-| Die at most 13,772.5 um2 (3.0: 11,018.0 um2) | 147.852 x 93.15 um, 13,772.4 um2 | as 1.0 | as 1.0 | 132.732 x 82.89 um, 11,002.2 um2 | as 3.0 |
-| Starting utilization 46% (2.0: 48%, 3.0: 59%) | 46.03% | as 1.0 | 46.28% | 57.85% | as 3.0 |
-| SLVT share, at most 25% | 13.3% | as 1.0 | 10.1% | 14.0% | 2.8% |
-| Static IR drop 2% per rail, `VDD` / `VSS` | 0.96% / 0.75% | as 1.0 | 0.58% / 0.53% | 0.54% / 0.56% | 0.54% / 0.56% |
-| M7 reservation untouched | no block shape | V5 to M9 unchanged | no block shape | no block shape | every metal and via layer unchanged |
-| 4 samples a cycle, latency at most 14 cycles | 4.0, 11 cycles | as 1.0 | 4.0, 11 cycles | 4.0, 11 cycles | 4.0, 11 cycles |
-| Synthesized cells, at most 78,000 | 20,664 | 20,615 | 20,925 | 20,615 | as 3.0 |
-| DRC markers outside the stock rules; LVS | 0 in 148 of 150 windows; clean | 0 in the 27 changed windows | 0 in all 150; clean | 0 in all 126; clean | 0 in all 126; clean |
-| Bench runs, coverage, mutants | 11 of 11, 100%, 100% and 100% | mutants 100% and 100% | 16 of 16, 100%, 30 of 30 and 20 of 20 | 16 of 16, 100%, 100% and 100% | 16 of 16, 100%, 100% and 100% |
-| Planted faults caught | 18 of 18 | 1 of 1 | 11 of 11 | 11 of 11 | 12 of 12 |
-| Power on the workload at TT | 43.96 mW | as 1.0 | 46.97 mW | 43.90 mW | 43.66 mW |
-| Standard-cell leakage at TT (3.1: at most half of 3.0's) | not measured | not measured | not measured | 71.4 uW | 24.1 uW |
-| No cell added, removed or moved from 3.0 (3.1 only) | n/a | n/a | n/a | n/a | 0, 0, 0; 20,019 changed flavor |
+| `core_clk` setup at SS, 889 ps (2.0: 833 ps) | +43.5 (+43.4) ps | +28.7 ps | +59.1 ps | +14.2 ps | +13.1 ps |
+| Hold at SS / TT / FF | +22.2 / +13.2 / +8.7 ps | +26.3 / +15.2 / +8.8 ps | +25.4 / +15.1 / +6.4 ps | +29.8 / +17.2 / +9.6 ps | +24.9 / +15.4 / +8.1 ps |
+| Shift mode at 10 ns, setup and hold | +568.0, +8.7 ps | +545.1, +8.8 ps | +579.7, +6.4 ps | +496.8, +9.6 ps | +565.9, +8.1 ps |
+| Port budgets 400 / 355 / 445 ps, APB 2.5 ns | met | met | met | met | met |
+| Setup and hold with the top's wires, 0 / 6 ps margins | +17.2 (+17.1), +6.0 ps | +3.0, +8.7 ps | +33.0, +6.1 ps | +5.0, +9.5 ps | +5.0, +6.6 ps |
+| Clock insertion at SS / TT / FF, 250 ps | 238.0 / 176.0 / 143.7 ps | 244.9 / 180.0 / 146.7 ps | 241.4 / 179.9 / 147.6 ps | 241.3 / 179.8 / 147.5 ps | 241.7 / 180.7 / 147.2 ps |
+| Register skew at SS, 25 ps | 11.0 ps | 15.5 ps | 14.6 ps | 14.5 ps | 12.3 ps (own check) |
+| Die at most 13,772.5 um2 (3.0 on: 11,018.0 um2) | 13,772.4 um2 | as 1.0 | 11,002.2 um2 | as 3.0 | as 3.0, same pins |
+| Starting utilization 46% (2.0: 48%, 3.0 on: 59%) | 46.03% | 46.28% | 57.85% | as 3.0 | 58.27% |
+| SLVT share, at most 25% | 13.3% | 10.1% | 14.0% | 2.8% | 2.6% |
+| Static IR drop 2% per rail, `VDD` / `VSS` | 0.96% / 0.75% | 0.58% / 0.53% | 0.54% / 0.56% | 0.54% / 0.56% | 0.77% / 0.78% |
+| M7 reservation untouched | no block shape (1.1: V5 to M9 unchanged) | no block shape | no block shape | every layer unchanged | no block shape |
+| 4 samples a cycle, latency at most 14 cycles | 4.0, 11 cycles | 4.0, 11 cycles | 4.0, 11 cycles | 4.0, 11 cycles | 4.0, 11 cycles |
+| Synthesized cells, at most 78,000 | 20,664 (20,615) | 20,925 | 20,615 | 21,190 | 21,082 |
+| DRC markers outside the stock rules; LVS | 0 in 148 of 150 windows (1.1: 27 changed); clean | 0 in all 150; clean | 0 in all 126; clean | 0 in all 126; clean | 0 in the release run's 36 of 126 windows; clean; clean |
+| Bench runs, coverage, mutants | 11 of 11, 100%, 100% and 100% | 16 of 16, 100%, 30 of 30 and 20 of 20 | 16 of 16, 100%, 100% and 100% | 16 of 16, 100%, 100% and 100% | 16 of 16, 100%, 100% and 100% |
+| Planted faults caught | 18 of 18 (1 of 1) | 11 of 11 | 11 of 11 | 12 of 12 | 12 of 12 |
+| Power on the workload at TT | 43.96 mW | 46.97 mW | 43.90 mW | 43.66 mW | 43.49 mW |
+| Standard-cell leakage at TT (3.1, 4.0: at most half of the start's) | not measured | not measured | 71.4 uW | 24.1 uW | 25.1 uW (59.7 before the swap) |
 
 ## Open items
 
-Nothing is pending at sign-off, and `tb/pending` is empty. Sign-off does not
-cover these points, which the release notes give in full:
+Nothing is pending at sign-off, and `tb/pending` is empty. The release notes
+give these points in full:
 
-- The grade's bench patch never uses its allowance for a read of 1 (section
-  Release 2.0).
-- Release 1.1's flag is in no scan chain, and a late clear of it cannot be
-  seen at a port. The four-state reset check reads it after each reset
-  (section Release 1.1).
-- Two mutants of the register interface survive, and the clock tree's level
-  count depends on the builder's leaf clustering (section Release 1.0).
-- Every SRAM figure is an estimate on a typical-only view. A real view may ask
-  at most 66.5, 66.2 and 67.6 ps of hold at FF in releases 1.0, 2.0 and 3.0.
-- With the top's wires, hold at FF is at the 6 ps margin in releases 1.0, 1.1
-  and 3.0, and setup at SS keeps 3.0 ps in release 2.0. Sign-off times the
-  block alone.
-- Release 1.0 leaves 2 of its 150 DRC windows unchecked.
-- Release 3.0 leaves the top 1.15% of the drop, and the top's drop to the
-  block's M9 pins is the top's to judge (section Release 3.0).
-- Release 3.1 keeps the swap's 5 ps of setup with the top's wires on 115
-  endpoints, so a metal-only fix on it starts from there, and a real SRAM
-  view may ask 137 ps less setup than in release 3.0. Its Liberty views, like
-  the others, carry timing and no leakage (section Release 3.1).
+- Every SRAM figure is an estimate on a typical-only view. In release 4.0 a
+  real SS view may ask at most 59.5 ps of setup on write data, since the swap
+  slowed those paths.
+- With the top's wires, hold at FF is at its 6 ps margin in releases 1.0,
+  1.1 and 3.0, setup keeps 3.0 ps in 2.0, and 3.1 and 4.0 keep the swap's
+  5 ps of setup. Sign-off times the block alone.
+- Release 1.0 leaves 2 of its 150 DRC windows unchecked, and release 4.0's
+  DRC has run on the release run's 36 windows so far.
+- The top keeps 1.15% of the drop with release 3.0 and 1.0% with 4.0.
+- Release 3.1's sign-off read a netlist that its swap's make had synthesized
+  again with the RVT libraries; the make is mended.
+- Releases 1.0 to 3.1 carry no leakage in their Liberty views.
+- Two register interface mutants survive in release 1.0, a late clear of
+  release 1.1's flag is invisible at the ports, and the grade's bench patch
+  never uses its allowance for a read of 1.
 
 ## Documents
 
@@ -114,25 +114,25 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
 OpenROAD, Yosys, Verilator, KLayout and the sign-off command `signoff`, plus
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`. Results go to `build/`, which may be a link to a cache
-folder. Releases 1.1, 2.0 and 3.0 take their RTL and bench changes as patches
-in `eco/`, applied to copies, so the frozen sources still rebuild release 1.0
-unchanged. Release 3.1 changes only the threshold flavors of release 3.0's
+folder. Releases 1.1, 2.0, 3.0 and 4.0 take their RTL and bench changes as
+patches in `eco/`, applied to copies, so the frozen sources still rebuild
+release 1.0 unchanged. Release 3.1 changes only the threshold flavors of release 3.0's
 routed database.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command of CI: for releases 1.0, 2.0 and 3.0, the bench (with coverage and mutants for 1.0), the flow through detailed placement, the proof of the placed netlist, the floorplan checks with their failing cases and early sign-off; release 1.1's bench and the four-state reset check, and release 2.0's underrun bench; its last line counts the steps passed and failed |
-| `make` | every hand-off view of the five releases, under `build/` |
-| `make signoff-build` | every result from the RTL to the routed GDS and the views, with the layout checks |
+| `make ci` | the test command of CI: each release's bench, its flow through placement with the floorplan checks and their failing cases, the proof of the placed netlist and early sign-off, and the benches of releases 1.1, 2.0 and 4.0; its last line counts the steps passed and failed |
+| `make` | every hand-off view of the six releases, under `build/` |
 | `make signoff` | for each release in turn, the views, the project's own checks and the whole sign-off run with its planted faults |
 | `make eco-layout`, `make eco-views` | release 1.1's ECO stage on release 1.0's routed database, and its views |
 | `make grade-TARGET`, `make compact-TARGET` | a target of release 1.0 made for release 2.0 or 3.0 |
 | `make leakage-layout`, `make leakage-TARGET` | release 3.1's threshold swap on release 3.0's routed database, and any later target made for it |
+| `make wide-layout`, `make wide-TARGET`, `make wide-swap-TARGET` | release 4.0's layout and swap, and any target made for it before or after the swap |
 
 The release notes list the other targets under each release. Only `SIGNOFF
 PASS` from the machine's `signoff` command signs a release off, from
 `signoff run` with `signoff/pacg.toml` (1.0), `pacg_eco.toml` (1.1),
-`pacg_1200.toml` (2.0), `pacg_compact.toml` (3.0) or `pacg_leakage.toml`
-(3.1). An item that does not
+`pacg_1200.toml` (2.0), `pacg_compact.toml` (3.0), `pacg_leakage.toml`
+(3.1) or `pacg_wide.toml` (4.0). An item that does not
 pass stands in `signoff/pending` or, for the locked testbench, `tb/pending`,
 with its figure. `signoff/pending` is absent.
