@@ -152,9 +152,10 @@ checks on run 27.
        at SS by the flow
      - sign-off goal ``cell_leakage_mw``; ``make wide-preswap-power``
    * - DRC and LVS
-     - 0 markers outside the stock rules in the release run's 36 windows;
+     - 0 markers outside the stock rules in 114 of the 126 windows, drawn by
+       the release run and 17 seeds; 12 windows over the SRAMs never drawn;
        LVS clean
-     - sign-off drc and lvs
+     - sign-off drc and lvs, ``runs/27_drc_windows.rst``
    * - Power on the workload at TT
      - 43.49 mW (3.1: 43.66, 3.0: 43.90); SRAM figures are estimates
      - sign-off power; ``make wide-swap-power-groups``
@@ -176,6 +177,9 @@ Open items
   wide-regs-bench`` run the bench in Verilator, where it passes.
 * With the top's wires the swap leaves 5.0 ps of setup and hold keeps 6.6 ps,
   as the guard allows. A metal-only fix starts from there.
+* 12 of the 126 DRC windows, all over the SRAMs, were drawn by none of about
+  160 seeds and were not checked (``runs/27_drc_windows.rst`` lists their
+  places and contents).
 * As before: the SRAM view is typical only, and every SRAM figure is an
   estimate; the view's power for four macros is half of eight's, which is no
   saving.

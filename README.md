@@ -69,7 +69,7 @@ of every figure.
 | M7 reservation untouched | no block shape (1.1: V5 to M9 unchanged) | no block shape | no block shape | every layer unchanged | no block shape |
 | 4 samples a cycle, latency at most 14 cycles | 4.0, 11 cycles | 4.0, 11 cycles | 4.0, 11 cycles | 4.0, 11 cycles | 4.0, 11 cycles |
 | Synthesized cells, at most 78,000 | 20,664 (20,615) | 20,925 | 20,615 | 21,190 | 21,082 |
-| DRC markers outside the stock rules; LVS | 0 in 148 of 150 windows (1.1: 27 changed); clean | 0 in all 150; clean | 0 in all 126; clean | 0 in all 126; clean | 0 in the release run's 36 of 126 windows; clean; clean |
+| DRC markers outside the stock rules; LVS | 0 in 148 of 150 windows (1.1: 27 changed); clean | 0 in all 150; clean | 0 in all 126; clean | 0 in all 126; clean | 0 in 114 of 126 windows, 12 over SRAMs undrawn; clean; clean |
 | Bench runs, coverage, mutants | 11 of 11, 100%, 100% and 100% | 16 of 16, 100%, 30 of 30 and 20 of 20 | 16 of 16, 100%, 100% and 100% | 16 of 16, 100%, 100% and 100% | 16 of 16, 100%, 100% and 100% |
 | Planted faults caught | 18 of 18 (1 of 1) | 11 of 11 | 11 of 11 | 12 of 12 | 12 of 12 |
 | Power on the workload at TT | 43.96 mW | 46.97 mW | 43.90 mW | 43.66 mW | 43.49 mW |
@@ -86,8 +86,8 @@ give these points in full:
 - With the top's wires, hold at FF is at its 6 ps margin in releases 1.0,
   1.1 and 3.0, setup keeps 3.0 ps in 2.0, and 3.1 and 4.0 keep the swap's
   5 ps of setup. Sign-off times the block alone.
-- Release 1.0 leaves 2 of its 150 DRC windows unchecked, and release 4.0's
-  DRC has run on the release run's 36 windows so far.
+- Release 1.0 leaves 2 of its 150 DRC windows unchecked, and release 4.0
+  12 of its 126, all over SRAMs (`runs/27_drc_windows.rst`).
 - The top keeps 1.15% of the drop with release 3.0 and 1.0% with 4.0.
 - Release 3.1's sign-off read a netlist that its swap's make had synthesized
   again with the RVT libraries; the make is mended.
