@@ -87,7 +87,7 @@ pacg_leakage,max_delays_ns,0.889
 pacg_leakage,period_ns,0.889
 pacg_leakage,power_mw,43.6587
 pacg_leakage,setup_slack_ns,0.014165
-pacg_leakage,synth_cells,21190
+pacg_leakage,synth_cells,20615
 pacg_leakage,timed_endpoints,18323
 pacg_leakage,wire_length_um,142827
 pacg_wide,bench_latency_cycles,11
