@@ -160,6 +160,38 @@ checks on run 27.
      - 43.49 mW (3.1: 43.66, 3.0: 43.90); SRAM figures are estimates
      - sign-off power; ``make wide-swap-power-groups``
 
+Rebuild of the six releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a fresh clone of ``d46bb95`` with ``build/`` empty, ``make signoff
+THREADS=8`` rebuilt all six releases and ran each one's sign-off in 6,916 s
+(1 h 55 min), beside DRC seed runs of release 4.0, and ended with exit
+status 2. Releases 1.0, 1.1, 2.0 and 4.0 gave ``SIGNOFF PASS`` with 30, 30,
+31 and 31 checks, and the 115 own checks of the six releases passed. Two
+sign-offs failed:
+
+* Release 3.0's faults check: none of its nine faults could copy the
+  project, because the disk had filled (``No space left on device``) with
+  the folders of the stopped DRC runs used to pick seeds, which were then
+  deleted.
+* Release 3.1's record check, on ``synth_cells`` alone: 20,615 against the
+  21,190 recorded, the netlist that the swap's make had synthesized again
+  with the RVT libraries before it was mended. The figure was renewed by
+  sign-off's size check with ``--record`` (``e245478``).
+
+In the same clone, pulled to ``e245478``, ``signoff run
+signoff/pacg_compact.toml`` then gave ``SIGNOFF PASS`` with 31 checks and 9
+of 9 faults (847 s), and ``signoff run signoff/pacg_leakage.toml`` gave
+``SIGNOFF PASS`` with 31 checks and its record held (891 s). The synthesized
+netlists, DEF, routed netlists, LEF, Liberty, SPEF, SDC and scan
+descriptions of every release came out equal byte for byte to those of the
+working build (85 files, release 4.0's database before the swap among them).
+The working build's files of releases 1.0 to 3.1 were made before this
+release changed the scripts that they share, and release 3.0's netlist
+there was synthesized again with the mended make before the comparison.
+Release 4.0's GDS equals the working build's on all 44 layers, and the
+committed views and pictures were remade unchanged.
+
 Open items
 ~~~~~~~~~~
 

@@ -28,11 +28,11 @@ Release 4.0 routed (run 27), each SRAM facing the channel to its west.
 ## Status
 
 Six releases are built from this checkout, and all six are **signed
-off**. Release 4.0 gave `SIGNOFF PASS` with `--release` on `dc9cead`.
-Releases 1.0 to 3.1 were last rebuilt and signed off together from a fresh
-clone of `9719139`; release 4.0 changed scripts that they share, and their
-own stages give the same DEFs (run 26). The release notes give each one's sign-off record in
-its own section.
+off**. From a fresh clone of `d46bb95`, `make signoff` rebuilt all six with
+every output equal to the working build's. Releases 1.0, 1.1, 2.0 and 4.0
+passed in that run; 3.0 (a full disk) and 3.1 (a stale record figure)
+passed when signed off again in the same clone at `e245478` (release notes,
+Release 4.0). Each release's sign-off record is in its own section there.
 
 | Release | `core_clk` | Contents | Layout | Verdict |
 | --- | --- | --- | --- | --- |
