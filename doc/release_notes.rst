@@ -202,7 +202,7 @@ Open items
   needs these paths kept out of the swap or given a budget of their own.
 * The drop is higher than release 3.0's, worst inside a wide macro, and the
   block's share of the 2% is restated as 1.0%, leaving the top 1.0%.
-* In Poppy's four-state simulation every run of the register interface
+* In the simulator's four-state mode every run of the register interface
   bench, release 3.0's runs too, reports 4 errors at power-up ("an output is
   not zero with no sample offered" on core edges 1 to 4), because
   ``core_rst_n`` starts low with no falling edge. Sign-off and ``make
