@@ -1941,9 +1941,10 @@ The side pins are release 3.0's and are placed where release 3.0's LEF has
 them, on their layers and at their centres, not derived from the band: the
 APB port and the clocks above 62.9 um, the scan and phase outputs below
 15.4 um. The floorplan check holds every signal pin to release 3.0's LEF, as
-it holds the ``pa_*`` pins to the pin table. A band at 17.28 um would leave
-``pm_valid`` (15.324 um) below it, but a band at 21.60 um would put
-``core_clk`` (62.928 um) beside it, so the band stays at 19.44 um.
+it holds the ``pa_*`` pins to the pin table. The band stays at 19.44 um,
+since the trials below met their targets there. A band at 17.28 um would
+still clear ``pm_valid`` (15.324 um) and ``core_clk`` (62.928 um), while one
+at 15.12 or 21.60 um would put one of them beside a macro.
 
 Power grid
 ~~~~~~~~~~
