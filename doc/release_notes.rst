@@ -192,6 +192,12 @@ there was synthesized again with the mended make before the comparison.
 Release 4.0's GDS equals the working build's on all 44 layers, and the
 committed views and pictures were remade unchanged.
 
+``.ci/run`` on a clean clone of ``e245478`` with an empty HOME passed 28 of
+28 steps in 814 s, alone on the machine. Release 4.0 adds seven: its bench,
+its flow through detailed placement with the floorplan check and its failing
+cases, the proof of the placed netlist, early sign-off and its register
+interface bench.
+
 Open items
 ~~~~~~~~~~
 
