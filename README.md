@@ -31,8 +31,8 @@ Six releases are built from this checkout, and all six are **signed
 off**. From a fresh clone of `d46bb95`, `make signoff` rebuilt all six with
 every output equal to the working build's. Releases 1.0, 1.1, 2.0 and 4.0
 passed in that run; 3.0 (a full disk) and 3.1 (a stale record figure)
-passed when signed off again in the same clone at `e245478` (release notes,
-Release 4.0). Each release's sign-off record is in its own section there.
+passed when signed off again in that clone at `e245478`. The release notes
+give each release's record.
 
 | Release | `core_clk` | Contents | Layout | Verdict |
 | --- | --- | --- | --- | --- |
@@ -92,9 +92,9 @@ give these points in full:
 - Release 3.1's sign-off read a netlist that its swap's make had synthesized
   again with the RVT libraries; the make is mended.
 - Releases 1.0 to 3.1 carry no leakage in their Liberty views.
-- Two register interface mutants survive in release 1.0, a late clear of
-  release 1.1's flag is invisible at the ports, and the grade's bench patch
-  never uses its allowance for a read of 1.
+- Two mutants survive in release 1.0, a late clear of release 1.1's flag is
+  invisible at the ports, and the grade's bench patch never uses its
+  allowance for a read of 1.
 
 ## Documents
 
