@@ -23,7 +23,7 @@ threshold swap.
 
 ![Release 4.0, routed](runs/pacg_4_0_routed.png)
 
-Release 4.0 routed (run 27), each SRAM facing the channel to its west.
+Release 4.0 routed (run 27).
 
 ## Status
 
@@ -91,7 +91,7 @@ give these points in full:
 - The top keeps 1.15% of the drop with release 3.0 and 1.0% with 4.0.
 - Release 3.1's sign-off read a netlist that its swap's make had synthesized
   again with the RVT libraries; the make is mended.
-- Releases 1.0 to 3.1 carry no leakage in their Liberty views.
+- Only release 4.0's Liberty views carry the block's leakage.
 - Two mutants survive in release 1.0, a late clear of release 1.1's flag is
   invisible at the ports, and the grade's bench patch never uses its
   allowance for a read of 1.
