@@ -31,6 +31,11 @@ WIDE_SRAM_ADDED_MW := 6.16
 $(WIDE_DESIGN): $(WIDE_PATCHES) $(ECO_COPIED) tb/pacg_regs_tb.sv design.json scripts/relocate_design
 	$(call patched_copy,$(WIDE_SRC),$(WIDE_PATCHES),$(addprefix --bench-run ,$(ECO_BENCH_RUNS)) --macro $(WIDE_SRAM),tb/pacg_regs_tb.sv)
 
+# Macros whose rows the SRAM budget's failing cases edit.
+WIDE_SRAM_DROPPED := g_phase\[2\]\.u_table_ram\.u_sram
+WIDE_SRAM_GARBLED := g_phase\[1\]\.u_table_ram\.u_sram
+WIDE_SRAM_NEGATIVE := g_phase\[0\]\.u_table_ram\.u_sram
+
 # Files named in WIDE_OLD are taken as up to date, as make -o does.
 WIDE_LAYOUT = $(WIDE_DIR)/layout
 WIDE_BACKEND = $(WIDE_DIR)/backend
@@ -43,6 +48,7 @@ WIDE_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(WIDE_OLD)) WIDE=1 \
     PIN_LEF=$(WIDE_PIN_LEF) GRID_M5_PITCH=$(COMPACT_GRID_M5_PITCH) GRID_M7_PITCH=$(COMPACT_GRID_M7_PITCH) \
     UTILIZATION_MAX=$(COMPACT_UTILIZATION_MAX) FLOORPLAN_ARGS='$(WIDE_FLOORPLAN_ARGS)' \
     SRAM_ADDED_MW=$(WIDE_SRAM_ADDED_MW) ECO_SETUP_MARGIN=$(WIDE_ECO_SETUP_MARGIN) SIGNOFF_CONFIG=signoff/$(TOP)_wide.toml SIGNOFF_RUN_NAME=wide_early \
+    SRAM_DROPPED='$(WIDE_SRAM_DROPPED)' SRAM_GARBLED='$(WIDE_SRAM_GARBLED)' SRAM_NEGATIVE='$(WIDE_SRAM_NEGATIVE)' \
     VIEW_HEADER='$(WIDE_VIEW_HEADER)'
 
 .PHONY: wide-source wide-bench
@@ -52,24 +58,27 @@ wide-bench: $(WIDE_DESIGN)
 	signoff run signoff/$(TOP)_wide.toml --only lock,design,bench --out build/signoff/wide_function
 
 # REGISTER INTERFACE BENCH
-# Release 3.0's runs and the table write's own, in Verilator, on this release's RTL. The runs that
-# place accesses on known core edges need core_clk slowed to 29.3 ns.
-WIDE_REGS_RUNS := +test=core_reset +test=core_reset,+apb_ns=8.9 +test=core_reset,+apb_ns=20 +test=apb_reset \
-                  +test=apb_reset,+core_ns=29.3 +test=tables,+core_ns=29.3 +test=draining,+core_ns=29.3 \
-                  +test=table_core_reset,+core_ns=29.3 +test=table_apb_reset,+core_ns=29.3 \
-                  +test=table_samples,+core_ns=29.3 +test=table_order,+core_ns=29.3 \
-                  +test=table_read_back,+core_ns=29.3 +test=table_after_reset
+# The runs of the configuration's register interface bench, release 3.0's and the table write's
+# own, in Verilator on this release's RTL, spaces inside a run turned to commas.
+WIDE_REGS_RUNS := $(shell python3 -c 'import tomllib; print(" ".join(run.replace(" ", ",") for bench in \
+    tomllib.load(open("signoff/$(TOP)_wide.toml", "rb"))["extra_bench"] for run in bench["plusargs"]))')
 WIDE_REGS_DIR := $(WIDE_DIR)/regs
 WIDE_REGS_BENCH := $(WIDE_REGS_DIR)/obj/Vpacg_regs_tb
 
-$(WIDE_REGS_BENCH): $(WIDE_DESIGN) $(WIDE_SIM_MODELS)
-	@mkdir -p $(WIDE_REGS_DIR)
+# The bench built in folder $(2) from the copy of the sources in $(1).
+define regs_bench
+	@mkdir -p $(2)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --build-jobs $(THREADS) --top-module pacg_regs_tb \
-	    -Mdir $(WIDE_REGS_DIR)/obj $(WIDE_SIM_MODELS) $(WIDE_RTL_FILES) $(WIDE_SRC)/tb/pacg_regs_tb.sv \
-	    > $(WIDE_REGS_DIR)/build.log 2>&1 || { tail -20 $(WIDE_REGS_DIR)/build.log; exit 1; }
+	    -Mdir $(2)/obj $(WIDE_SIM_MODELS) $(addprefix $(1)/,$(RTL_FILES)) $(1)/tb/pacg_regs_tb.sv \
+	    > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+$(WIDE_REGS_BENCH): $(WIDE_DESIGN) $(WIDE_SIM_MODELS)
+	$(call regs_bench,$(WIDE_SRC),$(WIDE_REGS_DIR))
 
 .PHONY: wide-regs-bench
 wide-regs-bench: $(WIDE_REGS_BENCH)
+	@test -n "$(WIDE_REGS_RUNS)"
 	@passed=0; failed=0; \
 	for run in $(WIDE_REGS_RUNS); do \
 	    name=$$(echo $$run | tr -d + | tr , _); log=$(WIDE_REGS_DIR)/$$name.log; \
@@ -80,25 +89,24 @@ wide-regs-bench: $(WIDE_REGS_BENCH)
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The table write's runs must fail on a copy whose table write writes back the word it read
+# Every run of the table write must fail on a copy whose table write writes back the word it read
 # without the new half (the planted fault of sign-off).
 WIDE_FAULT_DIR := $(WIDE_DIR)/write_drops_half
+WIDE_TABLE_RUNS := $(filter +test=table_%,$(WIDE_REGS_RUNS))
 
 .PHONY: wide-regs-bench-fails
 wide-regs-bench-fails: $(WIDE_DESIGN)
 	rm -rf $(WIDE_FAULT_DIR) && mkdir -p $(WIDE_FAULT_DIR) && cp -r eco $(WIDE_FAULT_DIR)/
 	patch -d $(WIDE_FAULT_DIR) -p1 --quiet < tests/faults/wide_write_drops_half.patch
 	$(call patched_copy,$(WIDE_FAULT_DIR)/src,$(ECO_PATCHES) $(WIDE_FAULT_DIR)/eco/wide_rtl.patch eco/wide_bench.patch,,tb/pacg_regs_tb.sv)
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --build-jobs $(THREADS) --top-module pacg_regs_tb \
-	    -Mdir $(WIDE_FAULT_DIR)/obj $(WIDE_SIM_MODELS) $(addprefix $(WIDE_FAULT_DIR)/src/,$(RTL_FILES)) \
-	    $(WIDE_FAULT_DIR)/src/tb/pacg_regs_tb.sv > $(WIDE_FAULT_DIR)/build.log 2>&1 || { tail -20 $(WIDE_FAULT_DIR)/build.log; exit 1; }
-	@caught=0; for test in table_core_reset table_apb_reset table_samples table_order table_read_back; do \
-	    if $(WIDE_FAULT_DIR)/obj/Vpacg_regs_tb +test=$$test +core_ns=29.3 > $(WIDE_FAULT_DIR)/$$test.log 2>&1; then \
-	        echo "MISSED  $$test"; else caught=$$((caught + 1)); echo "caught  $$test  $$(grep -m1 -o 'fail: .*' $(WIDE_FAULT_DIR)/$$test.log)"; fi; \
+	$(call regs_bench,$(WIDE_FAULT_DIR)/src,$(WIDE_FAULT_DIR))
+	@caught=0; for run in $(WIDE_TABLE_RUNS); do \
+	    name=$$(echo $$run | tr -d + | tr , _); log=$(WIDE_FAULT_DIR)/$$name.log; \
+	    if $(WIDE_FAULT_DIR)/obj/Vpacg_regs_tb $$(echo $$run | tr , ' ') > $$log 2>&1; then echo "MISSED  $$name"; \
+	    else caught=$$((caught + 1)); echo "caught  $$name  $$(grep -m1 -o 'fail: .*' $$log)"; fi; \
 	done; \
-	if $(WIDE_FAULT_DIR)/obj/Vpacg_regs_tb +test=table_after_reset > $(WIDE_FAULT_DIR)/table_after_reset.log 2>&1; then \
-	    echo "MISSED  table_after_reset"; else caught=$$((caught + 1)); echo "caught  table_after_reset"; fi; \
-	echo "$$caught of 6 runs caught the fault"; test $$caught -eq 6
+	echo "$$caught of $(words $(WIDE_TABLE_RUNS)) runs caught the fault"; \
+	test $(words $(WIDE_TABLE_RUNS)) -gt 0 && test $$caught -eq $(words $(WIDE_TABLE_RUNS))
 
 # FLOORPLAN TRIALS
 # An arrangement taken through placement, the clock tree and global route in a folder of its own.
@@ -132,11 +140,7 @@ WIDE_SWAP := $(WIDE_DIR)/swap
 WIDE_SWAP_BACKEND := $(WIDE_SWAP)/backend
 WIDE_SWAP_MAKE = $(WIDE_MAKE) -o $(WIDE_LAYOUT)/scan_chains.txt -o $(WIDE_DIR)/synth/$(TOP).v LEAKAGE=1 VT_FLAVORS='$(LEAKAGE_FLAVORS)' \
     BACKEND_DIR=$(WIDE_SWAP_BACKEND) SCAN_DIR=$(WIDE_SWAP)/scan SIM_DIR=$(WIDE_SWAP)/sim VIEW_LEAKAGE=1 \
-    VT_START_BACKEND=$(WIDE_BACKEND) VT_START_SYNTH=$(WIDE_DIR)/synth SRAM_DROPPED='$(WIDE_SRAM_DROPPED)' \
-    SRAM_GARBLED='$(WIDE_SRAM_GARBLED)' SRAM_NEGATIVE='$(WIDE_SRAM_NEGATIVE)'
-WIDE_SRAM_DROPPED := g_phase\[2\]\.u_table_ram\.u_sram
-WIDE_SRAM_GARBLED := g_phase\[1\]\.u_table_ram\.u_sram
-WIDE_SRAM_NEGATIVE := g_phase\[0\]\.u_table_ram\.u_sram
+    VT_START_BACKEND=$(WIDE_BACKEND) VT_START_SYNTH=$(WIDE_DIR)/synth
 
 .PHONY: wide-start wide-layout
 wide-start: $(WIDE_DESIGN)
@@ -148,7 +152,9 @@ wide-layout: wide-start $(LEAKAGE_CELLS)
 
 # LEAKAGE BEFORE THE SWAP
 # Sign-off's power check on the routed database before the swap, with a copy of the configuration
-# that points at it. Its leakage, less the four SRAMs', sets the bound of the leakage goal.
+# that points at it. Its leakage, less the four SRAMs' 4 x 0.1289 mW, sets the bound of the leakage
+# goal.
+WIDE_SRAMS_LEAKAGE_MW := 0.5156
 WIDE_PRESWAP_CONFIG := $(WIDE_BACKEND)/$(TOP)_wide_preswap.toml
 
 .PHONY: wide-preswap-power
@@ -158,7 +164,7 @@ wide-preswap-power: wide-start
 	    -e '1i name = "$(TOP)_wide_preswap"' signoff/$(TOP)_wide.toml > $(WIDE_PRESWAP_CONFIG)
 	signoff run $(WIDE_PRESWAP_CONFIG) --only power --out build/signoff/wide_preswap
 	python3 scripts/preswap_leakage --report build/signoff/wide_preswap/report.json --config signoff/$(TOP)_wide.toml \
-	    --srams-mw 0.5156
+	    --srams-mw $(WIDE_SRAMS_LEAKAGE_MW)
 
 # The comparison must fail on a copy of the configuration whose bound is release 3.1's.
 .PHONY: wide-preswap-fails
@@ -166,12 +172,12 @@ wide-preswap-fails:
 	sed 's/^max = .*/max = 0.0356/' signoff/$(TOP)_wide.toml > $(WIDE_DIR)/loose_goal.toml
 	test "$$(diff signoff/$(TOP)_wide.toml $(WIDE_DIR)/loose_goal.toml | grep -c '^>')" = 1
 	! python3 scripts/preswap_leakage --report build/signoff/wide_preswap/report.json --config $(WIDE_DIR)/loose_goal.toml \
-	    --srams-mw 0.5156 2> $(WIDE_DIR)/loose_goal.log
+	    --srams-mw $(WIDE_SRAMS_LEAKAGE_MW) 2> $(WIDE_DIR)/loose_goal.log
 	grep '^FAIL  preswap leakage: the goal.s bound 0.0356 mW is above half' $(WIDE_DIR)/loose_goal.log
 
 # SLOT OF RELEASE 3.0
 # Sign-off reads the frozen start with this release's LEFs, which have no 256x32 macro, so the
-# start is release 3.0's routed DEF cut to what the check keeps: outline, rows and pins.
+# start is release 3.0's routed DEF without its macros and wiring.
 WIDE_SLOT_START := $(WIDE_DIR)/slot_3_0.def
 
 $(WIDE_SLOT_START): $(COMPACT_DIR)/backend/final.def scripts/slot_def
@@ -179,7 +185,8 @@ $(WIDE_SLOT_START): $(COMPACT_DIR)/backend/final.def scripts/slot_def
 	python3 scripts/slot_def --def $< --drop-master fakeram7_256x32 --out $@
 
 .PHONY: wide-slot-start
-wide-slot-start: compact-views
+wide-slot-start: $(COMPACT_DESIGN)
+	@$(COMPACT_MAKE) $(COMPACT_DIR)/backend/final.def
 	@$(MAKE) --no-print-directory $(WIDE_SLOT_START)
 
 # Release 4.0's LEF and Liberty, committed beside those of the other releases.
