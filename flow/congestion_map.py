@@ -5,9 +5,7 @@ import re
 import struct
 import zlib
 
-# Tracks per um in each layer's direction.
-TRACKS_PER_UM = {"M2": 7 / 0.27, "M3": 1 / 0.036, "M4": 1 / 0.048, "M5": 1 / 0.048, "M6": 1 / 0.064,
-                 "M7": 2 / 3 / 0.064}
+LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 HORIZONTAL = {"M2", "M4", "M6"}
 BLOCKED_OVER_MACROS = {"M2", "M3", "M4"}
 
@@ -36,13 +34,13 @@ def main():
     units, die, step, macros = read_def(args.def_file)
     columns = (die[2] + step - 1) // step
     rows = (die[3] + step - 1) // step
-    demand = {layer: [[0] * columns for _ in range(rows)] for layer in TRACKS_PER_UM}
+    demand = {layer: [[0] * columns for _ in range(rows)] for layer in LAYERS}
     nets = 0
     for line in open(args.guides):
         words = line.split()
         if len(words) == 1 and words[0] not in "()":
             nets += 1
-        if len(words) != 5 or words[4] not in TRACKS_PER_UM:
+        if len(words) != 5 or words[4] not in LAYERS:
             continue
         x0, y0, x1, y1 = (int(w) // step for w in words[:4])
         layer = words[4]
@@ -68,9 +66,9 @@ def main():
         words = line.split()
         if words[:1] == ["Final"]:
             table = {}
-        elif len(words) >= 4 and words[0] in TRACKS_PER_UM and words[3].endswith("%"):
+        elif len(words) >= 4 and words[0] in LAYERS and words[3].endswith("%"):
             table[words[0]] = (int(words[1]), int(words[2]))
-    missing = [layer for layer in TRACKS_PER_UM if layer not in table]
+    missing = [layer for layer in LAYERS if layer not in table]
     if missing:
         raise SystemExit(f"congestion_map: no congestion table row for {missing} in {args.log}")
     usage = [[0.0] * columns for _ in range(rows)]
