@@ -163,6 +163,20 @@ checks on run 27.
 Rebuild of the six releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+From a fresh clone of ``50ed99b`` with ``build/`` empty, on a newly laid
+machine, ``make signoff THREADS=8`` rebuilt all six releases, passed the 115
+own checks of the six and gave ``SIGNOFF PASS`` for each (30, 30, 31, 31, 31
+and 31 checks, release 4.0's record 21 of 21 and faults 9 of 9), with exit
+status 0, in 10,709 s (2 h 58 min), the first 30 min beside the CI run
+below. The committed views and pictures were remade unchanged. By their
+diffs, the commits after ``d46bb95`` touch documents, a record figure, the
+congestion map script (both trial maps byte-equal) and release 4.0's make for
+its check targets, and no output. The run before it, below, is kept as it was recorded.
+
+``.ci/run`` on a clean clone of ``50ed99b`` with an empty HOME passed 28 of
+28 steps in 1,790 s, beside the rebuild above; alone on the machine, the
+same 28 steps took 814 s on ``e245478``.
+
 From a fresh clone of ``d46bb95`` with ``build/`` empty, ``make signoff
 THREADS=8`` rebuilt all six releases and ran each one's sign-off in 6,916 s
 (1 h 55 min), beside DRC seed runs of release 4.0, and ended with exit

@@ -28,11 +28,10 @@ Release 4.0 routed (run 27).
 ## Status
 
 Six releases are built from this checkout, and all six are **signed
-off**. From a fresh clone of `d46bb95`, `make signoff` rebuilt all six with
-every output equal to the working build's. Releases 1.0, 1.1, 2.0 and 4.0
-passed in that run; 3.0 (a full disk) and 3.1 (a stale record figure)
-passed when signed off again in that clone at `e245478`. The release notes
-give each release's record.
+off**. From a fresh clone of `50ed99b` with `build/` empty, `make signoff`
+rebuilt all six, passed their 115 own checks and gave `SIGNOFF PASS` for
+each, with exit status 0 (178 min). The release notes give each release's
+record.
 
 | Release | `core_clk` | Contents | Layout | Verdict |
 | --- | --- | --- | --- | --- |
