@@ -152,9 +152,8 @@ wide-layout: wide-start $(LEAKAGE_CELLS)
 
 # LEAKAGE BEFORE THE SWAP
 # Sign-off's power check on the routed database before the swap, with a copy of the configuration
-# that points at it. Its leakage, less the four SRAMs' 4 x 0.1289 mW, sets the bound of the leakage
-# goal.
-WIDE_SRAMS_LEAKAGE_MW := 0.5156
+# that points at it. Its leakage, less the four SRAMs' leakage that the goal's own value takes away,
+# sets the bound of the leakage goal.
 WIDE_PRESWAP_CONFIG := $(WIDE_BACKEND)/$(TOP)_wide_preswap.toml
 
 .PHONY: wide-preswap-power
@@ -163,17 +162,22 @@ wide-preswap-power: wide-start
 	sed -e 's|^def = .*|def = "$(WIDE_BACKEND)/final.def"|' -e 's|^gds = .*|gds = "$(WIDE_BACKEND)/final.gds"|' \
 	    -e '1i name = "$(TOP)_wide_preswap"' signoff/$(TOP)_wide.toml > $(WIDE_PRESWAP_CONFIG)
 	signoff run $(WIDE_PRESWAP_CONFIG) --only power --out build/signoff/wide_preswap
-	python3 scripts/preswap_leakage --report build/signoff/wide_preswap/report.json --config signoff/$(TOP)_wide.toml \
-	    --srams-mw $(WIDE_SRAMS_LEAKAGE_MW)
+	python3 scripts/preswap_leakage --report build/signoff/wide_preswap/report.json --config signoff/$(TOP)_wide.toml
 
-# The comparison must fail on a copy of the configuration whose bound is release 3.1's.
+# The comparison must fail on a copy of the configuration whose bound is release 3.1's, and on one
+# whose goal takes no SRAM leakage away.
 .PHONY: wide-preswap-fails
 wide-preswap-fails:
 	sed 's/^max = .*/max = 0.0356/' signoff/$(TOP)_wide.toml > $(WIDE_DIR)/loose_goal.toml
 	test "$$(diff signoff/$(TOP)_wide.toml $(WIDE_DIR)/loose_goal.toml | grep -c '^>')" = 1
 	! python3 scripts/preswap_leakage --report build/signoff/wide_preswap/report.json --config $(WIDE_DIR)/loose_goal.toml \
-	    --srams-mw $(WIDE_SRAMS_LEAKAGE_MW) 2> $(WIDE_DIR)/loose_goal.log
+	    2> $(WIDE_DIR)/loose_goal.log
 	grep '^FAIL  preswap leakage: the goal.s bound 0.0356 mW is above half' $(WIDE_DIR)/loose_goal.log
+	sed 's/^value = "leakage_power_mw - .*"/value = "leakage_power_mw"/' signoff/$(TOP)_wide.toml > $(WIDE_DIR)/no_srams_goal.toml
+	test "$$(diff signoff/$(TOP)_wide.toml $(WIDE_DIR)/no_srams_goal.toml | grep -c '^>')" = 1
+	! python3 scripts/preswap_leakage --report build/signoff/wide_preswap/report.json --config $(WIDE_DIR)/no_srams_goal.toml \
+	    2> $(WIDE_DIR)/no_srams_goal.log
+	grep "^FAIL  preswap leakage: the goal's value in .* is not" $(WIDE_DIR)/no_srams_goal.log
 
 # SLOT OF RELEASE 3.0
 # Sign-off reads the frozen start with this release's LEFs, which have no 256x32 macro, so the
