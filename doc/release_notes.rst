@@ -171,7 +171,8 @@ status 0, in 10,709 s (2 h 58 min), the first 30 min beside the CI run
 below. The committed views and pictures were remade unchanged. By their
 diffs, the commits after ``d46bb95`` touch documents, a record figure, the
 congestion map script (both trial maps byte-equal) and release 4.0's make for
-its check targets, and no output. The run before it, below, is kept as it was recorded.
+its check targets, and no output. The run before it, below, is kept as it
+was recorded.
 
 ``.ci/run`` on a clean clone of ``50ed99b`` with an empty HOME passed 28 of
 28 steps in 1,790 s, beside the rebuild above; alone on the machine, the
