@@ -133,3 +133,34 @@ grid at one place: sign-off's worst point is inside
 
 Not checked here: the DRC windows beyond the 36 of the sign-off runs, which
 ``27_drc_windows.rst`` covers, and flat timing with a top.
+
+Rebuild from a fresh clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``d46bb95``, ``make signoff THREADS=8``, 6,916 s, exit status 2: releases
+  1.0, 1.1, 2.0 and 4.0 signed off, 3.0's faults check failed on a full
+  disk and 3.1's record on a stale ``synth_cells``; both passed when signed
+  off again in that clone at ``e245478``. 85 outputs byte-equal to the
+  working build's.
+* ``50ed99b``, the same command on a newly laid machine, 10,709 s (the first
+  30 min beside CI), exit status 0: 115 own checks passed and ``SIGNOFF
+  PASS`` for all six releases (30, 30, 31, 31, 31 and 31 checks), release
+  4.0's record 21 of 21; the committed views and pictures remade unchanged.
+  The pre-swap power run in it read 0.57529 mW again. Its build folder is
+  now the working build.
+
+The verdict lines of that run's log:
+
+::
+
+   SIGNOFF PASS pacg: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS pacg_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS pacg_1200: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS pacg_compact: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS pacg_leakage: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PARTIAL pacg_wide_preswap (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+   own checks of all six releases: 115 passed, 0 failed
+   SIGNOFF PASS pacg_wide: 31 passed; not applicable: lock, antenna, levels
+
+The PARTIAL line is the power check alone on the database before the swap
+(``make wide-preswap-power``), which is not a sign-off.
