@@ -125,11 +125,20 @@ early: $(PLACED_DEF)
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-CI_TARGETS := bench eco-bench sim-xcheck place equivalence-layout check-floorplan check-floorplan-fails early \
-              grade-bench grade-underrun-bench grade-place grade-equivalence-layout grade-check-floorplan \
-              grade-utilization-fails grade-early compact-bench compact-place compact-equivalence-layout \
-              compact-check-floorplan compact-floorplan-fails compact-early wide-bench wide-place wide-check-floorplan \
-              wide-floorplan-fails wide-equivalence-layout wide-early wide-regs-bench
+# The steps of CI in five groups, one for each release with RTL of its own and one for release 1.1's
+# bench. The groups build in separate folders and share no output, so they run side by side, each
+# step in its group's order.
+CI_GROUP_1_0 := bench sim-xcheck place equivalence-layout check-floorplan check-floorplan-fails early
+CI_GROUP_ECO := eco-bench
+CI_GROUP_GRADE := grade-bench grade-underrun-bench grade-place grade-equivalence-layout grade-check-floorplan \
+                  grade-utilization-fails grade-early
+CI_GROUP_COMPACT := compact-bench compact-place compact-equivalence-layout compact-check-floorplan \
+                    compact-floorplan-fails compact-early
+CI_GROUP_WIDE := wide-bench wide-place wide-check-floorplan wide-floorplan-fails wide-equivalence-layout wide-early \
+                 wide-regs-bench
+CI_GROUPS := 1_0 ECO GRADE COMPACT WIDE
+CI_TARGETS := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
+CI_DIR := build/ci
 
 # Shell loop that makes each target of a list, counting in passed and failed, so that a failing
 # target does not stop the others.
@@ -139,12 +148,22 @@ run_each = for target in $(1); do \
 	else failed=$$((failed + 1)); echo "== $$target FAILED"; fi; \
 	done
 
-# Every step runs, and the last line counts them.
+# Every step runs. Each group writes its log and its counts; the logs are printed in the groups'
+# order once all have ended, a group that left no counts fails, and the last line counts the steps.
 ci:
-	@passed=0; failed=0; \
-	$(call run_each,$(CI_TARGETS)); \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
+	$(foreach group,$(CI_GROUPS),( passed=0; failed=0; $(call run_each,$(CI_GROUP_$(group))); \
+	    echo "$$passed $$failed" > $(CI_DIR)/$(group).count ) > $(CI_DIR)/$(group).log 2>&1 & ) \
+	wait; \
+	passed=0; failed=0; \
+	for group in $(CI_GROUPS); do \
+	    echo "==== group $$group"; cat $(CI_DIR)/$$group.log; \
+	    if read group_passed group_failed < $(CI_DIR)/$$group.count; then \
+	        passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \
+	    else failed=$$((failed + 1)); echo "==== group $$group left no counts"; fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_TARGETS))
 
 # FULL SIGN-OFF
 # Every result from the sources to GDS and the views, the project's own checks, then the whole
