@@ -175,8 +175,13 @@ its check targets, and no output. The run before it, below, is kept as it
 was recorded.
 
 ``.ci/run`` on a clean clone of ``50ed99b`` with an empty HOME passed 28 of
-28 steps in 1,790 s, beside the rebuild above; alone on the machine, the
-same 28 steps took 814 s on ``e245478``.
+28 steps in 1,790 s, beside the rebuild above, and on a clean clone of
+``d649445`` in 1,756 s alone: this machine took more than twice the 814 s of
+the earlier one on ``e245478``, over the 20-minute aim. Since ``938569e``
+the steps run in five groups side by side (release 1.0, release 1.1's bench,
+2.0, 3.0 and 4.0), which build in separate folders and share no output; each
+keeps its order and its log. On a clean clone of ``938569e`` with an empty
+HOME, alone, CI passed 28 of 28 steps in 544 s.
 
 From a fresh clone of ``d46bb95`` with ``build/`` empty, ``make signoff
 THREADS=8`` rebuilt all six releases and ran each one's sign-off in 6,916 s

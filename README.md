@@ -120,7 +120,7 @@ routed database.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command of CI: each release's bench, its flow through placement with the floorplan checks and their failing cases, the proof of the placed netlist and early sign-off, and the benches of releases 1.1, 2.0 and 4.0; its last line counts the steps passed and failed |
+| `make ci` | the test command of CI: each release's bench, its flow through placement with the floorplan checks and their failing cases, the proof of the placed netlist and early sign-off, and the benches of releases 1.1, 2.0 and 4.0, in five groups side by side; its last line counts the steps passed and failed |
 | `make` | every hand-off view of the six releases, under `build/` |
 | `make signoff` | for each release in turn, the views, the project's own checks and the whole sign-off run with its planted faults |
 | `make eco-layout`, `make eco-views` | release 1.1's ECO stage on release 1.0's routed database, and its views |
