@@ -65,10 +65,10 @@ module pacg_regs_tb;
   logic dfe_valid = 1'b0;
   logic [11:0] dfe_amp = '0;
   logic [13:0] dfe_phase = '0;
-  wire [527:0] pa_word;
-  wire pa_valid;
-  wire [55:0] pm_phase;
-  wire pm_valid;
+  wire [527:0] pa_word_port;
+  wire pa_valid_port;
+  wire [55:0] pm_phase_port;
+  wire pm_valid_port;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
@@ -84,7 +84,15 @@ module pacg_regs_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
-  pacg dut (.*);
+  pacg dut (.*, .pa_word(pa_word_port), .pa_valid(pa_valid_port), .pm_phase(pm_phase_port), .pm_valid(pm_valid_port));
+
+  // The output monitors below expect zero while no sample is offered. A run
+  // that streams samples hides the outputs from them and checks the ports itself.
+  bit samples_offered = 0;
+  wire [527:0] pa_word = samples_offered ? '0 : pa_word_port;
+  wire pa_valid = samples_offered ? 1'b0 : pa_valid_port;
+  wire [55:0] pm_phase = samples_offered ? '0 : pm_phase_port;
+  wire pm_valid = samples_offered ? 1'b0 : pm_valid_port;
 
   // RESULTS
   int errors = 0;
@@ -664,6 +672,214 @@ module pacg_regs_tb;
     check_read(ADDR_STATUS, "stop");
   endtask
 
+  // SHORT APB RESETS IN A STREAM
+  // An APB reset held across one APB edge or across none, while groups leave
+  // on every core edge, then a stop set up on the first or second edge after
+  // the release. The bridge takes it on the seventh edge, so the stream runs
+  // until that execution and the last accepted sample, and stops once.
+  localparam bit [13:0] PHASE_STEP = 14'd1013;
+
+  int stream_rises = 0;
+  int stream_falls = 0;
+  int stream_rise_edge = 0;
+  int stream_fall_edge = 0;
+  int stream_groups = 0;
+  bit stream_high = 0;
+  logic [55:0] last_phases;
+  int pready_count = 0;
+
+  // Consecutive samples differ in phase by a fixed step, so once the phase
+  // history holds only samples of this transmission, each phase word of a
+  // group is one step on from the same word of the group before. A lost or
+  // repeated group breaks that.
+  always @(negedge core_clk) begin
+    if (samples_offered) begin
+      if ($isunknown(pa_valid_port) || pm_valid_port !== pa_valid_port) begin
+        fail($sformatf("core edge %0d: pa_valid %b and pm_valid %b differ", core_edges, pa_valid_port, pm_valid_port));
+      end else if (pa_valid_port === 1'b0 && (pa_word_port !== '0 || pm_phase_port !== '0)) begin
+        fail($sformatf("core edge %0d: an output word is not zero outside a valid group", core_edges));
+      end
+      if (pa_valid_port === 1'b1 && !stream_high) begin
+        stream_rises++;
+        stream_rise_edge = core_edges;
+        stream_groups = 0;
+      end
+      if (pa_valid_port !== 1'b1 && stream_high) begin
+        stream_falls++;
+        stream_fall_edge = core_edges;
+      end
+      if (pa_valid_port === 1'b1) begin
+        stream_groups++;
+        for (int k = 0; k < 4; k++) begin
+          if (stream_groups > taps + 2 && pm_phase_port[14 * k +: 14] !== last_phases[14 * k +: 14] + PHASE_STEP) begin
+            fail($sformatf("core edge %0d: phase word %0d is 0x%04h after 0x%04h, so a group was lost or repeated", core_edges,
+                           k, pm_phase_port[14 * k +: 14], last_phases[14 * k +: 14]));
+          end
+        end
+        last_phases = pm_phase_port;
+      end
+      stream_high = (pa_valid_port === 1'b1);
+    end
+  end
+
+  always @(negedge apb_clk) begin
+    if (apb_pready === 1'b1) pready_count++;
+  end
+
+  // A sample on every core edge, offered whatever the state.
+  task automatic stream_samples();
+    forever begin
+      @(negedge core_clk);
+      dfe_valid = 1'b1;
+      dfe_amp = 12'(core_edges * 37 + 5);
+      dfe_phase = 14'(core_edges) * PHASE_STEP;
+    end
+  endtask
+
+  // Core edges on which a register access taken at an APB edge executes, the
+  // edge before its acknowledge. They differ only where the two edges meet.
+  function automatic void execution_edges(int take_edge, output int earliest, output int latest);
+    longint take_ps;
+    take_ps = apb_edge_ps[take_edge - 1];
+    earliest = core_edge_after(take_ps - 1) + ACK_REGISTER - 2;
+    latest = core_edge_after(take_ps) + ACK_REGISTER - 2;
+  endfunction
+
+  // The state moves on the edge after the execution. The first sample accepted
+  // after a start is on the edge after that, and the last before a stop on it.
+  function automatic void check_group_edge(int seen, int earliest, int latest, bit start, string what);
+    int delay;
+    string group;
+    if (start) begin
+      delay = 2 + LATENCY;
+      group = "first group after the start";
+    end else begin
+      delay = 1 + LATENCY;
+      group = "last group before the stop";
+    end
+    if (seen < earliest + delay || seen > latest + delay) begin
+      fail($sformatf("%s: the %s left on core edge %0d, expected %0d for an execution on core edge %0d", what, group,
+                     seen, latest + delay, latest));
+    end
+    if (earliest == latest) exact_checks++;
+    else exact_skipped++;
+  endfunction
+
+  task automatic start_stream(string what);
+    result_t result;
+    int rises;
+    int earliest;
+    int latest;
+    repeat (12) @(posedge core_clk);
+    rises = stream_rises;
+    write(ADDR_TX_CTRL, 32'h1, result);
+    if (result.error) fail($sformatf("%s: the start ended with PSLVERR", what));
+    tx_enable = 1;
+    status_word = STATUS_ACTIVE;
+
+    // The bridge is free, so it takes the start on the edge that ends its setup phase.
+    execution_edges(result.setup_edge, earliest, latest);
+    while (core_edges < latest + 2 + LATENCY + 4) @(posedge core_clk);
+    @(negedge core_clk);
+    if (stream_rises != rises + 1 || !stream_high) begin
+      fail($sformatf("%s: pa_valid rose %0d times after the start and reads %b", what, stream_rises - rises, stream_high));
+    end else begin
+      check_group_edge(stream_rise_edge, earliest, latest, 1, what);
+    end
+  endtask
+
+  task automatic apb_reset_short_case(int held_edges, real fall_ns, real rise_ns, int setup_after, string what);
+    result_t result;
+    int fall_edge;
+    int falls;
+    int rises;
+    int readies;
+    int expected_edge;
+    int earliest;
+    int latest;
+    string span;
+    if (held_edges == 1) span = "one APB edge";
+    else span = "no APB edge";
+    what = $sformatf("APB reset of %0.1f ns across %s, stop set up on edge %0d after the release (%s)",
+                     held_edges * apb_ns + rise_ns - fall_ns, span, setup_after, what);
+    repeat (12) @(posedge core_clk);
+    if (!stream_high) fail($sformatf("%s: no group leaves before the reset", what));
+    falls = stream_falls;
+    rises = stream_rises;
+    readies = pready_count;
+
+    // pulse, then the stop at once or on the second edge
+    @(posedge apb_clk);
+    #(fall_ns);
+    fall_edge = apb_edges;
+    apb_reset_pulse(held_edges * apb_ns + rise_ns - fall_ns);
+    if (apb_release_edge != fall_edge + held_edges) begin
+      fail($sformatf("%s: the reset held across %0d APB edges", what, apb_release_edge - fall_edge));
+    end
+    if (setup_after > 1) wait_setup_edge(apb_release_edge + setup_after);
+    transfer(1, ADDR_TX_CTRL, 32'h0, 4'b0001, result);
+    tx_enable = 0;
+    status_word = STATUS_IDLE;
+    if (result.setup_edge != apb_release_edge + setup_after) begin
+      fail($sformatf("%s: the stop was set up on APB edge %0d after the release", what, result.setup_edge - apb_release_edge));
+    end
+    if (!result.completed || result.error) begin
+      fail($sformatf("%s: the stop ended with PSLVERR %b, completed %b", what, result.error, result.completed));
+    end
+
+    // apb_pready for a take on the seventh edge
+    expected_edge = pready_edge(apb_release_edge + 7, ACK_REGISTER);
+    if (expected_edge == 0) begin
+      exact_skipped++;
+    end else begin
+      exact_checks++;
+      if (result.pready_edge != expected_edge) begin
+        fail($sformatf("%s: apb_pready loaded on APB edge %0d after the release, expected %0d (taken on the seventh)",
+                       what, result.pready_edge - apb_release_edge, expected_edge - apb_release_edge));
+      end
+    end
+
+    // every group up to the stop's execution, then none
+    execution_edges(apb_release_edge + 7, earliest, latest);
+    while (core_edges < latest + 2 + LATENCY + 8) @(posedge core_clk);
+    @(negedge core_clk);
+    if (stream_falls != falls + 1 || stream_rises != rises) begin
+      fail($sformatf("%s: pa_valid fell %0d times and rose %0d times after the reset, expected one fall", what,
+                     stream_falls - falls, stream_rises - rises));
+    end
+    if (stream_falls > falls) begin
+      check_group_edge(stream_fall_edge - 1, earliest, latest, 0, what);
+    end
+    if (pready_count != readies + 1) begin
+      fail($sformatf("%s: apb_pready was high in %0d APB cycles, expected one", what, pready_count - readies));
+    end
+    check_read(ADDR_TX_CTRL, what);
+    check_read(ADDR_STATUS, what);
+    start_stream(what);
+  endtask
+
+  task automatic run_apb_reset_short();
+    // Fall after an APB edge, and rise after the last edge held. Every release lies
+    // within 2.5 ns of an edge, the input budget of apb_rst_n.
+    real across_one[6][2] = '{'{0.5, 1.1}, '{0.2, 0.3}, '{2.4, 2.5}, '{3.6, 0.8}, '{4.6, 1.7}, '{1.3, 2.2}};
+    real across_none[6][2] = '{'{1.0, 2.5}, '{0.2, 0.8}, '{0.5, 2.2}, '{1.2, 1.7}, '{0.1, 2.5}, '{1.8, 2.3}};
+    samples_offered = 1;
+    fork
+      stream_samples();
+    join_none
+    start_stream("first start");
+    for (int round = 0; round < 2; round++) begin
+      foreach (across_one[n]) begin
+        apb_reset_short_case(1, across_one[n][0], across_one[n][1], 1, $sformatf("round %0d, case %0d", round, n));
+      end
+      foreach (across_none[n]) begin
+        for (int setup_after = 1; setup_after <= 2; setup_after++) begin
+          apb_reset_short_case(0, across_none[n][0], across_none[n][1], setup_after, $sformatf("round %0d, case %0d", round, n));
+        end
+      end
+    end
+  endtask
+
   // TABLES
   // Table writes and reads back to back, each set up at an eighth of a core
   // period after a core edge. With core_clk slow against apb_clk, the APB side
@@ -794,6 +1010,7 @@ module pacg_regs_tb;
     init();
     case (test)
       "core_reset": run_core_reset();
+      "apb_reset_short": run_apb_reset_short();
       "apb_reset": run_apb_reset();
       "tables": run_tables();
       "draining": run_draining();
