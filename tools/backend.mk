@@ -84,8 +84,9 @@ $(BACKEND_DIR)/$(3).odb: $(BACKEND_DIR)/$(1).stamp $(BACKEND_DIR)/$(2).odb \
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BACKEND_DIR)/$(1).log
 	grep -E '^(input|ECO:)' $(BACKEND_DIR)/$(1).log
 endef
-# Releases 1.1 and 3.1 make their final databases by their own ECO stages (eco.mk, threshold.mk).
-ifeq ($(SPARE_ECO)$(LEAKAGE),)
+# Releases 1.1, 3.1 and the mended releases make their final databases by their own ECO stages
+# (eco.mk, threshold.mk, gate.mk).
+ifeq ($(SPARE_ECO)$(LEAKAGE)$(RESET_GATE),)
 $(eval $(call eco_round,11_eco,10_finish,11_eco))
 $(eval $(call eco_round,12_eco,11_eco,final))
 endif

@@ -36,7 +36,9 @@ $(LEAKAGE_CELLS): flow/cell_flavors.py $(call flavor_libs,TT) $(call flavor_libs
 	python3 flow/cell_flavors.py --tt $(call flavor_libs,TT) --ss $(call flavor_libs,SS) --out $@
 
 # SWAP
+# A mended release's ECO stage starts from the swapped database and makes its own.
 ifdef LEAKAGE
+ifndef RESET_GATE
 $(BACKEND_DIR)/vt_swap.stamp: FORCE
 	@mkdir -p $(BACKEND_DIR)
 	@flow/stamp $@ -t "$(BACKEND_SETTINGS) $(VT_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(VT_BATCHES) $(PHYSICAL_CELLS)" \
@@ -53,6 +55,7 @@ $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/vt_swap.stamp $(VT_START_BACKEND)/final
 	    || { tail -30 $(BACKEND_DIR)/vt_swap.log; exit 1; }
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BACKEND_DIR)/vt_swap.log
 	grep -E '^(input|kept|candidates|endpoints|slack|SL |L  |cells|standard|output)' $(BACKEND_DIR)/vt_swap.log
+endif
 endif
 
 # Release 3.0's routed database and its extractions, which the swap starts from.
