@@ -127,16 +127,16 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The steps of CI in five groups, one for each release with RTL of its own and one for release 1.1's
-# bench. The groups build in separate folders and share no output, so they run side by side, each
+# bench. Each mended release's bench goes with the release that it mends. The groups build in separate folders and share no output, so they run side by side, each
 # step in its group's order.
 CI_GROUP_1_0 := bench sim-xcheck place equivalence-layout check-floorplan check-floorplan-fails early
-CI_GROUP_ECO := eco-bench
+CI_GROUP_ECO := eco-bench gate-1.2-bench
 CI_GROUP_GRADE := grade-bench grade-underrun-bench grade-place grade-equivalence-layout grade-check-floorplan \
-                  grade-utilization-fails grade-early
+                  grade-utilization-fails grade-early gate-2.1-bench
 CI_GROUP_COMPACT := compact-bench compact-place compact-equivalence-layout compact-check-floorplan \
-                    compact-floorplan-fails compact-early
+                    compact-floorplan-fails compact-early gate-3.2-bench
 CI_GROUP_WIDE := wide-bench wide-place wide-check-floorplan wide-floorplan-fails wide-equivalence-layout wide-early \
-                 wide-regs-bench
+                 wide-regs-bench gate-4.1-bench gate-4.1-regs-bench gate-4.1-regs-bench-fails
 CI_GROUPS := 1_0 ECO GRADE COMPACT WIDE
 CI_TARGETS := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_DIR := build/ci
