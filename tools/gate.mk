@@ -98,14 +98,18 @@ gate-$(1)-release-views: gate-$(1)-views
 
 # The routed netlist against the mended RTL, and the routed netlist of the release it mends, which
 # must fail against it.
-.PHONY: gate-$(1)-equivalence gate-$(1)-equivalence-fails
-gate-$(1)-equivalence: gate-$(1)-synth gate-$(1)-layout
-	@$$(GATE_$(2)_MAKE) gate-equivalence-job RTL_FILES='$$(GATE_$(2)_RTL_FILES)' GATE_EQ_DIR=$$(GATE_$(2)_DIR)/eq \
-	    GATE_EQ_NETLIST=$$(GATE_$(2)_BACKEND)/final.v GATE_EQ_HINTS=$$(GATE_$(2)_SYNTH)/stages
+.PHONY: gate-$(1)-hints gate-$(1)-equivalence gate-$(1)-equivalence-fails
+gate-$(1)-hints: gate-$(1)-synth
+	rm -rf $$(GATE_$(2)_DIR)/eq_hints && cp -r $$(GATE_$(2)_SYNTH)/stages $$(GATE_$(2)_DIR)/eq_hints
+	$$(GATE_$(2)_HINTS_EDIT)
 
-gate-$(1)-equivalence-fails: gate-$(1)-synth $(strip $(8))
+gate-$(1)-equivalence: gate-$(1)-hints gate-$(1)-layout
+	@$$(GATE_$(2)_MAKE) gate-equivalence-job RTL_FILES='$$(GATE_$(2)_RTL_FILES)' GATE_EQ_DIR=$$(GATE_$(2)_DIR)/eq \
+	    GATE_EQ_NETLIST=$$(GATE_$(2)_BACKEND)/final.v GATE_EQ_HINTS=$$(GATE_$(2)_DIR)/eq_hints
+
+gate-$(1)-equivalence-fails: gate-$(1)-hints $(strip $(8))
 	! $$(GATE_$(2)_MAKE) gate-equivalence-job RTL_FILES='$$(GATE_$(2)_RTL_FILES)' \
-	    GATE_EQ_DIR=$$(GATE_$(2)_DIR)/eq_unmended GATE_EQ_NETLIST=$(strip $(7))/final.v GATE_EQ_HINTS=$$(GATE_$(2)_SYNTH)/stages
+	    GATE_EQ_DIR=$$(GATE_$(2)_DIR)/eq_unmended GATE_EQ_NETLIST=$(strip $(7))/final.v GATE_EQ_HINTS=$$(GATE_$(2)_DIR)/eq_hints
 	grep -q 'Verdict: NOT-EQUIVALENT' $$(GATE_$(2)_DIR)/eq_unmended/eqcheck.log
 
 # Every run of the configuration's register interface bench on the mended RTL, and the short APB
@@ -144,6 +148,11 @@ gate-$(1)-%: gate-$(1)-layout FORCE
 	@$$(GATE_$(2)_MAKE) $$*
 endif
 endef
+
+# Release 1.1 built the underrun flag from a spare flop, so the hints of release 1.2's synthesis get
+# release 1.1's rename (eco.mk). eqcheck believes nothing in them.
+GATE_1_2_HINTS_EDIT = sed -i 's/^\(u_control\.underrun\tkept\t\)u_control\.underrun\$$_DFF_P_\t/\1$(ECO_FLAG_INSTANCE)\t/' \
+    build/gate_1_2/eq_hints/ladder.txt && grep -q '^u_control\.underrun	kept	$(ECO_FLAG_INSTANCE)	' build/gate_1_2/eq_hints/ladder.txt
 
 $(eval $(call gate_release,1.2,1_2,$(ECO_PATCHES),$(addprefix --bench-run ,$(ECO_BENCH_RUNS)),$(MAKE) --no-print-directory,\
     $(MAKE) --no-print-directory,$(ECO_BACKEND),eco-layout,$(ECO_SRC),$(SIM_MODELS)))
