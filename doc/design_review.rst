@@ -371,8 +371,8 @@ and the LEF.
      - ``make sim-xcheck`` and ``make eco-xcheck``, seen to fail on a
        ``STATUS`` bit without its reset and on the planted underrun fault
    * - T4
-     - With ``apb_clk`` faster than ``core_clk`` (0.5 ns against 0.889 ns),
-       an APB reset that cuts a transfer lets the bridge raise the next
+     - With an ``apb_clk`` period below the lower limit of the interface
+       description's Clock ratio (0.5 ns against 0.889 ns), an APB reset that cuts a transfer lets the bridge raise the next
        request before the core acknowledges the cut one, and the next
        transfer returns the old response.
      - low
@@ -381,7 +381,7 @@ and the LEF.
      - register interface bench at ``apb_clk`` 0.5 ns (not among its sign-off
        runs), ``runs/19_test_holes.rst``
    * - T5
-     - With ``core_clk`` slower than four fifths of the ``apb_clk`` period
+     - With ``core_clk`` slower than two thirds of the ``apb_clk`` period
        (4 ns against 5 ns), the core-in-reset flag clears before the core
        leaves reset, and a transfer taken in between waits for ever.
      - low

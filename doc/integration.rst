@@ -227,10 +227,14 @@ Clocks
      - 200 MHz
      - 10 ns from the tester
 
-The two clocks are asynchronous and need no phase or frequency relation.
-Every crossing is synchronized inside the block and bounded to 889 ps, so the
-top declares the clocks asynchronous and does not balance one against the
-other.
+The two clocks are asynchronous and need no phase relation, but their periods
+must keep a ratio because of the resets. The ``apb_clk`` period must lie
+between 2.25 and 11.3 ``core_clk`` periods in releases 1.0, 1.1, 2.0, 3.0,
+3.1 and 4.0, and be at least 1.5 ``core_clk`` periods in releases 1.2, 2.1,
+3.2 and 4.1. The specified clocks give 5.6, and 6.0 in release 2.0. The
+interface note, section Clock ratio, derives these limits. Every crossing is
+synchronized inside the block and bounded to 889 ps, so the top declares the
+clocks asynchronous and does not balance one against the other.
 
 Port budgets count from the mean arrival of the clock at the block's port
 registers, which sit within 30 ps of that mean. The top must therefore clock
@@ -362,9 +366,10 @@ The two resets need no order and either can be applied alone.
   the fourth ``core_clk`` edge after ``core_rst_n`` falls.
 * After ``core_rst_n`` rises, a transfer whose setup phase ends by the third
   ``apb_clk`` edge ends with ``apb_pslverr`` and changes nothing. From the
-  fourth edge the bridge takes transfers again, but the core executes no
-  request before the 36th ``core_clk`` edge after the release (its reset ends
-  on the fifth edge and a guard of 31 cycles follows), 32 ns at 1.125 GHz.
+  fourth edge the bridge takes transfers again, but a request that waits for
+  the core executes on the 38th ``core_clk`` edge after the release (its
+  reset ends on the fifth edge, a guard of 31 cycles follows, and the request
+  is captured and executed on the next two edges), 33.8 ns at 1.125 GHz.
   A transfer issued in that time waits with ``apb_pready`` low and then
   completes normally. Software can therefore start five ``apb_clk`` cycles
   after the release, or retry on ``apb_pslverr``.

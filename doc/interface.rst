@@ -363,7 +363,7 @@ addresses with ``t >= TAPS``, 0x180 to 0x7FC and any address with
    * - ``PARAM``
      - 3:0
      - ``TAPS``
-     - 4
+     - ``TAPS``
      - interpolator taps per branch
    * - ``PARAM``
      - 15:8
@@ -471,8 +471,8 @@ A transfer ends with ``apb_pslverr`` and changes nothing in these cases:
 
 A write with all strobes low to any other register that may be written at
 that time ends without error and changes nothing. Every error except the last
-is decided in the core, so those transfers take the same wait states as good
-ones.
+is decided in the core, so those transfers pass the handshake as good ones do,
+with the N given under Wait states.
 
 Wait states
 ~~~~~~~~~~~
@@ -534,7 +534,9 @@ setup phase ends. With N up to 2, back-to-back transfers complete every six
 
 N counts ``core_clk`` edges from the one at which the request synchronizer
 shows the request to the one that raises the acknowledge. It is 3 for a
-register or coefficient access, 4 for a table write and 6 for a table read. In
+register or coefficient access and for every access that the core refuses,
+4 for a table write and 6 for a table read, so a refused table access can
+complete one ``apb_clk`` cycle sooner than a good one. In
 release 4.0 a table write reads the word that holds the entry and writes it
 back with the new half, so its N is 6 and it takes 4 wait states at the
 nominal clocks, as a table read does.
@@ -625,9 +627,11 @@ First access after each reset
 
 The core leaves reset on the fifth ``core_clk`` edge after the rise, waits
 for the request to be seen low, and executes no request for 31 more
-``core_clk`` cycles. A short core reset can end before the flag reaches the
-bridge, and a transfer taken in that time is dropped with ``apb_pslverr`` when
-the flag rises, so the guard keeps such a request from taking effect. The
+``core_clk`` cycles, so a request that waits for it executes on the 38th
+``core_clk`` edge after the rise. In releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0
+a short core reset can end before the flag reaches the bridge, and a transfer
+taken in that time is dropped with ``apb_pslverr`` when the flag rises, so the
+guard keeps such a request from taking effect. The
 first transfer after the flag clears can wait a few ``apb_clk`` cycles more
 for the guard to end.
 
@@ -691,6 +695,9 @@ state changes only through ``TX_CTRL``, the end of draining and a core reset.
        acknowledge was seen first. In release 4.0 a reset seen on any of the
        three edges after the execution leaves every copy as it was, and one
        seen on the fourth, the write edge, or later leaves all four written.
+       In the earlier releases a reset seen on the edge after the execution
+       leaves every copy as it was, and one seen on the second, the write
+       edge, or later leaves all four written.
    * - register write met by a core reset
      - The register ends at its reset value whatever the response.
    * - read met by a core reset
@@ -702,7 +709,10 @@ state changes only through ``TX_CTRL``, the end of draining and a core reset.
        to fall before it takes another. The requester issues it again after
        the reset.
    * - both resets together
-     - No order is needed between them.
+     - No order is needed between them, and each rule applies on its own. A
+       transfer whose access phase the bridge, out of its own reset, samples
+       while the core-in-reset flag is set ends with ``apb_pslverr``. Any
+       other is taken as after an APB reset alone.
 
 Reads near a start
 ~~~~~~~~~~~~~~~~~~
@@ -729,25 +739,64 @@ first read after the start executes at S + 16 or later, not at S + 14. The
 register interface bench runs this case with ``core_clk`` at 29.3 ns, where
 every execution edge is known, and reads at S + 16 to S + 20.
 
-These counts hold at every phase and ratio of the two clocks, with one
-exception. An APB reset lets the bridge raise a new request while the core is
-still executing the transfer that the reset cut, because the core raises the
-acknowledge only at the end of an execution. The new transfer then takes the
-old acknowledge as its own and returns the old response. This needs the APB
-reset and the seven ``apb_clk`` edges after its release to fit between the
-core's capture of a request and its acknowledge (two to five ``core_clk``
-edges), so ``apb_clk`` must run faster than ``core_clk``. It was seen in
-simulation with ``apb_clk`` at 0.5 ns against ``core_clk`` at 0.889 ns, and
-cannot occur at the specified clocks.
+Clock ratio
+~~~~~~~~~~~
 
-A second limit of the clock ratio concerns the core reset. The core-in-reset
-flag clears on the fourth ``apb_clk`` edge after ``core_rst_n`` rises, and the
-core leaves reset on the fifth ``core_clk`` edge. When five ``core_clk``
-periods are longer than four ``apb_clk`` periods, a transfer taken in between
-is seen by the core as a request left up, and the bridge and the core wait for
-each other for ever. This was seen in simulation with ``core_clk`` at 4 and
-6 ns against ``apb_clk`` at 5 ns. At the specified clocks the core leaves
-reset more than 10 ns before the flag clears.
+Without resets the handshake and the counts of Reads near a start hold at any
+phase and ratio of the two clocks. The resets limit the ratio, and every
+outcome that this note gives for them holds only within these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Releases
+     - ``apb_clk`` period
+   * - 1.0, 1.1, 2.0, 3.0, 3.1, 4.0
+     - 2.25 to 11.3 ``core_clk`` periods
+   * - 1.2, 2.1, 3.2, 4.1
+     - at least 1.5 ``core_clk`` periods
+
+The specified clocks give 5.6, and 6.0 in release 2.0. The limits follow from
+the reset structure:
+
+* Core reset, lower limit. The core leaves reset on the fifth ``core_clk``
+  edge after ``core_rst_n`` rises and first samples the request on the sixth,
+  at most six ``core_clk`` periods after the rise. A transfer that the
+  bridge takes once the flag has cleared is taken on the fifth ``apb_clk``
+  edge at the earliest, more than four ``apb_clk`` periods after the rise. A
+  request that is up at the core's first sample is taken for one left up from
+  before the reset, and the core waits for it to fall while the bridge waits
+  for the acknowledge, until the next core reset. Four ``apb_clk`` periods
+  must therefore be longer than six ``core_clk`` periods.
+* APB reset, lower limit. The core samples a request on the first
+  ``core_clk`` edge after the bridge raises it, and a table read, or a table
+  write in release 4.0, raises its acknowledge seven edges later and holds it
+  for at least one period. The acknowledge of a transfer cut by an APB reset
+  can therefore still be up nine ``core_clk`` periods after the ``apb_clk``
+  edge that took the transfer. After ``apb_rst_n`` rises, the bridge first
+  samples the acknowledge on the fifth ``apb_clk`` edge and takes the next
+  transfer on the seventh, and an acknowledge that it first samples high on
+  the sixth edge or later ends the new transfer with the old response. The
+  sixth edge comes at least six ``apb_clk`` periods after the last edge
+  before ``apb_rst_n`` falls, so six ``apb_clk`` periods must be longer than
+  nine ``core_clk`` periods. In releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 the
+  bridge can also take a transfer on the first two ``apb_clk`` edges after
+  ``apb_rst_n`` falls, and four ``apb_clk`` periods must be longer than nine
+  ``core_clk`` periods.
+* Short core reset, upper limit. In releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0
+  the core-in-reset flag reaches the bridge on the third ``apb_clk`` edge
+  after ``core_rst_n`` falls. A transfer taken on the first or second edge
+  after a core reset shorter than one ``apb_clk`` period stays up until then,
+  less than three ``apb_clk`` periods after the rise. If it is still up when
+  the core samples it on the 35th ``core_clk`` edge after the rise, at least
+  34 ``core_clk`` periods after it, the core executes it on the 38th while
+  the transfer ends with ``apb_pslverr``. Three ``apb_clk`` periods must
+  therefore be shorter than 34 ``core_clk`` periods. In releases 1.2, 2.1,
+  3.2 and 4.1 the bridge takes no transfer from the moment either reset is
+  caught until it has reached the bridge, so they have no upper limit.
+
+A reset edge inside a recovery window moves a count by one edge but a time
+only by the width of the window, so the limits hold with it.
 
 Points left open
 ----------------

@@ -510,11 +510,13 @@ region on the same clock edge, as release does. The core reset is registered
 once more per region to keep its fanout local. All logic behind these uses
 synchronous reset. With ``test_mode`` set, the reset input also asserts the
 reset directly, past the synchronizer and its two plain flops, so a tester
-controls assertion from the pin. Release still waits for the synchronizer,
-which has settled by the end of any shift of four clocks or more with the pin
-high. The regional registers stay in the path. The bypass is written as gates
-rather than a choice, because synthesis mapped a choice with a term through
-which the raw reset reached the logic while ``test_mode`` was held low.
+controls assertion from the pin, and the outputs are zero from the second
+``core_clk`` edge after ``core_rst_n`` falls. Release still waits for the
+synchronizer, which has settled by the end of any shift of four clocks or more
+with the pin high. The regional registers stay in the path. The bypass is
+written as gates rather than a choice, because synthesis mapped a choice with a
+term through which the raw reset reached the logic while ``test_mode`` was held
+low.
 
 Edge counts below are for a reset edge that meets the synchronizer's recovery
 and removal window. One that falls inside it moves the event by one clock
@@ -565,7 +567,8 @@ APB reset alone
   it raises a new request.
 * A transfer whose access phase ends without ``apb_pready``, because the APB
   reset cut it short while the master went on, is marked abandoned. Its late
-  acknowledge ends nothing, so it is never taken as the answer to the next
+  acknowledge ends nothing, so, within the limits of Clock ratio in the
+  interface description, it is never taken as the answer to the next
   transfer.
 * ``apb_pslverr`` comes from a register that the APB reset clears, so that it
   is low during the reset. The read data register has no reset.

@@ -60,6 +60,8 @@ reason = "held while the acknowledge is up, and loaded by the APB side only once
 # BENCHES OF THEIR OWN
 # The core reset run at apb_clk 8.34 ns keeps the ratio of ten core periods that 8.9 ns has at 889 ps.
 # There a reset guard shorter than three APB periods lets a request that the APB side drops execute.
+# The runs at apb_clk 20 ns and core_clk 29.3 ns lie outside the clock ratio that the interface
+# description allows, and place their transfers and resets where the hazards beyond it cannot arise.
 [[extra_bench]]
 top = "pacg_regs_tb"
 files = ["tb/pacg_regs_tb.sv"]

@@ -61,7 +61,9 @@ reason = "held while the acknowledge is up, and loaded by the APB side only once
 # Runs away from the specified clock ratio reach the handshake's timing. At apb_clk 8.9 ns the
 # reset guard of 31 core cycles still outlasts three APB periods, at 20 ns a request left up
 # outlasts it, and at core_clk 29.3 ns the APB side reads each response as soon as it is
-# acknowledged and every access executes on a known core edge.
+# acknowledged and every access executes on a known core edge. The runs at 20 ns and 29.3 ns lie
+# outside the clock ratio that the interface description allows, and place their transfers and
+# resets where the hazards beyond it cannot arise.
 [[extra_bench]]
 top = "pacg_regs_tb"
 files = ["tb/pacg_regs_tb.sv"]

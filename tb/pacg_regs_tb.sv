@@ -483,8 +483,10 @@ module pacg_regs_tb;
     // Reads from the first edge that can take them. One whose setup phase ends
     // by the third edge after the release meets the core-in-reset flag, and
     // one set up on the fourth edge or later is taken once the flag clears.
-    // With no transfer in flight the first read is set up on the first edge,
-    // which the reset guard covers only while it outlasts three APB periods.
+    // With no transfer in flight the first read is set up on the first edge.
+    // Without the reset gate it ends with PSLVERR only while three APB periods
+    // are shorter than 34 core periods, the upper limit of the clock ratio, so
+    // from 31 core periods on the read waits for the fourth edge.
     if (kind == KIND_NONE && 3.0 * apb_ns >= 31.0 * core_ns) begin
       wait_setup_edge(core_release_edge + 4);
     end else if (kind == KIND_NONE) begin
