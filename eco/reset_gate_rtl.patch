@@ -58,7 +58,15 @@
    input  logic        scan_enable,
    input  logic        psel,
    input  logic        penable,
-@@ -44,8 +45,10 @@
+@@ -24,6 +25,7 @@
+ );
+ 
+   logic acknowledge_seen;
++  logic load;
+   logic take;
+   logic refuse;
+   logic abort;
+@@ -44,8 +46,13 @@
  
    // TRANSFER EVENTS
    // The bridge is free once its request is down and the acknowledge has been seen low. Checking
@@ -66,11 +74,23 @@
 -  assign take = !request && !acknowledge_seen && psel && !pready && core_ready;
 +  // pready keeps the access phase of the transfer just completed from being taken again. Either
 +  // reset reaches this logic through retiming flops, on the third edge after it is caught, so
-+  // nothing is taken until both synchronizers have settled.
-+  assign take = !request && !acknowledge_seen && psel && !pready && core_ready && resets_settled;
++  // nothing is taken until both synchronizers have settled. That term changes asynchronously, so
++  // the holding registers load without it: a reset caught at an edge can leave the request
++  // undecided, but never raised over the holding registers of an earlier transfer.
++  assign load = !request && !acknowledge_seen && psel && !pready && core_ready;
++  assign take = load && resets_settled;
    assign refuse = !request && !pready && !core_ready;
    assign abort = request && !core_ready;
    assign finish = request && core_ready && acknowledge_seen;
+@@ -59,7 +66,7 @@
+   // HOLDING REGISTERS
+   pacg_clock_gate u_hold_gate (
+     .clock       (clock),
+-    .enable      (take),
++    .enable      (load),
+     .scan_enable (scan_enable),
+     .gated_clock (hold_clock)
+   );
 --- a/rtl/pacg_reset_sync.sv
 +++ b/rtl/pacg_reset_sync.sv
 @@ -3,7 +3,8 @@

@@ -27,8 +27,9 @@ proc pin_net {inst pin} {
 }
 
 # TERMS
-# The transfer event is the hold gate's enable. The retiming flops' D pins carry the true values
-# of each synchronizer's last stage and of the first retiming flop.
+# The transfer event is the holding registers' clock gate enable, which keeps it. Its other loads,
+# the request and abandoned registers' next state, move behind the gate. The retiming flops' D
+# pins carry the true values of each synchronizer's last stage and of the first retiming flop.
 set hold_gate [find_instance {^u_apb_bridge\.u_hold_gate\.u_icg$}]
 set take [pin_net $hold_gate ENA]
 set stages {}
@@ -44,14 +45,15 @@ set driver ""
 foreach iterm [$take getITerms] {
     if {[$iterm isOutputSignal]} {
         set driver $iterm
-    } else {
+    } elseif {[[$iterm getInst] getName] ne [$hold_gate getName] || [[$iterm getMTerm] getName] ne "ENA"} {
         lappend sinks $iterm
     }
 }
-if {$driver eq "" || [llength $sinks] < 2} {
-    error "the transfer event [$take getName] has no driver or fewer than two loads"
+if {$driver eq "" || [llength $sinks] < 1} {
+    error "the transfer event [$take getName] has no driver or no load but the clock gate"
 }
-puts "ECO: transfer event [$take getName] from [[$driver getInst] getName], [llength $sinks] loads"
+puts "ECO: transfer event [$take getName] from [[$driver getInst] getName], [llength $sinks] loads moved behind the gate:\
+    [join [lmap iterm $sinks {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]"
 
 # GATE
 set before {}
