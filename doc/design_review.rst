@@ -39,6 +39,8 @@ Rows W1 to W5 are the findings of a review of the plan of release 4.0 (four
 wide table SRAMs), given the requirements and the plan, which the
 specification's section on release 4.0 takes in. Rows P1 to P3 are the
 findings of a review of release 3.1 as signed off, read at ``1fdcdfa``.
+Rows A1 to A3 are the findings of a reading of the reset gate of releases
+1.2, 2.1, 3.2 and 4.1 against rows 6, S1 and S3, before their sign-off.
 
 Case S2 was answered by a timing run with a wire on every reserved track
 (layout run 11). Setup at SS fell from +36.6 to +33.5 ps and hold at FF from
@@ -774,3 +776,35 @@ and the LEF.
      - The 234 are the 216 spare cells and the 18 tie cells of their
        islands. Release 3.1's sections now say so.
      - none
+   * - A1
+     - The gate's term comes from the synchronizers' asynchronously cleared
+       last stages, so the request register's next state now changes
+       asynchronously, which row S1 kept out of the bridge. A reset caught
+       at an ``apb_clk`` edge can leave the request register metastable.
+     - low
+     - ``apb_pready`` and ``apb_pslverr`` still come from the registered
+       flag alone. The request resolves within an ``apb_clk`` period, before
+       the core's request synchronizer or the bridge reads it again, and a
+       request that rises there is dropped by the reset two edges later, as
+       for any transfer met by a reset. The specification's section Resets
+       says so.
+     - crossing check of the sign-off run. Zero-delay simulation cannot show
+       the race, so this rests on the structure.
+   * - A2
+     - With the holding registers' clock gate behind the same term, its latch
+       and the request register can sample a reset caught at an edge
+       differently. A request can then rise over the holding registers of
+       the transfer before, which the core executes a second time.
+     - medium
+     - The holding registers load on the transfer event without the gate,
+       and only the request and abandoned registers wait for it
+       (``d04d7b0``). The ECO stage leaves the clock gate's enable on the
+       event and moves only the two next-state loads behind the gate.
+     - ``make gate-R-equivalence``, the ECO log's list of moved loads
+   * - A3
+     - The gate reads each synchronizer's last stage, and the crossing check
+       holds every stage but the last to feed only the next flop.
+     - low
+     - The gate reads the last stage and the first plain flop only, and the
+       first stage stays inside its chain.
+     - sign-off crossings (reset/apb_rst_n and reset/core_rst_n pass)

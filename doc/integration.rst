@@ -376,7 +376,10 @@ The two resets need no order and either can be applied alone.
 * An APB reset alone leaves transmission and the registers as they were. A
   transfer cut by it gets no response and may or may not have executed. A
   transfer started right after the release waits with ``apb_pready`` low
-  and is taken at the seventh ``apb_clk`` edge.
+  and is taken at the seventh ``apb_clk`` edge. Releases 1.0, 1.1, 2.0, 3.0,
+  3.1 and 4.0 break this after a reset held across fewer than two
+  ``apb_clk`` edges: they execute such a transfer at once and again after
+  the seventh edge. Releases 1.2, 2.1, 3.2 and 4.1 take their place.
 
 We expect this sequence at power-up:
 
@@ -1331,6 +1334,30 @@ threshold swap slowed those buffers: the same paths kept 98.6 ps before the
 swap. A real view with a larger setup time needs these paths kept out of the
 swap or given a budget of their own. These figures rest on the typical-only
 view and are estimates.
+
+Releases 1.2, 2.1, 3.2 and 4.1
+------------------------------
+
+Each of these releases is the release before it (1.1, 2.0, 3.1 and 4.0) with
+the reset gate of the register interface's bridge, and takes its place in
+the top. An ECO on that release's routed database adds one ``AND5x1`` cell in
+place of fill cells and routes its six nets again, and nothing else in the
+layout changes. The views are built in ``build/gate_1_2``, ``build/gate_2_1``,
+``build/gate_3_2`` and ``build/gate_4_1`` (``backend/views``) by
+``make gate-R-views``, and the LEF and Liberty are committed in
+``views/1.2``, ``views/2.1``, ``views/3.2`` and ``views/4.1``.
+
+What changes for the top:
+
+* Nothing in the pins, the outline or the abstract. Each LEF equals the one
+  of the release it mends but for its first line.
+* In the Liberty views the setup of ``apb_psel`` grows by the new gate's
+  delay, 41 ps at SS in release 1.2 and 47 ps in release 4.1 (22 to 24 ps
+  at FF), well inside the APB budget of 2.5 ns.
+* The clock ratio needs no upper limit, and the ``apb_clk`` period must be
+  at least 1.5 ``core_clk`` periods (Clocks).
+* A transfer started right after an APB reset of any width is taken at the
+  seventh ``apb_clk`` edge and executed once.
 
 Known limits
 ------------

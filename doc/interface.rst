@@ -618,7 +618,11 @@ First access after each reset
      - Waits with ``apb_pready`` low. The bridge takes it at the seventh edge
        (two edges for the reset synchronizer, two plain flops, and two for the
        acknowledge synchronizer, which resets to 1) and it then completes
-       normally.
+       normally. In releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 this holds only
+       for a reset held across two ``apb_clk`` edges or more. After a shorter
+       one the bridge takes a transfer set up on the first or second edge at
+       once, the core executes it, and it is executed again after the
+       seventh edge.
    * - First ``STATUS`` read that completes
      - Returns 0x0000_0001. ``underrun`` is clear, whatever it was before the
        reset.

@@ -518,6 +518,19 @@ written as gates rather than a choice, because synthesis mapped a choice with a
 term through which the raw reset reached the logic while ``test_mode`` was held
 low.
 
+Each synchronizer's last stage and first plain flop are also combined into a
+settled signal, low from the moment its reset is caught until the release has
+reached the first plain flop. The bridge raises a request only while the
+settled signals of the APB reset and of the core-in-reset flag are both high,
+because the reset itself reaches the bridge's logic only on the third
+``apb_clk`` edge after it is caught. This gate is in releases 1.2, 2.1, 3.2
+and 4.1. The holding registers of the request load without it, since it
+changes asynchronously. A reset caught at an ``apb_clk`` edge can then leave
+the request undecided for the transfer being offered, which may or may not
+take effect, as for any transfer met by a reset, but a request never rises
+over the holding registers of an earlier transfer. ``apb_pready`` and
+``apb_pslverr`` do not depend on it.
+
 Edge counts below are for a reset edge that meets the synchronizer's recovery
 and removal window. One that falls inside it moves the event by one clock
 edge.
@@ -564,7 +577,12 @@ APB reset alone
 * ``apb_pready`` and ``apb_pslverr`` are low while the APB side is in reset.
   The request drops. A transfer in flight may or may not take effect.
 * After the release the bridge waits until it sees the acknowledge low before
-  it raises a new request.
+  it raises a new request, so a transfer set up on the first edge after the
+  release is taken on the seventh. Without the reset gate (releases 1.0 to
+  4.0) a reset held across fewer than two ``apb_clk`` edges has not reached
+  the bridge's logic by the first edge after the release, the bridge takes
+  that transfer at once, and it is executed then and again after the seventh
+  edge.
 * A transfer whose access phase ends without ``apb_pready``, because the APB
   reset cut it short while the master went on, is marked abandoned. Its late
   acknowledge ends nothing, so, within the limits of Clock ratio in the
