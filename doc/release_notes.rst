@@ -1,6 +1,199 @@
 Release notes, pacg
 ===================
 
+Releases 1.2, 2.1, 3.2 and 4.1
+------------------------------
+
+Releases 1.2, 2.1, 3.2 and 4.1 are releases 1.1, 2.0, 3.1 and 4.0 with the
+reset gate of the register interface's bridge. Each takes the place of the
+release it mends in the top, with the same pins, outline, clocks and
+function. Releases 1.0 to 4.0 stay as they were and keep the fault, and the
+same checkout builds all ten.
+
+The fault
+~~~~~~~~~
+
+In releases 1.0 to 4.0 each reset reaches the bridge's logic through the
+synchronizer's two plain flops, on the third ``apb_clk`` edge after it is
+caught, whatever the pulse's width. After an ``apb_rst_n`` pulse held across
+one ``apb_clk`` edge the bridge takes a transfer set up on the first edge
+after the release, and after one held across none, on the first or second
+edge. The core executes it, the late reset drops the request without a
+response, and once out of reset the bridge takes the same transfer again at
+the seventh edge, so it executes twice. A ``TX_CTRL`` stop placed there ends
+a transmission 34 ``core_clk`` edges early. The core-in-reset flag comes to
+the bridge through the same flops, which is what sets the upper limit of
+the ``apb_clk`` period in releases 1.0 to 4.0 (interface description, Clock
+ratio).
+
+What changed
+~~~~~~~~~~~~
+
+* RTL (``eco/reset_gate_rtl.patch``, applied after each release's own
+  patches to a copy in ``build/gate_R/src``): each reset synchronizer also
+  gives a settled signal, high while its last stage and first plain flop are
+  high. The bridge's request and abandoned registers take a transfer only
+  while the APB reset's and the core-in-reset flag's are both high. The
+  holding registers load without the gate, since it changes asynchronously
+  (specification, Resets).
+* Layout: an ECO stage (``flow/reset_gate_eco.tcl``, ``make gate-R-layout``)
+  on the routed database of the release it mends adds one
+  ``AND5x1_ASAP7_75t_L`` (``reset_gate_take``) in place of four or five fill
+  cells beside the bridge, moves the transfer event's two next-state loads
+  behind it and routes its six nets again. No other cell is added, removed,
+  resized or moved, and the clock tree, ports, pins and outline stay.
+* The register interface bench gains ``+test=apb_reset_short``: 36 short
+  APB resets during a transmission, each followed by a ``TX_CTRL`` stop on
+  the first or second edge after the release. It fails on the RTL of
+  releases 1.1 and 4.0 and passes with the gate.
+* The ``apb_clk`` period must be at least 1.5 ``core_clk`` periods, with no
+  upper limit (interface description, Clock ratio).
+
+What changes for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Nothing in the pins, outline or abstract: each LEF equals the mended
+  release's but for its first line.
+* New Liberty views, in which the setup of ``apb_psel`` grows by the gate's
+  delay (41 ps at SS in release 1.2, 47 ps in release 4.1).
+* The integration notes, section Releases 1.2, 2.1, 3.2 and 4.1, give the
+  rest.
+
+Views
+~~~~~
+
+``make`` builds the four releases beside the others, in
+``build/gate_1_2``, ``build/gate_2_1``, ``build/gate_3_2`` and
+``build/gate_4_1`` (``backend/views`` and ``backend/final.gds``).
+``make gate-R-release-views`` copies a release's LEF and Liberty to
+``views/R``, where they are committed and listed under ``[[rebuilt]]`` in
+``signoff/pacg_1_2.toml``, ``pacg_2_1.toml``, ``pacg_3_2.toml`` and
+``pacg_4_1.toml``. ``make gate-R-TARGET`` makes any target of the flow for
+release R, for example ``make gate-4.1-reserved-tracks``, and
+``make gate-R-regs-bench``, ``gate-R-regs-bench-fails``,
+``gate-R-equivalence`` and ``gate-R-equivalence-fails`` are the release's
+own checks.
+
+Figures
+~~~~~~~
+
+The layouts are layout run 28 (``runs/28_reset_gate.rst``). Each release is
+signed off: ``signoff run signoff/pacg_R.toml --release`` on the tree of
+``f690411`` gives ``SIGNOFF PASS`` with 32 checks for each of the four,
+the record held and every planted fault caught (10, 11, 11 and 12), among them the
+gate's term dropped from the RTL patch, caught by the short APB resets
+(``runs/28_release_reports.txt``). The figures below were recorded by
+sign-off's runs with ``--record`` on the tree of ``8d9f748``
+(``runs/28_signoff_reports.txt``), and by the project's own checks on run 28.
+Each figure equals that of the release it mends unless that release's figure
+stands beside it, and that release's section gives the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.2
+     - 2.1
+     - 3.2
+     - 4.1
+     - Source
+   * - Setup at SS (889 ps, 2.1: 833 ps)
+     - +43.4 ps
+     - +28.7 ps
+     - +14.2 ps
+     - +13.1 ps
+     - sign-off slack
+   * - Hold at SS / TT / FF
+     - +22.2 / +13.2 / +8.7 ps
+     - +26.3 / +15.2 / +8.8 ps
+     - +29.8 / +17.2 / +9.6 ps
+     - +24.9 / +15.4 / +8.1 ps
+     - sign-off slack
+   * - Shift mode setup at SS, hold at FF
+     - +568.0, +8.7 ps
+     - +545.1, +8.8 ps
+     - +476.5 ps (3.1: +496.8), +9.6 ps
+     - +525.1 ps (4.0: +565.9), +8.1 ps
+     - sign-off slack
+   * - With the top's wires, setup at SS and hold at FF (0 and 6 ps margins)
+     - +17.1, +6.0 ps
+     - +3.0, +8.7 ps
+     - +5.0, +9.5 ps
+     - +5.0, +6.6 ps
+     - ``make gate-R-reserved-tracks``
+   * - Frozen from the mended release's routed layout: ports, pins, pin
+       order, outline, clock tree, placement; ECO goals
+     - 0 changes in each; 1 cell added, 0 removed, resized or moved, 6 nets
+       routed again
+     - as 1.2
+     - as 1.2
+     - as 1.2
+     - sign-off frozen and goals
+   * - Function: locked bench, coverage, mutants; register interface bench;
+       four-state check; equivalence
+     - 16 of 16 bench runs, lines and branches 100%, mutants 30 of 30 and
+       20 of 20; 8 register bench runs, the short APB resets failing on
+       release 1.1's RTL; four-state check passes; routed netlist proved equal
+       to the patched RTL, and release 1.1's not
+     - as 1.2, with 9 register bench runs (release 2.0's RTL fails)
+     - as 1.2 (release 3.1's RTL fails)
+     - as 1.2, with 14 register bench runs (release 4.0's RTL fails)
+     - sign-off bench, coverage, mutants; ``make gate-R-regs-bench``,
+       ``gate-R-regs-bench-fails``, ``gate-R-xcheck``, ``gate-R-equivalence``,
+       ``gate-R-equivalence-fails``
+   * - Synthesized cells of the patched RTL
+     - 20,637
+     - 20,899
+     - 20,637
+     - 20,990
+     - sign-off size
+   * - Static drop at most 2% per rail (sign-off's worse rail)
+     - 0.96%
+     - 0.58%
+     - 0.56%
+     - 0.78%
+     - sign-off ir
+   * - Power on the workload at TT; standard-cell leakage at TT
+     - 43.96 mW
+     - 46.97 mW
+     - 43.66 mW; 24.1 uW
+     - 43.49 mW; 25.1 uW
+     - sign-off power and goals
+   * - Clock insertion at SS, register skew at SS (own check)
+     - 238.0 ps, 12.2 ps
+     - 244.9 ps, 15.5 ps
+     - 241.3 ps, 18.2 ps
+     - 241.7 ps, 12.3 ps
+     - ``make gate-R-check-backend``
+   * - DRC markers outside the stock rules; LVS
+     - 0 in the release run and in the ECO's windows; clean
+     - 0 in the release run and in the ECO's windows; clean
+     - 0 in the release run and in the ECO's windows; clean
+     - 0 in the release run and in the ECO's windows; clean
+     - sign-off drc and lvs, ``runs/28_reset_gate.rst``
+
+From a fresh clone of ``c09e3af`` with ``build/`` empty, ``make THREADS=8
+releases`` rebuilt the views of all ten releases in 14 min, and every LEF and
+Liberty view, and the four new releases' DEF and routed netlists, came out
+equal byte for byte to the committed views and the working build.
+``.ci/run`` on a clean clone of ``c09e3af`` with an empty HOME passed 34 of
+34 steps in 661 s, beside the sign-off runs. Each mended release's bench runs
+in the group of the release it mends, and release 4.1's register interface
+bench and its failing case on release 4.0's RTL in release 4.0's group. No
+``make signoff`` of all ten releases has run from a fresh clone.
+
+Open items of releases 1.2, 2.1, 3.2 and 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A reset caught at the ``apb_clk`` edge at which a transfer is taken can
+  leave the request register metastable, since the gate's term changes
+  asynchronously (design review, row A1). The request resolves within a
+  period and the transfer may or may not take effect, as for any transfer
+  met by a reset. Zero-delay simulation cannot show this, so it rests on the
+  structure.
+* Each release keeps the open items of the release it mends, listed in that
+  release's section.
+
 Release 4.0
 -----------
 
@@ -9,7 +202,9 @@ pins, with one ``fakeram_256x64`` a phase holding both tables of that phase
 in one 64-bit word, in place of two ``fakeram7_256x32``. It is laid out again
 on all layers and ends with release 3.1's threshold swap, so it takes
 release 3.0's place in the top with release 3.1's leakage. Releases 1.0 to
-3.1 stay as they were, and the same checkout builds all six.
+3.1 stay as they were, and the same checkout builds all six. Release 4.0
+keeps the bridge's fault after a short APB reset (Releases 1.2, 2.1, 3.2 and
+4.1), and release 4.1 takes its place.
 
 What changed against release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,7 +445,8 @@ path cells of release 3.0's routed layout moved to higher threshold flavors
 (SLVT to LVT, LVT to RVT) by a scripted ECO stage, and nothing else changed:
 every cell keeps its place and size, and every wire, via and pin stays.
 Releases 1.0 to 3.0 stay as they were, and the same checkout builds all
-five.
+five. Release 3.1 keeps the bridge's fault after a short APB reset (Releases
+1.2, 2.1, 3.2 and 4.1), and release 3.2 takes its place.
 
 What changed against release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,7 +615,10 @@ closer together: release 1.1's function, ``STATUS.underrun`` included, at
 fifths of release 1.0's area at the same 1.6:1. The ports, the edges and
 layers of their pins and the order along each edge are release 1.0's. The
 outline, every pin position and every mask are new. Releases 1.0, 1.1 and 2.0
-stay as they were, and the same checkout builds all four.
+stay as they were, and the same checkout builds all four. Release 3.0 keeps
+the bridge's fault after a short APB reset (Releases 1.2, 2.1, 3.2 and 4.1),
+and release 3.2, which also has release 3.1's threshold flavors, takes its
+place.
 
 What changed against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,7 +835,9 @@ Release 2.0 is the block for the SoC's faster part: release 1.1's function,
 is pin-compatible with releases 1.0 and 1.1 and takes their place in the top,
 so the ports, pins, pin order, outline and LEF are theirs. Inside, it is a new
 implementation on all layers. Releases 1.0 and 1.1 stay as they were, and the
-same checkout builds all three.
+same checkout builds all three. Release 2.0 keeps the bridge's fault after a
+short APB reset (Releases 1.2, 2.1, 3.2 and 4.1), and release 2.1 takes its
+place.
 
 What changed against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,7 +1024,8 @@ Release 1.1 adds one read-only register field, ``STATUS.underrun`` (bit 3),
 which tells firmware after a burst whether the DFE stream had a gap in it
 during the transmission. The interface note gives its behaviour. Nothing else
 changes: the datapath, latency, framing, ports, pins and outline are release
-1.0's.
+1.0's. Release 1.1 keeps the bridge's fault after a short APB reset (Releases
+1.2, 2.1, 3.2 and 4.1), and release 1.2 takes its place.
 
 The change is a metal-only ECO on release 1.0's routed database (layout run
 17), so the base layers of both releases are the same and only eight masks
@@ -960,7 +1162,9 @@ Release 1.0 is the ``pacg`` block as chip integration receives it: the PA
 array code generator hardened flat on ASAP7 at 1.125 GHz (889 ps at SS,
 0.63 V, 100 C) in the fixed outline of 147.852 x 93.15 um, with every third
 M7 track left to the top. The RTL is frozen at ``f4b8a41`` with
-``TAPS = 5``.
+``TAPS = 5``. Release 1.0 keeps the bridge's fault after a short APB reset
+(Releases 1.2, 2.1, 3.2 and 4.1), and release 1.2, which also has release
+1.1's ``STATUS.underrun``, takes its place.
 
 These notes are written against layout run 17, the final layout. It was built
 at ``5bf6654`` with 216 spare cells in 18 islands, the planned six-level clock

@@ -565,10 +565,11 @@ Core reset alone
   request left up is never executed twice. It also takes no request for 31
   ``core_clk`` cycles after its reset ends. The flag reaches the bridge up to
   three ``apb_clk`` edges after ``core_rst_n`` falls, so a short core reset can
-  end before the bridge knows of it, and a transfer taken in that time is
-  dropped with ``apb_pslverr`` when the flag rises. The guard, longer than
-  three ``apb_clk`` periods at the specified clocks, keeps the core from
-  executing such a request.
+  end before the bridge knows of it, and without the reset gate a transfer
+  taken in that time is dropped with ``apb_pslverr`` when the flag rises. The
+  guard, longer than three ``apb_clk`` periods at the specified clocks, keeps
+  the core from executing such a request. With the gate no transfer is taken
+  in that time.
 
 APB reset alone
 ~~~~~~~~~~~~~~~

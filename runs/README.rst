@@ -299,7 +299,19 @@ violations and the rules of sign-off's deck that stock blocks do not break.
      - 0 router; 0 outside the stock rules (``27_drc_windows.rst``)
      - 3,932.9 um2
      - ``27_wide_layout.rst``
+   * - 28
+     - releases 1.1, 2.0, 3.1 and 4.0 with the reset gate (1.2, 2.1, 3.2, 4.1), one cell added by ECO
+     - ECO, GDS, views, own checks, sign-off with ``--record`` and ``--release``
+     - as each mended release (flow, empty / wired): +37.0 / +17.1, +21.8 / +3.0, +5.7 / +5.0, +5.7 / +5.0 ps
+     - 0
+     - as each mended release: +6.2 / +6.0, +9.2 / +8.7, +9.5 / +9.5, +7.7 / +6.6 ps
+     - 0
+     - 0 router; 0 outside the stock rules in the release runs and the ECO's windows (``28_reset_gate.rst``)
+     - one ``AND5x1`` more than each mended release
+     - ``28_reset_gate.rst``
 
+Run 28 is releases 1.2, 2.1, 3.2 and 4.1, each an ECO of one gate on the routed database of
+release 1.1, 2.0, 3.1 or 4.0, built in ``build/gate_1_2`` to ``build/gate_4_1``.
 Runs 26 and 27 are release 4.0, release 1.1's function with one 64-bit table SRAM a phase in
 release 3.0's slot, built in ``build/wide``. ``pacg_4_0_congestion_own.png`` and
 ``pacg_4_0_congestion_shared.png`` are run 26's congestion maps, and ``pacg_4_0_routed.png`` run

@@ -19,7 +19,10 @@ Release 3.1 is release 3.0's layout with data path cells moved to higher
 threshold flavors, for 66% less standard-cell leakage. Release 4.0 holds
 both tables of a phase in one 256x64 SRAM, four macros in place of eight, in
 release 3.0's slot and pins, laid out again and ending with release 3.1's
-threshold swap.
+threshold swap. Releases 1.2, 2.1, 3.2 and 4.1 are releases 1.1, 2.0, 3.1
+and 4.0 with the reset gate of the register interface, an ECO of one cell on
+each routed database: in the earlier releases a transfer set up right after
+an APB reset held across fewer than two `apb_clk` edges executes twice.
 
 ![Release 4.0, routed](runs/pacg_4_0_routed.png)
 
@@ -27,11 +30,19 @@ Release 4.0 routed (run 27).
 
 ## Status
 
-Six releases are built from this checkout, and all six are **signed
-off**. From a fresh clone of `50ed99b` with `build/` empty, `make signoff`
-rebuilt all six, passed their 115 own checks and gave `SIGNOFF PASS` for
-each, with exit status 0 (178 min). The release notes give each release's
-record.
+Ten releases are built from this checkout, and all ten are **signed
+off**. Releases 1.0 to 4.0 keep the fault of the register interface's bridge
+after a short APB reset, and each is replaced by its mended release (1.2,
+2.1, 3.2, 4.1). From a fresh clone of `50ed99b` with `build/` empty,
+`make signoff` rebuilt releases 1.0 to 4.0, passed their 115 own checks and
+gave `SIGNOFF PASS` for each, with exit status 0 (178 min). Releases 1.2,
+2.1, 3.2 and 4.1 were signed off on the working build with the tree of
+`f690411`, after their 44 own checks passed. From a fresh clone of
+`c09e3af`, `make THREADS=8 releases` rebuilt all ten releases' views in
+14 min, equal byte for byte to the committed ones, and `.ci/run` on a clean
+clone of it passed 34 of 34 steps in 661 s beside the sign-off runs. No
+`make signoff` of all ten has run from a fresh clone. The release notes give
+each release's record.
 
 | Release | `core_clk` | Contents | Layout | Verdict |
 | --- | --- | --- | --- | --- |
@@ -41,6 +52,10 @@ record.
 | 3.0 | 889 ps | release 1.1's function in a slot a fifth smaller, laid out again | run 24 | `SIGNOFF PASS`, 32 checks with `--release` on `1afe3c7` |
 | 3.1 | 889 ps | release 3.0 with data path cells at higher threshold flavors, an ECO on its routed database | run 25 | `SIGNOFF PASS`, 32 checks with `--release` on `b04015b` |
 | 4.0 | 889 ps | release 1.1's function with one 256x64 table SRAM a phase in release 3.0's slot, laid out again, then swapped | run 27 | `SIGNOFF PASS`, 32 checks with `--release` on `dc9cead` |
+| 1.2 | 889 ps | release 1.1 with the reset gate, an ECO on its routed database | run 28 | `SIGNOFF PASS`, 32 checks with `--release` on `f690411` |
+| 2.1 | 833 ps | release 2.0 with the reset gate, an ECO on its routed database | run 28 | `SIGNOFF PASS`, 32 checks with `--release` on `f690411` |
+| 3.2 | 889 ps | release 3.1 with the reset gate, an ECO on its routed database | run 28 | `SIGNOFF PASS`, 32 checks with `--release` on `f690411` |
+| 4.1 | 889 ps | release 4.0 with the reset gate, an ECO on its routed database | run 28 | `SIGNOFF PASS`, 32 checks with `--release` on `f690411` |
 
 ## Targets and results
 
@@ -49,8 +64,11 @@ the release run held them within their bounds. Planted faults, and release
 2.0's bench, coverage and mutants, are the release run's. The rest come from
 the project's own checks and further DRC draws on the same run. Release 1.1's
 sign-off gives release 1.0's figures but for setup at SS and the synthesized
-cell count. The release notes give each release's full table and the source
-of every figure.
+cell count. Releases 1.2, 2.1, 3.2 and 4.1 (run 28, sign-off record on
+`8d9f748`) give the figures of the release that each mends, but for the
+synthesized cells (20,637, 20,899, 20,637 and 20,990) and shift setup in
+3.2 and 4.1 (+476.5 and +525.1 ps), with one cell added by the ECO. The
+release notes give each release's full table and the source of every figure.
 
 | Target | 1.0 (1.1), runs 17 (18), `544f523` (`3d45b37`) | 2.0, run 22, `a0f9538` | 3.0, run 24, `5768461` | 3.1, run 25, `aafcecb` | 4.0, run 27, `f25defd` |
 | --- | --- | --- | --- | --- | --- |
@@ -78,6 +96,16 @@ of every figure.
 
 Nothing is pending at sign-off, and `tb/pending` is empty. The release notes
 give these points in full:
+
+- Releases 1.0 to 4.0 execute a transfer set up right after an APB reset
+  held across fewer than two `apb_clk` edges twice, once at once and once
+  after the seventh edge. Releases 1.2, 2.1, 3.2 and 4.1 mend it.
+- The reset gate's term changes asynchronously, so a reset caught at the edge
+  that takes a transfer can leave the request register metastable (design
+  review, row A1). This rests on the structure, not on a simulation.
+- The clock ratio is limited: the `apb_clk` period must lie between 2.25 and
+  11.3 `core_clk` periods in releases 1.0 to 4.0, and be at least 1.5 in the
+  mended releases (interface description, Clock ratio).
 
 - Every SRAM figure is an estimate on a typical-only view. In release 4.0 a
   real SS view may ask at most 59.5 ps of setup on write data, since the swap
@@ -127,11 +155,13 @@ routed database.
 | `make grade-TARGET`, `make compact-TARGET` | a target of release 1.0 made for release 2.0 or 3.0 |
 | `make leakage-layout`, `make leakage-TARGET` | release 3.1's threshold swap on release 3.0's routed database, and any later target made for it |
 | `make wide-layout`, `make wide-TARGET`, `make wide-swap-TARGET` | release 4.0's layout and swap, and any target made for it before or after the swap |
+| `make gate-R-layout`, `make gate-R-TARGET` | the reset gate's ECO stage for release R (1.2, 2.1, 3.2 or 4.1) on the routed database of the release it mends, and any target made for it |
 
 The release notes list the other targets under each release. Only `SIGNOFF
 PASS` from the machine's `signoff` command signs a release off, from
 `signoff run` with `signoff/pacg.toml` (1.0), `pacg_eco.toml` (1.1),
 `pacg_1200.toml` (2.0), `pacg_compact.toml` (3.0), `pacg_leakage.toml`
-(3.1) or `pacg_wide.toml` (4.0). An item that does not
+(3.1), `pacg_wide.toml` (4.0), or `pacg_1_2.toml`, `pacg_2_1.toml`,
+`pacg_3_2.toml` and `pacg_4_1.toml` (1.2, 2.1, 3.2, 4.1). An item that does not
 pass stands in `signoff/pending` or, for the locked testbench, `tb/pending`,
 with its figure. `signoff/pending` is absent.
