@@ -45,7 +45,7 @@ What changed
 * The register interface bench gains ``+test=apb_reset_short``: 36 short
   APB resets during a transmission, each followed by a ``TX_CTRL`` stop on
   the first or second edge after the release. It fails on the RTL of
-  releases 1.1 and 4.0 and passes with the gate.
+  releases 1.1, 2.0, 3.1 and 4.0 and passes with the gate.
 * The ``apb_clk`` period must be at least 1.5 ``core_clk`` periods, with no
   upper limit (interface description, Clock ratio).
 
