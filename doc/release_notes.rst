@@ -177,7 +177,8 @@ releases`` rebuilt the views of all ten releases in 14 min, and every LEF and
 Liberty view, and the four new releases' DEF and routed netlists, came out
 equal byte for byte to the committed views and the working build.
 ``.ci/run`` on a clean clone of ``c09e3af`` with an empty HOME passed 34 of
-34 steps in 661 s, beside the sign-off runs. Each mended release's bench runs
+34 steps in 661 s, beside the sign-off runs, and on a clean clone of
+``4690178`` in 539 s, alone on the machine. Each mended release's bench runs
 in the group of the release it mends, and release 4.1's register interface
 bench and its failing case on release 4.0's RTL in release 4.0's group. No
 ``make signoff`` of all ten releases has run from a fresh clone.

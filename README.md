@@ -40,7 +40,8 @@ gave `SIGNOFF PASS` for each, with exit status 0 (178 min). Releases 1.2,
 `f690411`, after their 44 own checks passed. From a fresh clone of
 `c09e3af`, `make THREADS=8 releases` rebuilt all ten releases' views in
 14 min, equal byte for byte to the committed ones, and `.ci/run` on a clean
-clone of it passed 34 of 34 steps in 661 s beside the sign-off runs. No
+clone of it passed 34 of 34 steps in 661 s beside the sign-off runs, and on
+a clean clone of `4690178` in 539 s alone. No
 `make signoff` of all ten has run from a fresh clone. The release notes give
 each release's record.
 
