@@ -115,7 +115,10 @@ give these points in full:
   1.1 and 3.0, setup keeps 3.0 ps in 2.0, and 3.1 and 4.0 keep the swap's
   5 ps of setup. Sign-off times the block alone.
 - Release 1.0 leaves 2 of its 150 DRC windows unchecked, and release 4.0
-  12 of its 126, all over SRAMs (`runs/27_drc_windows.rst`).
+  12 of its 126, all over SRAMs (`runs/27_drc_windows.rst`). The mended
+  releases' DRC runs drew every window that holds the ECO's nets, and their
+  other windows hold the mended releases' layout unchanged
+  (`runs/28_reset_gate.rst`).
 - The top keeps 1.15% of the drop with release 3.0 and 1.0% with 4.0.
 - Release 3.1's sign-off read a netlist that its swap's make had synthesized
   again with the RVT libraries; the make is mended.
