@@ -180,8 +180,11 @@ equal byte for byte to the committed views and the working build.
 34 steps in 661 s, beside the sign-off runs, and on a clean clone of
 ``4690178`` in 539 s, alone on the machine. Each mended release's bench runs
 in the group of the release it mends, and release 4.1's register interface
-bench and its failing case on release 4.0's RTL in release 4.0's group. No
-``make signoff`` of all ten releases has run from a fresh clone.
+bench and its failing case on release 4.0's RTL in release 4.0's group. From a fresh clone of
+``53c9205`` with ``build/`` empty, ``make signoff THREADS=8`` rebuilt all ten
+releases in 152 min, passed the 155 own checks and gave ``SIGNOFF PASS`` for
+each, the four new releases with 31 checks, and left the committed views
+unchanged.
 
 Open items of releases 1.2, 2.1, 3.2 and 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

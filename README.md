@@ -41,8 +41,10 @@ gave `SIGNOFF PASS` for each, with exit status 0 (178 min). Releases 1.2,
 `c09e3af`, `make THREADS=8 releases` rebuilt all ten releases' views in
 14 min, equal byte for byte to the committed ones, and `.ci/run` on a clean
 clone of it passed 34 of 34 steps in 661 s beside the sign-off runs, and on
-a clean clone of `4690178` in 539 s alone. No
-`make signoff` of all ten has run from a fresh clone. The release notes give
+a clean clone of `4690178` in 539 s alone. From a fresh clone of
+`53c9205` with `build/` empty, `make signoff THREADS=8` rebuilt all ten
+releases, passed their 155 own checks and gave `SIGNOFF PASS` for each
+(30 to 31 checks), with no step failed (152 min). The release notes give
 each release's record.
 
 | Release | `core_clk` | Contents | Layout | Verdict |
