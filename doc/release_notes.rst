@@ -172,19 +172,17 @@ stands beside it, and that release's section gives the rest.
      - 0 in the release run and in the ECO's windows; clean
      - sign-off drc and lvs, ``runs/28_reset_gate.rst``
 
-From a fresh clone of ``c09e3af`` with ``build/`` empty, ``make THREADS=8
-releases`` rebuilt the views of all ten releases in 14 min, and every LEF and
-Liberty view, and the four new releases' DEF and routed netlists, came out
-equal byte for byte to the committed views and the working build.
-``.ci/run`` on a clean clone of ``c09e3af`` with an empty HOME passed 34 of
-34 steps in 661 s, beside the sign-off runs, and on a clean clone of
-``4690178`` in 539 s, alone on the machine. Each mended release's bench runs
-in the group of the release it mends, and release 4.1's register interface
-bench and its failing case on release 4.0's RTL in release 4.0's group. From a fresh clone of
-``53c9205`` with ``build/`` empty, ``make signoff THREADS=8`` rebuilt all ten
-releases in 152 min, passed the 155 own checks and gave ``SIGNOFF PASS`` for
-each, the four new releases with 31 checks, and left the committed views
-unchanged.
+From a fresh clone of ``53c9205`` with ``build/`` empty, ``make signoff
+THREADS=8`` rebuilt all ten releases in 152 min, passed the 155 own checks
+and gave ``SIGNOFF PASS`` for each, the four new releases with 31 checks,
+and left the committed views unchanged. An earlier fresh clone, of
+``c09e3af``, built with ``make THREADS=8 releases`` the four new releases'
+DEF and routed netlists equal byte for byte to the working build's.
+``.ci/run`` on a clean clone of ``4690178`` with an empty HOME passed 34 of
+34 steps in 539 s, alone on the machine (661 s on ``c09e3af``, beside the
+sign-off runs). Each mended release's bench runs in the group of the
+release it mends, and release 4.1's register interface bench with its
+failing case on release 4.0's RTL in release 4.0's group.
 
 Open items of releases 1.2, 2.1, 3.2 and 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

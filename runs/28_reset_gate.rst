@@ -165,11 +165,17 @@ release 1.1's one), and ``reset_gate_removed``, which drops the gate's term
 from the RTL patch and which ``make gate-R-regs-short`` catches. The
 floorplan faults of releases 2.0, 3.1 and 4.0 and release 3.1's moved
 swapped cell are left out, since the ECO starts from a routed database and
-touches neither its floorplan nor its swap. Sign-off's frozen check found 0 changes in ports, pins, pin order,
-outline, clock tree and placement, and its figures were 1 cell added, 0
-removed, resized or moved, and 6 nets routed again, in each release. Setup
-and hold at every corner, power, leakage and drop equal those of the
-mended release (release notes).
+touches neither its floorplan nor its swap. Sign-off's frozen check found
+0 changes in ports, pins, pin order, outline, clock tree and placement, and
+its figures were 1 cell added, 0 removed, resized or moved, and 6 nets
+routed again, in each release. Functional setup and hold at every corner,
+power, leakage and drop equal those of the mended release. In shift mode the
+worst setup path of releases 3.2 and 4.1 is now new: from ``core_rst_n``,
+under the reset inputs' 889 ps maximum delay, through the core-in-reset
+synchronizer's asynchronous clear and the gate to the abandoned register's
+D pin, with +476.5 ps (3.1: +496.8) and +525.1 ps (4.0: +565.9). The gate's
+functional paths at SS keep 2.2 ns, from ``apb_psel`` (release 4.1's
+sign-off timing tables).
 
 DRC windows
 -----------

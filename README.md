@@ -33,18 +33,12 @@ Release 4.0 routed (run 27).
 Ten releases are built from this checkout, and all ten are **signed
 off**. Releases 1.0 to 4.0 keep the fault of the register interface's bridge
 after a short APB reset, and each is replaced by its mended release (1.2,
-2.1, 3.2, 4.1). From a fresh clone of `50ed99b` with `build/` empty,
-`make signoff` rebuilt releases 1.0 to 4.0, passed their 115 own checks and
-gave `SIGNOFF PASS` for each, with exit status 0 (178 min). Releases 1.2,
-2.1, 3.2 and 4.1 were signed off on the working build with the tree of
-`f690411`, after their 44 own checks passed. From a fresh clone of
-`c09e3af`, `make THREADS=8 releases` rebuilt all ten releases' views in
-14 min, equal byte for byte to the committed ones, and `.ci/run` on a clean
-clone of it passed 34 of 34 steps in 661 s beside the sign-off runs, and on
-a clean clone of `4690178` in 539 s alone. From a fresh clone of
-`53c9205` with `build/` empty, `make signoff THREADS=8` rebuilt all ten
-releases, passed their 155 own checks and gave `SIGNOFF PASS` for each
-(30 to 31 checks), with no step failed (152 min). The release notes give
+2.1, 3.2, 4.1). From a fresh clone of `53c9205` with `build/` empty,
+`make signoff THREADS=8` rebuilt all ten releases, passed their 155 own
+checks and gave `SIGNOFF PASS` for each (30 to 31 checks), with no step
+failed (152 min), and left the committed views unchanged. The verdicts
+below are the `--release` runs. `.ci/run` on a clean clone of `4690178`
+with an empty HOME passed 34 of 34 steps in 539 s. The release notes give
 each release's record.
 
 | Release | `core_clk` | Contents | Layout | Verdict |
@@ -109,7 +103,6 @@ give these points in full:
 - The clock ratio is limited: the `apb_clk` period must lie between 2.25 and
   11.3 `core_clk` periods in releases 1.0 to 4.0, and be at least 1.5 in the
   mended releases (interface description, Clock ratio).
-
 - Every SRAM figure is an estimate on a typical-only view. In release 4.0 a
   real SS view may ask at most 59.5 ps of setup on write data, since the swap
   slowed those paths.
